@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
+ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4). Every fault below
+was shown with a failing case, and the plan was changed for each. The last column names the bench run (``+test=NAME`` of
+the engine testbench), the flow run or the script that covers it. A run listed as planned has not been written yet.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Pass clock gates closed outside the read slot freeze a lone block's first pass at cycle 65 with 14 words inside,
+       and the second pass holds words 22 to 31 until the next block.
+     - high
+     - A pass's gate is open while its slot is active or any stage holds a valid word. Accumulators and fitter stay
+       enabled until the refined line is written.
+     - ``gaps`` (single blocks with gaps of 100 to 300 cycles, bit-exact, constant latency)
+   * - O2
+     - Block k+4 overwrites the bank's configuration at its start while words 28 to 31 of block k are still ahead of
+       the demapper.
+     - medium
+     - The capture moves into the bank register when the write slot ends. Each pass loads it together with word 0,
+       and every pipeline stage uses the configuration of the word it holds.
+     - ``config`` (configuration changes on every block of a back-to-back stretch)
+   * - O3
+     - A hop count past the top of a column is forwarded out of the top engine, nothing answers, and the column's AXI
+       hangs.
+     - medium
+     - The top engine's north master inputs are tied to ready, ``bvalid`` and ``rvalid`` high with DECERR. The
+       integration notes state the tie-off.
+     - ``axi`` (hop counts past the top return DECERR, then a good access); the two-copy bench (planned)
+   * - O4
+     - Fewer than four lanes cannot meet 128 cycles, since four rotating banks give three block periods plus the
+       second pass.
+     - medium
+     - LANES is 4. A cell count off the estimate corrects the planned size, not the lane count.
+     - trial synthesis cell count in the run table, ``workload`` latency figure
+   * - O5
+     - An even north-south split east of the cluster puts 75% local density in the north half.
+     - medium
+     - Bands sized by their cells (about 60% of the height to the first pass, accumulators and fitter). AXI below the
+       cluster.
+     - trial placement band densities in the run table
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - An engine reset alone while a forwarded read is outstanding takes the late response from above as the answer to
+       its next read, because AXI4-Lite carries no IDs.
+     - high
+     - ``axi_rst_n`` is one net for a column and the host's master. The bench resets its model of the engine above
+       together with the engine.
+     - ``axi_reset`` (reset in mid-transfer, accesses at hop 0 and hop 1 right after)
+   * - L2
+     - A configuration register behind a gate enabled only by its write strobe keeps its value through
+       ``axi_rst_n`` and stays unknown from a four-state start.
+     - high
+     - Every clock gate is enabled while its domain is in reset. Slot state, valid and start flags use ungated clocks.
+     - ``axi_reset`` (every configuration register reads its reset value); four-state check after reset (planned)
+   * - L3
+     - With a two-stage reset pipeline a write offered in the first cycle after ``axi_rst_n`` rises is answered and
+       then lost, and a ``sym_start`` in that cycle reaches a framer still in reset.
+     - medium
+     - Every accept, ready and response valid follows both stages of the reset pipeline. The specification gives the
+       first accepting cycle.
+     - ``core_reset`` and ``axi_reset`` (an access in the last refused cycle and in the first accepting cycle)
+   * - L4
+     - A one-cycle snapshot strobe launched on a core edge that coincides with an AXI edge is gone before the next AXI
+       edge.
+     - medium
+     - The snapshot is taken in the core domain and AXI reads the held values.
+     - ``sync`` (strobes in both core phases); the two-copy bench (planned)
+   * - L5
+     - A settings update spread over two registers always straddles a block start when forwarded over seven hops.
+     - medium
+     - Staging registers and a commit bit. Blocks capture only the active set.
+     - ``config`` (two-part update across block starts with one commit)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An RVT tree with gated branches gives 393 to 437 ps of insertion against the 350 ps limit.
+     - high
+     - LVT tree buffers and clock gates at branch roots of x4 or larger, clock wires estimated on M5.
+     - insertion estimate after trial placement; measured insertion and skew after the clock tree (planned)
+   * - B2
+     - Sizing the outline before scan swap puts placement at 61% instead of 56%.
+     - high
+     - Utilization counts the scan-swapped netlist with macros and taps, and the outline is sized from its measured area.
+     - floorplan check in CI on the placed scan netlist
+   * - B3
+     - An even IR split gives the engine margin it does not need and starves the chip grid.
+     - medium
+     - 0.5% inside the engine from its M7 pins and 1.5% for the chip grid, with feed points under each bump.
+     - sign-off ``ir`` at both levels, split checked against measured typical power (planned)
+   * - B4
+     - The timing views count the clock port's driving cell into every arc (about 25 ps), breaking the 10 ps match
+       with the flat netlist.
+     - medium
+     - Each corner's view is written in a session of its own from the sign-off SDC without ``set_driving_cell``.
+     - comparison of each view with flat timing at SS, TT and FF (planned)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The chip delivers ``axi_clk`` 30 ps after ``core_clk``. A core-to-AXI path signed off at zero hold slack fails by
+       22 ps, and chip sign-off from the Liberty views cannot see it.
+     - medium
+     - The two clock pins must arrive within 20 ps of each other. The SDC adds 20 ps to the setup and hold uncertainty
+       of every path between the clocks, and the integration notes hand the limit to the chip team as a clock-tree check.
+     - sign-off ``slack`` with the inter-clock uncertainty in both modes
+   * - R2
+     - An AXI reset between cycles 1 and 32 of a block leaves two readings: keep the capture, or take the reset values at
+       the end of the write slot. The pilot unit and the passes could then use different priors.
+     - medium
+     - A block keeps the capture taken at its start. Only a block whose start falls while the active set holds its reset
+       values takes them.
+     - ``axi_reset`` (a block whose write slot spans the reset, and one starting during it)
+   * - R3
+     - With ready following only the last reset stage, a one-cycle ``axi_rst_n`` pulse lets the engine accept a write in
+       the cycle before its logic is reset, and the write is forgotten with no response.
+     - medium
+     - Ready, accept and response valid are held low while either stage of the reset pipeline is low.
+     - ``axi_reset`` (one-cycle pulse, host valid at the first legal cycle)
+   * - R4
+     - A read waiting while the engine is busy can be overtaken by every later write, and the returned value depends on
+       how arrival is read.
+     - low
+     - A write goes first only when both requests first become valid in the same cycle. A read already waiting is
+       served before the next write.
+     - ``axi`` (a read waiting under continuous writes)

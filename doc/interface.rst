@@ -1,0 +1,302 @@
+Kleve-CPR interface
+===================
+
+This is what is seen at the ports and registers of ``cpr_engine``, with enough detail to verify the engine from it.
+Cycle numbers count ``core_clk`` cycles. "The pins in cycle t" means the values that the edge ending cycle t samples,
+or that the edge starting cycle t launches.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 941 ps
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - west
+     - AXI clock, 1882 ps, rising edges on every other ``core_clk`` edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - west
+     - core domain reset, active low, synchronous
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - axi
+     - west
+     - AXI domain reset, active low, synchronous
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - east
+     - scan chain outputs, each driven by a flop
+   * - ``sym_valid``
+     - in
+     - 1
+     - core
+     - west
+     - word valid
+   * - ``sym_start``
+     - in
+     - 1
+     - core
+     - west
+     - word 0 of a block
+   * - ``sym_data``
+     - in
+     - 64
+     - core
+     - west
+     - four symbols, lane l in bits 16l+15 to 16l (I in the low byte, Q in the high byte, signed)
+   * - ``llr_valid``
+     - out
+     - 1
+     - core
+     - east
+     - LLR word valid
+   * - ``llr_start``
+     - out
+     - 1
+     - core
+     - east
+     - LLRs of word 0 of a block
+   * - ``llr_data``
+     - out
+     - 120
+     - core
+     - east
+     - 24 LLRs, 5-bit signed: LLR j of lane l in bits 30l+5j+4 to 30l+5j
+   * - ``ts_in_time``, ``ts_in_sync``
+     - in
+     - 32, 1
+     - core
+     - south
+     - block timestamp and sync strobe from the engine below
+   * - ``ts_out_time``, ``ts_out_sync``
+     - out
+     - 32, 1
+     - core
+     - north
+     - the same, registered once, to the engine above
+   * - ``s_axi_*``
+     - 
+     - 
+     - axi
+     - south
+     - AXI4-Lite slave, 18-bit address, 32-bit data, no PROT signals
+   * - ``m_axi_*``
+     - 
+     - 
+     - axi
+     - north
+     - AXI4-Lite master toward the engine above, the mirror of ``s_axi_*``
+
+Inside a lane's 30 bits, LLRs 0 to 2 belong to the I dimension and 3 to 5 to the Q dimension, each in the order of the
+Gray label bits b0, b1, b2 of the 8-PAM (label i xor (i >> 1) on level 2i - 7). A positive LLR favours a 0 bit.
+
+Every north pin lies at the same x offset, width and layer as its south partner (``m_axi_awaddr[3]`` over
+``s_axi_awaddr[3]``, ``ts_out_time[7]`` over ``ts_in_time[7]``), so engines stack into a column.
+
+Symbol stream
+-------------
+
+A word on the pins with ``sym_valid`` high is taken into the input port register when the core domain runs (see Resets).
+A word with ``sym_start`` high is word 0 of a block, and words 1 to 31 must follow in consecutive cycles with
+``sym_valid`` high and ``sym_start`` low. There is no backpressure.
+
+* The LLRs of a word taken from the pins in cycle t appear on ``llr_*`` in cycle t + 111 (110 cycles from the input port
+  register to the output port register), the same for every word.
+* ``llr_start`` is high with the LLRs of word 0. ``llr_start`` and ``llr_data`` are 0 whenever ``llr_valid`` is low.
+* If ``sym_valid`` is low, or ``sym_start`` is high, where word k (1 to 31) of a block is expected, the block is aborted:
+  none of its LLRs appear and ``ABORTS`` counts one. A word with ``sym_start`` high that aborts a block starts the next one.
+* A valid word with no block in progress and no ``sym_start`` is dropped without a count.
+* ``BLOCKS`` counts one for each block whose LLRs have all left.
+
+Timestamp
+---------
+
+``ts_out_time`` and ``ts_out_sync`` are ``ts_in_time`` and ``ts_in_sync`` delayed by one ``core_clk`` cycle, in every
+cycle and in every reset state, so a column keeps its timing while one engine is held in reset. They are unknown until
+the first clock edge.
+
+In a cycle in which the registered ``ts_out_sync`` is high and the core domain runs, ``SNAP_TIME`` takes the registered
+``ts_out_time`` and ``SNAP_BLOCKS`` takes ``BLOCKS``. A strobe while the core domain is in reset is ignored.
+
+AXI4-Lite
+---------
+
+Address bits 17 to 12 hold a hop count and bits 11 to 0 the register offset (word aligned, bits 1 and 0 ignored).
+
+* A write is accepted only with ``awvalid`` and ``wvalid`` both high, and ``awready`` and ``wready`` are asserted
+  together for one cycle.
+* One transaction is in flight per engine. From an accept until its response handshake completes, no other request is
+  accepted.
+* When both kinds of request wait, a read that was already waiting in an earlier cycle is served first. A write goes first
+  only when the write and the read first became valid in the same cycle.
+* Hop 0 is served by the engine. The response valid rises in the cycle after the accept at the earliest.
+* Hop h above 0 is forwarded on ``m_axi_*`` with hop h - 1 and the same offset. The request appears on ``m_axi_*`` in the
+  cycle after the accept, and the response (data and ``resp`` unchanged) appears on ``s_axi_*`` in the cycle after the
+  handshake on ``m_axi_*``.
+* ``m_axi_awaddr``, ``m_axi_wdata``, ``m_axi_wstrb`` and ``m_axi_araddr`` hold the last forwarded request (0 after an AXI
+  reset). ``m_axi_bready`` and ``m_axi_rready`` are high only while a forwarded write or read waits for its response.
+* ``s_axi_bresp`` is 0 while ``s_axi_bvalid`` is low. ``s_axi_rresp`` and ``s_axi_rdata`` are 0 while ``s_axi_rvalid`` is
+  low.
+
+Responses are OKAY (0), SLVERR (2) and DECERR (3). The top engine of a column has its north master inputs tied as in the
+integration notes, so that a hop count past the top of the column ends with DECERR.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - AXI
+     - 0x43505201
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - AXI
+     - bit 0 ``COMMIT``: writing 1 copies the staging set into the active set. Reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - AXI
+     - bit 0 core domain runs, bit 1 AXI domain runs (1 when readable)
+   * - 0x010
+     - ``DEMAP``
+     - RW
+     - AXI
+     - staging: bits 7 to 0 ``scale`` (16), bits 11 to 8 ``llr_shift`` (6), bits 20 to 16 ``rel_shift`` (6)
+   * - 0x014
+     - ``PRIOR``
+     - RW
+     - AXI
+     - staging: ``prior1``, ``prior3``, ``prior5``, ``prior7`` in bytes 0 to 3 (all 0)
+   * - 0x018
+     - ``PILOT``
+     - RW
+     - AXI
+     - staging: bits 5 to 0 ``pilot_weight`` (16), bits 15 to 8 ``pilot_pattern`` (0), bit 16 ``fit_phase_en`` (1),
+       bit 17 ``fit_gain_en`` (1)
+   * - 0x020
+     - ``DEMAP_ACT``
+     - RO
+     - AXI
+     - active set, layout of ``DEMAP``
+   * - 0x024
+     - ``PRIOR_ACT``
+     - RO
+     - AXI
+     - active set, layout of ``PRIOR``
+   * - 0x028
+     - ``PILOT_ACT``
+     - RO
+     - AXI
+     - active set, layout of ``PILOT``
+   * - 0x040
+     - ``BLOCKS``
+     - RO
+     - core
+     - completed blocks, wraps at 2\ :sup:`32`
+   * - 0x044
+     - ``ABORTS``
+     - RO
+     - core
+     - aborted blocks
+   * - 0x048
+     - ``SNAP_TIME``
+     - RO
+     - core
+     - ``ts_in_time`` that arrived with the latest sync strobe
+   * - 0x04C
+     - ``SNAP_BLOCKS``
+     - RO
+     - core
+     - ``BLOCKS`` at that strobe
+
+Reset values are in brackets. Unused bits read 0, and ``wstrb`` selects the bytes written in RW registers.
+
+* A write to a RO register, and any access to an unmapped offset, answers SLVERR and changes nothing.
+* While the core domain is in reset, reads and writes of core-domain registers answer SLVERR, with ``rdata`` 0.
+* A write and a read of one register offered in the same cycle: the write is served first and the read returns the new
+  value.
+* A counter read at the AXI edge at which it increments returns the old value.
+* A block captures the active set as registered before the edge that ends its cycle 0. A ``COMMIT`` that completes at
+  that same edge is seen first by the next block.
+* A block keeps its capture for both passes, whatever is committed later.
+
+Resets
+------
+
+Each domain has a two-flop reset pipeline on its own clock. Stage 1 samples the pin and stage 2 samples stage 1. The
+domain's logic is reset by stage 2. The domain runs when both stages are high. If the pin is low in cycle r and high from
+cycle r + 1, a transfer offered in cycle r + 2 is refused and one offered in cycle r + 3 is taken. A one-cycle pulse on
+the pin holds the domain out of service for two of its cycles.
+
+Core domain alone (``core_rst_n``):
+
+* Words on the pins in a cycle in which the domain does not run are dropped.
+* Every block whose word 0 was on the pins in cycle r or earlier is forgotten. LLR words due in cycle r + 2 or later do
+  not appear, and a block in its write slot is dropped without an abort count. ``llr_valid`` is low while the domain does
+  not run.
+* Bank rotation restarts, and ``BLOCKS``, ``ABORTS``, ``SNAP_TIME`` and ``SNAP_BLOCKS`` return to 0.
+* The configuration stays readable and writable. Core-domain registers answer SLVERR.
+* The timestamp pass-through goes on.
+
+AXI domain alone (``axi_rst_n``):
+
+* No port accepts a request, and no response valid is high, while either stage is low. A response pending at the reset
+  is never presented.
+* The staging and active sets return to their reset values. A block whose cycle 0 falls while the active set holds the
+  reset values captures them. A block already started keeps its capture.
+* ``axi_rst_n`` is one net for every engine of a column and for the host's master, because AXI4-Lite has no IDs and a
+  link's two ends must share a reset.
+* The core domain goes on with its blocks.
+
+Integration
+-----------
+
+* The top engine of a column ties its north master inputs: ``m_axi_awready``, ``m_axi_wready``, ``m_axi_arready``,
+  ``m_axi_bvalid`` and ``m_axi_rvalid`` to 1, ``m_axi_bresp`` and ``m_axi_rresp`` to 3 (DECERR), ``m_axi_rdata`` to 0.
+* ``core_clk`` and ``axi_clk`` must reach the engine's pins within 20 ps of each other. This is a mandatory check of the
+  chip's clock tree, because the engine's Liberty views describe port timing only and cannot show paths between the two
+  clocks inside the engine.
+* In ``shift`` both clock pins carry the scan clock and ``scan_en`` is high.

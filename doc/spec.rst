@@ -1,0 +1,323 @@
+Kleve-CPR specification
+=======================
+
+Kleve-CPR is the pilot-aided carrier phase and gain tracker of a 1.2T coherent DSP. One engine, ``cpr_engine``, takes
+one polarization's stream of 128-symbol PS-64QAM blocks at four symbols per cycle, estimates a phase and gain line for
+each block in two passes, and sends six 5-bit LLRs per symbol to the FEC. The chip arrays 64 engines in abutted columns.
+The engine is hardened as an ASAP7 macro at 1062.5 MHz, and ``cpr_pair`` (two engines abutted north to south, with no
+logic of its own but port buffers) proves the abutment.
+
+The ports, registers and the outcome of every request are given in the interface specification. This document gives
+the function, the arithmetic, the schedule, the clocks, the floorplan and the budgets.
+
+Function
+--------
+
+A pilot unit fits an initial phase and gain line to the four QPSK pilots of a block. The first pass reads the block
+back from its bank, derotates it with that line, demaps it against the shaped constellation with programmable priors,
+and weights each symbol's phase and gain error by its max-log reliability. A weighted least-squares fitter merges these
+errors with the pilots into a refined line. The second pass reads the block again, derotates it with the refined line
+and sends the LLRs.
+
+* Symbol n of a block (0 to 127) sits in word n/4, lane n mod 4.
+* Pilots are lane 0 of words 0, 8, 16 and 24 (symbols 0, 32, 64, 96).
+* Phases are fractions of a turn. The rotator takes 10 bits. Pilot angles and errors use 2\ :sup:`-16` turn, lines
+  2\ :sup:`-20` turn.
+* Samples are 8-bit signed I and Q. PAM level k (odd, -7 to 7) sits at 16k, in the input and after derotation.
+
+Arithmetic
+----------
+
+The reference model (``model/cpr_model.py``) implements this section exactly, and the LLRs are bit-exact against it.
+``rnd(v, s)`` is v / 2\ :sup:`s` rounded to nearest with ties away from zero. ``satN`` clamps to the N-bit two's
+complement range. A right shift of a signed value floors.
+
+Pilot unit
+~~~~~~~~~~
+
+Pilot p carries the QPSK point of quadrant q = ``pilot_pattern[2p+1:2p]`` at level 5: (+5, +5), (-5, +5), (-5, -5),
+(+5, -5) for q = 0 to 3.
+
+#. The modulation is removed by a rotation of -90q degrees: (xI, xQ), (xQ, -xI), (-xI, -xQ), (-xQ, xI) for q = 0 to 3,
+   giving a 9-bit vector v.
+#. A vectoring CORDIC measures v. If vI < 0 it starts from (-vI, -vQ) with z = 32768, else from (vI, vQ) with z = 0.
+   Both components are shifted left by 6. Iterations i = 0 to 11 add ``Y >> i`` to X and subtract ``X >> i`` from Y when
+   Y >= 0 (z += A[i]), and do the opposite when Y < 0 (z -= A[i]), with A = 8192, 4836, 2555, 1297, 651, 326, 163,
+   81, 41, 20, 10, 5. The angle is phi = (z - 8192) mod 65536 and the magnitude is mag = X.
+#. The gain of the pilot (Q2.8) is 1023 when mag < 1024. Otherwise, with e = floor(log2(mag)) and m = mag >> (e - 5),
+   it is min(1023, RT[m - 32] >> (e - 10)), where RT[j] = round(3052497 / (32 (32 + j))). The constant is
+   256 x 80 sqrt(2) x 64 x K, with K the CORDIC gain of 12 iterations.
+#. Angles are unwrapped: u0 = phi0, and u\ :sub:`p` = u\ :sub:`p-1` + d, where d is phi\ :sub:`p` - u\ :sub:`p-1`
+   taken modulo 65536 as a signed 16-bit number.
+#. Phase line: X = -3u0 - u1 + u2 + 3u3, slope s = sat18(rnd(3277 X, 16)) in 2\ :sup:`-20` turn per symbol, and
+   intercept theta0 = (4 (u0 + u1 + u2 + u3) - 48 s) mod 2\ :sup:`20`.
+#. Gain line: Xg = -3c0 - c1 + c2 + 3c3, slope Gs = sat16(rnd(52429 Xg, 16)) in 2\ :sup:`-16` per symbol, and intercept
+   G0 = 64 (c0 + c1 + c2 + c3) - 48 Gs, clamped to 0 to 262143 (Q2.16).
+
+The constants 3277 and 52429 are 1/20 and 0.8 in 16-bit fixed point. For four pilots 32 symbols apart the least-squares
+slope is (-3u0 - u1 + u2 + 3u3) / 320, and the intercept follows from the mean at symbol 48.
+
+Line generator
+~~~~~~~~~~~~~~
+
+For symbol n the phase is theta(n) = (theta0 + n s) mod 2\ :sup:`20`, and the rotator gets
+((theta(n) + 512) >> 10) mod 1024. The gain is G(n) = G0 + n Gs, and the rotator gets rnd(G(n), 8) clamped to 0 to 1023
+(256 is unity).
+
+Rotator
+~~~~~~~
+
+S[k] = round(511 sin(2 pi k / 1024)) for k = 0 to 256 (a quarter-wave table). With quadrant q = phase[9:8] and
+k = phase[7:0], (sin, cos) is (S[k], S[256-k]), (S[256-k], -S[k]), (-S[k], -S[256-k]) or (-S[256-k], S[k]) for q = 0
+to 3. Then pI = xI cos + xQ sin, pQ = xQ cos - xI sin, and y = sat9(rnd(p x gain, 17)) in each dimension.
+
+Demapper
+~~~~~~~~
+
+Each dimension is an 8-PAM with Gray labels g\ :sub:`i` = i xor (i >> 1) on level L = 2i - 7. With noise scale ns and
+level costs pr[1], pr[3], pr[5], pr[7] (the priors), t = ns y, C\ :sub:`k` = 8 ns k\ :sup:`2` + 64 pr[k] and the metric
+of level L is m = C\ :sub:`|L|` - L t. This is the squared distance scaled by ns/64, less the term common to all
+levels, plus the prior's cost.
+
+* Raw LLR of bit j (0 to 2): the smallest metric with bit j of the label at 1, less the smallest with it at 0.
+  A positive LLR favours 0.
+* Output LLR: sat(rnd(raw, ``llr_shift``), -15, 15).
+* Decision: the level of smallest metric, the lowest index on a tie.
+* Margin: the smallest |raw LLR| of the dimension. The symbol's reliability is the smaller margin of I and Q, and its
+  weight is min(15, reliability >> ``rel_shift``).
+
+Error unit
+~~~~~~~~~~
+
+At a pilot position the decision is the pilot's point and the weight is ``pilot_weight``. With decision (kI, kQ),
+q = kI\ :sup:`2` + kQ\ :sup:`2`, cross = yQ kI - yI kQ and dot = yI kI + yQ kQ:
+
+* phase error e\ :sub:`p` = sat12(rnd(cross RP[q], 4)) in 2\ :sup:`-16` turn, RP[q] = round(2\ :sup:`20` / (32 pi q)),
+* gain error e\ :sub:`g` = sat12(rnd(dot RG[q], 8) - 4096) in 2\ :sup:`-12`, RG[q] = round(2\ :sup:`16` / q).
+
+The saturation at 12 bits (about 11 degrees, or a gain error of one half) limits the pull of a wrong decision.
+
+Accumulator and fitter
+~~~~~~~~~~~~~~~~~~~~~~
+
+Over the 128 symbols of a block the accumulator forms S\ :sub:`w` = sum w, S\ :sub:`wn` = sum wn,
+S\ :sub:`wnn` = sum wn\ :sup:`2`, P0 = sum w e\ :sub:`p`, P1 = sum wn e\ :sub:`p`, G0s = sum w e\ :sub:`g` and
+G1s = sum wn e\ :sub:`g`. The fitter solves the weighted normal equations by Cramer's rule:
+
+* D = S\ :sub:`w` S\ :sub:`wnn` - S\ :sub:`wn`\ :sup:`2`, which is below 2\ :sup:`40`.
+* Na = S\ :sub:`wnn` P0 - S\ :sub:`wn` P1, Nb = S\ :sub:`w` P1 - S\ :sub:`wn` P0, and Nag, Nbg alike from G0s and G1s.
+* When D is 0 there is no correction. Otherwise lz is the count of leading zeros of D in 40 bits,
+  d16 = (D << lz) >> 24, and R = floor(2\ :sup:`31` / d16), a truncating divide.
+* a = sat20(rnd(Na R, 51 - lz)), b = sat18(rnd(Nb R, 51 - lz)), ag = sat21(rnd(Nag R, 47 - lz)),
+  bg = sat18(rnd(Nbg R, 47 - lz)), all in 2\ :sup:`-20` units.
+
+With ``fit_phase_en`` the refined phase line is theta0 + a (mod 2\ :sup:`20`) and sat18(s + b). With ``fit_gain_en`` the
+refined gain line is G0 - rnd(G0 ag, 20) (clamped to 0 to 262143) and sat16(Gs - rnd(G0 bg, 20)), because a measured gain
+error of epsilon calls for a gain of c (1 - epsilon). Without the enables the initial line is kept.
+
+Schedule
+--------
+
+Cycle 0 is the cycle in which word 0 of a block is in the input port register. A block is 32 words, so blocks can
+arrive every 32 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - The block's bank
+     - Shared hardware
+   * - 0 to 31
+     - words in the input port register
+     - pilot unit takes words 0, 8, 16 and 24
+   * - 1 to 32
+     - written, one word a cycle
+     - initial line and configuration into the bank's registers at the end of cycle 32
+   * - 33 to 64
+     - first-pass reads
+     - first pass derotates, demaps and weights
+   * - 65 to 96
+     - idle
+     - first pass drains, accumulators close, fitter solves, refined line written by the end of cycle 96
+   * - 97 to 128
+     - second-pass reads
+     - second pass derotates and demaps
+   * - 110 to 141
+     - 
+     - LLRs of words 0 to 31 in the output port register
+
+Four banks rotate through these slots, one block in each slot when blocks arrive back to back. The single-port banks fix
+the slot edges, and the latency is the same for every symbol: 110 cycles from the input port register to the output port
+register, against the limit of 128.
+
+Fit slot
+~~~~~~~~
+
+Word 31 is in the first-pass read register in cycle 66. The derotation, demapping, error and accumulation of that word,
+then the whole fit, must end by cycle 96, which leaves 30 cycles for the first-pass depth P1 (from the read register to
+the closed sums) and the fit depth F together. The pipeline uses P1 = 15 and F = 14. The fit has a fixed depth, so its
+worst case is its only case. The limits run of the bench fits blocks whose weights are all at full scale.
+
+Pilot line
+~~~~~~~~~~
+
+Pilot 3 is in the port register in cycle 24 and the initial line is needed at the end of cycle 32. The pilot unit runs the
+CORDIC of earlier pilots while later ones arrive, so only pilot 3's angle, magnitude, reciprocal and the closed-form sums
+fall in those eight cycles.
+
+Gaps and aborts
+~~~~~~~~~~~~~~~
+
+Blocks may arrive with gaps. A block is aborted when ``sym_valid`` falls or ``sym_start`` rises before its word 31. An
+aborted block frees its bank, the next block takes that same bank, and the abort is counted. A pass's clock gate is open
+while its slot is active or any stage holds a valid word, so a lone block drains through both passes.
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes the staging registers and then sets the commit bit, which copies the whole staging set into the active
+set at once. A block captures the active set in its cycle 0, the pilot unit works from that capture, and the capture
+moves into the bank's configuration register at the end of cycle 32. Each pass loads it together with word 0, and every
+stage uses the configuration of the word it holds, so both passes of a block use the same priors even when the next
+block's words follow directly.
+
+Memories
+--------
+
+Bank b is the macro pair A\ :sub:`b` (lanes 0 and 1) and B\ :sub:`b` (lanes 2 and 3), each a ``fakeram_32x46`` behind
+``cpr_sram_32x46``. Word w of a bank holds word w of its block, one symbol in 16 bits ({Q, I}), with bits 45 to 32 written
+as zero and never read. Chip enable is low in every cycle without an access and while ``scan_en`` is high. The simulation
+model is the project's own (``sim/fakeram_32x46.v``), because the kit's model ORs a write into the old word.
+
+The macro Liberty is a typical view only, so it takes a 10% derate, and every figure on an SRAM path is an estimate.
+Its pins are all on its west edge on M4, and its inputs need 50 ps of hold.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``cpr_frame``
+     - input port registers, block framing, abort, write packing, pilot tap
+   * - ``cpr_pilot``
+     - pilot demodulation, CORDIC angle and magnitude, unwrap, closed-form initial line
+   * - ``cpr_sched``
+     - bank rotation, slot timers, addresses, per-bank lines and configuration
+   * - ``cpr_sram_32x46``
+     - wrapper of one ``fakeram_32x46`` (8 instances)
+   * - ``cpr_bank_read``
+     - read muxes and read registers for both passes
+   * - ``cpr_line``
+     - phase and gain of each lane for each cycle (one per pass)
+   * - ``cpr_rotate``
+     - quarter-wave sine table, complex multiply, gain scaling (8 instances)
+   * - ``cpr_demap``
+     - max-log 8-PAM metrics with priors, decisions, reliability, LLRs (8 instances)
+   * - ``cpr_error``
+     - phase and gain error against the decision, weighted by reliability (4 instances)
+   * - ``cpr_accum``
+     - weighted sums of the block, pilots merged with their own weight
+   * - ``cpr_fit``
+     - normal equations, ``cpr_lzd`` normalization, truncating divide, refined line
+   * - ``cpr_llr_out``
+     - LLR output port registers
+   * - ``cpr_axi``
+     - AXI4-Lite slave, forwarding master, staging and active register sets, status
+   * - ``cpr_ts``
+     - timestamp pass-through register, snapshot of status counters and timestamp
+   * - ``cpr_reset``, ``cpr_clock_gate``
+     - reset pipeline of each domain, clock gate wrapper
+
+Clocks and resets
+-----------------
+
+``core_clk`` has a period of 941 ps (1062.5 MHz rounded down to whole picoseconds). ``axi_clk`` comes from the same source
+at half the rate, with its rising edges on every other ``core_clk`` edge. Every path between them is timed, so there is
+no synchronizer. A signal from the core domain to the AXI domain is a level, and one from AXI to core is taken once. The
+two clock pins must arrive within 20 ps of each other, and the constraints add that skew to the uncertainty of every
+path between the clocks. In the ``shift`` mode both clock pins carry the 200 MHz scan clock.
+
+Each domain has a two-flop reset pipeline. The domain's logic is reset synchronously by the second stage, and every
+accept, ready and response valid is held low while either stage is low. A reset of one domain acts on that domain alone,
+as the interface specification describes.
+
+``core_clk`` drives one tree to every flop and SRAM, with at most 350 ps of insertion and 80 ps of skew at SS. The tree
+buffers and clock gates are LVT, the gates sit at branch roots at x4 or larger, and clock wires are estimated on M5.
+The SRAM clock pins hang on the register tree. ``axi_clk`` has its own small tree, balanced to ``core_clk``.
+
+Scan is mux-D (``SDFH``), swapped in before the outline is sized and stitched by location after global placement into
+eight chains. Every chain stays in one clock domain, chains are balanced, and ``scan_out`` is driven by a flop. Clock
+gates are ``ICGx4`` behind ``cpr_clock_gate`` with ``SE`` tied to ``scan_en`` and the enable forced during reset. The
+pilot unit, the fitter and accumulators, each pass and the configuration registers are gated.
+
+Cells are RVT by default, LVT on critical paths and SLVT on at most 25% of cells. Timing closes at SS, 0.63 V, 100 C with
+5% OCV and 28 ps setup and 8 ps hold uncertainty, and hold at FF as well.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the port registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
+every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Left inside the engine (ps)
+   * - ``sym_*``, other west inputs
+     - 376 input
+     - 537 to the first register, after 28 ps of uncertainty
+   * - ``llr_*``, ``scan_out``
+     - 471 output
+     - 442 from the last register
+   * - ``ts_in_*`` and ``ts_out_*``
+     - 329 each way
+     - 584 each way, with one register midway between the south and north edges
+   * - ``s_axi_*``, ``m_axi_*``
+     - 941 each way
+     - 913 of the 1882 ps AXI period, with registers at both edges
+   * - every port in ``shift``
+     - 2000 each way
+     - 3000 of 5000
+
+Floorplan
+---------
+
+The outline is 3:2, wide by tall. Starting utilization is 56%, counted on the netlist after its flops are swapped for
+scan flops, with macros and taps. The first estimate, about 52,000 cells of 0.115 um\ :sup:`2` and 545 um\ :sup:`2` of
+SRAM, gives a core of about 11,650 um\ :sup:`2`, or 132 by 88 um. Trial placement measures the real figure, and the
+outline is fixed at RTL freeze.
+
+* The eight macros (6.08 by 11.2 um) form one cluster at the west-center in two columns of four. The columns face each
+  other across a 12 to 16 um channel, the west column mirrored so that all pins face the channel. The channel holds the
+  write data, bank addresses and both passes' read registers.
+* The input registers, framing and pilot unit lie west of the cluster, next to the ``sym_`` pins.
+* East of the cluster the core is split into two bands sized by their cells. The first pass, accumulators and fitter
+  take the north band, about 60% of the height. The second pass takes the south band and runs east to the ``llr_`` pins,
+  with its line generator next to the fitter.
+* AXI and the register file lie below the cluster, under the AXI pins in the west part of the south edge. The
+  forwarding path rises beside the cluster to the matching north pins.
+* The timestamp register sits midway between ``ts_in_`` and ``ts_out_``.
+* Every north pin lies at the same x offset, width and layer as its south partner.
+
+Signals route on M1 to M7. The block grid uses M1 rails, M5 and M6 straps over the cells, M5 straps over each macro to its
+M4 supply pins, and M7 straps that are the block's supply pins. M8 and M9 are left to the chip grid.
+
+Power and IR drop
+-----------------
+
+The static drop limit of 2% per rail is shared between the levels, because their drops add: 0.5% inside the engine from
+its M7 pins and 1.5% for the chip grid at ``cpr_pair``. Each SRAM is counted at 1.5 mW. At an expected 2 W/mm\ :sup:`2`
+the engine's own grid drops about 0.3% and the chip grid, fed at bump positions along the M9 straps with a bump over the
+macro cluster, about 1.5%. The split is checked against the measured typical power at the first full pass.
+
+Verification
+------------
+
+The testbench is written from this specification and the interface specification. It checks every LLR and status bit
+against the reference model's cases, and asserts the constant latency. Its workload run streams back-to-back blocks,
+prints the throughput and latency figures, and gives the activity for power.
