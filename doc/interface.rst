@@ -160,8 +160,10 @@ Address bits 17 to 12 hold a hop count and bits 11 to 0 the register offset (wor
   together for one cycle.
 * One transaction is in flight per engine. From an accept until its response handshake completes, no other request is
   accepted.
-* When both kinds of request wait, a read that was already waiting in an earlier cycle is served first. A write goes first
-  only when the write and the read first became valid in the same cycle.
+* The engine sees a request in one cycle and asserts its ready in the next, because the AXI budgets leave no time for a
+  path from a valid input to a ready output.
+* When a read and a write are both offered, the write goes first only if both first became valid in the same cycle.
+  Otherwise the read goes first, so a waiting read is never overtaken by later writes.
 * Hop 0 is served by the engine. The response valid rises in the cycle after the accept at the earliest.
 * Hop h above 0 is forwarded on ``m_axi_*`` with hop h - 1 and the same offset. The request appears on ``m_axi_*`` in the
   cycle after the accept, and the response (data and ``resp`` unchanged) appears on ``s_axi_*`` in the cycle after the
@@ -268,8 +270,9 @@ Resets
 
 Each domain has a two-flop reset pipeline on its own clock. Stage 1 samples the pin and stage 2 samples stage 1. The
 domain's logic is reset by stage 2. The domain runs when both stages are high. If the pin is low in cycle r and high from
-cycle r + 1, a transfer offered in cycle r + 2 is refused and one offered in cycle r + 3 is taken. A one-cycle pulse on
-the pin holds the domain out of service for two of its cycles.
+cycle r + 1, the domain runs from cycle r + 3. A word on the ``sym_*`` pins in cycle r + 2 is dropped and one in cycle r + 3
+is taken. An AXI request offered in AXI cycle r + 2 is not seen, one offered in r + 3 is seen, and its ready is asserted in
+r + 4. A one-cycle pulse on the pin holds the domain out of service for two of its cycles.
 
 Core domain alone (``core_rst_n``):
 
