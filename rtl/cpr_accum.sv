@@ -10,6 +10,7 @@ module cpr_accum (
   input  logic [3:0][11:0]    error_gain,     // signed
   input  logic [3:0][5:0]     weight,
 
+  output logic                closing,        // done follows in the next cycle
   output logic                done,
   output logic [12:0]         sum_weight,
   output logic [18:0]         sum_weight_n,
@@ -24,19 +25,21 @@ module cpr_accum (
   // FLAGS
   logic [3:1] valid;
   logic [3:1] first;
-  logic [3:1] last;
+  logic [2:1] last;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       valid <= '0;
+      closing <= 1'b0;
       done <= 1'b0;
       first <= '0;
       last <= '0;
     end else begin
       valid <= {valid[2:1], in_valid};
-      done <= valid[3] & last[3];
+      closing <= valid[2] & last[2];
+      done <= closing;
       first <= {first[2:1], in_valid & in_first};
-      last <= {last[2:1], in_valid & in_last};
+      last <= {last[1], in_valid & in_last};
     end
 
   assign busy = |valid | done;
@@ -79,6 +82,8 @@ module cpr_accum (
   // STAGE 2: LANE SUMS OF THE WORD
   // Symbol n = 4 * word + lane, so each sum splits into a lane part here and a word part in stage 3.
   logic [4:0]         word_2;
+  logic [4:0]         word_phase_2;         // copies of word_2 for the two wide products
+  logic [4:0]         word_gain_2;
   logic [7:0]         lane_weight_2;        // sum of w
   logic [8:0]         lane_weight_l_2;      // sum of l * w
   logic [9:0]         lane_weight_ll_2;     // sum of l * l * w
@@ -89,6 +94,8 @@ module cpr_accum (
 
   always_ff @(posedge clk) begin
     word_2 <= word_1;
+    word_phase_2 <= word_1;
+    word_gain_2 <= word_1;
     lane_weight_2 <= 8'(weight_1[0]) + 8'(weight_1[1]) + 8'(weight_1[2]) + 8'(weight_1[3]);
     lane_weight_l_2 <= 9'(weight_1[1]) + {2'd0, weight_1[2], 1'b0} + {3'd0, weight_1[3]} + {2'd0, weight_1[3], 1'b0};
     lane_weight_ll_2 <= 10'(weight_1[1]) + {2'd0, weight_1[2], 2'd0} + {1'd0, weight_1[3], 3'd0} + 10'(weight_1[3]);
@@ -102,10 +109,12 @@ module cpr_accum (
 
   // STAGE 3: WORD TERMS
   logic [9:0]         word_square;
-  logic signed [26:0] word_wide;
+  logic signed [26:0] word_phase_wide;
+  logic signed [26:0] word_gain_wide;
 
   assign word_square = {5'd0, word_2} * {5'd0, word_2};
-  assign word_wide = {22'd0, word_2};
+  assign word_phase_wide = {22'd0, word_phase_2};
+  assign word_gain_wide = {22'd0, word_gain_2};
 
   logic [7:0]         term_weight_3;
   logic [14:0]        term_weight_n_3;
@@ -122,9 +131,9 @@ module cpr_accum (
                       + {word_2, 3'd0} * {13'd0, lane_weight_l_2}
                       + 22'(lane_weight_ll_2);
     term_phase0_3 <= lane_phase_2;
-    term_phase1_3 <= (word_wide <<< 2) * 27'(lane_phase_2) + 27'(lane_phase_l_2);
+    term_phase1_3 <= (word_phase_wide <<< 2) * 27'(lane_phase_2) + 27'(lane_phase_l_2);
     term_gain0_3 <= lane_gain_2;
-    term_gain1_3 <= (word_wide <<< 2) * 27'(lane_gain_2) + 27'(lane_gain_l_2);
+    term_gain1_3 <= (word_gain_wide <<< 2) * 27'(lane_gain_2) + 27'(lane_gain_l_2);
   end
 
   // STAGE 4: BLOCK SUMS

@@ -457,6 +457,7 @@ module cpr_engine (
   assign pass1_enable = pass1_window | line1_busy | (|rotate1_busy) | (|demap1_busy) | (|error_busy);
 
   // ACCUMULATORS AND FITTER
+  logic        accum_closing;
   logic        accum_done;
   logic [12:0] sum_weight;
   logic [18:0] sum_weight_n;
@@ -480,6 +481,7 @@ module cpr_engine (
     .error_phase   (error_phase),
     .error_gain    (error_gain),
     .weight        (error_weight),
+    .closing       (accum_closing),
     .done          (accum_done),
     .sum_weight    (sum_weight),
     .sum_weight_n  (sum_weight_n),
@@ -494,6 +496,7 @@ module cpr_engine (
   cpr_fit u_fit (
     .clk                (fit_clk),
     .rst_n              (core_sync_rst_n),
+    .closing            (accum_closing),
     .start              (accum_done),
     .sum_weight         (sum_weight),
     .sum_weight_n       (sum_weight_n),

@@ -3,6 +3,7 @@ module cpr_fit (
   input  logic               clk,
   input  logic               rst_n,
 
+  input  logic               closing,
   input  logic               start,
   input  logic [12:0]        sum_weight,
   input  logic [18:0]        sum_weight_n,
@@ -77,60 +78,165 @@ module cpr_fit (
   // SHARED MULTIPLIER
   // One multiplier pair forms X * Y - U * V for the determinant, then the numerators of a, b, ag and bg,
   // and at the end the two gain products. U is the sum of w * n except for the gain products.
-  logic signed [20:0] fit_ag;
-  logic signed [17:0] fit_bg;
+  logic               ag_negative;
+  logic               bg_negative;
+  logic signed [20:0] ag_next;
+  logic signed [17:0] bg_next;
+  logic [25:0]        operand_x;
+  logic signed [30:0] operand_y;
+  logic [18:0]        operand_u;
+  logic signed [30:0] operand_v;
   logic [25:0]        factor_x;
   logic signed [30:0] factor_y;
   logic [18:0]        factor_u;
   logic signed [30:0] factor_v;
-  logic signed [43:0] product_xy_high;
-  logic signed [43:0] product_xy_low;
-  logic signed [40:0] product_uv_high;
-  logic signed [40:0] product_uv_low;
+  logic [51:0]        product_sum [2];     // X * Y, then U * V, in carry-save form
+  logic [51:0]        product_carry [2];
   logic signed [51:0] difference_next;
   logic [4:0]         difference_load;
   logic signed [51:0] numerator [4];
 
-  // One-hot selection keeps start, which arrives late, at the last gate of the operand mux
-  logic [5:0] select;
-
-  assign select = {step[12], step[4:1], start};
-
-  always_comb begin
-    factor_x = ({26{select[0]}} & 26'(sum_weight))
-             | ({26{select[1] | select[3]}} & weight_nn_held)
-             | ({26{select[2] | select[4]}} & 26'(weight_held))
-             | ({26{select[5]}} & 26'(gain_line0_held));
-    factor_y = ({31{select[0]}} & 31'(sum_weight_nn))
-             | ({31{select[1]}} & phase0_held)
-             | ({31{select[2]}} & phase1_held)
-             | ({31{select[3]}} & gain0_held)
-             | ({31{select[4]}} & gain1_held)
-             | ({31{select[5]}} & 31'(fit_ag));
-    factor_u = ({19{select[0]}} & sum_weight_n)
-             | ({19{|select[4:1]}} & weight_n_held)
-             | ({19{select[5]}} & 19'(gain_line0_held));
-    factor_v = ({31{select[0]}} & 31'(sum_weight_n))
-             | ({31{select[1]}} & phase1_held)
-             | ({31{select[2]}} & phase0_held)
-             | ({31{select[3]}} & gain1_held)
-             | ({31{select[4]}} & gain0_held)
-             | ({31{select[5]}} & 31'(fit_bg));
-  end
+  // Operands of the next product are registered a cycle ahead. The sums are final only in the start cycle,
+  // so the determinant takes them directly, through a select copied for every eight operand bits to keep
+  // the fan-out of the late start off the multiplier inputs.
+  logic [3:0] first_x;
+  logic [3:0] first_y;
+  logic [2:0] first_u;
+  logic [3:0] first_v;
 
   always_ff @(posedge clk)
-    if (|select) begin
-      product_xy_high <= $signed({31'd0, factor_x[25:13]}) * 44'(factor_y);
-      product_xy_low <= $signed({31'd0, factor_x[12:0]}) * 44'(factor_y);
-      product_uv_high <= $signed({31'd0, factor_u[18:9]}) * 41'(factor_v);
-      product_uv_low <= $signed({32'd0, factor_u[8:0]}) * 41'(factor_v);
+    if (!rst_n) begin
+      first_x <= '0;
+      first_y <= '0;
+      first_u <= '0;
+      first_v <= '0;
+    end else begin
+      first_x <= {4{closing}};
+      first_y <= {4{closing}};
+      first_u <= {3{closing}};
+      first_v <= {4{closing}};
     end
+
+  always_ff @(posedge clk)
+    if (step[11]) begin
+      operand_x <= 26'(gain_line0_held);
+      operand_y <= 31'(ag_next);
+      operand_u <= 19'(gain_line0_held);
+      operand_v <= 31'(bg_next);
+    end else if (start) begin
+      operand_x <= sum_weight_nn;
+      operand_y <= 31'(sum_phase0);
+      operand_u <= sum_weight_n;
+      operand_v <= sum_phase1;
+    end else if (step[1]) begin
+      operand_x <= 26'(weight_held);
+      operand_y <= phase1_held;
+      operand_u <= weight_n_held;
+      operand_v <= phase0_held;
+    end else if (step[2]) begin
+      operand_x <= weight_nn_held;
+      operand_y <= gain0_held;
+      operand_u <= weight_n_held;
+      operand_v <= gain1_held;
+    end else if (step[3]) begin
+      operand_x <= 26'(weight_held);
+      operand_y <= gain1_held;
+      operand_u <= weight_n_held;
+      operand_v <= gain0_held;
+    end
+
+  logic [25:0] first_sum_x;
+  logic [30:0] first_sum_y;
+  logic [18:0] first_sum_u;
+  logic [30:0] first_sum_v;
+
+  assign first_sum_x = 26'(sum_weight);
+  assign first_sum_y = 31'(sum_weight_nn);
+  assign first_sum_u = sum_weight_n;
+  assign first_sum_v = 31'(sum_weight_n);
+
+  always_comb begin
+    for (int k = 0; k < 26; k++)
+      factor_x[k] = first_x[k / 8] ? first_sum_x[k] : operand_x[k];
+    for (int k = 0; k < 31; k++)
+      factor_y[k] = first_y[k / 8] ? first_sum_y[k] : operand_y[k];
+    for (int k = 0; k < 19; k++)
+      factor_u[k] = first_u[k / 8] ? first_sum_u[k] : operand_u[k];
+    for (int k = 0; k < 31; k++)
+      factor_v[k] = first_v[k / 8] ? first_sum_v[k] : operand_v[k];
+  end
+
+  // PARTIAL PRODUCT TREES
+  // Each product is reduced to a sum and a carry modulo 2^52 by rows of full adders and registered in that
+  // form, so the carry-propagate add falls into the next cycle with the difference. Tree 0 is X * Y, tree 1 U * V.
+  function automatic int reduced(input int rows);
+    reduced = 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int rows_at(input int rows, input int level);
+    rows_at = rows;
+    for (int k = 0; k < level; k++)
+      rows_at = reduced(rows_at);
+  endfunction
+
+  localparam int LEVELS = 7;                // brings 26 rows down to two
+
+  logic [51:0] rows [2][26];
+
+  always_comb begin
+    for (int k = 0; k < 26; k++)
+      rows[0][k] = factor_x[k] ? 52'(factor_y) << k : 52'd0;
+    for (int k = 0; k < 26; k++)
+      rows[1][k] = k < 19 && factor_u[k % 19] ? 52'(factor_v) << k : 52'd0;
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_tree
+    localparam int ROWS = t == 0 ? 26 : 19;
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_at(ROWS, level);
+      localparam int GROUPS = COUNT / 3;
+
+      logic [51:0] in_rows [26];
+      logic [51:0] out_rows [26];
+
+      if (level == 0) begin : g_first
+        assign in_rows = rows[t];
+      end else begin : g_next
+        assign in_rows = g_level[level - 1].out_rows;
+      end
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+        logic [51:0] first;
+        logic [51:0] second;
+        logic [51:0] third;
+
+        assign first = in_rows[3 * g];
+        assign second = in_rows[3 * g + 1];
+        assign third = in_rows[3 * g + 2];
+        assign out_rows[2 * g] = first ^ second ^ third;
+        assign out_rows[2 * g + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+
+      for (genvar k = 2 * GROUPS; k < 26; k++) begin : g_pass
+        if (k < 2 * GROUPS + COUNT % 3) begin : g_left
+          assign out_rows[k] = in_rows[k + GROUPS];
+        end else begin : g_empty
+          assign out_rows[k] = 52'd0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      product_sum[t] <= g_level[LEVELS - 1].out_rows[0];
+      product_carry[t] <= g_level[LEVELS - 1].out_rows[1];
+    end
+  end
 
   always_ff @(posedge clk)
     difference_load <= {step[4:1], start};
 
-  assign difference_next = (52'(product_xy_high) <<< 13) + 52'(product_xy_low)
-                         - (52'(product_uv_high) <<< 9) - 52'(product_uv_low);
+  assign difference_next = product_sum[0] + product_carry[0] - product_sum[1] - product_carry[1];
 
   always_ff @(posedge clk)
     for (int i = 0; i < 4; i++)
@@ -291,6 +397,22 @@ module cpr_fit (
   assign shifted[2] = scaled[2] >>> (shift_phase - 6'd4);
   assign shifted[3] = scaled[3] >>> (shift_phase - 6'd4);
 
+  always_comb begin
+    if (singular)
+      ag_next = '0;
+    else if (overflow[2])
+      ag_next = scaled[2][69] ? -21'sd1048576 : 21'sd1048575;
+    else
+      ag_next = shifted[2][20:0];
+
+    if (singular)
+      bg_next = '0;
+    else if (overflow[3])
+      bg_next = scaled[3][69] ? -18'sd131072 : 18'sd131071;
+    else
+      bg_next = shifted[3][17:0];
+  end
+
   always_ff @(posedge clk)
     if (step[11]) begin
       if (singular)
@@ -307,19 +429,8 @@ module cpr_fit (
       else
         fit_b <= shifted[1][17:0];
 
-      if (singular)
-        fit_ag <= '0;
-      else if (overflow[2])
-        fit_ag <= scaled[2][69] ? -21'sd1048576 : 21'sd1048575;
-      else
-        fit_ag <= shifted[2][20:0];
-
-      if (singular)
-        fit_bg <= '0;
-      else if (overflow[3])
-        fit_bg <= scaled[3][69] ? -18'sd131072 : 18'sd131071;
-      else
-        fit_bg <= shifted[3][17:0];
+      ag_negative <= ag_next[20];
+      bg_negative <= bg_next[17];
     end
 
   // REFINED PHASE LINE
@@ -349,10 +460,10 @@ module cpr_fit (
   logic signed [20:0] gain_shifted;
   logic signed [17:0] gain_slope_shifted;
 
-  assign gain_total = $signed({3'd0, gain_line0_held, 20'd0}) - (41'(product_xy_high) <<< 13) - 41'(product_xy_low)
-                    + 41'sd524287 + 41'(fit_ag[20]);
+  assign gain_total = $signed({3'd0, gain_line0_held, 20'd0}) - 41'(product_sum[0]) - 41'(product_carry[0])
+                    + 41'sd524287 + 41'(ag_negative);
   assign gain_slope_total = $signed({{2{gain_line_slope_held[15]}}, gain_line_slope_held, 20'd0})
-                          - (38'(product_uv_high) <<< 9) - 38'(product_uv_low) + 38'sd524287 + 38'(fit_bg[17]);
+                          - 38'(product_sum[1]) - 38'(product_carry[1]) + 38'sd524287 + 38'(bg_negative);
   assign gain_shifted = 21'(gain_total >>> 20);
   assign gain_slope_shifted = 18'(gain_slope_total >>> 20);
 

@@ -125,9 +125,17 @@ module cpr_pilot (
     else
       stage_valid <= {stage_valid[6:1], pilot_valid};
 
+  logic       number_first;                 // number decoded for the sums
+  logic       number_second;
+  logic       number_last;
+
   always_ff @(posedge clk)
-    if (pilot_valid)
+    if (pilot_valid) begin
       number <= pilot_index;
+      number_first <= pilot_index == 2'd0;
+      number_second <= pilot_index == 2'd1;
+      number_last <= pilot_index == 2'd3;
+    end
 
   // STAGE 1: DEROTATION AND ITERATIONS 0 AND 1
   // The first two iterations have a closed form in |vI| and |vQ|. Take A = |vQ| when Y starts non-negative and A = |vI|
@@ -319,33 +327,45 @@ module cpr_pilot (
   logic [11:0]        gain_total;           // c0 + c1 + c2 + c3
   logic signed [13:0] gain_slope_sum;       // -3 c0 - c1 + c2
   logic signed [13:0] gain_term;
+  logic [17:0]        theta_base;
+  logic [17:0]        theta_step;
+  logic [17:0]        theta_extra;
 
   assign gain_term = $signed({4'd0, gain});
+
+  // The theta sum takes 4, 3, 2 or 1 times delta as one three-input add, with the selects decoded ahead
+  assign theta_base = number_first ? 18'd0 : theta_sum;
+  assign theta_extra = number_second ? 18'(delta) : 18'd0;
+
+  always_comb
+    if (number_first)
+      theta_step = {delta, 2'd0};
+    else if (number_last)
+      theta_step = 18'(delta);
+    else
+      theta_step = {delta[15], delta, 1'b0};
 
   always_ff @(posedge clk)
     if (stage_valid[6]) begin
       phase_previous <= (number == 2'd0) ? delta : phase_previous + delta;
+      theta_sum <= theta_base + theta_step + theta_extra;
       case (number)
         2'd0: begin
-          theta_sum <= {delta, 2'd0};
           slope_sum <= '0;
           gain_total <= {2'd0, gain};
           gain_slope_sum <= -3 * gain_term;
         end
         2'd1: begin
-          theta_sum <= theta_sum + 18'(3 * delta);
           slope_sum <= 19'(3 * delta);
           gain_total <= gain_total + {2'd0, gain};
           gain_slope_sum <= gain_slope_sum - gain_term;
         end
         2'd2: begin
-          theta_sum <= theta_sum + 18'(2 * delta);
           slope_sum <= slope_sum + 19'(4 * delta);
           gain_total <= gain_total + {2'd0, gain};
           gain_slope_sum <= gain_slope_sum + gain_term;
         end
         default: begin
-          theta_sum <= theta_sum + 18'(delta);
           gain_total <= gain_total + {2'd0, gain};
         end
       endcase
