@@ -1,0 +1,93 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeram_32x46
+set macro_lef $platform_dir/lef/$macro_master.lef
+
+# Only the slow corner is read, since hold is repaired once the clock tree is built.
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+lappend liberty_files $platform_dir/lib/NLDM/$macro_master.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set thread_count 4
+
+# FLOORPLAN
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_utilization 0.56
+set die_aspect {3 2}                    ;# width to height
+set core_margin 2.16                    ;# die edge to core, every side
+
+# Macro origins sit on 2.16 um, the common multiple of the row height and the M4 pitch, so the
+# macro's M4 pins stay on routing tracks in either orientation.
+set macro_grid 2.16
+set macro_row_pitch 12.96               ;# 11.2 um macro plus a gap closed by the halo
+set macro_channel 14.04                 ;# between the two columns
+set macro_west_space 19.44              ;# room for framing and the pilot unit west of the cluster
+set macro_halo 1.08                     ;# rows cut back from every macro edge
+set macro_bank_pattern {bank\\?\[(\d+)\\?\]\.u_bank_([ab])\.}   ;# bank index and side A or B
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+set pin_edges {
+  sym_* west  core_clk west  axi_clk west  *_rst_n west  scan_en west  scan_in* west
+  llr_* east  scan_out* east
+  s_axi_* south  ts_in_* south
+  m_axi_* north  ts_out_* north
+}
+set pin_layer_side M4                   ;# west and east edges
+set pin_layer_end M5                    ;# north and south edges
+set pin_length 0.288
+set pin_pitch_sym 0.384
+set pin_pitch_llr 0.288
+set pin_pitch_control 0.768
+set pin_pitch_end 0.24
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+set strap_macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+
+# Via arrays between M6 and M7 need the wider cut pitch, else the V6 spacing rule fails at sign-off.
+set cut_pitch_m6_m7 {0.34 0.08}
+set supply_pin_layer M7
+
+# PLACEMENT
+set place_density 0.68
+set band_north_share 0.60               ;# height share of the north band east of the cluster
+set band_north_cells {*u_pass1_* *u_line1* *u_error* *u_accum* *u_fit* *u_lzd*}
+set band_south_cells {*u_pass2_* *u_llr_out*}
+set channel_cells {*u_bank_read*}
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# SCAN
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_chain_spread 0.10              ;# longest over shortest chain of one domain, less one
+set scan_column_width 10.0              ;# a chain snakes through its strip in columns this wide
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set allowed_signal_layers {M1 M2 M3 M4 M5 M6 M7}
