@@ -88,8 +88,7 @@ module cpr_frame (
   assign write_word = word;
 
   always_ff @(posedge clk)
-    if (accept)
-      write_data <= port_data;
+    write_data <= port_data;
 
   // PILOT TAP
   assign pilot_valid = accept & (word[2:0] == 3'd0);
