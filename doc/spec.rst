@@ -132,7 +132,7 @@ arrive every 32 cycles.
      - pilot unit takes words 0, 8, 16 and 24
    * - 1 to 32
      - written, one word a cycle
-     - initial line and configuration into the bank's registers at the end of cycle 32
+     - initial line and configuration into the first-pass slot registers at the end of cycle 32
    * - 33 to 64
      - first-pass reads
      - first pass derotates, demaps and weights
@@ -155,8 +155,33 @@ Fit slot
 
 Word 31 is in the first-pass read register in cycle 66. The derotation, demapping, error and accumulation of that word,
 then the whole fit, must end by cycle 96, which leaves 30 cycles for the first-pass depth P1 (from the read register to
-the closed sums) and the fit depth F together. The pipeline uses P1 = 15 and F = 14. The fit has a fixed depth, so its
-worst case is its only case. The limits run of the bench fits blocks whose weights are all at full scale.
+the closed sums) and the fit depth F together. The pipeline uses all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Depth (cycles)
+     - Word 31 leaves in cycle
+   * - rotator
+     - 5
+     - 71
+   * - demapper
+     - 4
+     - 75
+   * - error unit
+     - 3
+     - 78
+   * - accumulator, sums closed
+     - 4
+     - 82
+   * - fitter, refined line valid
+     - 14
+     - 96
+
+So P1 = 16 and F = 14, and the refined line is registered at the edge that ends cycle 96 with no cycle to spare. The fit
+has a fixed depth, so its worst case is its only case. The limits run of the bench fits blocks whose weights are all at
+full scale and checks their LLRs.
 
 Pilot line
 ~~~~~~~~~~
@@ -177,9 +202,11 @@ Configuration
 
 Software writes the staging registers and then sets the commit bit, which copies the whole staging set into the active
 set at once. A block captures the active set in its cycle 0, the pilot unit works from that capture, and the capture
-moves into the bank's configuration register at the end of cycle 32. Each pass loads it together with word 0, and every
-stage uses the configuration of the word it holds, so both passes of a block use the same priors even when the next
-block's words follow directly.
+moves into the first-pass slot register at the end of cycle 32. Blocks start at least 32 cycles apart, so the lines and
+the configuration follow the block through three slot registers (loaded at cycles 32 and 64, with the refined line, and
+at cycle 96) instead of a copy for each bank. Each pass loads the configuration together with word 0, and every stage
+uses the configuration of the word it holds, so both passes of a block use the same priors even when the next block's
+words follow directly.
 
 Memories
 --------
@@ -205,7 +232,7 @@ Units
    * - ``cpr_pilot``
      - pilot demodulation, CORDIC angle and magnitude, unwrap, closed-form initial line
    * - ``cpr_sched``
-     - bank rotation, slot timers, addresses, per-bank lines and configuration
+     - bank rotation, slot timers, addresses, slot registers for lines and configuration
    * - ``cpr_sram_32x46``
      - wrapper of one ``fakeram_32x46`` (8 instances)
    * - ``cpr_bank_read``
@@ -289,8 +316,18 @@ Floorplan
 
 The outline is 3:2, wide by tall. Starting utilization is 56%, counted on the netlist after its flops are swapped for
 scan flops, with macros and taps. The first estimate, about 52,000 cells of 0.115 um\ :sup:`2` and 545 um\ :sup:`2` of
-SRAM, gives a core of about 11,650 um\ :sup:`2`, or 132 by 88 um. Trial placement measures the real figure, and the
-outline is fixed at RTL freeze.
+SRAM, gave a core of about 11,650 um\ :sup:`2`, or 132 by 88 um.
+
+Trial synthesis at four lanes gave about 97,000 cells and 13,600 registers (runs r01 and r02), twice the estimate. The
+demappers (eight instances, about 36,000 cells together), the rotators (about 18,000) and the fitter (about 15,000) take
+most of it, and none of their function can be cut. The planned size is therefore corrected to about 100,000 cells, and the
+outline is sized from the measured area:
+
+* cell area with SRAMs about 13,900 um\ :sup:`2`, plus about 1,000 um\ :sup:`2` for the scan swap (0.073 um\ :sup:`2`
+  for each of about 13,600 flops) and the taps,
+* a core of about 26,660 um\ :sup:`2` at 56%, or 201.1 by 132.6 um, inside a die of 205.4 by 136.9 um with a 2.16 um margin.
+
+The outline is fixed at RTL freeze.
 
 * The eight macros (6.08 by 11.2 um) form one cluster at the west-center in two columns of four. The columns face each
   other across a 12 to 16 um channel, the west column mirrored so that all pins face the channel. The channel holds the
