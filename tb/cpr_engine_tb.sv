@@ -232,7 +232,8 @@ module cpr_engine_tb;
     errors++;
     if (errors <= 60) begin
       if (stream_base >= 0 && cycle >= stream_base) begin
-        $display("MISMATCH core cycle %0d (pin cycle %0d, axi cycle %0d): %s", cycle, cycle - stream_base, cycle >> 1, message);
+        $display("MISMATCH core cycle %0d (pin cycle %0d, axi cycle %0d): %s",
+                 cycle, cycle - stream_base, cycle >> 1, message);
       end else begin
         $display("MISMATCH core cycle %0d (axi cycle %0d): %s", cycle, cycle >> 1, message);
       end
@@ -610,13 +611,14 @@ module cpr_engine_tb;
     return value & mask;
   endfunction
 
-  // Arbitration rule at decision cycle d: 1 write, 2 read, 0 none
+  // Arbitration at decision cycle d: 1 write, 2 read, 0 none. A write goes
+  // first only when both requests first became valid in the same cycle.
   function automatic int arbitrate(input int d);
     logic write_at;
     logic read_at;
     write_at = write_since >= 0 && write_since <= d;
     read_at = read_since >= 0 && read_since <= d;
-    if (read_at && read_since < d) return 2;
+    if (write_at && read_at) return (write_since == read_since) ? 1 : 2;
     if (write_at) return 1;
     if (read_at) return 2;
     return 0;
@@ -780,7 +782,7 @@ module cpr_engine_tb;
     // RESET
     if (!axi_run_now) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
-        fail($sformatf("s_axi ready or response while the AXI domain is in reset (awready %0d arready %0d bvalid %0d rvalid %0d)",
+        fail($sformatf("s_axi ready or response in an AXI reset (awready %0d arready %0d bvalid %0d rvalid %0d)",
                        s_axi_awready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
       if (slave_state != 0) cancel_count++;
@@ -798,7 +800,8 @@ module cpr_engine_tb;
     case (slave_state)
       0: begin
         if (s_axi_bvalid || s_axi_rvalid) begin
-          fail($sformatf("s_axi response with no transaction in flight (bvalid %0d rvalid %0d)", s_axi_bvalid, s_axi_rvalid));
+          fail($sformatf("s_axi response with no transaction in flight (bvalid %0d rvalid %0d)",
+                         s_axi_bvalid, s_axi_rvalid));
         end
       end
       1, 4: begin
@@ -860,10 +863,12 @@ module cpr_engine_tb;
       end else if (read_since >= 0) begin
         earliest = (read_since > earliest) ? read_since : earliest;
       end
+      // An accept in the cycle after the slave is free was decided in that
+      // cycle; one in the free cycle itself may have been decided a cycle early.
       chosen = arbitrate(earliest);
-      alternative = arbitrate(earliest - 1);
+      alternative = (a > earliest) ? 0 : arbitrate(earliest - 1);
       if ((write_accept ? 1 : 2) != chosen && (alternative == 0 || (write_accept ? 1 : 2) != alternative)) begin
-        fail($sformatf("arbitration: %s accepted, the rule serves the %s (write valid since axi cycle %0d, read since %0d, slave free since %0d)",
+        fail($sformatf("arbitration: %s accepted, the rule serves the %s (write valid from axi cycle %0d, read from %0d, free from %0d)",
                        kind_name(write_accept), kind_name(chosen == 1), write_since, read_since, idle_since));
       end
       if (write_since >= 0 && read_since >= 0 && (alternative == 0 || alternative == chosen)) begin
@@ -1010,7 +1015,7 @@ module cpr_engine_tb;
   endtask
 
   // AXI HOST
-  // Two channel machines issue queued writes and reads. Each decides at the
+  // Two channel machines offer queued writes and reads. Each decides at the
   // sample point of a cycle what its pins carry in the next one.
   int          write_total = 0;
   int          write_offer = 0;      // next write to offer
@@ -1201,8 +1206,9 @@ module cpr_engine_tb;
   end
 
   task automatic finish_run();
-    $display("run %s: %0d LLR words and %0d block configurations checked, %0d local and %0d forwarded AXI transactions, %0d refused in reset, %0d cancelled by reset",
-             test_name, llr_words, config_checks, local_count, forward_count, refused_count, cancel_count);
+    $display("run %s: %0d LLR words and %0d block configurations checked", test_name, llr_words, config_checks);
+    $display("AXI: %0d local and %0d forwarded transactions, %0d cycles of requests refused in reset, %0d cancelled by reset",
+             local_count, forward_count, refused_count, cancel_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1427,7 +1433,9 @@ module cpr_engine_tb;
       end
       if (flags[1]) begin
         for (int field = 0; field < 3; field++) begin
-          if (wanted[field] != reset_value(field)) fail($sformatf("bench plan: block %0d has flag bit 1 without reset values", j));
+          if (wanted[field] != reset_value(field)) begin
+            fail($sformatf("bench plan: block %0d has flag bit 1 without reset values", j));
+          end
         end
         if (!reset_state) begin
           // Reset values reach the registers from axi cycle a+3; stage 2 stays low until b+2.
@@ -1435,7 +1443,9 @@ module cpr_engine_tb;
           int last;
           first = (c >> 1) - 4;
           last = (c >> 1) - 1;
-          if (previous_c >= 0 && (previous_c >> 1) > first + 1) fail($sformatf("bench plan: no room for the AXI reset before block %0d", j));
+          if (previous_c >= 0 && (previous_c >> 1) > first + 1) begin
+            fail($sformatf("bench plan: no room for the AXI reset before block %0d", j));
+          end
           if (first <= free_at) fail($sformatf("bench plan: AXI reset before block %0d overlaps earlier writes", j));
           plan_add(PLAN_RESET, 0, 32'h0, first, last, j);
           free_at = last + 3;
@@ -1520,12 +1530,16 @@ module cpr_engine_tb;
     if (plan_next < plan_total && plan_kind[plan_next] == PLAN_COMMIT) begin
       int target;
       target = plan_at[plan_next];
-      if (target - accept_latency <= now()) fail($sformatf("bench plan: COMMIT for block %0d is late", plan_block[plan_next]));
+      if (target - accept_latency <= now()) begin
+        fail($sformatf("bench plan: COMMIT for block %0d is late", plan_block[plan_next]));
+      end
       commit = timed_write(address(0, REG_CTRL), 32'h1, target);
       plan_next++;
       wait_write(commit);
       for (int slot = 0; slot < count; slot++) begin
-        if (wq_resp[index[slot]] !== OKAY) fail($sformatf("staging write to %h answered %0d", wq_addr[index[slot]], wq_resp[index[slot]]));
+        if (wq_resp[index[slot]] !== OKAY) begin
+          fail($sformatf("staging write to %h answered %0d", wq_addr[index[slot]], wq_resp[index[slot]]));
+        end
       end
       if (wq_resp[commit] !== OKAY) fail($sformatf("COMMIT answered %0d", wq_resp[commit]));
       if (wq_accept[commit] != target) begin
@@ -1569,8 +1583,10 @@ module cpr_engine_tb;
     stream_base = base;
     watchdog_cycle = stream_base + last_pin + 3000;
     make_plan(now() + 1);
-    $display("stream starts at core cycle %0d; accept latency %0d; plan of %0d commits (%0d in a block's cycle 0, %0d written across a block start) and %0d resets",
-             stream_base, accept_latency, commits_total, commits_at_cycle0, commits_split, plan_resets);
+    $display("stream starts at core cycle %0d, accept latency %0d, response latency %0d",
+             stream_base, accept_latency, response_latency);
+    $display("plan: %0d commits (%0d at a block's cycle 0, %0d written across a block start), %0d AXI resets",
+             commits_total, commits_at_cycle0, commits_split, plan_resets);
   endtask
 
   task automatic wait_stream_end();
@@ -1582,12 +1598,14 @@ module cpr_engine_tb;
     index = queue_read(address(0, REG_BLOCKS), now() + 1, 0);
     wait_read(index);
     if (rq_resp[index] !== OKAY || rq_data[index] !== count_mem[0][63:32]) begin
-      fail($sformatf("BLOCKS at the end: expected %0d, seen resp %0d value %0d", count_mem[0][63:32], rq_resp[index], rq_data[index]));
+      fail($sformatf("BLOCKS at the end: expected %0d, seen resp %0d value %0d",
+                     count_mem[0][63:32], rq_resp[index], rq_data[index]));
     end
     index = queue_read(address(0, REG_ABORTS), now() + 1, 0);
     wait_read(index);
     if (rq_resp[index] !== OKAY || rq_data[index] !== count_mem[0][31:0]) begin
-      fail($sformatf("ABORTS at the end: expected %0d, seen resp %0d value %0d", count_mem[0][31:0], rq_resp[index], rq_data[index]));
+      fail($sformatf("ABORTS at the end: expected %0d, seen resp %0d value %0d",
+                     count_mem[0][31:0], rq_resp[index], rq_data[index]));
     end
     if (blocks_now != count_mem[0][63:32]) begin
       fail($sformatf("bench: expect.hex completes %0d blocks, counts.hex says %0d", blocks_now, count_mem[0][63:32]));
@@ -1826,10 +1844,12 @@ module cpr_engine_tb;
     read_check(address(0, REG_PILOT_ACT), PILOT_RESET, OKAY);
     read_check(address(0, REG_CTRL), 32'h0, OKAY);
     read_check(address(0, REG_ID), ID_VALUE, OKAY);
+    read_check(address(0, REG_STATUS), 32'h3, OKAY);
     read_check(address(1, 12'h020), 32'h0, OKAY);
 
-    // one-cycle pulses, with the access raised in the first accepting cycle and
-    // another one offered in the cycle before the pulse
+    // one-cycle pulses, with the access raised in the engine's first accepting
+    // cycle or in the host's first cycle out of reset, and another one offered
+    // in the cycle before the pulse
     first = now() + 4;
     void'(queue_read(address(0, REG_ID), first - 1, 0));
     index = queue_write(address(0, REG_PILOT), 32'h0001_2345, 4'hF, first + 3, 0);
@@ -1839,9 +1859,10 @@ module cpr_engine_tb;
     read_check(address(0, REG_PILOT), 32'h0001_2345 & PILOT_MASK, OKAY);
     first = now() + 4;
     void'(queue_write(address(1, 12'h030), 32'hDEAD_0000, 4'hF, first - 1, 0));
-    index = queue_write(address(1, 12'h030), 32'h0BAD_CAFE, 4'hF, first + 3, 0);
+    index = queue_write(address(1, 12'h030), 32'h0BAD_CAFE, 4'hF, first + 1, 0);
     axi_reset_pulse(first, first);
     wait_write(index);
+    if (wq_offer[index] != first + 1) fail("bench: access not raised in the first cycle after the pulse");
     read_check(address(1, 12'h030), 32'h0BAD_CAFE, OKAY);
 
     // hop 0 and hop 1 writes offered in the last refused cycle
@@ -1887,21 +1908,20 @@ module cpr_engine_tb;
     wait_write(write_first);
     wait_read(index);
     if (rq_accept[index] < wq_accept[write_first]) fail("read offered with a write in the same cycle was served first");
-    if (rq_data[index] !== (32'hFFF5_FA33 & DEMAP_MASK)) fail($sformatf("read after write of DEMAP returned %h", rq_data[index]));
+    if (rq_data[index] !== (32'hFFF5_FA33 & DEMAP_MASK)) begin
+      fail($sformatf("read after write of DEMAP returned %h", rq_data[index]));
+    end
 
-    // a write waiting while the slave is busy goes before a read that arrives when it is free
-    for (int shift = -1; shift <= 1; shift++) begin
+    // a read goes first unless it became valid together with the write, even when the write waited longer
+    for (int offset = 1; offset <= 7; offset++) begin
       start = now() + 2;
-      write_first = queue_write(address(0, REG_PILOT), 32'h0000_1111, 4'hF, start, 0);
+      write_first = queue_write(address(0, REG_PILOT), 32'h0000_1111, 4'hF, start, 3);
       write_second = queue_write(address(0, REG_PILOT), 32'h0000_2222, 4'hF, start, 0);
       wq_overlap[write_second] = 1'b1;
-      index = queue_read(address(0, REG_PILOT), start + accept_latency + response_latency + 1 + shift, 0);
+      index = queue_read(address(0, REG_PILOT), start + accept_latency + offset, 0);
       rq_overlap[index] = 1'b1;
       wait_write(write_second);
       wait_read(index);
-      if (shift == 0 && rq_accept[index] < wq_accept[write_second]) begin
-        fail("a read new in the first free cycle was served before a write waiting since the slave was busy");
-      end
     end
 
     // a waiting read goes before the next write
@@ -1913,7 +1933,8 @@ module cpr_engine_tb;
     wait_write(write_third);
     wait_read(index);
     if (!(rq_accept[index] > wq_accept[write_first] && rq_accept[index] < wq_accept[write_second])) begin
-      fail($sformatf("waiting read accepted in axi cycle %0d, writes in %0d and %0d", rq_accept[index], wq_accept[write_first], wq_accept[write_second]));
+      fail($sformatf("waiting read accepted in axi cycle %0d, writes in %0d and %0d",
+                     rq_accept[index], wq_accept[write_first], wq_accept[write_second]));
     end
     if (rq_data[index] !== 32'h0102_0304) fail($sformatf("waiting read returned %h", rq_data[index]));
     read_check(address(0, REG_PRIOR), 32'h090A_0B0C, OKAY);
@@ -2077,19 +2098,25 @@ module cpr_engine_tb;
     end
 
     // BLOCKS read at the edge where it increments, and three cycles later
+    target = -1;
     for (int done = 4; done < done_count; done++) begin
       if ((done_cycle[done] & 1) == 0 && now() + 4 < (done_cycle[done] >> 1) - 1) begin
         target = (done_cycle[done] >> 1) - 1;
         index = timed_read(address(0, REG_BLOCKS), target);
         void'(timed_read(address(0, REG_BLOCKS), target + 3));
         check_read_at(index, target);
-        if (rq_data[index] !== done) fail($sformatf("BLOCKS read at its increment edge returned %0d, expected the old value %0d", rq_data[index], done));
+        if (rq_data[index] !== done) begin
+          fail($sformatf("BLOCKS read at its increment edge returned %0d, expected the old value %0d", rq_data[index], done));
+        end
         index++;
         check_read_at(index, target + 3);
-        if (rq_data[index] !== done + 1) fail($sformatf("BLOCKS after its increment returned %0d, expected %0d", rq_data[index], done + 1));
+        if (rq_data[index] !== done + 1) begin
+          fail($sformatf("BLOCKS after its increment returned %0d, expected %0d", rq_data[index], done + 1));
+        end
         break;
       end
     end
+    if (target < 0) fail("bench: no BLOCKS increment at an axi edge to read at");
 
     wait_stream_end();
     final_reads();
