@@ -91,8 +91,8 @@ module cpr_error #(
   logic [1:0]         index_q;
   logic [12:0]        phase_scale;
   logic [15:0]        gain_scale;
-  logic signed [12:0] cross_1;
-  logic signed [12:0] dot_1;
+  logic signed [12:0] cross_1 [2];   // one copy for each half of the scaling product
+  logic signed [12:0] dot_1 [2];
   logic [12:0]        phase_scale_1;
   logic [15:0]        gain_scale_1;
   logic [5:0]         weight_1;
@@ -118,8 +118,10 @@ module cpr_error #(
   assign wide_decision_q = {{9{decision_q[3]}}, decision_q};
 
   always_ff @(posedge clk) begin
-    cross_1 <= wide_q * wide_decision_i - wide_i * wide_decision_q;
-    dot_1 <= wide_i * wide_decision_i + wide_q * wide_decision_q;
+    cross_1[0] <= wide_q * wide_decision_i - wide_i * wide_decision_q;
+    cross_1[1] <= wide_q * wide_decision_i - wide_i * wide_decision_q;
+    dot_1[0] <= wide_i * wide_decision_i + wide_q * wide_decision_q;
+    dot_1[1] <= wide_i * wide_decision_i + wide_q * wide_decision_q;
     phase_scale_1 <= phase_scale;
     gain_scale_1 <= gain_scale;
     weight_1 <= weight_now;
@@ -135,12 +137,12 @@ module cpr_error #(
   logic [5:0]         weight_2;
 
   always_ff @(posedge clk) begin
-    phase_high_2 <= 20'(cross_1) * $signed({13'd0, phase_scale_1[12:6]});
-    phase_low_2 <= 19'(cross_1) * $signed({13'd0, phase_scale_1[5:0]});
-    gain_high_2 <= 22'(dot_1) * $signed({14'd0, gain_scale_1[15:8]});
-    gain_low_2 <= 22'(dot_1) * $signed({14'd0, gain_scale_1[7:0]});
-    phase_negative_2 <= cross_1[12];
-    gain_negative_2 <= dot_1[12];
+    phase_high_2 <= 20'(cross_1[1]) * $signed({13'd0, phase_scale_1[12:6]});
+    phase_low_2 <= 19'(cross_1[0]) * $signed({13'd0, phase_scale_1[5:0]});
+    gain_high_2 <= 22'(dot_1[1]) * $signed({14'd0, gain_scale_1[15:8]});
+    gain_low_2 <= 22'(dot_1[0]) * $signed({14'd0, gain_scale_1[7:0]});
+    phase_negative_2 <= cross_1[0][12];
+    gain_negative_2 <= dot_1[0][12];
     weight_2 <= weight_1;
   end
 

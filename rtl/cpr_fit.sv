@@ -259,9 +259,6 @@ module cpr_fit (
     if (difference_load[0])
       determinant <= difference_next[39:0];
 
-  assign round_phase = 70'd1 << (6'd50 - leading_zeros);
-  assign overflow_mask = ~((75'd1 << (7'd70 - 7'(leading_zeros))) - 75'd1);
-
   cpr_lzd #(
     .WIDTH (40)
   ) u_lzd (
@@ -275,10 +272,14 @@ module cpr_fit (
       singular <= determinant == 40'd0;
     end
 
+  // The rounding constant and the overflow mask are decoded once from the leading zeros and held, so the
+  // decoders stay off the final add and the saturation.
   always_ff @(posedge clk)
     if (step[3]) begin
       divisor <= 16'((determinant << leading_zeros) >> 24);
       shift_phase <= 6'd51 - leading_zeros;
+      round_phase <= 70'd1 << (6'd50 - leading_zeros);
+      overflow_mask <= ~((75'd1 << (7'd70 - 7'(leading_zeros))) - 75'd1);
     end
 
   // RECIPROCAL

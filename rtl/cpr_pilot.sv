@@ -281,42 +281,41 @@ module cpr_pilot (
   end
 
   // STAGE 6: PHASE STEP AND PILOT GAIN
-  // Below 2048 the exponent is left at 0 and any mantissa will do, because every entry is above 1023 and clamps.
-  logic [4:0]  mantissa;
-  logic [2:0]  exponent;                    // e - 10, or 0
-  logic [11:0] recip;
-  logic [11:0] recip_shifted;
+  // The reciprocal is read for every exponent at once and the leading one of the magnitude picks the clamped
+  // result, so the priority decode runs beside the table. Below 2048 the exponent is 0 and the mantissa of
+  // exponent 1 is used.
+  logic [11:0] recip [1:4];
+  logic [9:0]  clamped [0:4];
 
-  always_comb begin
-    exponent = 3'd1;
-    mantissa = magnitude[10:6];
-    if (magnitude[14]) begin
-      exponent = 3'd4;
-      mantissa = magnitude[13:9];
-    end else if (magnitude[13]) begin
-      exponent = 3'd3;
-      mantissa = magnitude[12:8];
-    end else if (magnitude[12]) begin
-      exponent = 3'd2;
-      mantissa = magnitude[11:7];
-    end else if (!magnitude[11]) begin
-      exponent = 3'd0;
-    end
+  for (genvar e = 1; e <= 4; e++) begin : g_recip
+    logic [11:0] shifted;
+
+    cpr_pilot_recip_rom u_recip_rom (
+      .index (magnitude[e + 9 -: 5]),
+      .value (recip[e])
+    );
+
+    assign shifted = recip[e] >> e;
+    assign clamped[e] = (shifted[11:10] != 2'd0) ? 10'd1023 : shifted[9:0];
   end
 
-  cpr_pilot_recip_rom u_recip_rom (
-    .index (mantissa),
-    .value (recip)
-  );
-
-  assign recip_shifted = recip >> exponent;
+  assign clamped[0] = (recip[1][11:10] != 2'd0) ? 10'd1023 : recip[1][9:0];
 
   logic signed [15:0] delta;                // phi step from the previous pilot, or phi0
   logic [9:0]         gain;
 
   always_ff @(posedge clk) begin
     delta <= step_stage5 + angle_steps(direction_stage5, 8, 4);
-    gain <= (recip_shifted[11:10] != 2'd0) ? 10'd1023 : recip_shifted[9:0];
+    if (magnitude[14])
+      gain <= clamped[4];
+    else if (magnitude[13])
+      gain <= clamped[3];
+    else if (magnitude[12])
+      gain <= clamped[2];
+    else if (magnitude[11])
+      gain <= clamped[1];
+    else
+      gain <= clamped[0];
   end
 
   // STAGE 7: UNWRAP AND SUMS

@@ -106,12 +106,14 @@ module cpr_rotate (
   // STAGE 3: COMPLEX SUMS
   logic signed [17:0] product_i_3;
   logic signed [17:0] product_q_3;
-  logic [9:0]         gain_3;
+  logic [9:0]         gain_i_3;     // one copy for each gain product
+  logic [9:0]         gain_q_3;
 
   always_ff @(posedge clk) begin
     product_i_3 <= term_ii_2 + term_iq_2;
     product_q_3 <= term_qq_2 + term_qi_2;
-    gain_3 <= gain_2;
+    gain_i_3 <= gain_2;
+    gain_q_3 <= gain_2;
   end
 
   // STAGE 4: GAIN PRODUCTS
@@ -119,8 +121,8 @@ module cpr_rotate (
   logic signed [27:0] scaled_q_4;
 
   always_ff @(posedge clk) begin
-    scaled_i_4 <= product_i_3 * $signed({1'b0, gain_3});
-    scaled_q_4 <= product_q_3 * $signed({1'b0, gain_3});
+    scaled_i_4 <= product_i_3 * $signed({1'b0, gain_i_3});
+    scaled_q_4 <= product_q_3 * $signed({1'b0, gain_q_3});
   end
 
   // STAGE 5: ROUNDING AND SATURATION
