@@ -1,0 +1,25 @@
+include = "signoff/cpr_engine.limits.toml"
+design = "designs/cpr_engine.json"
+
+[files]
+synth = "build/cpr_engine/synth/cpr_engine.v"
+def = "build/pnr/cpr_engine/7_final.def"
+gds = "build/pnr/cpr_engine/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and the RTL leaves scan_in unread and scan_out at 0"

@@ -1,0 +1,31 @@
+include = "signoff/cpr_pair.limits.toml"
+design = "designs/cpr_pair.json"
+
+[files]
+synth = "build/cpr_pair/synth/cpr_pair.v"
+def = "build/pair/6_final.def"
+gds = "build/pair/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_pair_shift.sdc"]
+
+[[macro]]
+name = "cpr_engine"
+lef = "build/pnr/cpr_engine/views/cpr_engine.lef"
+gds = "build/pnr/cpr_engine/7_final.gds"
+lib = { slow = "build/pnr/cpr_engine/views/cpr_engine_SS.lib", typical = "build/pnr/cpr_engine/views/cpr_engine_TT.lib", fast = "build/pnr/cpr_engine/views/cpr_engine_FF.lib" }
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["c*_scan_in*", "c*_scan_out*"]
+stage = "layout"
+reason = "the engines' scan chains are stitched inside each engine after its global placement, and its RTL leaves scan_in unread and scan_out at 0"
