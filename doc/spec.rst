@@ -83,7 +83,7 @@ levels, plus the prior's cost.
   A positive LLR favours 0.
 * Output LLR: sat(rnd(raw, ``llr_shift``), -15, 15).
 * Decision: the level of smallest metric, the lowest index on a tie.
-* Margin: the smallest |raw LLR| of the dimension. The symbol's reliability is the smaller margin of I and Q, and its
+* Margin: the smallest magnitude of the raw LLRs of the dimension. The symbol's reliability is the smaller margin of I and Q, and its
   weight is min(15, reliability >> ``rel_shift``).
 
 Error unit
