@@ -22,6 +22,7 @@ define synthesize
 endef
 
 # EQUIVALENCE
+EQUIVALENCE_INPUTS := tools/eqcheck_job.yaml tools/hide_ports.py tools/tools.mk
 EQ_BUDGET_S ?= 1800
 EQ_CLOCKS := 'core_clk', 'axi_clk'
 EQ_CONSTANTS := scan_en: 0
