@@ -1,0 +1,174 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+THREADS ?= 4
+
+include tools/tools.mk
+
+# DESIGN
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ENGINE_RTL := $(call design_files,designs/cpr_engine.json)
+PAIR_RTL := $(call design_files,designs/cpr_pair.json)
+ENGINE_FUNC_SDC := constraints/cpr_engine_func.sdc
+PAIR_FUNC_SDC := constraints/cpr_pair_func.sdc
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+
+# The first library sets the units and the SRAM view is in ns, so RVT leads and the SRAM comes last.
+SYNTH_LIBS := $(call ss_libs,RVT) $(call ss_libs,LVT) $(call ss_libs,SLVT) $(LIB_DIR)/fakeram_32x46.lib
+
+# DFFHQx4 has no scan twin, and scan flops are swapped in by the flow.
+SYNTH_DONT_USE := DFFHQx4_ASAP7_75t_* SDF* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and settings and is rewritten only when that hash changes, so a stage reruns
+# on new content and never on a date alone. Inputs are the stamp's prerequisites.
+define stamp
+@mkdir -p $(@D)
+@sum=$$( { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR := build/cpr_engine/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/cpr_engine.v
+PAIR_SYNTH_DIR := build/cpr_pair/synth
+PAIR_NETLIST := $(PAIR_SYNTH_DIR)/cpr_pair.v
+
+$(SYNTH_DIR)/inputs.sha256: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,cpr_engine,$(ENGINE_FUNC_SDC),$(SYNTH_DIR),$(ENGINE_RTL),)
+	@cat $(SYNTH_DIR)/flavours.tsv
+
+# The engine is a hardened block at the pair, so the pair's netlist holds it as an instance.
+$(PAIR_SYNTH_DIR)/inputs.sha256: $(PAIR_RTL) $(PAIR_FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(PAIR_NETLIST): $(PAIR_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,cpr_pair,$(PAIR_FUNC_SDC),$(PAIR_SYNTH_DIR),$(PAIR_RTL),cpr_engine)
+
+.PHONY: synth synth-pair
+synth: $(SYNTH_NETLIST)
+synth-pair: $(PAIR_NETLIST)
+
+# LAYOUT
+NETLIST := $(SYNTH_NETLIST)
+SDC := $(ENGINE_FUNC_SDC)
+include flow/flow.mk
+PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
+PLACED_NETLIST ?= $(PNR_RESULTS)/3_place.v
+
+# The placement step writes its DEF and netlist beside the database.
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_RESULTS)/3_place.odb ;
+
+include flow/pair/pair.mk
+
+# OWN CHECKS
+include scripts/checks.mk
+include scripts/metrics.mk
+
+# EQUIVALENCE
+EQ_DIR := build/cpr_engine/equivalence
+
+$(EQ_DIR)/synth.sha256: $(SYNTH_NETLIST) $(ENGINE_RTL) $(EQUIVALENCE_INPUTS) FORCE
+	$(call stamp,$(SYNTH_LIBS))
+
+$(EQ_DIR)/synth.passed: $(EQ_DIR)/synth.sha256
+	$(call equivalence,cpr_engine,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR)/synth,$(ENGINE_RTL))
+	@cp $< $@
+
+$(EQ_DIR)/place.sha256: $(PLACED_NETLIST) $(ENGINE_RTL) $(EQUIVALENCE_INPUTS) FORCE
+	$(call stamp,$(SYNTH_LIBS))
+
+$(EQ_DIR)/place.passed: $(EQ_DIR)/place.sha256 $(SYNTH_NETLIST)
+	$(call equivalence,cpr_engine,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR)/place,$(ENGINE_RTL))
+	@cp $< $@
+
+.PHONY: equivalence equivalence-synth equivalence-place
+equivalence: equivalence-synth equivalence-place
+equivalence-synth: $(EQ_DIR)/synth.passed
+equivalence-place: $(EQ_DIR)/place.passed
+
+# HAND-OFF
+# The views for chip integration, under the names the chip team uses. The pin order is the LEF's.
+HANDOFF_DIR := build/handoff/cpr_engine
+
+.PHONY: handoff
+handoff: gds views
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_RESULTS)/7_final.gds $(HANDOFF_DIR)/cpr_engine.gds
+	cp $(PNR_RESULTS)/7_final.v $(HANDOFF_DIR)/cpr_engine.v
+	cp $(PNR_RESULTS)/7_final.spef $(HANDOFF_DIR)/cpr_engine.spef
+	cp $(VIEWS) $(HANDOFF_DIR)/
+	cp constraints/cpr_engine_func.sdc constraints/cpr_engine_shift.sdc $(HANDOFF_DIR)/
+
+# STEP LISTS
+# $(call run_steps,TARGETS,NAME) runs every target even after a failure, so one run shows all that is broken, and
+# ends on a count line.
+define run_steps
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+	echo "=== $$step"; start=$$SECONDS; \
+	if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+	echo "=== $$step $$result in $$((SECONDS - start)) s"; \
+done; \
+[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+echo "$(2): $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+# SIGN-OFF
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: bench bench-mutants bench-pair early early-engine early-pair signoff signoff-engine signoff-pair
+bench:
+	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench --out build/signoff/bench
+
+bench-mutants:
+	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+bench-pair:
+	$(SIGNOFF) signoff/cpr_pair.toml --only lock,design,bench --out build/signoff/bench_pair
+
+early: early-engine early-pair
+
+early-engine: $(PLACED_DEF)
+	$(SIGNOFF) signoff/cpr_engine.toml --early $(PLACED_DEF)
+
+early-pair: $(PAIR_NETLIST)
+	$(SIGNOFF) signoff/cpr_pair.toml --early $(PAIR_NETLIST)
+
+signoff-engine: gds views
+	$(SIGNOFF) signoff/cpr_engine.toml
+
+# The pair's level check needs the engine's run to have passed on the same GDS.
+signoff-pair: pair-gds
+	$(SIGNOFF) signoff/cpr_pair.toml
+
+# Every level and every own check runs, so one pass lists all that is open.
+SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics
+
+signoff:
+	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := bench-mutants bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
+	fourstate fourstate-bad scan-shift scan-shift-bad
+
+.PHONY: ci
+ci:
+	@$(call run_steps,$(CI_STEPS),ci)
