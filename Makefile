@@ -114,6 +114,7 @@ handoff: gds views
 	cp $(PNR_RESULTS)/7_final.spef $(HANDOFF_DIR)/cpr_engine.spef
 	cp $(VIEWS) $(HANDOFF_DIR)/
 	cp constraints/cpr_engine_func.sdc constraints/cpr_engine_shift.sdc $(HANDOFF_DIR)/
+	python3 scripts/pin_order.py $(PNR_RESULTS)/7_final.def $(HANDOFF_DIR)/cpr_engine_pins.csv
 
 # STEP LISTS
 # $(call run_steps,TARGETS,NAME) runs every target even after a failure, so one run shows all that is broken, and
