@@ -46,7 +46,8 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=sync",
-      "+test=limits"
+      "+test=limits",
+      "+test=weights"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,7 +22,7 @@ class Channel:
     """PS-64QAM symbols through a drifting phase and gain with AWGN."""
 
     def __init__(self, rng, theta=0.1, frequency=1e-4, walk=3e-4, gain=0.95,
-                 gain_swing=0.1, gain_period=6000.0, sigma=8.0):
+                 gain_swing=0.1, gain_period=6000.0, sigma=8.0, skew=(0.0, 0.0, 0.0, 0.0)):
         self.rng = rng
         self.theta = theta             # turns
         self.frequency = frequency     # turns per symbol
@@ -31,6 +31,7 @@ class Channel:
         self.gain_swing = gain_swing
         self.gain_period = gain_period  # symbols
         self.sigma = sigma             # per dimension, in sample units
+        self.skew = np.array(skew)     # turns, added to lanes 0 to 3
         self.time = 0
 
     def advance(self, cycles):
@@ -52,7 +53,8 @@ class Channel:
         gain = self.gain + self.gain_swing * np.sin(2 * np.pi * time / self.gain_period)
         symbols = 16.0 * (levels[:, 0] + 1j * levels[:, 1])
         noise = self.sigma * (self.rng.standard_normal(count) + 1j * self.rng.standard_normal(count))
-        received = gain * symbols * np.exp(2j * np.pi * phase) + noise
+        skew = self.skew[np.arange(count) % 4]
+        received = gain * symbols * np.exp(2j * np.pi * (phase + skew)) + noise
         self.theta = phase[-1] + self.frequency
         self.time += count
         samples_i = np.clip(np.round(received.real), -128, 127).astype(int)
@@ -419,8 +421,42 @@ def short():
     return scenario
 
 
+def weights():
+    scenario = Scenario("weights", 808)
+    rng = scenario.rng
+    scenario.idle(4)
+
+    # Lane 0 is turned against the other lanes, so the fitted line follows the share of each lane in the weights.
+    def skewed():
+        return Channel(rng, theta=float(rng.random()), walk=0.0, sigma=3.0, skew=(0.012, -0.004, -0.004, -0.004))
+
+    def pattern():
+        return int(rng.integers(0, 256))
+
+    # odd scales at rel_shift 4 to 6
+    # A scale that is a multiple of 8 clears the low three bits of every metric and hides bit 2 of the reliability.
+    for scale, rel_shift, llr_shift in ((5, 4, 4), (7, 4, 5), (11, 5, 4), (13, 5, 5), (13, 6, 6), (21, 6, 6)):
+        config = make_config(scale=scale, llr_shift=llr_shift, rel_shift=rel_shift, sigma=3.0, pilot_pattern=pattern())
+        scenario.block(config, channel=skewed())
+
+    # priors that leave only levels 1 and 7
+    for scale, rel_shift, llr_shift in ((16, 6, 7), (8, 4, 6), (4, 3, 5)):
+        config = make_config(scale=scale, llr_shift=llr_shift, rel_shift=rel_shift, priors=[0, 255, 255, 0],
+                             pilot_pattern=pattern())
+        scenario.block(config, channel=skewed())
+
+    # priors that favour level 7
+    # Bit 2 then compares +7 with -7, a pair that the shaped priors never give.
+    for scale, rel_shift, llr_shift in ((8, 8, 10), (8, 7, 9), (5, 6, 8)):
+        config = make_config(scale=scale, llr_shift=llr_shift, rel_shift=rel_shift, priors=[255, 255, 255, 0],
+                             pilot_pattern=pattern())
+        scenario.block(config, channel=skewed())
+    scenario.idle(TAIL)
+    return scenario
+
+
 def main():
-    for build in (workload, gaps, config_changes, core_reset, axi_reset, limits, short):
+    for build in (workload, gaps, config_changes, core_reset, axi_reset, limits, short, weights):
         scenario = build()
         result = scenario.write()
         if scenario.name == "workload":

@@ -2137,7 +2137,7 @@ module cpr_engine_tb;
     case (test_name)
       "workload": run_workload();
       "gaps": run_gaps();
-      "config", "limits": run_config();
+      "config", "limits", "weights": run_config();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "axi": run_axi();
