@@ -1,4 +1,4 @@
-include = "signoff/cpr_pair.limits.toml"
+include = ["signoff/cpr_pair.limits.toml", "signoff/cpr_pair_power.toml"]
 design = "designs/cpr_pair.json"
 
 [files]
