@@ -13,11 +13,16 @@ FLOW_SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/scripts/common.tcl $(FLOW_SETTINGS)
 PNR_ENV = RESULTS=$(PNR_RESULTS) NETLIST=$(NETLIST) SDC=$(SDC)
 
-.PHONY: floorplan pdn place floorplan-check floorplan-check-bad place-picture pnr-clean FORCE
+.PHONY: floorplan pdn place cts route eco final gds views floorplan-check floorplan-check-bad place-picture pnr-clean FORCE
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pdn: $(PNR_RESULTS)/2_pdn.odb
 place: $(PNR_RESULTS)/3_place.odb
+cts: $(PNR_RESULTS)/4_cts.odb
+route: $(PNR_RESULTS)/5_route.odb
+eco: $(PNR_RESULTS)/6_eco.odb
+final: $(PNR_RESULTS)/7_final.odb
+gds: $(PNR_RESULTS)/7_final.gds
 
 # STAMPS
 # Each stamp holds the sums of a stage's inputs and of the stamp before it, and is rewritten only
@@ -37,6 +42,18 @@ $(PNR_RESULTS)/2_pdn.stamp: $(PNR_RESULTS)/1_floorplan.stamp FORCE
 $(PNR_RESULTS)/3_place.stamp: $(PNR_RESULTS)/2_pdn.stamp FORCE
 	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/place.tcl)
 
+$(PNR_RESULTS)/4_cts.stamp: $(PNR_RESULTS)/3_place.stamp FORCE
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/cts.tcl)
+
+$(PNR_RESULTS)/5_route.stamp: $(PNR_RESULTS)/4_cts.stamp FORCE
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/route.tcl)
+
+$(PNR_RESULTS)/6_eco.stamp: $(PNR_RESULTS)/5_route.stamp FORCE
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/eco.tcl)
+
+$(PNR_RESULTS)/7_final.stamp: $(PNR_RESULTS)/6_eco.stamp FORCE
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/final.tcl flow/scripts/gds.py)
+
 # STAGES
 define run_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: the tool make include defines it"; exit 1; }
@@ -44,7 +61,7 @@ define run_stage
 	@$(PNR_ENV) $(PNR) flow/scripts/$(1).tcl > $(PNR_RESULTS)/logs/$(2).log 2>&1 \
 	  || { rm -f $(PNR_RESULTS)/$(2).odb; tail -40 $(PNR_RESULTS)/logs/$(2).log; \
 	       echo "pnr: $(1) failed, log $(PNR_RESULTS)/logs/$(2).log"; exit 1; }
-	@grep -h "^floorplan:\|^pdn:\|^place:\|^scan\|^macros:\|^supply:\|^band\|^timing:\|^clock" $(PNR_RESULTS)/logs/$(2).log || true
+	@grep -h "^floorplan:\|^pdn:\|^place:\|^scan\|^macros:\|^supply:\|^band\|^timing:\|^clock\|^cts:\|^route:\|^eco:\|^final:" $(PNR_RESULTS)/logs/$(2).log || true
 endef
 
 $(PNR_RESULTS)/1_floorplan.odb: $(PNR_RESULTS)/1_floorplan.stamp
@@ -55,6 +72,47 @@ $(PNR_RESULTS)/2_pdn.odb: $(PNR_RESULTS)/2_pdn.stamp $(PNR_RESULTS)/1_floorplan.
 
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_place.stamp $(PNR_RESULTS)/2_pdn.odb
 	$(call run_stage,place,3_place)
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/4_cts.stamp $(PNR_RESULTS)/3_place.odb
+	$(call run_stage,cts,4_cts)
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_route.stamp $(PNR_RESULTS)/4_cts.odb
+	$(call run_stage,route,5_route)
+
+$(PNR_RESULTS)/6_eco.odb: $(PNR_RESULTS)/6_eco.stamp $(PNR_RESULTS)/5_route.odb
+	$(call run_stage,eco,6_eco)
+
+$(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/7_final.stamp $(PNR_RESULTS)/6_eco.odb
+	$(call run_stage,final,7_final)
+
+# GDS
+# The layout viewer merges the cells' own GDS into the final DEF, with the platform's layer map.
+KLAYOUT ?= klayout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+$(PNR_RESULTS)/7_final.gds: $(PNR_RESULTS)/7_final.odb
+	@$(KLAYOUT) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(PNR_RESULTS)/7_final.def -rd out=$@ \
+	  -r flow/scripts/gds.py > $(PNR_RESULTS)/logs/7_final_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_RESULTS)/logs/7_final_gds.log; exit 1; }
+	@grep -h "^gds:" $(PNR_RESULTS)/logs/7_final_gds.log
+
+# VIEWS
+# Each corner's timing model is written in a session of its own.
+VIEW_CORNERS := SS TT FF
+VIEWS_DIR := $(PNR_RESULTS)/views
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(PNR_DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(PNR_DESIGN).lef
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(PNR_DESIGN)_%.lib: $(PNR_RESULTS)/7_final.odb $(SDC) flow/scripts/views.tcl $(FLOW_COMMON)
+	@$(PNR_ENV) CORNER=$* $(PNR) flow/scripts/views.tcl > $(PNR_RESULTS)/logs/views_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_RESULTS)/logs/views_$*.log; exit 1; }
+	@grep -h "^views:" $(PNR_RESULTS)/logs/views_$*.log
+
+$(VIEWS_DIR)/$(PNR_DESIGN).lef: $(PNR_RESULTS)/7_final.odb flow/scripts/abstract.tcl $(FLOW_COMMON)
+	@$(PNR_ENV) $(PNR) flow/scripts/abstract.tcl > $(PNR_RESULTS)/logs/abstract.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PNR_RESULTS)/logs/abstract.log; exit 1; }
+	@grep -h "^views:" $(PNR_RESULTS)/logs/abstract.log
 
 # CHECKS
 # The floorplan check reads the DEFs alone, never the flow's database.

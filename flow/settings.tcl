@@ -17,7 +17,7 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend liberty_files $platform_dir/lib/NLDM/$macro_master.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set thread_count 4
+set thread_count 8
 
 # FLOORPLAN
 set site asap7sc7p5t
@@ -59,11 +59,13 @@ set pin_pitch_control 0.768
 set pin_pitch_end 0.24
 
 # POWER GRID
+# Each SRAM draws its current through the via stacks nearest its pin, so the drop there sets the
+# grid. With M6 and M7 at 5.4 and 10.8 um and 0.12 um SRAM straps it read 1.8%, against 0.5%.
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
-set strap_macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.128 pitch 2.7 offset 2.0}
+set strap_macro_m5 {width 0.6 spacing 0.096 pitch 2.16 offset 0.5}   ;# ten cuts in each V4 and V5
 
 # Via arrays between M6 and M7 need the wider cut pitch, else the V6 spacing rule fails at sign-off.
 set cut_pitch_m6_m7 {0.34 0.08}
@@ -71,12 +73,23 @@ set supply_pin_layer M7
 
 # PLACEMENT
 set place_density 0.68
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set band_north_share 0.60               ;# height share of the north band east of the cluster
 set band_north_cells {*u_pass1_* *u_line1* *u_error* *u_accum* *u_fit* *u_lzd*}
 set band_south_cells {*u_pass2_* *u_llr_out*}
 set channel_cells {*u_bank_read*}
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# CLOCK TREE
+set timing_corners {SS FF}
+set clock_max_skew 40                   ;# ps, half the limit, for the wires still to come
+set clock_max_slew 50                   ;# ps at register pins
+set clock_balance_buffer BUFx2_ASAP7_75t_L
+set clock_balance_step 15               ;# ps, about one balance buffer at SS
+set clock_balance_limit 12
+set setup_margin 15                     ;# ps kept in hand at SS until the wires are extracted
+set hold_margin 10                      ;# ps at FF, for flat timing at the pair
 
 # SCAN
 set scan_chain_count 8
@@ -91,3 +104,15 @@ set scan_column_width 10.0              ;# a chain snakes through its strip in c
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set allowed_signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set layer_adjustments {M2-M7 0.25}
+set route_setup_allowance 20            ;# ps of setup miss that detailed routing may start with
+set route_iterations 64
+
+# ECO
+set eco_rounds 3
+
+# FINAL
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -10,15 +10,36 @@ proc fail {message} {
   exit 1
 }
 
-proc read_libraries {} {
+proc corner_liberty_files {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files [lindex [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  lappend files $::platform_dir/lib/NLDM/$::macro_master.lib
+  return $files
+}
+
+# With corners named, each corner gets its own Liberty set and the SRAM's one typical view.
+proc read_libraries {{corners {}}} {
   global tech_lef cell_lefs macro_lef liberty_files
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   read_lef $macro_lef
-  foreach lib $liberty_files {
-    read_liberty $lib
+  if {$corners eq ""} {
+    foreach lib $liberty_files {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -34,12 +55,16 @@ proc read_constraints {sdc} {
   }
 }
 
-proc read_stage {name} {
+# Behind a built tree the constraints count port budgets from the mean clock arrival, so they must
+# be read with clock_tree_built set.
+proc read_stage {name {corners {}} {tree_built 0}} {
   global results
-  read_libraries
+  read_libraries $corners
   read_db [file join $results $name.odb]
+  set ::clock_tree_built $tree_built
   read_constraints $::env(SDC)
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
 }
 
@@ -47,6 +72,20 @@ proc write_stage {name} {
   global results
   write_db [file join $results $name.odb]
   write_def [file join $results $name.def]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc microns {dbu} {
@@ -133,4 +172,99 @@ proc check_supply {args} {
     }
   }
   puts "supply: every supply pin connected, VDD and VSS grids whole"
+}
+
+# Parasitics of the routed metal go to the timer through a SPEF file.
+proc extract_for_timing {spef} {
+  if {![info exists ::process_corner]} {
+    set ::process_corner X
+    define_process_corner -ext_model_index 0 $::process_corner
+  }
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  write_spef $spef
+  read_spef $spef
+}
+
+# The router's own checker, run afresh on the wires as they stand.
+proc router_violations {name} {
+  set report [file join $::reports $name.rpt]
+  drt::check_drc -output_file $report
+  set fd [open $report]
+  set count [regexp -all -nocase {violation type} [read $fd]]
+  close $fd
+  return $count
+}
+
+# REPORTING
+set summary {}
+proc summary {line} {
+  lappend ::summary $line
+  puts $line
+}
+
+proc write_summary {name} {
+  set fd [open [file join $::reports $name.rpt] w]
+  puts $fd [join $::summary \n]
+  close $fd
+}
+
+proc slack_figures {{side max}} {
+  utl::teeStringBegin
+  report_worst_slack -$side -digits 1
+  report_tns -$side -digits 1
+  set text [utl::teeStringEnd]
+  regexp "worst slack $side (\\S+)" $text -> wns
+  regexp "tns $side (\\S+)" $text -> tns
+  return "WNS $wns ps, TNS $tns ps"
+}
+
+proc cell_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+}
+
+# Latency of each clock at every corner, from the tree's own report, and the arrival at each SRAM
+# clock pin, which that report leaves out.
+proc clock_figures {} {
+  foreach corner $::timing_corners {
+    utl::teeStringBegin
+    report_clock_latency -scenes $corner -digits 1
+    set text [utl::teeStringEnd]
+    set clock ""
+    foreach line [split $text \n] {
+      if {[regexp {^Clock (\S+)$} $line -> clock]} {
+        set early ""
+        continue
+      }
+      if {$clock ne "" && $early eq "" && [regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+        continue
+      }
+      if {$clock ne "" && $early ne "" && [regexp {^\s*(\S+) skew$} $line -> skew]} {
+        summary "clock: $clock at $corner, insertion $early to $late ps, skew $skew ps"
+        set clock ""
+      }
+    }
+    set arrivals {}
+    foreach inst [macros] {
+      set pin [get_pins [$inst getName]/clk]
+      utl::teeStringBegin
+      report_arrival -scene $corner -digits 1 $pin
+      set text [utl::teeStringEnd]
+      if {[regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        lappend arrivals $early $late
+      }
+    }
+    if {[llength $arrivals] > 0} {
+      summary "clock: SRAM clock pins at $corner, [tcl::mathfunc::min {*}$arrivals] to [tcl::mathfunc::max {*}$arrivals] ps"
+    }
+  }
 }

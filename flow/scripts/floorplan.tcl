@@ -120,6 +120,12 @@ proc place_cluster {} {
   set west_x [expr {$x0 + [snap $macro_west_space $site_width]}]
   set east_x [expr {$west_x + [snap_up [expr {$macro_width + $macro_channel}] $site_width]}]
 
+  # The cluster moves when the core is sized again, so every macro is lifted first, or a macro
+  # would be refused where another one still stands.
+  foreach inst $placed {
+    $inst setPlacementStatus UNPLACED
+  }
+
   set slots {}
   foreach inst $placed {
     if {![regexp $macro_bank_pattern [$inst getName] -> bank side]} {

@@ -9,17 +9,13 @@ check_macros
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. The scan ports are still open or tied here and are
+# skipped, since the stitch below gives them theirs.
+buffer_ports -buffer_cell $port_buffer_cell
+
 # SCAN STITCH
 # Each flop's domain is the clock port that its CLK pin reaches back through buffers and clock gates.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc clock_port {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -77,11 +73,6 @@ for {set spare [expr {$scan_chain_count - [dict size $domains]}]} {$spare > 0} {
     }
   }
   dict incr chains_of $longest
-}
-
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # A domain is cut into horizontal strips of equal flop count, one chain each. A chain snakes
@@ -231,22 +222,6 @@ foreach chain $chains {
 close $fd
 
 # REPORTS
-set summary {}
-proc summary {line} {
-  lappend ::summary $line
-  puts $line
-}
-
-proc slack_figures {} {
-  utl::teeStringBegin
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  set text [utl::teeStringEnd]
-  regexp {worst slack max (\S+)} $text -> wns
-  regexp {tns max (\S+)} $text -> tns
-  return "WNS $wns ps, TNS $tns ps"
-}
-
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 > [file join $reports place_setup.rpt]
 summary "timing: setup at SS with ideal clocks, [slack_figures]"
@@ -321,7 +296,6 @@ dict for {band spec} $bands {
 # CLOCK INSERTION ESTIMATE
 # A trial tree of LVT buffers on M5 wire values, built in this session only and never written out.
 # Its latency stands in for the insertion delay until the clock tree stage measures it.
-set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0]
 estimate_parasitics -placement
 

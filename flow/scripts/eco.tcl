@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 5_route $timing_corners 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set spef [file join $results 6_eco.spef]
+
+proc electrical_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
+}
+
+# EXTRACTED TIMING
+extract_for_timing $spef
+summary "timing: setup on extracted wires, [slack_figures max]"
+summary "timing: hold on extracted wires, [slack_figures min]"
+set violations [electrical_violations]
+summary "eco: $violations slew, capacitance or fanout violations on extracted wires"
+
+# REPAIR ON THE ROUTED DESIGN
+# Repairs go into an incremental session, so only the nets that they touch are routed again.
+# A round costs a detailed route, so it runs only for a setup miss, a broken limit, or hold within
+# half the margin.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $hold_margin / 2.0 && $violations == 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports eco_drc_$round.rpt] -verbose 1
+  extract_for_timing $spef
+  set violations [electrical_violations]
+  summary "timing: setup after routed repair $round, [slack_figures max]"
+  summary "timing: hold after routed repair $round, [slack_figures min]"
+  summary "eco: $violations slew, capacitance or fanout violations after routed repair $round"
+}
+
+set drc_count [router_violations eco_check]
+summary "eco: $drc_count router violations"
+check_placement
+global_connect
+
+write_stage 6_eco
+
+# REPORTS
+summary [format "eco: utilization %.2f%%" [cell_utilization]]
+clock_figures
+foreach corner $timing_corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 > [file join $reports eco_setup_$corner.rpt]
+  report_checks -path_delay min -scenes $corner -group_path_count 5 > [file join $reports eco_hold_$corner.rpt]
+}
+write_summary eco_summary
