@@ -116,6 +116,15 @@ handoff: gds views
 	cp constraints/cpr_engine_func.sdc constraints/cpr_engine_shift.sdc $(HANDOFF_DIR)/
 	python3 scripts/pin_order.py $(PNR_RESULTS)/7_final.def $(HANDOFF_DIR)/cpr_engine_pins.csv
 
+# LAYOUT PICTURE
+# The picture in the documents is drawn from the final DEF at a small size.
+.PHONY: layout-picture
+layout-picture: $(PNR_RESULTS)/7_final.odb
+	@QT_QPA_PLATFORM=offscreen RESULTS=$(PNR_RESULTS) PICTURE_DEF=$(PNR_RESULTS)/7_final.def PICTURE_PIXELS=640 \
+	  PICTURE=$(abspath doc/cpr_engine_layout.png) $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl \
+	  > $(PNR_RESULTS)/logs/layout_picture.log 2>&1 || { tail -20 $(PNR_RESULTS)/logs/layout_picture.log; exit 1; }
+	@echo "picture: doc/cpr_engine_layout.png"
+
 # STEP LISTS
 # $(call run_steps,TARGETS,NAME) runs every target even after a failure, so one run shows all that is broken, and
 # ends on a count line.
