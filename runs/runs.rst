@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS (setup) and at FF (hold). Each record names the
+commit of its RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - -424
+     -
+     -
+     -
+     -
+     - 14,284 (cells)
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - synthesis
+     - -163
+     -
+     -
+     -
+     -
+     - 13,949 (cells)
+     - ``r01_first_synthesis.rst``
+   * - r03
+     - placement
+     - +4.3 (ideal clocks), -11.5 (trial tree)
+     - 0, -145
+     -
+     - 0 (trial route)
+     -
+     - 28,120 die
+     - ``r03_trial_placement.rst``
+   * - r04
+     - GDS
+     - +30.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 28,120 die
+     - ``r04_first_route.rst``
+   * - r05
+     - sign-off
+     - +33.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 28,976 die
+     - ``r05_first_signoff.rst``
+   * - r06
+     - sign-off
+     - +35.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 28,976 die
+     - ``r06_grid_for_drop.rst``
