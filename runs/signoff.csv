@@ -13,3 +13,16 @@ cpr_engine,setup_slack_ns,0.035447
 cpr_engine,synth_cells,98744
 cpr_engine,timed_endpoints,56906
 cpr_engine,wire_length_um,489567
+cpr_pair,bench_latency_cycles,110
+cpr_pair,bench_throughput_gbd,8.5016
+cpr_pair,cell_area_um2,74.1247
+cpr_pair,core_area_um2,63605.3
+cpr_pair,die_area_um2,64707.5
+cpr_pair,excepted_endpoints,0
+cpr_pair,exceptions,2
+cpr_pair,hold_slack_ns,-0.219123
+cpr_pair,period_ns,0.941
+cpr_pair,power_mw,166.909
+cpr_pair,setup_slack_ns,-0.189482
+cpr_pair,timed_endpoints,1730
+cpr_pair,wire_length_um,5573.97

@@ -1,5 +1,7 @@
 include = ["signoff/cpr_pair.limits.toml", "signoff/cpr_pair_power.toml"]
 design = "designs/cpr_pair.json"
+# The pair plans no logic of its own: its netlist holds the two engine instances, and the flow adds only port buffers.
+cells = 2
 
 [files]
 synth = "build/cpr_pair/synth/cpr_pair.v"
