@@ -70,3 +70,12 @@ commit of its RTL.
      - 0
      - 28,976 die
      - ``r06_grid_for_drop.rst``
+   * - r07
+     - sign-off of the pair
+     - -189 (ports, views), +13.5 (flat)
+     -
+     - -219 (ports, views), +12.0 (flat)
+     - 0
+     - 0
+     - 64,708 die
+     - ``r07_pair.rst``
