@@ -30,8 +30,8 @@ VT_LAYOUT ?= $(ENGINE_FINAL).def
 FLAT_CORNERS := SS FF
 FLAT_COPIES := u_copy0 u_copy1
 VIEW_CORNERS_CHECKED := SS TT FF
-IR_ENGINE_REPORT ?= build/signoff/engine/report.json
-IR_PAIR_REPORT ?= build/signoff/pair/report.json
+IR_ENGINE_REPORT ?= build/signoff/cpr_engine/report.json
+IR_PAIR_REPORT ?= build/signoff/cpr_pair/report.json
 
 # RESULTS
 # Every check ends on one line 'CHECK name PASS|FAIL figures'. A run that stops without one fails.
