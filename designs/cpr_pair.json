@@ -46,7 +46,8 @@
       "+test=sync",
       "+test=resets",
       "+test=limits",
-      "+test=config"
+      "+test=config",
+      "+test=north"
     ]
   },
   "spec": "doc/spec.rst",

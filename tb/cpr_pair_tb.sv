@@ -1685,6 +1685,7 @@ module cpr_pair_tb;
 
   // RUNS
   localparam int BASE = 300;   // core cycle of pin cycle 0 of the first streams
+  localparam int NORTH_SPACING = 64;
 
   int case_pins [0:CASE_BLOCKS-1];
   int case_flags [0:CASE_BLOCKS-1];
@@ -1699,12 +1700,12 @@ module cpr_pair_tb;
     end
   endtask
 
-  // case on copy 0, workload blocks beside it on copy 1
-  task automatic plan_beside(input string name, input int base, input int shift, input int delay);
+  // case on one copy, workload blocks beside it on the other
+  task automatic plan_beside(input int copy, input string name, input int base, input int shift, input int delay);
     collect_pins(name);
-    stream_case(0, name, base);
+    stream_case(copy, name, base);
     for (int block = 0; block < case_pin_count; block++) begin
-      replay_block(1, "workload", rotated(block + shift), base + delay + case_pins[block]);
+      replay_block(1 - copy, "workload", rotated(block + shift), base + delay + case_pins[block]);
     end
   endtask
 
@@ -1893,7 +1894,7 @@ module cpr_pair_tb;
   endfunction
 
   task automatic plan_sync_run();
-    plan_beside("short", BASE, 0, 48);
+    plan_beside(0, "short", BASE, 0, 48);
     extra_first = even(stream_end + 300);
     plan_core_reset(extra_first, extra_first + EXTRA_LENGTH - 1);
     plan_resets();
@@ -1983,7 +1984,7 @@ module cpr_pair_tb;
     int next_flagged;
 
     // core resets of the core_reset case, with workload blocks on copy 1
-    plan_beside("core_reset", BASE, 0, 0);
+    plan_beside(0, "core_reset", BASE, 0, 0);
     for (int c = BASE; c < plan_end; c++) begin
       if (!core_pin_plan[c] && core_pin_plan[c - 1]) begin
         case_reset_first[case_reset_total] = c;
@@ -2148,7 +2149,7 @@ module cpr_pair_tb;
     read_check(address(1, REG_ID), ID_VALUE, OKAY);
   endtask
 
-  // LIMITS AND CONFIGURATION RUNS
+  // LIMITS, CONFIGURATION AND NORTH RUNS
   task automatic run_limits();
     start_domains();
     run_jobs(CYCLES);
@@ -2156,6 +2157,50 @@ module cpr_pair_tb;
       read_any(address(1, REG_ABORTS));
       read_any(address(1, REG_BLOCKS));
       read_any(address(0, REG_BLOCKS));
+      wait_axi(now() + 23);
+    end
+    wait_streams();
+    final_counts();
+  endtask
+
+  // Every block of a case on one copy, a fixed number of cycles apart
+  task automatic replay_case(input int copy, input string name, input int base, input int spacing);
+    load_case(name);
+    for (int block = 0; block < case_block_count; block++) begin
+      replay_block(copy, name, block, base + spacing*block);
+    end
+  endtask
+
+  int north_reset_base = 0;     // core cycle of pin cycle 0 of the core_reset case
+
+  // Copy 1 plays the limits, weights and core_reset cases while copy 0 streams gaps and
+  // then workload blocks. The limits and weights blocks are replayed 64 cycles apart,
+  // because a hop 1 write takes about six axi cycles and these blocks may need three
+  // writes and COMMIT each.
+  task automatic plan_north_run();
+    int base;
+    stream_case(0, "gaps", BASE);
+    replay_case(1, "limits", BASE, NORTH_SPACING);
+    base = BASE + NORTH_SPACING*(case_block_count + 1);
+    replay_case(1, "weights", base, NORTH_SPACING);
+    north_reset_base = even(stream_end + 200);
+    plan_beside(1, "core_reset", north_reset_base, 71, 0);
+  endtask
+
+  // The COMMIT of copy 0 for its workload blocks must wait for the last gaps block, longer
+  // than the host waits for one request, so counters are read until then.
+  task automatic run_north();
+    start_domains();
+    run_jobs(north_reset_base);
+    while (now() < (north_reset_base - 200) / 2) begin
+      read_any(address(1, REG_BLOCKS));
+      read_any(address(0, REG_ABORTS));
+      wait_axi(now() + 23);
+    end
+    run_jobs(CYCLES);
+    while (now() < stream_end / 2) begin
+      read_any(address(1, REG_BLOCKS));
+      read_any(address(1, REG_ABORTS));
       wait_axi(now() + 23);
     end
     wait_streams();
@@ -2207,14 +2252,15 @@ module cpr_pair_tb;
           else replay_block(1, "workload", rotated(block), BASE + 4 + 32*block);
         end
       end
-      "axi": plan_beside("short", BASE, 0, 0);
+      "axi": plan_beside(0, "short", BASE, 0, 0);
       "sync": plan_sync_run();
       "resets": plan_resets_run();
       "limits": begin
         stream_case(0, "limits", BASE);
         stream_case(1, "gaps", BASE);
       end
-      "config": plan_beside("config", BASE, 17, 0);
+      "config": plan_beside(0, "config", BASE, 17, 0);
+      "north": plan_north_run();
       default: plan_fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "sync") plan_resets();
@@ -2230,6 +2276,7 @@ module cpr_pair_tb;
       "sync": run_sync();
       "resets": run_resets();
       "limits": run_limits();
+      "north": run_north();
       "config": run_config();
       default: tick();
     endcase
