@@ -34,7 +34,7 @@ every arc, so outputs look about 250 ps late and inputs about 250 ps early. Flat
 same SDC and the engines' netlists and parasitics, finds the registers and passes every budget at every corner.
 
 The pair has no registers of its own by design (only port buffers), so nothing in the pair can move the reference. The
-slack items stand in ``signoff/pending`` as a 'tool:' row with these figures, and ``make pair-flat`` stands in for them.
+slack items stand in ``signoff/pending`` as a 'tool:' row with these figures, and ``make flat-timing`` stands in for them: it fails on any negative slack of the whole pair, ports included.
 Timing repair was taken out of the pair flow, because it only added 975 hold buffers on the inputs against a miss that
 flat timing does not show.
 

@@ -105,5 +105,33 @@ foreach corner $corners {
   }
 }
 
-puts "CHECK $check [expr {$failed ? "FAIL" : "PASS"}] worst slack between the copies: [join $figures {, }]"
+# WHOLE PAIR
+# The port budgets count from the engines' port registers here, which the sign-off cannot see at this level.
+set whole {}
+foreach corner $corners {
+  foreach {kind side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 20 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      puts "flat: $corner $kind of the whole pair, no timed path"
+      incr failed
+      continue
+    }
+    set slack ""
+    foreach end $ends {
+      if {$slack eq "" || [get_property $end slack] < $slack} {
+        set slack [get_property $end slack]
+        set endpoint [get_full_name [get_property $end endpoint]]
+      }
+    }
+    puts "flat: $corner $kind of the whole pair, worst [ps $slack] ps at $endpoint"
+    report_checks -path_delay $side -scenes $corner -group_path_count 10 -format full_clock_expanded -digits 1 \
+      > [file join $out ${corner}_${kind}_whole.rpt]
+    if {$slack < 0} {
+      incr failed
+    }
+    lappend whole "$corner $kind [ps $slack] ps"
+  }
+}
+
+puts "CHECK $check [expr {$failed ? "FAIL" : "PASS"}] worst slack between the copies: [join $figures {, }]; whole pair with its ports: [join $whole {, }]"
 exit [expr {$failed ? 1 : 0}]
