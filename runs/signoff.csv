@@ -24,5 +24,6 @@ cpr_pair,hold_slack_ns,-0.219123
 cpr_pair,period_ns,0.941
 cpr_pair,power_mw,166.909
 cpr_pair,setup_slack_ns,-0.189482
+cpr_pair,synth_cells,0
 cpr_pair,timed_endpoints,1730
 cpr_pair,wire_length_um,5573.97
