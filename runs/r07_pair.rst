@@ -28,7 +28,7 @@ Diagnosis
 ---------
 
 The port budgets count from the mean clock arrival at the port registers. At the pair those registers sit inside the
-engines, which are hardened blocks, and the sign-off's mean-arrival helper leaves hardened blocks out, so the pair's
+engines, which are hardened blocks, and the sign-off's mean-arrival procedure leaves hardened blocks out, so the pair's
 budgets count from the ideal clock at its pins. The engine views carry the engines' own insertion of about 250 ps in
 every arc, so outputs look about 250 ps late and inputs about 250 ps early. Flat timing of the whole pair, with the
 same SDC and the engines' netlists and parasitics, finds the registers and passes every budget at every corner.
