@@ -10,6 +10,63 @@ synthesis missed 941 ps by 318 ps, and report_checks showed a worst slack of -42
    Endpoint g_pass1[0].u_pass1_demap/weight[1]$_DFF_P_/D, slack -424.3277
    Startpoint g_pass1[0].u_pass1_demap/rel_shift_3[0]$_DFF_P_/CLK, rising edge of core_clk
 
+Cells by unit at r01, against the plan's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Planned
+   * - first-pass demappers (4)
+     - 20,459
+     - 4,800
+   * - second-pass demappers (4)
+     - 20,149
+     - 4,800
+   * - ``cpr_fit``
+     - 18,697
+     - 5,000
+   * - first-pass rotators (4)
+     - 9,796
+     - 8,000
+   * - second-pass rotators (4)
+     - 9,796
+     - 8,000
+   * - ``cpr_error`` (4)
+     - 5,991
+     - 6,000
+   * - ``cpr_accum``
+     - 4,039
+     - 3,000
+   * - ``cpr_pilot``
+     - 3,545
+     - 3,000
+   * - ``cpr_line`` (2)
+     - 3,470
+     - 1,500
+   * - ``cpr_sched``
+     - 1,463
+     - 1,500
+   * - top level
+     - 1,330
+     -
+   * - ``cpr_axi``
+     - 1,030
+     - 3,500
+   * - ``cpr_bank_read``
+     - 534
+     - 1,000
+   * - ``cpr_llr_out``
+     - 497
+     - 700
+   * - ``cpr_frame``
+     - 494
+     - 800
+   * - ``cpr_ts``
+     - 186
+     - 400
+
 Cause
 -----
 
