@@ -77,3 +77,18 @@ min = 4.25
 [[goal]]
 figure = "bench_latency_cycles"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"
+min = 28975
+max = 28977
+
+[[goal]]
+figure = "die_width_um"
+min = 208.38
+max = 208.39
+
+[[goal]]
+figure = "die_height_um"
+min = 139.04
+max = 139.06
