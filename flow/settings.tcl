@@ -90,6 +90,7 @@ set clock_balance_step 15               ;# ps, about one balance buffer at SS
 set clock_balance_limit 12
 set setup_margin 15                     ;# ps kept in hand at SS until the wires are extracted
 set hold_margin 10                      ;# ps at FF, for flat timing at the pair
+set port_hold_skew 20                   ;# ps of chip clock skew that port paths must absorb at FF
 
 # SCAN
 set scan_chain_count 8

@@ -195,8 +195,65 @@ proc router_violations {name} {
   return $count
 }
 
+# Hold at the ports sees the chip's clock skew between this block and its neighbours, which the block's own tree
+# cannot balance. Hold repair therefore runs with every minimum port delay moved by -skew, and the resolved
+# constraints are written out and read back, since the port delays refer to a register's clock pin.
+proc shift_port_hold_delays {amount} {
+  set written [file join $::results port_hold.sdc]
+  write_sdc -no_timestamp $written
+  set stream [open $written]
+  set lines [split [read $stream] \n]
+  close $stream
+  file delete $written
+  set count 0
+  set seen {}
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay (-?[0-9.]+) (.* -min .*)$} $line -> kind value rest]} {
+      # A port timed against two clocks would lose one of its delays below, where -add_delay is dropped.
+      if {![regexp {\[get_ports \{(.*)\}\]$} $rest -> port]} {
+        fail "no port in the written constraint: $line"
+      }
+      if {[dict exists $seen $port]} {
+        fail "port $port has more than one minimum delay"
+      }
+      dict set seen $port 1
+      eval [list set_${kind}_delay [expr {$value + $amount}]] [string map {" -add_delay" ""} $rest]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "no minimum port delay to shift"
+  }
+  return $count
+}
+
+proc repair_hold {} {
+  shift_port_hold_delays -$::port_hold_skew
+  repair_timing -hold -hold_margin $::hold_margin
+  shift_port_hold_delays $::port_hold_skew
+}
+
+proc hold_with_port_skew {} {
+  shift_port_hold_delays -$::port_hold_skew
+  set worst [sta::worst_slack -min]
+  shift_port_hold_delays $::port_hold_skew
+  return $worst
+}
+
 # REPORTING
 set summary {}
+
+# Worst hold at FF on port paths, for the stage reports
+proc port_hold_figures {} {
+  set corner [lindex $::timing_corners end]
+  set figures {}
+  foreach {label paths} [list inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]] {
+    set found [find_timing_paths -path_delay min {*}$paths -scenes $corner -group_path_count 1 -sort_by_slack]
+    lappend figures [format "%s %.1f" $label [expr {[[lindex $found 0] slack] * 1e12}]]
+  }
+  return "[join $figures {, }] ps at $corner"
+}
+
 proc summary {line} {
   lappend ::summary $line
   puts $line

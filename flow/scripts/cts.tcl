@@ -111,7 +111,7 @@ summary "timing: hold behind the tree before repair, [slack_figures min]"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement
@@ -124,6 +124,7 @@ write_stage 4_cts
 estimate_parasitics -placement
 summary "timing: setup at SS behind the tree, [slack_figures max]"
 summary "timing: hold behind the tree, [slack_figures min]"
+summary "timing: port hold behind the tree, [port_hold_figures]"
 summary [format "cts: utilization %.2f%%" [cell_utilization]]
 clock_figures
 report_clock_skew -digits 1 > [file join $reports cts_skew.rpt]

@@ -14,21 +14,22 @@ proc electrical_violations {} {
 extract_for_timing $spef
 summary "timing: setup on extracted wires, [slack_figures max]"
 summary "timing: hold on extracted wires, [slack_figures min]"
+summary "timing: port hold on extracted wires, [port_hold_figures]"
 set violations [electrical_violations]
 summary "eco: $violations slew, capacitance or fanout violations on extracted wires"
 
 # REPAIR ON THE ROUTED DESIGN
 # Repairs go into an incremental session, so only the nets that they touch are routed again.
-# A round costs a detailed route, so it runs only for a setup miss, a broken limit, or hold within
-# half the margin.
+# A round costs a detailed route, so it runs only for a setup miss, a broken limit, or hold under
+# the margin that the pair's flat timing needs.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $hold_margin / 2.0 && $violations == 0} {
+  if {[sta::worst_slack -max] >= 0 && [hold_with_port_skew] >= $hold_margin && $violations == 0} {
     break
   }
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [file join $reports eco_drc_$round.rpt] -verbose 1
@@ -36,6 +37,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set violations [electrical_violations]
   summary "timing: setup after routed repair $round, [slack_figures max]"
   summary "timing: hold after routed repair $round, [slack_figures min]"
+  summary "timing: port hold after routed repair $round, [port_hold_figures]"
   summary "eco: $violations slew, capacitance or fanout violations after routed repair $round"
 }
 

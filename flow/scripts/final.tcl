@@ -25,6 +25,7 @@ extract_for_timing [file join $results 7_final.spef]
 # REPORTS
 summary "timing: setup at SS on extracted wires, [slack_figures max]"
 summary "timing: hold on extracted wires, [slack_figures min]"
+summary "timing: port hold on extracted wires, [port_hold_figures]"
 summary "final: $drc_count router violations"
 summary [format "final: utilization %.2f%% without fill" [cell_utilization]]
 clock_figures

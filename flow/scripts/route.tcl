@@ -19,14 +19,15 @@ estimate_parasitics -global_routing
 summary "route: global route overflow $overflow"
 summary "timing: setup at global route, [slack_figures max]"
 summary "timing: hold at global route, [slack_figures min]"
+summary "timing: port hold at global route, [port_hold_figures]"
 
 # REPAIR AT GLOBAL ROUTE
 # Only what the global wires broke is repaired here, on incremental routes.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < 0 || [hold_with_port_skew] < 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
