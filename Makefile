@@ -149,10 +149,10 @@ bench:
 	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench --out build/signoff/bench
 
 bench-mutants:
-	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 bench-pair:
-	$(SIGNOFF) signoff/cpr_pair.toml --only lock,design,bench --out build/signoff/bench_pair
+	$(SIGNOFF) signoff/cpr_pair.toml --only lock,design,bench,coverage --out build/signoff/bench_pair
 
 early: early-engine early-pair
 
