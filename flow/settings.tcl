@@ -91,6 +91,9 @@ set clock_balance_limit 12
 set setup_margin 15                     ;# ps kept in hand at SS until the wires are extracted
 set hold_margin 10                      ;# ps at FF, for flat timing at the pair
 set port_hold_skew 20                   ;# ps of chip clock skew that port paths must absorb at FF
+set port_pad_buffer BUFx2_ASAP7_75t_R
+set port_pad_rounds 6
+set port_pad_setup_guard 150            ;# ps of setup at SS a port keeps before it is padded
 
 # SCAN
 set scan_chain_count 8

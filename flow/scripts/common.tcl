@@ -233,6 +233,41 @@ proc repair_hold {} {
   shift_port_hold_delays $::port_hold_skew
 }
 
+# Input ports that miss the skew allowance are padded on the net after their input buffer, ahead of any
+# logic, so the padding delays only what comes from that port. Hold repair would pad at the register,
+# where it also slows the enables that share the capture logic (sym_valid into the frame registers).
+proc pad_input_ports {} {
+  shift_port_hold_delays -$::port_hold_skew
+  set padded 0
+  for {set round 1} {$round <= $::port_pad_rounds} {incr round} {
+    set added 0
+    foreach port [all_inputs -no_clocks] {
+      set hold [find_timing_paths -path_delay min -from $port -group_path_count 1]
+      if {[llength $hold] == 0 || [[lindex $hold 0] slack] * 1e12 >= $::hold_margin} {
+        continue
+      }
+      set setup [find_timing_paths -path_delay max -from $port -group_path_count 1]
+      if {[llength $setup] > 0 && [[lindex $setup 0] slack] * 1e12 < $::port_pad_setup_guard} {
+        continue
+      }
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+      if {[llength $buffer] != 1} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+      insert_buffer -buffer_cell $::port_pad_buffer -net [get_full_name $net] -buffer_name port_pad -net_name port_pad
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    incr padded $added
+    estimate_parasitics -placement
+  }
+  shift_port_hold_delays $::port_hold_skew
+  return $padded
+}
+
 proc hold_with_port_skew {} {
   shift_port_hold_delays -$::port_hold_skew
   set worst [sta::worst_slack -min]

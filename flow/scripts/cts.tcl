@@ -111,6 +111,7 @@ summary "timing: hold behind the tree before repair, [slack_figures min]"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+summary "timing: [pad_input_ports] port pad buffers"
 repair_hold
 detailed_placement
 optimize_mirroring
