@@ -65,22 +65,36 @@ metrics: clock-check vt-check flat-timing views-check ir-split
 metrics-bad: clock-check-bad vt-check-bad flat-timing-bad views-check-bad ir-split-bad
 
 # CLOCK INSERTION AND SKEW
-# $(call clock_check,PARASITICS,EDIT,FOLDER)
-clock_check = CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(1) CLOCK_EDIT=$(2) CLOCK_SDC=$(ENGINE_FUNC_SDC) \
+# A netlist with its parasitics (the hand-off views) can stand in for the database when CLOCK_DB is empty.
+# $(call clock_check,PARASITICS,EDIT,FOLDER,CORNER)
+clock_check = CLOCK_CORNER=$(4) CLOCK_MEAN_CORNERS="$(CLOCK_MEAN_CORNERS)" CLOCK_DB=$(CLOCK_DB) \
+	CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_TOP=cpr_engine CLOCK_SPEF=$(1) CLOCK_EDIT=$(2) CLOCK_SDC=$(ENGINE_FUNC_SDC) \
 	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX_PS) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX_PS) METRICS_OUT=$(3) \
 	$(PNR) scripts/metrics/clock_check.tcl
 
+# The faster corners only leave their mean insertion for the session at SS, which judges and reports.
+# $(call clock_other_corners,PARASITICS,EDIT,FOLDER)
+clock_other_corners = rm -f $(3)/clock_mean_*.tsv; $(foreach corner,$(filter-out SS,$(CLOCK_MEAN_CORNERS)),\
+	$(call clock_check,$(1),$(2),$(3),$(corner)) > $(3)/$(corner).log 2>&1 \
+	|| { $(call no_verdict,clock-check,$(3)/$(corner).log); exit 1; };)
+
+CLOCK_NETLIST ?=
+CLOCK_MEAN_CORNERS := SS TT FF
 CLOCK_OUT := $(METRICS_DIR)/clock
 CLOCK_BAD_OUT := $(METRICS_DIR)/clock_bad
 CLOCK_BAD_CASE := tests/cases/metrics_sram_clock_on_root
 
 clock-check:
-	$(call metric,clock-check,$(call clock_check,$(CLOCK_SPEF),,$(CLOCK_OUT)),$(CLOCK_OUT)/check.log)
+	@mkdir -p $(CLOCK_OUT)
+	@$(call clock_other_corners,$(CLOCK_SPEF),,$(CLOCK_OUT)) true
+	$(call metric,clock-check,$(call clock_check,$(CLOCK_SPEF),,$(CLOCK_OUT),SS),$(CLOCK_OUT)/check.log)
 
 # The edit moves an SRAM clock pin onto another net, which the extracted parasitics no longer fit, so
 # the wires are estimated from the placement instead.
 clock-check-bad:
-	$(call metric_bad,clock-check,$(call clock_check,,$(CLOCK_BAD_CASE)/edit.tcl,$(CLOCK_BAD_OUT)),$(CLOCK_BAD_OUT)/check.log,$(CLOCK_BAD_CASE),^CHECK clock-check FAIL .*skew)
+	@mkdir -p $(CLOCK_BAD_OUT)
+	@$(call clock_other_corners,,$(CLOCK_BAD_CASE)/edit.tcl,$(CLOCK_BAD_OUT)) true
+	$(call metric_bad,clock-check,$(call clock_check,,$(CLOCK_BAD_CASE)/edit.tcl,$(CLOCK_BAD_OUT),SS),$(CLOCK_BAD_OUT)/check.log,$(CLOCK_BAD_CASE),^CHECK clock-check FAIL .*skew)
 
 # THRESHOLD VOLTAGE SHARE
 vt_check = python3 scripts/metrics/vt_check.py $(1) --limit $(SLVT_MAX_PCT) --limited SLVT \
@@ -160,3 +174,4 @@ ir-split:
 
 ir-split-bad:
 	$(call metric_bad,ir-split,$(call ir_split,$(IR_BAD_CASE)/engine.json,$(IR_BAD_CASE)/pair.json),$(IR_OUT)/bad.log,$(IR_BAD_CASE),^CHECK ir-split FAIL VDD 0.410 \+ 1.820)
+

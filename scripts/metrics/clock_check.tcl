@@ -1,8 +1,11 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
 set check clock-check
-set corner SS
+set limit_corner SS                     ;# limits bind the slow corner only
+set corner [env_or CLOCK_CORNER $limit_corner]
+set mean_corners [env_or CLOCK_MEAN_CORNERS $limit_corner]
 set database [env_or CLOCK_DB ""]
+set netlist [env_or CLOCK_NETLIST ""]
 set parasitics [env_or CLOCK_SPEF ""]
 set edit [env_or CLOCK_EDIT ""]
 set limited_clock core_clk              ;# limits bind the core clock only
@@ -10,7 +13,12 @@ set insertion_limit $::env(CLOCK_INSERTION_MAX)
 set skew_limit $::env(CLOCK_SKEW_MAX)
 set out $::env(METRICS_OUT)
 
-require_inputs $check $database $::env(CLOCK_SDC)
+# A netlist without a placement has no wires to estimate, so it needs the parasitics.
+if {$netlist ne ""} {
+  require_inputs $check $netlist $parasitics $::env(CLOCK_SDC)
+} else {
+  require_inputs $check $database $::env(CLOCK_SDC)
+}
 if {$parasitics ne ""} {
   require_inputs $check $parasitics
 }
@@ -20,9 +28,15 @@ if {$edit ne ""} {
 file mkdir $out
 
 # DESIGN
+# Each corner is a session of its own, because the timer mixes the corners of one session.
 read_physical_libraries
 read_timing_libraries $corner
-read_db $database
+if {$netlist ne ""} {
+  read_verilog $netlist
+  link_design $::env(CLOCK_TOP)
+} else {
+  read_db $database
+}
 if {$edit ne ""} {
   puts "clock: $edit applied to the database in memory"
   source $edit
@@ -49,8 +63,10 @@ find_timing_paths -path_delay max -group_path_count 1
 # LATENCY OF EVERY SINK
 # A sink's latency is taken midway between its early and late arrival, as sign-off takes it, so the
 # OCV derates of the constraints cancel. SRAM clock pins are sinks like any flop.
-set table [open [file join $out clock_latency.tsv] w]
+set table [open [file join $out clock_latency_$corner.tsv] w]
 puts $table "clock\tpin\tcell\tlatency_ps"
+set means [open [file join $out clock_mean_$corner.tsv] w]
+puts $means "clock\tsinks\tmissing\tmean_ps"
 set verdicts {}
 set failed 0
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
@@ -72,6 +88,14 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       lappend macro_latencies $latency
     }
     puts $table "$clock\t$name\t$cell\t[ps $latency]"
+  }
+  if {[llength $latencies] > 0} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 0}]] / [llength $latencies]}]
+    puts $means "$clock\t[llength $latencies]\t$missing\t[ps $mean]"
+  }
+  if {$corner ne $limit_corner} {
+    puts "clock: $clock at $corner, [llength $latencies] sinks, $missing with no arrival"
+    continue
   }
   if {[llength $latencies] == 0} {
     puts "clock: $clock reaches no register"
@@ -110,6 +134,44 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   lappend verdicts $figures
 }
 close $table
+close $means
+if {$corner ne $limit_corner} {
+  exit 0
+}
+
+# MEAN INSERTION AT EVERY CORNER
+# The other corners' sessions run first and leave their tables here. A clock that has no mean at some
+# corner, or one taken over only part of its sinks, fails the check.
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach mean_corner $mean_corners {
+  set path [file join $out clock_mean_$mean_corner.tsv]
+  if {![file isfile $path]} {
+    puts "clock: no table of mean insertion at $mean_corner"
+    continue
+  }
+  set stream [open $path]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] clock sinks missing mean
+    if {$missing eq "0" && [string is double -strict $mean]} {
+      set corner_mean($clock,$mean_corner) $mean
+    }
+  }
+  close $stream
+}
+foreach clock $clocks {
+  set figures {}
+  foreach mean_corner $mean_corners {
+    if {[info exists corner_mean($clock,$mean_corner)]} {
+      lappend figures "$mean_corner $corner_mean($clock,$mean_corner) ps"
+    } else {
+      lappend figures "$mean_corner not read"
+      incr failed
+      lappend verdicts "no mean insertion of $clock at $mean_corner"
+    }
+  }
+  puts "clock: mean insertion $clock [join $figures {, }]"
+}
 
 if {[llength $verdicts] == 0} {
   fail_check $check "no clock named $limited_clock"
