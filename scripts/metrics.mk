@@ -35,7 +35,7 @@ IR_PAIR_REPORT ?= build/signoff/cpr_pair/report.json
 
 # RESULTS
 # Every check ends on one line 'CHECK name PASS|FAIL figures'. A run that stops without one fails.
-METRIC_LINES := "^(clock|vt|flat|views|ir): |^CHECK "
+METRIC_LINES := "^(clock|vt|flat|views|ir|hold): |^CHECK "
 
 no_verdict = grep -h "^CHECK " $(2) || { tail -20 $(2); echo "CHECK $(1) FAIL stopped without a verdict, log $(2)"; }
 
@@ -57,12 +57,12 @@ define metric_bad
 endef
 
 METRICS_TARGETS := clock-check clock-check-bad vt-check vt-check-bad flat-timing flat-timing-bad \
-	views-check views-check-bad ir-split ir-split-bad
+	views-check views-check-bad ir-split ir-split-bad hold-paths hold-paths-bad
 .PHONY: metrics metrics-bad $(METRICS_TARGETS)
 $(METRICS_TARGETS): THREADS = $(METRICS_THREADS)
 
-metrics: clock-check vt-check flat-timing views-check ir-split
-metrics-bad: clock-check-bad vt-check-bad flat-timing-bad views-check-bad ir-split-bad
+metrics: clock-check vt-check flat-timing views-check ir-split hold-paths
+metrics-bad: clock-check-bad vt-check-bad flat-timing-bad views-check-bad ir-split-bad hold-paths-bad
 
 # CLOCK INSERTION AND SKEW
 # A netlist with its parasitics (the hand-off views) can stand in for the database when CLOCK_DB is empty.
@@ -175,3 +175,19 @@ ir-split:
 ir-split-bad:
 	$(call metric_bad,ir-split,$(call ir_split,$(IR_BAD_CASE)/engine.json,$(IR_BAD_CASE)/pair.json),$(IR_OUT)/bad.log,$(IR_BAD_CASE),^CHECK ir-split FAIL VDD 0.410 \+ 1.820)
 
+# HOLD BY PATH CLASS
+# $(call hold_paths,CORNER,EDIT,FOLDER)
+hold_paths = HOLD_CORNER=$(1) HOLD_NETLIST=$(ENGINE_FINAL).v HOLD_SPEF=$(call engine_spef,$(1)) \
+	HOLD_SDC=$(ENGINE_FUNC_SDC) HOLD_EDIT=$(2) HOLD_TABLE=$(3)/$(1).tsv $(PNR) scripts/metrics/hold_paths.tcl
+
+HOLD_OUT := $(METRICS_DIR)/hold
+HOLD_BAD_CASE := tests/cases/metrics_port_hold_short
+
+hold-paths:
+	@mkdir -p $(HOLD_OUT)
+	$(call metric,hold-paths,$(call hold_paths,SS,,$(HOLD_OUT)),$(HOLD_OUT)/SS.log)
+	$(call metric,hold-paths,$(call hold_paths,FF,,$(HOLD_OUT)),$(HOLD_OUT)/FF.log)
+
+hold-paths-bad:
+	@mkdir -p $(HOLD_OUT)/bad
+	$(call metric_bad,hold-paths,$(call hold_paths,FF,$(HOLD_BAD_CASE)/edit.tcl,$(HOLD_OUT)/bad),$(HOLD_OUT)/bad/FF.log,$(HOLD_BAD_CASE),^CHECK hold-paths FAIL .*inputs)
