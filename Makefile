@@ -117,13 +117,22 @@ handoff: gds views
 	python3 scripts/pin_order.py $(PNR_RESULTS)/7_final.def $(HANDOFF_DIR)/cpr_engine_pins.csv
 
 # LAYOUT PICTURE
-# The picture in the documents is drawn from the final DEF at a small size.
-.PHONY: layout-picture
-layout-picture: $(PNR_RESULTS)/7_final.odb
-	@QT_QPA_PLATFORM=offscreen RESULTS=$(PNR_RESULTS) PICTURE_DEF=$(PNR_RESULTS)/7_final.def PICTURE_PIXELS=640 \
-	  PICTURE=$(abspath doc/cpr_engine_layout.png) $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl \
-	  > $(PNR_RESULTS)/logs/layout_picture.log 2>&1 || { tail -20 $(PNR_RESULTS)/logs/layout_picture.log; exit 1; }
-	@echo "picture: doc/cpr_engine_layout.png"
+# The picture in the documents and the table of cells by unit read the final DEF as it stands. It is no
+# prerequisite, so neither target can start the layout flow, and both scripts stop on a missing file.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+CELLS_BY_UNIT := $(PNR_RESULTS)/reports/cells_by_unit.rst
+
+.PHONY: layout-picture cells-by-unit
+layout-picture:
+	python3 flow/scripts/picture.py engine $(PNR_RESULTS)/7_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) \
+	  --width 760 -o doc/cpr_engine_layout.png
+
+cells-by-unit:
+	@mkdir -p $(dir $(CELLS_BY_UNIT))
+	python3 scripts/cells_by_unit.py $(PNR_RESULTS)/7_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) \
+	  -o $(CELLS_BY_UNIT)
 
 # STEP LISTS
 # $(call run_steps,TARGETS,NAME) runs every target even after a failure, so one run shows all that is broken, and

@@ -131,11 +131,11 @@ $(ENGINE_ABSTRACT_FILES) &: flow/pair/abstract.tcl flow/pair/timing_model.tcl
 	done
 
 # PICTURE
-pair-picture: $(PAIR_RESULTS)/6_final.odb flow/pair/picture.tcl
-	@QT_QPA_PLATFORM=offscreen $(PAIR_ENV) PICTURE=$(PAIR_RESULTS)/cpr_pair.png \
-	  $(OPENROAD) -no_splash -exit flow/pair/picture.tcl > $(PAIR_RESULTS)/logs/picture.log 2>&1 \
-	  || { tail -20 $(PAIR_RESULTS)/logs/picture.log; exit 1; }
-	@echo "picture: $(PAIR_RESULTS)/cpr_pair.png"
+# The picture for the integration notes reads the final DEF and the engine's LEF as they stand. Neither is a
+# prerequisite, so the picture cannot start either flow, and the script stops on a missing file.
+pair-picture:
+	python3 flow/scripts/picture.py pair $(PAIR_RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(ENGINE_VIEWS)/cpr_engine.lef) --width 600 -o doc/cpr_pair_layout.png
 
 pair-clean:
 	rm -rf $(PAIR_RESULTS)/[0-9]_* $(PAIR_RESULTS)/logs $(PAIR_RESULTS)/reports

@@ -5,20 +5,12 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-set def $::env(RESULTS)/3_place.def
-if {[info exists ::env(PICTURE_DEF)]} {
-  set def $::env(PICTURE_DEF)
-}
-read_def [file normalize $def]
+read_def [file normalize $::env(RESULTS)/3_place.def]
 
 # The supply straps would cover the cells at this scale, so only cells, macros and pins are drawn.
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-set pixels 1400
-if {[info exists ::env(PICTURE_PIXELS)]} {
-  set pixels $::env(PICTURE_PIXELS)
-}
-save_image -resolution [expr {$width / $pixels}] \
+save_image -resolution [expr {$width / 1400}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/*} false} \
   [file normalize $::env(PICTURE)]
