@@ -104,7 +104,10 @@ equivalence-place: $(EQ_DIR)/place.passed
 
 # HAND-OFF
 # The views for chip integration, under the names the chip team uses. The pin order is the LEF's.
+# The SDC of each mode and corner is written from the layout with its port delays resolved, since the chip team
+# lacks the sign-off's mean-arrival procedure, and is checked against the flow's before it stays.
 HANDOFF_DIR := build/handoff/cpr_engine
+include scripts/handoff.mk
 
 .PHONY: handoff
 handoff: gds views
@@ -113,7 +116,7 @@ handoff: gds views
 	cp $(PNR_RESULTS)/7_final.v $(HANDOFF_DIR)/cpr_engine.v
 	cp $(PNR_RESULTS)/7_final.spef $(HANDOFF_DIR)/cpr_engine.spef
 	cp $(VIEWS) $(HANDOFF_DIR)/
-	cp constraints/cpr_engine_func.sdc constraints/cpr_engine_shift.sdc $(HANDOFF_DIR)/
+	$(handoff_sdc)
 	python3 scripts/pin_order.py $(PNR_RESULTS)/7_final.def $(HANDOFF_DIR)/cpr_engine_pins.csv
 
 # LAYOUT PICTURE
