@@ -79,3 +79,12 @@ commit of its RTL.
      - 0
      - 64,708 die
      - ``r07_pair.rst``
+   * - r08
+     - sign-off of both levels
+     - +36.3; pair -190.5 (ports, views), +14.0 (flat)
+     - 0
+     - +11.0; pair -169.6 (ports, views), +11.9 (flat)
+     - 0
+     - 0
+     - 28,976 die
+     - ``r08_port_hold.rst``
