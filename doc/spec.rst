@@ -344,6 +344,143 @@ The outline is fixed at RTL freeze.
 Signals route on M1 to M7. The block grid uses M1 rails, M5 and M6 straps over the cells, M5 straps over each macro to its
 M4 supply pins, and M7 straps that are the block's supply pins. M8 and M9 are left to the chip grid.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The table gives the final layout's cells and cell area by unit (``make cells-by-unit``, run r08) against the first
+estimate and the corrected size above. The corrected figures for the eight demappers and the eight rotators are split
+evenly between the passes. Clock, hold and repair buffers have no unit and stand in rows of their own; the hold buffers
+include 544 that pad the input ports against the chip's clock skew. Fill, decap and tap cells are left out.
+
+.. list-table:: Cells by unit, run r08
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Planned cells
+     - Corrected cells
+   * - first-pass demappers (4)
+     - 18,887
+     - 2,890.9
+     - 4,800
+     - 18,000
+   * - second-pass demappers (4)
+     - 18,459
+     - 2,813.1
+     - 4,800
+     - 18,000
+   * - ``cpr_fit``
+     - 17,202
+     - 2,436.7
+     - 5,000
+     - 15,000
+   * - first-pass rotators (4)
+     - 9,596
+     - 1,398.3
+     - 8,000
+     - 9,000
+   * - second-pass rotators (4)
+     - 9,608
+     - 1,399.9
+     - 8,000
+     - 9,000
+   * - ``cpr_error`` (4)
+     - 6,796
+     - 995.0
+     - 6,000
+     -
+   * - ``cpr_accum``
+     - 4,282
+     - 665.9
+     - 3,000
+     -
+   * - ``cpr_pilot``
+     - 3,673
+     - 543.0
+     - 3,000
+     -
+   * - ``cpr_line`` (2)
+     - 4,086
+     - 627.1
+     - 1,500
+     -
+   * - ``cpr_sched``
+     - 1,483
+     - 291.7
+     - 1,500
+     -
+   * - ``cpr_axi``
+     - 1,044
+     - 186.9
+     - 3,500
+     -
+   * - ``cpr_bank_read``
+     - 532
+     - 98.4
+     - 1,000
+     -
+   * - ``cpr_llr_out``
+     - 493
+     - 118.4
+     - 700
+     -
+   * - ``cpr_frame``
+     - 420
+     - 85.1
+     - 800
+     -
+   * - ``cpr_ts``
+     - 189
+     - 44.1
+     - 400
+     -
+   * - ``cpr_reset``, ``cpr_clock_gate``
+     - 45
+     - 7.4
+     - 300
+     -
+   * - ``cpr_sram_32x46`` wrappers (8)
+     - 112
+     - 4.9
+     -
+     -
+   * - top level
+     - 1,393
+     - 72.0
+     -
+     -
+   * - clock tree
+     - 359
+     - 84.7
+     -
+     -
+   * - hold buffers
+     - 2,691
+     - 206.6
+     -
+     -
+   * - timing repair and port buffers
+     - 4,587
+     - 333.0
+     -
+     -
+   * - SRAM macros (8)
+     - 8
+     - 544.8
+     -
+     -
+   * - other
+     - 0
+     - 0.0
+     -
+     -
+   * - total
+     - 105,945
+     - 15,847.7
+     - 52,300
+     - 100,000
+
 Power and IR drop
 -----------------
 
