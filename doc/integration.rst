@@ -24,13 +24,19 @@ Hand-off views
      - final netlist
    * - ``cpr_engine.spef``
      - parasitics of the final layout
-   * - ``cpr_engine_func.sdc``, ``cpr_engine_shift.sdc``
-     - constraints of both modes
+   * - ``cpr_engine_func_SS.sdc`` and the other five of ``func`` and ``shift`` at SS, TT and FF
+     - constraints of each mode and corner, with every port delay counted from a named register's clock pin
    * - ``cpr_engine_pins.csv``
      - pin order: name, direction, edge, layer and offset along the edge
 
 The timing views are written from the sign-off SDC without its ``set_driving_cell`` lines, so that no arc counts the
 clock port's driver. Every figure on a path through an SRAM is an estimate, because the SRAM has a typical view only.
+
+The flow's SDC counts port budgets from the mean clock arrival at the registers, through a procedure of the sign-off
+command. The hand-off SDC is written from the final layout with those delays already resolved, so it reads alone. The
+register nearest the mean differs between corners, and its clock path sets the reconvergence credit on every port path,
+so each corner has its own file. ``make handoff`` times the hand-off netlist and parasitics with both SDCs in every mode
+and corner and fails unless every port slack agrees within 1 ps.
 
 Column rules
 ------------
@@ -50,18 +56,35 @@ Clocks
 
 * ``core_clk`` (941 ps) and ``axi_clk`` (1882 ps) come from one source, with every rising edge of ``axi_clk`` on a rising
   edge of ``core_clk``.
-* The two clock pins of an engine must arrive within 20 ps of each other. This is a mandatory check of the chip's clock
-  tree. The engine's constraints add the 20 ps to the uncertainty of every path between the two clocks, and the timing
-  views, which describe port timing only, cannot show those paths.
-* Port budgets count from the mean clock arrival at the engine's port registers (about 250 ps after the clock pin at SS).
-  The timing views carry that insertion in their arcs.
+* Port budgets count from the mean clock arrival at the engine's registers (240.9 ps after the pin for ``core_clk`` and
+  246.3 ps for ``axi_clk`` at SS in the sign-off of run r08). The timing views carry that insertion in their arcs.
+
+The chip's clock tree must balance its own registers against the engine's insertion. The table gives the mean arrival
+from each clock pin to every register and SRAM clock pin of that clock, on the final layout of run r08. Each sink counts
+midway between its early and late arrival, so the 5% OCV derate cancels. The figures come from ``make clock-check``.
+
+.. list-table:: Mean clock insertion (ps), run r08
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 237.5
+     - 177.1
+     - 143.9
+   * - ``axi_clk``
+     - 246.9
+     - 177.9
+     - 138.0
 
 Power
 -----
 
 * The engine's supply pins are its M7 straps. M8 and M9 are left to the chip grid.
 * The drop limit of 2% per rail is shared: 0.5% inside the engine from its M7 pins and 1.5% in the chip grid.
-* Each engine draws about 83 mW on the sign-off workload at TT (run r05), of which the eight SRAMs take about 36 mW.
+* Each engine draws 83.3 mW on the sign-off workload at TT (run r08), of which the eight SRAMs take 36.0 mW.
 * The chip grid of ``cpr_pair`` is fed at bumps on M9. For each engine, VDD bumps sit at
   (34.71 + 50i, 70.40 + 46.35j) um from the engine's origin, over the SRAM cluster in the first column, and VSS bumps are
   offset from them by (25, 23.175) um.
@@ -72,3 +95,140 @@ Scan
 Eight chains per engine, seven on ``core_clk`` and one on ``axi_clk``, each starting at ``scan_in[i]`` and ending at
 ``scan_out[i]`` on a flop. The scan flops drive QN only, so a chain of odd length inverts. In ``shift`` both clock pins
 carry the 200 MHz scan clock and ``scan_en`` is high.
+
+Two-copy evidence
+-----------------
+
+``cpr_pair`` stacks two engines as in a column (run r08), built on the LEF, timing views and GDS of the engine of the
+same run. Copy 1 sits directly on copy 0, and all 151 nets between the copies meet pin to pin. The die is 225.666 by
+286.740 um, with 713 port buffers along its edges, one clock root with a leaf for each copy, and the chip grid on M8 and
+M9 fed at bumps.
+
+.. image:: cpr_pair_layout.png
+   :width: 480
+   :alt: routed cpr_pair, copy 1 abutted on copy 0
+
+Routed ``cpr_pair`` of run r08, copy 0 to the south and copy 1 abutted on its north edge.
+
+North-south links
+~~~~~~~~~~~~~~~~~
+
+Every path between the copies (timestamp, sync strobe and forwarded AXI in both directions) closes on the engine views
+alone. The pair flow's final stage (``make pair-final``) times them on the views, and ``make pair-flat`` times them flat
+on the engines' netlists and parasitics, one corner a session. ``make flat-timing`` gives the same flat figures at SS
+and FF. The pair's tree brings the four clock pins of the two copies within 1.6 ps of each other at SS and 1.1 ps at FF
+(``make pair-cts``).
+
+.. list-table:: Worst slack between the copies (ps), run r08
+   :header-rows: 1
+
+   * - Corner
+     - Setup, views
+     - Hold, views
+     - Setup, flat
+     - Hold, flat
+   * - SS
+     - 280.6
+     - 255.0
+     - 281.2
+     - 255.0
+   * - TT
+     - 492.5
+     - 169.7
+     - 493.0
+     - 169.9
+   * - FF
+     - 611.3
+     - 117.9
+     - 611.7
+     - 117.9
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` compares the slack of every port arc of the engine (2032 at each corner) on its timing view and on
+its flat netlist with parasitics. Port delays count from the clock pins on both sides, because the view has no
+registers to take a mean over. The limit is 10 ps at each corner.
+
+.. list-table:: Views against flat timing, run r08
+   :header-rows: 1
+
+   * - Corner
+     - Worst difference (ps)
+     - Port arc
+   * - SS
+     - 0.9
+     - ``ts_out_time[25]`` setup
+   * - TT
+     - 0.6
+     - ``ts_out_time[10]`` setup
+   * - FF
+     - 0.5
+     - ``m_axi_rvalid`` setup
+
+Flat timing of the pair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` times the whole pair with its ports, each copy read as its netlist with its own parasitics, so the
+port budgets count from the engines' port registers. The pair's sign-off counts them from the ideal clock at the pair's
+pins, since the engines' registers sit inside hardened blocks, and leaves those rows open. Flat timing stands in for
+them. The worst setup endpoint lies in a demapper of copy 1 and the worst hold endpoint on a scan connection in a
+demapper of copy 0, neither on a link or a port.
+
+.. list-table:: Flat timing of the whole pair, run r08
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Worst slack (ps)
+   * - setup
+     - SS
+     - 14.0
+   * - hold
+     - FF
+     - 11.9
+
+IR drop at the bumps
+~~~~~~~~~~~~~~~~~~~~
+
+``make ir-split`` adds the engine's worst static drop from its M7 pins to the chip grid's worst drop from the bumps at
+the pair, both from the sign-offs of run r08, with each engine at its typical power on the sign-off workload.
+
+.. list-table:: Static IR drop (% of the supply)
+   :header-rows: 1
+
+   * - Rail
+     - Engine (limit 0.5)
+     - Chip grid at the pair (limit 1.5)
+     - Sum (limit 2)
+   * - VDD
+     - 0.333
+     - 0.996
+     - 1.329
+   * - VSS
+     - 0.352
+     - 0.821
+     - 1.173
+
+Left to the chip
+----------------
+
+The engine's own runs and the pair cannot show the following, so the chip team must check them on the chip.
+
+* The two clock pins of every engine arrive within 20 ps of each other. The engine's constraints add the 20 ps to the
+  uncertainty of every path between the two clocks, and the timing views, which describe port timing only, cannot show
+  those paths.
+* Skew between the clock pins of neighbouring engines in a column comes straight off the link slacks above, which were
+  measured with both copies' pins nearly aligned. The least of them is hold at FF.
+* Hold at the engine's ports is repaired with every minimum port delay lowered by 20 ps, so each port path keeps at
+  least 20 ps of hold beyond its budget at FF for skew between the engine's clock pins and those of the block at the
+  other end (``make hold-paths``, run r08: inputs +36.5 ps, outputs +41.7 ps). More skew than that must be repaired at
+  the chip.
+* The top engine of every column has its north master inputs tied off, and ``axi_rst_n`` is one net for a column and
+  its host, as the column rules give. Both are chip nets outside the engine. The pair's testbench applies the tie-off.
+* The west and east ports are timed against their budgets only, because the pair has no equalizer or FEC beside it.
+  The launching and capturing registers of those columns must be clocked against the engine's insertion above.
+* The whole chip grid, with its own bumps and 64 engines, stays within the 1.5% left to it. The pair holds only two
+  engines, each with its own bumps.
+* A chip sign-off that counts port budgets from a mean register arrival can leave the engines' registers out, as the
+  pair's sign-off did. Such budgets must then be timed flat, as ``make flat-timing`` does for the pair.
