@@ -79,6 +79,7 @@ include flow/pair/pair.mk
 # OWN CHECKS
 include scripts/checks.mk
 include scripts/metrics.mk
+include scripts/proofs.mk
 
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
@@ -182,7 +183,7 @@ signoff-pair: pair-gds
 	$(SIGNOFF) signoff/cpr_pair.toml
 
 # Every level and every own check runs, so one pass lists all that is open.
-SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics
+SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics proofs
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
