@@ -88,3 +88,12 @@ commit of its RTL.
      - 0
      - 28,976 die
      - ``r08_port_hold.rst``
+   * - r09
+     - release, fresh clone, both levels
+     - +36.3; pair as r08
+     - 0
+     - +11.0; pair as r08
+     - 0
+     - 0
+     - 28,976 die
+     - ``r09_release.rst``
