@@ -80,6 +80,7 @@ include flow/pair/pair.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/proofs.mk
+include scripts/power.mk
 
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence

@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import math
+import os
+import re
+import sys
+import tomllib
+
+from cells_by_unit import MACRO_ROW, UNITS, list_table, number
+
+# KINDS
+KINDS = ["SRAM", "registers", "clock tree", "logic"]
+MACRO_CELLS = re.compile(r"fakeram")
+REGISTER_CELLS = re.compile(r"DFF|SDF|DHL|DLL")
+CLOCK_GATE_CELLS = re.compile(r"ICG")
+PHYSICAL_CELLS = re.compile(r"FILLER|TAPCELL|DECAP")
+FIGURES = {"SRAM": "macro_power_mw", "registers": "sequential_power_mw", "clock tree": "clock_power_mw",
+           "logic": "combinational_power_mw"}
+TOTAL_FIGURE = "power_mw"
+LEAKAGE_FIGURE = "leakage_power_mw"
+TOLERANCE_MW = 0.01
+
+# The clock tree's instance names are those of its row in the table of cells by unit, so both scripts
+# draw the same line around the tree.
+CLOCK_TREE_NAMES = [re.compile(pattern) for label, _, _, pattern in UNITS if label == "clock tree"]
+
+# ACTIVITY
+REFERENCE_CLOCK = "core_clk"
+REGISTER_OUTPUTS = ("QN", "Q")
+REGISTER_CLOCK = "CLK"
+MACRO_CLOCK = "clk"
+MACRO_ENABLE = "ce_in"
+REGISTER_GROUPS_SHOWN = 12
+QUIET_TOGGLE_PCT = 1.0
+
+HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
+def fail(message):
+    sys.exit(f"power by unit: FAIL {message}")
+
+
+def read_counted_macro_power(path):
+    try:
+        with open(path, "rb") as stream:
+            limits = tomllib.load(stream)
+    except OSError as error:
+        fail(f"cannot read {error.filename} ({error.strerror})")
+    except tomllib.TOMLDecodeError as error:
+        fail(f"{path}: {error}")
+    counted = limits.get("power", {}).get("macro_mw")
+    if not isinstance(counted, dict) or not counted:
+        fail(f"{path}: no [power] macro_mw table")
+    return counted
+
+
+def read_figures(path):
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except OSError as error:
+        fail(f"cannot read {error.filename} ({error.strerror})")
+    except json.JSONDecodeError as error:
+        fail(f"{path}: {error}")
+    figures = report.get("figures", {}) if isinstance(report, dict) else {}
+    found = {}
+    for name in list(FIGURES.values()) + [TOTAL_FIGURE, LEAKAGE_FIGURE]:
+        value = figures.get(name)
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            fail(f"{path}: figure {name} is missing or not a number")
+        found[name] = value
+    return found
+
+
+def read_instances(path):
+    rows = []
+    seen = set()
+    try:
+        with open(path) as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            if header != HEADER:
+                fail(f"{path}: header '{' '.join(header)}' is not '{' '.join(HEADER)}'")
+            for line_number, line in enumerate(stream, 2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != len(HEADER):
+                    fail(f"{path} line {line_number}: {len(fields)} fields, {len(HEADER)} expected")
+                name, cell = fields[:2]
+                if not name or not cell:
+                    fail(f"{path} line {line_number}: empty instance or cell name")
+                try:
+                    internal, switching, leakage, total = (float(field) for field in fields[2:])
+                except ValueError:
+                    fail(f"{path} line {line_number}: non-numeric power '{' '.join(fields[2:])}'")
+                values = (internal, switching, leakage, total)
+                if not all(math.isfinite(value) and value >= 0 for value in values):
+                    fail(f"{path} line {line_number}: power '{' '.join(fields[2:])}' is negative or not finite")
+                if abs(internal + switching + leakage - total) > 1e-5 * total + 1e-15:
+                    fail(f"{path} line {line_number}: total_w is not the sum of internal, switching and leakage")
+                if name in seen:
+                    fail(f"{path} line {line_number}: instance {name} is listed twice")
+                seen.add(name)
+                rows.append((name, cell, internal + switching, leakage))
+    except OSError as error:
+        fail(f"cannot read {error.filename} ({error.strerror})")
+    if not rows:
+        fail(f"{path}: no instances")
+    return rows
+
+
+def read_activity(path):
+    pattern = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    activity = {}
+    try:
+        with open(path) as stream:
+            for line in stream:
+                found = pattern.match(line.rstrip("\n"))
+                if not found:
+                    continue
+                try:
+                    activity[found.group(1).replace("\\", "")] = (float(found.group(2)), float(found.group(3)))
+                except ValueError:
+                    fail(f"{path}: non-numeric activity '{line.strip()[:80]}'")
+    except OSError as error:
+        fail(f"cannot read {error.filename} ({error.strerror})")
+    if REFERENCE_CLOCK not in activity or activity[REFERENCE_CLOCK][0] <= 0:
+        fail(f"{path}: no activity of the clock port {REFERENCE_CLOCK}")
+    return activity
+
+
+def kind_of(name, cell):
+    if MACRO_CELLS.match(cell):
+        return "SRAM"
+    if REGISTER_CELLS.match(cell):
+        return "registers"
+    if CLOCK_GATE_CELLS.match(cell) or any(pattern.match(name) for pattern in CLOCK_TREE_NAMES):
+        return "clock tree"
+    return "logic"
+
+
+def milliwatts(watts):
+    return number(watts * 1e3, 2)
+
+
+def register_group(name):
+    group = re.sub(r"\$_\w+_$", "", name)
+    group = re.sub(r"(\[\d+\])+$", "", group)
+    return re.sub(r"\[\d+\]", "[*]", group)
+
+
+def percent_of_cycles(density, cycles_per_second):
+    return 100 * density / cycles_per_second
+
+
+def pin_activity(activity, instance, pins):
+    for pin in pins:
+        if f"{instance}.{pin}" in activity:
+            return activity[f"{instance}.{pin}"]
+    fail(f"no activity for pin {'/'.join(pins)} of {instance}")
+
+
+def activity_tables(activity, registers, macros):
+    cycles_per_second = activity[REFERENCE_CLOCK][0] / 2
+
+    # SRAM MACROS
+    rows = []
+    for name, dynamic in macros:
+        clock = pin_activity(activity, name, [MACRO_CLOCK])
+        enable = pin_activity(activity, name, [MACRO_ENABLE])
+        rows.append([f"``{name}``", milliwatts(dynamic), number(percent_of_cycles(clock[0] / 2, cycles_per_second), 1),
+                     number(100 * enable[1], 1)])
+    text = list_table("SRAM macros", ["Macro", "Internal and switching (mW)", "Clocked (% of cycles)",
+                                      "Chip enable high (% of cycles)"], rows)
+
+    # REGISTER GROUPS
+    groups = collections.defaultdict(lambda: {"registers": 0, "power": 0.0, "clock": 0.0, "output": 0.0})
+    for name, power in registers:
+        group = groups[register_group(name)]
+        group["registers"] += 1
+        group["power"] += power
+        group["clock"] += pin_activity(activity, name, [REGISTER_CLOCK])[0] / 2
+        group["output"] += pin_activity(activity, name, REGISTER_OUTPUTS)[0]
+
+    def group_row(label, group):
+        count = group["registers"]
+        return [label, number(count), milliwatts(group["power"]),
+                number(percent_of_cycles(group["clock"] / count, cycles_per_second), 1),
+                number(percent_of_cycles(group["output"] / count, cycles_per_second), 2)]
+
+    header = ["Register group", "Registers", "Power (mW)", "Clocked (% of cycles)", "Output toggles (% of cycles)"]
+    ranked = sorted(groups.items(), key=lambda item: -item[1]["power"])
+    rows = [group_row(f"``{label}``", group) for label, group in ranked[:REGISTER_GROUPS_SHOWN]]
+    text += "\n" + list_table("Register groups by power", header, rows)
+
+    quiet = [(label, group) for label, group in ranked
+             if percent_of_cycles(group["output"] / group["registers"], cycles_per_second) < QUIET_TOGGLE_PCT]
+    rows = [group_row(f"``{label}``", group) for label, group in quiet[:REGISTER_GROUPS_SHOWN]]
+    quiet_total = {key: sum(group[key] for _, group in quiet) for key in ("registers", "power", "clock", "output")}
+    if quiet:
+        rows.append(group_row(f"all {len(quiet)} such groups", quiet_total))
+    text += "\n" + list_table(f"Register groups whose outputs toggle in under {QUIET_TOGGLE_PCT:g}% of cycles",
+                              header, rows)
+    text += (f"\nCycles are those of ``{REFERENCE_CLOCK}``. A group is one register name across its bits and the "
+             f"lanes of its unit, and its power includes leakage.\n")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff_dir", nargs="?", default="build/signoff/cpr_engine", metavar="SIGNOFF_DIR",
+                        help="sign-off output folder of the engine")
+    parser.add_argument("--limits", default="signoff/cpr_engine.limits.toml", help="locked limits of the engine")
+    parser.add_argument("--registers", metavar="ACTIVITY", help="pin activity of the power run, for register groups")
+    parser.add_argument("-o", "--output", help="RST file to write, else standard output")
+    arguments = parser.parse_args()
+
+    counted_per_macro = read_counted_macro_power(arguments.limits)
+    figures = read_figures(os.path.join(arguments.signoff_dir, "report.json"))
+    instances = read_instances(os.path.join(arguments.signoff_dir, "power", "instances.tsv"))
+
+    # SUMS
+    patterns = [(label, re.compile(pattern)) for label, _, _, pattern in UNITS]
+    dynamic = collections.defaultdict(float)
+    leakage = collections.Counter()
+    kind_dynamic = collections.Counter()
+    kind_leakage = collections.Counter()
+    kind_count = collections.Counter()
+    counted = 0.0
+    macro_cells = collections.Counter()
+    physical = 0
+    unmapped = []
+    registers = []
+    macros = []
+    for name, cell, power, leak in instances:
+        # A tap or filler with power is summed like any other cell, and its name then matches no unit.
+        if PHYSICAL_CELLS.match(cell) and power == 0 and leak == 0:
+            physical += 1
+            continue
+        kind = kind_of(name, cell)
+        if kind == "SRAM":
+            if cell not in counted_per_macro:
+                fail(f"{arguments.limits}: no counted power for macro {cell} of {name}")
+            counted += counted_per_macro[cell] / 1e3
+            macro_cells[cell] += 1
+            macros.append((name, power))
+            row = MACRO_ROW
+        else:
+            row = next((label for label, pattern in patterns if pattern.match(name)), None)
+            if row is None:
+                unmapped.append(name)
+                continue
+        if kind == "registers":
+            registers.append((name, power + leak))
+        dynamic[(row, kind)] += power
+        leakage[row] += leak
+        kind_dynamic[kind] += power
+        kind_leakage[kind] += leak
+        kind_count[kind] += 1
+    if unmapped:
+        fail(f"{len(unmapped)} instances match no unit, first {', '.join(unmapped[:5])}")
+    dynamic[(MACRO_ROW, "SRAM")] += counted
+    kind_dynamic["SRAM"] += counted
+    total = sum(kind_dynamic.values()) + sum(kind_leakage.values())
+
+    # CHECKS
+    for kind in KINDS:
+        measured = (kind_dynamic[kind] + kind_leakage[kind]) * 1e3
+        if abs(measured - figures[FIGURES[kind]]) > TOLERANCE_MW:
+            fail(f"{kind} sum to {measured:.3f} mW, the report's {FIGURES[kind]} is {figures[FIGURES[kind]]:.3f} mW")
+    measured_leakage = sum(kind_leakage.values()) * 1e3
+    if abs(measured_leakage - figures[LEAKAGE_FIGURE]) > TOLERANCE_MW:
+        fail(f"leakage sums to {measured_leakage:.3f} mW, the report's {LEAKAGE_FIGURE} is "
+             f"{figures[LEAKAGE_FIGURE]:.3f} mW")
+    if abs(total * 1e3 - figures[TOTAL_FIGURE]) > TOLERANCE_MW:
+        fail(f"total {total * 1e3:.3f} mW, the report's {TOTAL_FIGURE} is {figures[TOTAL_FIGURE]:.3f} mW")
+
+    # UNIT TABLE
+    def unit_row(label):
+        cells = []
+        for kind in KINDS:
+            cells.append(milliwatts(dynamic[(label, kind)]) if (label, kind) in dynamic else "")
+        row_total = sum(dynamic[(label, kind)] for kind in KINDS) + leakage[label]
+        return [label] + cells + [milliwatts(leakage[label]), milliwatts(row_total)]
+
+    header = ["Unit", "SRAM (mW)", "Registers (mW)", "Clock tree (mW)", "Logic (mW)", "Leakage (mW)", "Total (mW)"]
+    rows = [unit_row(label) for label, _, _, _ in UNITS] + [unit_row(MACRO_ROW)]
+    rows.append(["total"] + [milliwatts(kind_dynamic[kind]) for kind in KINDS]
+                + [milliwatts(sum(kind_leakage.values())), milliwatts(total)])
+    text = list_table("Power by unit", header, rows)
+    macro_list = ", ".join(f"{count} ``{cell}`` at {number(counted_per_macro[cell], 2)} mW"
+                           for cell, count in sorted(macro_cells.items()))
+    text += (f"\nThe SRAM column holds the macros' internal and switching power plus the power that the sign-off "
+             f"counts for each macro on top of its Liberty power ({macro_list}, {milliwatts(counted)} mW in all).\n")
+
+    # KIND TABLE
+    rows = []
+    for kind in KINDS:
+        kind_total = kind_dynamic[kind] + kind_leakage[kind]
+        rows.append([kind, number(kind_count[kind]), milliwatts(kind_dynamic[kind]), milliwatts(kind_leakage[kind]),
+                     milliwatts(kind_total), number(100 * kind_total / total, 1),
+                     number(figures[FIGURES[kind]], 2) + f" (``{FIGURES[kind]}``)"])
+    rows.append(["total", number(sum(kind_count.values())), milliwatts(sum(kind_dynamic.values())),
+                 milliwatts(sum(kind_leakage.values())), milliwatts(total), number(100, 1),
+                 number(figures[TOTAL_FIGURE], 2) + f" (``{TOTAL_FIGURE}``)"])
+    text += "\n" + list_table("Power by kind", ["Kind", "Instances", "Internal and switching (mW)", "Leakage (mW)",
+                                                "Total (mW)", "Share (%)", "Sign-off figure (mW)"], rows)
+    text += f"\n{number(physical)} taps, fill cells and decaps have no power and stand in neither table.\n"
+
+    if arguments.registers:
+        text += "\n" + activity_tables(read_activity(arguments.registers), registers, macros)
+
+    if arguments.output:
+        with open(arguments.output, "w") as stream:
+            stream.write(text)
+    else:
+        sys.stdout.write(text)
+
+    print(f"power by unit: {len(instances)} instances read, {sum(kind_count.values())} with power by unit, "
+          f"{physical} physical-only, total {total * 1e3:.3f} mW against {TOTAL_FIGURE} {figures[TOTAL_FIGURE]:.3f} mW",
+          file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
