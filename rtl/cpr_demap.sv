@@ -3,7 +3,10 @@ module cpr_demap #(
   parameter bit FIRST_PASS = 1'b1       // 1: decision and weight, 0: LLRs
 ) (
   input  logic              clk,
+  input  logic              core_clk,           // ungated, for the configuration gate
   input  logic              rst_n,
+  input  logic              in_reset,
+  input  logic              scan_en,
 
   input  logic              in_valid,
   input  logic              in_first,
@@ -69,7 +72,23 @@ module cpr_demap #(
   assign load = in_valid & in_first;
   assign shift_in = FIRST_PASS ? rel_shift : {1'b0, llr_shift};
 
-  always_ff @(posedge clk)
+  // CONFIGURATION GATE
+  // The configuration and the registers derived from it change only while word 0 of a block passes stages 0 to 2, so
+  // their clock runs in those three cycles alone.
+  logic config_clk;
+  logic config_enable;
+
+  assign config_enable = load | first[1] | first[2];
+
+  cpr_clock_gate u_gate_config (
+    .clk       (core_clk),
+    .enable    (config_enable),
+    .in_reset  (in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk)
     if (load) begin
       scale_held <= scale;
       prior_held[0] <= prior1;
@@ -106,7 +125,7 @@ module cpr_demap #(
                             + $signed({4'd0, prior_now[PAIR_HIGH[p]], 6'd0}) - $signed({4'd0, prior_now[PAIR_LOW[p]], 6'd0});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     cost_step_1 <= cost_step_now;
     cost_step_2 <= cost_step_1;
     shift_1 <= shift_now;
@@ -299,7 +318,7 @@ module cpr_demap #(
     logic [16:1] minimum;          // bit 16 stays clear to end the thermometer code
     logic [3:0]  weight_next;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge config_clk)
       for (int b = 0; b < 20; b++) begin
         select_3[b] <= shift_2 == 5'(b);
         above_3[b] <= 6'(b) >= 6'(shift_2) + 6'd4;
@@ -364,7 +383,7 @@ module cpr_demap #(
     logic [19:0] above_3;
     logic [4:0]  llr_value [6];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
       for (int b = 0; b < 16; b++)
         select_3[b] <= shift_2 == 5'(b);
       for (int b = 0; b < 20; b++)

@@ -295,6 +295,7 @@ module cpr_engine (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     cpr_sram_32x46 u_bank_a (
       .clk        (core_clk),
+      .in_reset   (core_in_reset),
       .scan_en    (scan_en),
       .access     (bank_access[b]),
       .write      (bank_write[b]),
@@ -305,6 +306,7 @@ module cpr_engine (
 
     cpr_sram_32x46 u_bank_b (
       .clk        (core_clk),
+      .in_reset   (core_in_reset),
       .scan_en    (scan_en),
       .access     (bank_access[b]),
       .write      (bank_write[b]),
@@ -403,7 +405,10 @@ module cpr_engine (
       .FIRST_PASS (1'b1)
     ) u_pass1_demap (
       .clk       (pass1_clk),
+      .core_clk  (core_clk),
       .rst_n     (core_sync_rst_n),
+      .in_reset  (core_in_reset),
+      .scan_en   (scan_en),
       .in_valid  (rotate1_valid[l]),
       .in_first  (rotate1_first[l]),
       .in_last   (rotate1_last[l]),
@@ -581,7 +586,10 @@ module cpr_engine (
       .FIRST_PASS (1'b0)
     ) u_pass2_demap (
       .clk       (pass2_clk),
+      .core_clk  (core_clk),
       .rst_n     (core_sync_rst_n),
+      .in_reset  (core_in_reset),
+      .scan_en   (scan_en),
       .in_valid  (rotate2_valid[l]),
       .in_first  (rotate2_first[l]),
       .in_last   (rotate2_last[l]),
