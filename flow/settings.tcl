@@ -23,8 +23,9 @@ set thread_count 8
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set core_utilization 0.56
+set core_utilization 0.56               ;# starting target, held by the floorplan check
 set die_aspect {3 2}                    ;# width to height
+set die_size {208.386 139.050}          ;# um, fixed at RTL freeze
 set core_margin 2.16                    ;# die edge to core, every side
 
 # Macro origins sit on 2.16 um, the common multiple of the row height and the M4 pitch, so the
@@ -85,6 +86,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set timing_corners {SS FF}
 set clock_max_skew 40                   ;# ps, half the limit, for the wires still to come
 set clock_max_slew 50                   ;# ps at register pins
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set sram_gate_levels 3                  ;# tree levels above the nearest leaf that an SRAM gate may tap
+set sram_gate_offset 3.0                ;# um from the macro's halo into the channel
 set clock_balance_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step 15               ;# ps, about one balance buffer at SS
 set clock_balance_limit 12

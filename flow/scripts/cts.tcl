@@ -4,13 +4,18 @@ read_stage 3_place $timing_corners
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
-# registers that they talk to. Their clock pins are cut off here and hung on the register tree below.
-set sram_clock_nets [dict create]
-foreach inst [macros] {
-  set iterm [$inst findITerm clk]
-  dict set sram_clock_nets [$inst getName] [$iterm getNet]
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a gate of its own. The tree builder would give those gates a branch of
+# their own, clocked well ahead of the registers that the SRAMs talk to, so their clock pins are cut off
+# here and hung on the register tree below.
+set sram_gate_nets [dict create]
+foreach macro [macros] {
+  set gate [[driver_of [[$macro findITerm clk] getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    fail "the clock of [$macro getName] comes from [$gate getName], not from a clock gate"
+  }
+  set iterm [$gate findITerm CLK]
+  dict set sram_gate_nets [$macro getName] [list $gate [$iterm getNet]]
   $iterm disconnect
 }
 
@@ -18,8 +23,8 @@ foreach inst [macros] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
   -sink_clustering_buffer $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# Each SRAM gets a buffer of its own beside its clock pin, driven by the net that feeds the nearest
-# leaf buffer of the register tree. It then sits as deep in the tree as the registers around it,
+# Each SRAM's gate moves beside the macro's clock pin and is driven by the net that feeds the nearest
+# leaf buffer of the register tree. The SRAM then sits as deep in the tree as the registers around it,
 # and its heavy pin and long wire stay off their leaf net.
 proc leaf_nets {root} {
   set leaves {}
@@ -49,8 +54,40 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-set sram_index 0
-dict for {name root} $sram_clock_nets {
+# A gate is slower than the leaf buffer that it stands in for, so it may take its clock from a net
+# higher up the same branch. Each candidate is timed, and the one that brings the SRAM's clock pin
+# nearest the mean register arrival stays.
+proc late_rise_arrival {pin corner} {
+  utl::teeStringBegin
+  report_arrival -scene $corner -digits 1 $pin
+  set text [utl::teeStringEnd]
+  if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+    fail "no rising core_clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+proc branch_nets {net levels} {
+  set nets [list $net]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_corner [lindex $timing_corners 0]
+set register_mean [mean_clock_arrival core_clk $slow_corner]
+
+dict for {name gate_and_root} $sram_gate_nets {
+  lassign $gate_and_root gate root
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -68,24 +105,42 @@ dict for {name root} $sram_clock_nets {
     fail "no leaf of the tree on [$root getName] for $name"
   }
   set leaf_buffer [[driver_of $best] getInst]
-  $pin connect [[$leaf_buffer findITerm A] getNet]
 
-  # The pins face the channel, so the buffer goes just outside the macro's pin edge.
+  # The pins face the channel, so the gate goes into the channel, clear of the wires that leave the
+  # macro's pin edge.
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
   set box [$macro getBBox]
   set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
   set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
-  set buffer_x [microns [expr {$edge + $side * [dbu [expr {$macro_halo + 1.0}]]}]]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $name/clk] \
-    -location [list $buffer_x [microns $pin_y]] -buffer_name sram_clock_$sram_index -net_name sram_clock_$sram_index
-  puts [format "clock: %s beside a copy of %s (%s)" $name [$leaf_buffer getName] [[$leaf_buffer getMaster] getName]]
-  incr sram_index
+  set gate_x [expr {$edge + $side * [dbu [expr {$macro_halo + $sram_gate_offset}]]}]
+  if {$side < 0} {
+    set gate_x [expr {$gate_x - [[$gate getMaster] getWidth]}]
+  }
+  $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+
+  set clock_pin [get_pins $name/clk]
+  set chosen ""
+  set chosen_error 0
+  foreach net [branch_nets [[$leaf_buffer findITerm A] getNet] $sram_gate_levels] {
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([late_rise_arrival $clock_pin $slow_corner] - $register_mean)}]
+    if {$chosen eq "" || $error < $chosen_error} {
+      set chosen $net
+      set chosen_error $error
+    }
+    [$gate findITerm CLK] disconnect
+  }
+  [$gate findITerm CLK] connect $chosen
+  estimate_parasitics -placement
+  puts [format "clock: %s through %s from %s, %.1f ps against a mean register arrival of %.1f ps" $name \
+    [$gate getName] [$chosen getName] [late_rise_arrival $clock_pin $slow_corner] $register_mean]
 }
 
 # CLOCK BALANCE
 # Paths between the clocks are timed edge to edge, so the small AXI tree is delayed at its root by a
 # chain of buffers until its mean register arrival comes within one buffer of the core tree's.
-set ::clock_tree_built 1
-estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk [lindex $timing_corners 0]]
 set axi_net [[$block findBTerm axi_clk] getNet]
 set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]

@@ -65,17 +65,16 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# The die keeps 3:2 and the core sits inside it at a fixed margin. Taps are counted in the
-# utilization, so the core is sized once without them, tapped, and sized again with their area.
-proc size_floorplan {area} {
-  global die_aspect core_margin site row_height site_width
-  set ratio [expr {double([lindex $die_aspect 0]) / [lindex $die_aspect 1]}]
+# The outline was fixed at RTL freeze, so the die is given and the utilization follows from the netlist.
+# The core sits inside the die at a fixed margin, on whole sites and rows.
+proc size_floorplan {die_width die_height} {
+  global core_margin site row_height site_width
   set m $core_margin
-  set height [expr {(2 * $m * ($ratio + 1) + sqrt(pow(2 * $m * ($ratio + 1), 2) - 4 * $ratio * (4 * $m * $m - $area))) / (2 * $ratio)}]
-  set core_height [snap [expr {$height - 2 * $m}] $row_height]
-  set core_width [snap [expr {$ratio * $height - 2 * $m}] $site_width]
-  set die_width [expr {$core_width + 2 * $m}]
-  set die_height [expr {$core_height + 2 * $m}]
+  set core_width [expr {$die_width - 2 * $m}]
+  set core_height [expr {$die_height - 2 * $m}]
+  if {abs([snap $core_width $site_width] - $core_width) > 1e-6 || abs([snap $core_height $row_height] - $core_height) > 1e-6} {
+    fail "core of $core_width x $core_height um is not on whole sites and rows"
+  }
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
@@ -91,14 +90,6 @@ proc tap_area {} {
     }
   }
   return $area
-}
-
-proc remove_taps {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::tap_cell} {
-      odb::dbInst_destroy $inst
-    }
-  }
 }
 
 # MACRO CLUSTER
@@ -152,14 +143,7 @@ proc place_taps {} {
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 }
 
-set core_size [size_floorplan [expr {($cell_area + $macro_area) / $core_utilization}]]
-source $platform_dir/openRoad/make_tracks.tcl
-set cluster [place_cluster]
-place_taps
-set taps [tap_area]
-remove_taps
-
-set core_size [size_floorplan [expr {($cell_area + $macro_area + $taps) / $core_utilization}]]
+set core_size [size_floorplan {*}$die_size]
 source $platform_dir/openRoad/make_tracks.tcl
 set cluster [place_cluster]
 place_taps
