@@ -273,12 +273,70 @@ as the interface specification describes.
 
 ``core_clk`` drives one tree to every flop and SRAM, with at most 350 ps of insertion and 80 ps of skew at SS. The tree
 buffers and clock gates are LVT, the gates sit at branch roots at x4 or larger, and clock wires are estimated on M5.
-The SRAM clock pins hang on the register tree. ``axi_clk`` has its own small tree, balanced to ``core_clk``.
+Each SRAM is clocked through a gate of its own beside its clock pin, and that gate hangs on the register tree at the
+level that brings the pin nearest the mean register arrival. ``axi_clk`` has its own small tree, balanced to
+``core_clk``.
 
 Scan is mux-D (``SDFH``), swapped in before the outline is sized and stitched by location after global placement into
-eight chains. Every chain stays in one clock domain, chains are balanced, and ``scan_out`` is driven by a flop. Clock
-gates are ``ICGx4`` behind ``cpr_clock_gate`` with ``SE`` tied to ``scan_en`` and the enable forced during reset. The
-pilot unit, the fitter and accumulators, each pass and the configuration registers are gated.
+eight chains. Every chain stays in one clock domain, chains are balanced, and ``scan_out`` is driven by a flop.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``ICGx4`` behind ``cpr_clock_gate``, with ``SE`` tied to ``scan_en`` and the enable forced during
+reset. A gate is open in a cycle when it passes the rising edge that ends that cycle. Every gate of a domain is open
+while the second stage of that domain's reset pipeline is low, that is from the second rising edge at which the reset
+pin is sampled low until the second at which it is sampled high, and every gate is open while ``scan_en`` is high.
+Otherwise a gate is open exactly in the cycles that the table gives, and closed in all others.
+
+The cycles count from cycle 0 of a block (word 0 in the input port register) that runs through both passes. The windows
+of successive blocks add up, so with blocks back to back the pass gates stay open. The SRAM gates of bank b follow the
+blocks written into bank b. The first block after a core reset takes bank 0, each written block moves the next one to
+the following bank, and an aborted block leaves its bank to the next block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers or macro behind it
+     - Open in cycles
+   * - ``u_gate_pilot``
+     - ``core_clk``
+     - pilot unit
+     - every cycle in which the input port register holds a word, and 0 to 32 of every block
+   * - ``u_gate_pass1``
+     - ``core_clk``
+     - first-pass line generator, rotators, demappers and error units
+     - 32 to 78 (the read window 32 to 64, then until word 31 leaves the error units)
+   * - ``u_gate_fit``
+     - ``core_clk``
+     - accumulators and fitter
+     - 45 to 96 (word 0 in the error units until the refined line is written)
+   * - ``u_gate_pass2``
+     - ``core_clk``
+     - second-pass line generator, rotators and demappers
+     - 96 to 139 (the read window 96 to 128, then until word 31 leaves the demappers)
+   * - ``g_bank[b].u_bank_a.u_gate``, ``g_bank[b].u_bank_b.u_gate``
+     - ``core_clk``
+     - SRAM A\ :sub:`b` or B\ :sub:`b`
+     - 1 to 64 and 97 to 128 of the block in bank b, the cycles whose closing edge writes or reads the bank
+   * - ``g_pass1[l].u_pass1_demap.u_gate_config``
+     - ``core_clk``
+     - the demapper's block configuration and the cost steps and shift decode formed from it
+     - 40 to 42, while word 0 passes the demapper's stages 0 to 2
+   * - ``g_pass2[l].u_pass2_demap.u_gate_config``
+     - ``core_clk``
+     - as in the first pass
+     - 104 to 106
+   * - ``u_gate_config``
+     - ``axi_clk``
+     - staging and active configuration sets
+     - each AXI cycle in which ``awready`` and ``wready`` are high for a write with hop count 0
+
+A block aborted at word w (``sym_valid`` low or ``sym_start`` high in its cycle w) opens the pilot gate in cycles 0 to
+w and the gates of its bank in cycles 1 to w, and no other gate. A core reset forgets every block in flight, so from the
+first cycle in which the domain runs again every core gate stays closed until new words arrive.
 
 Cells are RVT by default, LVT on critical paths and SLVT on at most 25% of cells. Timing closes at SS, 0.63 V, 100 C with
 5% OCV and 28 ps setup and 8 ps hold uncertainty, and hold at FF as well.
