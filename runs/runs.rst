@@ -97,3 +97,12 @@ commit of its RTL.
      - 0
      - 28,976 die
      - ``r09_release.rst``
+   * - r10
+     - sign-off power report of the 1.0 layout, read again (no new layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r10_power_baseline.rst``
