@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
-ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4). Every fault below
+ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), and the clock gating of release 1.1 four more (G1 to G4). Every fault below
 was shown with a failing case, and the plan was changed for each. The last column names the bench run (``+test=NAME`` of
 the engine testbench), the flow run or the script that covers it. The results of each run are in the run records.
 
@@ -169,3 +169,48 @@ Second reading
      - A write goes first only when both requests first become valid in the same cycle. A read already waiting is
        served before the next write.
      - ``axi`` (a read waiting under continuous writes)
+
+Clock gating of release 1.1
+---------------------------
+
+Release 1.1 clocks each SRAM through its own gate and each demapper's block configuration through another. That change
+was read the same way, against the requirements and the changed specification alone, from all three sides. No case
+broke the gating itself. Back-to-back blocks with a new configuration in each, lone blocks, aborts, commits at cycle 0,
+each reset alone, scan shift and the enables' setup and hold came out clean, and a comparison of the gated demapper with
+the one before over 6,021 random blocks with random core resets found no difference in its outputs. The four faults
+below are in the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan gives no power budget, so nobody reading it can tell whether the gates reach 75.0 mW. It also still
+       assumes 2 W/mm\ :sup:`2` for the drop split, where release 1.0 drew 2.9.
+     - medium
+     - The specification gives the power budget with the baseline, each gate's estimated saving and the margin, all
+       marked as estimates, and the drop split against the measured power.
+     - sign-off ``power`` and ``make power-by-unit`` on the gated layout
+   * - G2
+     - A one-cycle reset pulse is sampled low at one edge only, so the rule "from the second edge sampled low" names no
+       cycle, while the gates must be open in cycle r + 2 for the synchronous reset to act.
+     - low
+     - The rule counts from the reset pin's low cycles: pin low in r0 to r opens the gates in r0 + 2 to r + 2.
+     - gate bench, core and AXI reset runs
+   * - G3
+     - The reasons beside the gate windows count stages and read windows one cycle off from the figures, so a bench
+       written from them would be off by one.
+     - low
+     - Every window counts the cycles whose closing edge the unit needs, and the reasons say so.
+     - gate bench
+   * - G4
+     - The plan calls every gate LVT at x4 or larger, but the wrapper instantiates RVT x4 and the tree builder resizes
+       the gates that it balances.
+     - low
+     - The specification states the sizes that the tree builder leaves, and the flow sets the SRAM gates to LVT x4.
+     - ``make clock-check`` (insertion and skew to every flop and SRAM)

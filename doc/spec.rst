@@ -272,7 +272,9 @@ accept, ready and response valid is held low while either stage is low. A reset 
 as the interface specification describes.
 
 ``core_clk`` drives one tree to every flop and SRAM, with at most 350 ps of insertion and 80 ps of skew at SS. The tree
-buffers and clock gates are LVT, the gates sit at branch roots at x4 or larger, and clock wires are estimated on M5.
+buffers are LVT, the gates sit at branch roots, and clock wires are estimated on M5. The tree builder sizes each gate
+that it balances, which leaves them LVT or SLVT from x3 to x8 with one at the wrapper's RVT x4, and the SRAM gates are
+set to LVT x4.
 Each SRAM is clocked through a gate of its own beside its clock pin, and that gate hangs on the register tree at the
 level that brings the pin nearest the mean register arrival. ``axi_clk`` has its own small tree, balanced to
 ``core_clk``.
@@ -285,9 +287,10 @@ Clock gates
 
 Every clock gate is an ``ICGx4`` behind ``cpr_clock_gate``, with ``SE`` tied to ``scan_en`` and the enable forced during
 reset. A gate is open in a cycle when it passes the rising edge that ends that cycle. Every gate of a domain is open
-while the second stage of that domain's reset pipeline is low, that is from the second rising edge at which the reset
-pin is sampled low until the second at which it is sampled high, and every gate is open while ``scan_en`` is high.
-Otherwise a gate is open exactly in the cycles that the table gives, and closed in all others.
+in each cycle in which the second stage of that domain's reset pipeline is low: when the reset pin is low in cycles r0
+to r, that is cycles r0 + 2 to r + 2, so a one-cycle pulse in cycle r opens the gates in cycle r + 2 alone. Every gate
+is also open while ``scan_en`` is high. Otherwise a gate is open exactly in the cycles that the table gives, and closed
+in all others. Every window counts the cycles whose closing edge the unit needs.
 
 The cycles count from cycle 0 of a block (word 0 in the input port register) that runs through both passes. The windows
 of successive blocks add up, so with blocks back to back the pass gates stay open. The SRAM gates of bank b follow the
@@ -308,15 +311,15 @@ the following bank, and an aborted block leaves its bank to the next block.
    * - ``u_gate_pass1``
      - ``core_clk``
      - first-pass line generator, rotators, demappers and error units
-     - 32 to 78 (the read window 32 to 64, then until word 31 leaves the error units)
+     - 32 to 78 (from the cycle before the first read until the edge that moves word 31 out of the error units)
    * - ``u_gate_fit``
      - ``core_clk``
      - accumulators and fitter
-     - 45 to 96 (word 0 in the error units until the refined line is written)
+     - 45 to 96 (from the edge that moves word 0 through the error units until the edge that writes the refined line)
    * - ``u_gate_pass2``
      - ``core_clk``
      - second-pass line generator, rotators and demappers
-     - 96 to 139 (the read window 96 to 128, then until word 31 leaves the demappers)
+     - 96 to 139 (from the cycle before the first read until the edge that moves word 31 out of the demappers)
    * - ``g_bank[b].u_bank_a.u_gate``, ``g_bank[b].u_bank_b.u_gate``
      - ``core_clk``
      - SRAM A\ :sub:`b` or B\ :sub:`b`
@@ -324,7 +327,7 @@ the following bank, and an aborted block leaves its bank to the next block.
    * - ``g_pass1[l].u_pass1_demap.u_gate_config``
      - ``core_clk``
      - the demapper's block configuration and the cost steps and shift decode formed from it
-     - 40 to 42, while word 0 passes the demapper's stages 0 to 2
+     - 40 to 42, whose closing edges carry word 0's configuration into the demapper's stages 1 to 3
    * - ``g_pass2[l].u_pass2_demap.u_gate_config``
      - ``core_clk``
      - as in the first pass
@@ -543,9 +546,37 @@ Power and IR drop
 -----------------
 
 The static drop limit of 2% per rail is shared between the levels, because their drops add: 0.5% inside the engine from
-its M7 pins and 1.5% for the chip grid at ``cpr_pair``. Each SRAM is counted at 1.5 mW. At an expected 2 W/mm\ :sup:`2`
-the engine's own grid drops about 0.3% and the chip grid, fed at bump positions along the M9 straps with a bump over the
-macro cluster, about 1.5%. The split is checked against the measured typical power at the first full pass.
+its M7 pins and 1.5% for the chip grid at ``cpr_pair``. Each SRAM is counted at 1.5 mW. The plan expected 2 W/mm\ :sup:`2`,
+at which the engine's own grid drops about 0.3% and the chip grid, fed at bump positions along the M9 straps with a bump
+over the macro cluster, about 1.5%. Release 1.0 measured 83.3 mW at TT, 2.9 W/mm\ :sup:`2` on the 28,976 um\ :sup:`2`
+die, and its drops were 0.35% and 1.0% (run r08), so the split holds with the measured power.
+
+Power budget
+~~~~~~~~~~~~
+
+The chip arrays 64 engines, so the engine's power on the sign-off workload at TT is held to 75.0 mW from release 1.1,
+10% below the 83.3 mW of release 1.0 (run r10). The two gates of release 1.1 act where that report puts the waste. The
+savings below were estimated from it before the change, and every figure rests on the SRAM's typical-only view, so all
+of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Power of release 1.0 that it acts on
+     - Estimated saving (mW)
+   * - SRAM clock gates
+     - 22.9 mW in the eight SRAM clock pins, with chip enable high in 69.5% of the workload's cycles
+     - 7.0
+   * - demapper configuration gates
+     - 3.0 mW in registers that hold block constants, clocked in 93% of cycles where 3 in 32 would do
+     - 2.7
+   * - total
+     - 83.3 mW
+     - 9.7, for about 73.6 mW and 1.4 mW of margin
+
+The gates themselves and the shorter clock branches behind them move the result by a few tenths of a milliwatt either
+way. The measured figure of each release is in the README.
 
 Verification
 ------------
