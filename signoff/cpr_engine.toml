@@ -23,3 +23,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and the RTL leaves scan_in unread and scan_out at 0"
+
+# The power target of release 1.1, 10% below release 1.0, on the workload at TT
+[[goal]]
+figure = "power_mw"
+max = 75.0
