@@ -184,14 +184,14 @@ signoff-pair: pair-gds
 	$(SIGNOFF) signoff/cpr_pair.toml
 
 # Every level and every own check runs, so one pass lists all that is open.
-SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics proofs
+SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics proofs power-by-unit
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := bench-mutants bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
-	fourstate fourstate-bad scan-shift scan-shift-bad
+	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad
 
 .PHONY: ci
 ci:

@@ -106,3 +106,12 @@ commit of its RTL.
      -
      -
      - ``r10_power_baseline.rst``
+   * - r12
+     - sign-off of both levels with the SRAM and configuration gates
+     - +32.5; pair -232.4 (ports, views), +23.8 (flat)
+     - 0
+     - +12.2; pair -167.3 (ports, views), +12.7 (flat)
+     - 0
+     - 0
+     - 28,976 die
+     - ``r12_clock_gating.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 cpr_engine,bench_latency_cycles,110
 cpr_engine,bench_throughput_gbd,4.2508
-cpr_engine,cell_area_um2,15302.9
+cpr_engine,cell_area_um2,15480.7
 cpr_engine,core_area_um2,27493.8
 cpr_engine,die_area_um2,28976.1
 cpr_engine,excepted_endpoints,0
 cpr_engine,exceptions,2
-cpr_engine,hold_slack_ns,0.011024
+cpr_engine,hold_slack_ns,0.012163
 cpr_engine,period_ns,0.941
-cpr_engine,power_mw,83.3139
-cpr_engine,setup_slack_ns,0.036268
-cpr_engine,synth_cells,98744
-cpr_engine,timed_endpoints,56906
-cpr_engine,wire_length_um,489449
+cpr_engine,power_mw,73.2727
+cpr_engine,setup_slack_ns,0.032536
+cpr_engine,synth_cells,99086
+cpr_engine,timed_endpoints,56986
+cpr_engine,wire_length_um,499998
 cpr_pair,bench_latency_cycles,110
 cpr_pair,bench_throughput_gbd,8.5016
 cpr_pair,cell_area_um2,74.1247
@@ -20,10 +20,10 @@ cpr_pair,core_area_um2,63605.3
 cpr_pair,die_area_um2,64707.5
 cpr_pair,excepted_endpoints,0
 cpr_pair,exceptions,2
-cpr_pair,hold_slack_ns,-0.169584
+cpr_pair,hold_slack_ns,-0.167322
 cpr_pair,period_ns,0.941
-cpr_pair,power_mw,167.034
-cpr_pair,setup_slack_ns,-0.190536
+cpr_pair,power_mw,146.952
+cpr_pair,setup_slack_ns,-0.232372
 cpr_pair,synth_cells,0
 cpr_pair,timed_endpoints,1730
-cpr_pair,wire_length_um,5574.05
+cpr_pair,wire_length_um,5575.16
