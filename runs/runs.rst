@@ -106,6 +106,15 @@ commit of its RTL.
      -
      -
      - ``r10_power_baseline.rst``
+   * - r11
+     - RTL checks (design, bench, coverage, mutants) with the clock gate bench, both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r11_gate_bench.rst``
    * - r12
      - sign-off of both levels with the SRAM and configuration gates
      - +32.5; pair -232.4 (ports, views), +23.8 (flat)
