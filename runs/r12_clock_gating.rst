@@ -119,7 +119,8 @@ The pair's mutant draw, with the engine bench of the two-copy top alone, caught 
 Its survivors are 4 (``cpr_sched`` line 59, proved equivalent in release 1.0), 91 (``cpr_demap`` line 43, the reset
 of the second-pass lane-3 ``valid``, line 40 before this release), 102 (``cpr_line`` line 64) and 111 (``cpr_demap``
 line 42, ``out_valid`` of the first-pass lane-0 demapper stuck at 1). The clock-gating bench of run r11 answers them.
-The 1.0 survivor at ``cpr_reset`` line 19 was not drawn this time.
+This draw put ``cpr_reset`` line 19 on the AXI reset pipeline (mutant 17, ``in_reset`` stuck at 1), which the sign-off
+proved equivalent and replaced, since the main bench never shows the gates.
 
 Not checked
 -----------
