@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
-ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), and the clock gating of release 1.1 four more (G1 to G4). Every fault below
-was shown with a failing case, and the plan was changed for each. The last column names the bench run (``+test=NAME`` of
-the engine testbench), the flow run or the script that covers it. The results of each run are in the run records.
+ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), and the clock
+gating of release 1.1 four more (G1 to G4). Every fault below was shown with a failing case, and the plan was changed
+for each. The last column names the bench run (``+test=NAME`` of the engine testbench), the flow run or the script that
+covers it. The results of each run are in the run records.
 
 Ordinary operation
 ------------------
