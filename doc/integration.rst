@@ -56,14 +56,16 @@ Clocks
 
 * ``core_clk`` (941 ps) and ``axi_clk`` (1882 ps) come from one source, with every rising edge of ``axi_clk`` on a rising
   edge of ``core_clk``.
-* Port budgets count from the mean clock arrival at the engine's registers (240.9 ps after the pin for ``core_clk`` and
-  246.3 ps for ``axi_clk`` at SS in the sign-off of run r08). The timing views carry that insertion in their arcs.
+* Port budgets count from the mean clock arrival at the engine's registers (238.6 ps after the pin for ``core_clk`` and
+  234.9 ps for ``axi_clk`` at SS in the sign-off of run r13). The timing views carry that insertion in their arcs.
+* Each SRAM is clocked through a clock gate of its own inside the engine, and part of the pass and configuration
+  registers through others. The gates are open in reset and in ``shift``, and none of them shows at the pins.
 
 The chip's clock tree must balance its own registers against the engine's insertion. The table gives the mean arrival
-from each clock pin to every register and SRAM clock pin of that clock, on the final layout of run r08. Each sink counts
+from each clock pin to every register and SRAM clock pin of that clock, on the final layout of run r13. Each sink counts
 midway between its early and late arrival, so the 5% OCV derate cancels. The figures come from ``make clock-check``.
 
-.. list-table:: Mean clock insertion (ps), run r08
+.. list-table:: Mean clock insertion (ps), run r13
    :header-rows: 1
 
    * - Clock
@@ -71,20 +73,21 @@ midway between its early and late arrival, so the 5% OCV derate cancels. The fig
      - TT
      - FF
    * - ``core_clk``
-     - 237.5
-     - 177.1
-     - 143.9
+     - 238.1
+     - 178.1
+     - 144.9
    * - ``axi_clk``
-     - 246.9
-     - 177.9
-     - 138.0
+     - 235.6
+     - 169.7
+     - 132.2
 
 Power
 -----
 
 * The engine's supply pins are its M7 straps. M8 and M9 are left to the chip grid.
 * The drop limit of 2% per rail is shared: 0.5% inside the engine from its M7 pins and 1.5% in the chip grid.
-* Each engine draws 83.3 mW on the sign-off workload at TT (run r08), of which the eight SRAMs take 36.0 mW.
+* Each engine draws 73.3 mW on the sign-off workload at TT (run r13), of which the eight SRAMs take 29.1 mW. Release
+  1.0 drew 83.3 mW (run r09).
 * The chip grid of ``cpr_pair`` is fed at bumps on M9. For each engine, VDD bumps sit at
   (34.71 + 50i, 70.40 + 46.35j) um from the engine's origin, over the SRAM cluster in the first column, and VSS bumps are
   offset from them by (25, 23.175) um.
@@ -99,7 +102,7 @@ carry the 200 MHz scan clock and ``scan_en`` is high.
 Two-copy evidence
 -----------------
 
-``cpr_pair`` stacks two engines as in a column (run r08), built on the LEF, timing views and GDS of the engine of the
+``cpr_pair`` stacks two engines as in a column (run r13), built on the LEF, timing views and GDS of the engine of the
 same run. Copy 1 sits directly on copy 0, and all 151 nets between the copies meet pin to pin. The die is 225.666 by
 286.740 um, with 713 port buffers along its edges, one clock root with a leaf for each copy, and the chip grid on M8 and
 M9 fed at bumps.
@@ -108,7 +111,7 @@ M9 fed at bumps.
    :width: 480
    :alt: routed cpr_pair, copy 1 abutted on copy 0
 
-Routed ``cpr_pair`` of run r08, copy 0 to the south and copy 1 abutted on its north edge.
+Routed ``cpr_pair`` of run r13, copy 0 to the south and copy 1 abutted on its north edge.
 
 North-south links
 ~~~~~~~~~~~~~~~~~
@@ -116,10 +119,10 @@ North-south links
 Every path between the copies (timestamp, sync strobe and forwarded AXI in both directions) closes on the engine views
 alone. The pair flow's final stage (``make pair-final``) times them on the views, and ``make pair-flat`` times them flat
 on the engines' netlists and parasitics, one corner a session. ``make flat-timing`` gives the same flat figures at SS
-and FF. The pair's tree brings the four clock pins of the two copies within 1.6 ps of each other at SS and 1.1 ps at FF
+and FF. The pair's tree brings the four clock pins of the two copies within 2.0 ps of each other at SS and 1.3 ps at FF
 (``make pair-cts``).
 
-.. list-table:: Worst slack between the copies (ps), run r08
+.. list-table:: Worst slack between the copies (ps), run r13
    :header-rows: 1
 
    * - Corner
@@ -128,20 +131,20 @@ and FF. The pair's tree brings the four clock pins of the two copies within 1.6 
      - Setup, flat
      - Hold, flat
    * - SS
-     - 280.6
-     - 255.0
-     - 281.2
-     - 255.0
+     - 294.6
+     - 261.8
+     - 295.2
+     - 261.7
    * - TT
-     - 492.5
-     - 169.7
-     - 493.0
-     - 169.9
+     - 506.1
+     - 170.3
+     - 506.5
+     - 170.5
    * - FF
-     - 611.3
-     - 117.9
-     - 611.7
-     - 117.9
+     - 620.1
+     - 120.1
+     - 620.5
+     - 120.1
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +153,7 @@ Views against flat timing
 its flat netlist with parasitics. Port delays count from the clock pins on both sides, because the view has no
 registers to take a mean over. The limit is 10 ps at each corner.
 
-.. list-table:: Views against flat timing, run r08
+.. list-table:: Views against flat timing, run r13
    :header-rows: 1
 
    * - Corner
@@ -158,13 +161,13 @@ registers to take a mean over. The limit is 10 ps at each corner.
      - Port arc
    * - SS
      - 0.9
-     - ``ts_out_time[25]`` setup
+     - ``ts_out_time[31]`` setup
    * - TT
-     - 0.6
-     - ``ts_out_time[10]`` setup
+     - 0.7
+     - ``ts_out_time[9]`` setup
    * - FF
      - 0.5
-     - ``m_axi_rvalid`` setup
+     - ``ts_out_time[10]`` setup
 
 Flat timing of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,10 +175,10 @@ Flat timing of the pair
 ``make flat-timing`` times the whole pair with its ports, each copy read as its netlist with its own parasitics, so the
 port budgets count from the engines' port registers. The pair's sign-off counts them from the ideal clock at the pair's
 pins, since the engines' registers sit inside hardened blocks, and leaves those rows open. Flat timing stands in for
-them. The worst setup endpoint lies in a demapper of copy 1 and the worst hold endpoint on a scan connection in a
+them. The worst setup endpoint lies in a rotator of copy 1 and the worst hold endpoint on a scan connection in a
 demapper of copy 0, neither on a link or a port.
 
-.. list-table:: Flat timing of the whole pair, run r08
+.. list-table:: Flat timing of the whole pair, run r13
    :header-rows: 1
 
    * - Check
@@ -183,16 +186,16 @@ demapper of copy 0, neither on a link or a port.
      - Worst slack (ps)
    * - setup
      - SS
-     - 14.0
+     - 23.8
    * - hold
      - FF
-     - 11.9
+     - 12.7
 
 IR drop at the bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make ir-split`` adds the engine's worst static drop from its M7 pins to the chip grid's worst drop from the bumps at
-the pair, both from the sign-offs of run r08, with each engine at its typical power on the sign-off workload.
+the pair, both from the sign-offs of run r13, with each engine at its typical power on the sign-off workload.
 
 .. list-table:: Static IR drop (% of the supply)
    :header-rows: 1
@@ -202,13 +205,13 @@ the pair, both from the sign-offs of run r08, with each engine at its typical po
      - Chip grid at the pair (limit 1.5)
      - Sum (limit 2)
    * - VDD
-     - 0.333
-     - 0.996
-     - 1.329
+     - 0.298
+     - 0.933
+     - 1.231
    * - VSS
-     - 0.352
-     - 0.821
-     - 1.173
+     - 0.313
+     - 0.781
+     - 1.095
 
 Left to the chip
 ----------------
@@ -222,7 +225,7 @@ The engine's own runs and the pair cannot show the following, so the chip team m
   measured with both copies' pins nearly aligned. The least of them is hold at FF.
 * Hold at the engine's ports is repaired with every minimum port delay lowered by 20 ps, so each port path keeps at
   least 20 ps of hold beyond its budget at FF for skew between the engine's clock pins and those of the block at the
-  other end (``make hold-paths``, run r08: inputs +36.5 ps, outputs +41.7 ps). More skew than that must be repaired at
+  other end (``make hold-paths``, run r13: inputs +35.6 ps, outputs +38.7 ps). More skew than that must be repaired at
   the chip.
 * The top engine of every column has its north master inputs tied off, and ``axi_rst_n`` is one net for a column and
   its host, as the column rules give. Both are chip nets outside the engine. The pair's testbench applies the tie-off.

@@ -388,7 +388,8 @@ outline is sized from the measured area:
   for each of about 13,600 flops) and the taps,
 * a core of about 26,660 um\ :sup:`2` at 56%, or 201.1 by 132.6 um, inside a die of 205.4 by 136.9 um with a 2.16 um margin.
 
-The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze, at 208.386 by 139.050 um. The floorplan takes it as given, and the starting
+utilization follows from the netlist: 55.95% in release 1.0 and 56.03% in release 1.1 (run r13).
 
 * The eight macros (6.08 by 11.2 um) form one cluster at the west-center in two columns of four. The columns face each
   other across a 12 to 16 um channel, the west column mirrored so that all pins face the channel. The channel holds the
@@ -408,12 +409,12 @@ M4 supply pins, and M7 straps that are the block's supply pins. M8 and M9 are le
 Cells by unit
 ~~~~~~~~~~~~~
 
-The table gives the final layout's cells and cell area by unit (``make cells-by-unit``, run r08) against the first
+The table gives the final layout's cells and cell area by unit (``make cells-by-unit``, run r13) against the first
 estimate and the corrected size above. The corrected figures for the eight demappers and the eight rotators are split
 evenly between the passes. Clock, hold and repair buffers have no unit and stand in rows of their own; the hold buffers
-include 544 that pad the input ports against the chip's clock skew. Fill, decap and tap cells are left out.
+include 503 that pad the input ports against the chip's clock skew. Fill, decap and tap cells are left out.
 
-.. list-table:: Cells by unit, run r08
+.. list-table:: Cells by unit, run r13
    :header-rows: 1
 
    * - Unit
@@ -422,108 +423,108 @@ include 544 that pad the input ports against the chip's clock skew. Fill, decap 
      - Planned cells
      - Corrected cells
    * - first-pass demappers (4)
-     - 18,887
-     - 2,890.9
+     - 18,950
+     - 2,907.5
      - 4,800
      - 18,000
    * - second-pass demappers (4)
-     - 18,459
-     - 2,813.1
+     - 18,557
+     - 2,821.8
      - 4,800
      - 18,000
    * - ``cpr_fit``
-     - 17,202
-     - 2,436.7
+     - 17,364
+     - 2,451.0
      - 5,000
      - 15,000
    * - first-pass rotators (4)
-     - 9,596
-     - 1,398.3
+     - 9,512
+     - 1,394.6
      - 8,000
      - 9,000
    * - second-pass rotators (4)
-     - 9,608
-     - 1,399.9
+     - 9,518
+     - 1,396.7
      - 8,000
      - 9,000
    * - ``cpr_error`` (4)
-     - 6,796
-     - 995.0
+     - 6,793
+     - 998.4
      - 6,000
      -
    * - ``cpr_accum``
-     - 4,282
-     - 665.9
+     - 4,402
+     - 673.8
      - 3,000
      -
    * - ``cpr_pilot``
-     - 3,673
-     - 543.0
+     - 3,751
+     - 552.3
      - 3,000
      -
    * - ``cpr_line`` (2)
-     - 4,086
-     - 627.1
+     - 4,037
+     - 620.8
      - 1,500
      -
    * - ``cpr_sched``
-     - 1,483
-     - 291.7
+     - 1,474
+     - 291.5
      - 1,500
      -
    * - ``cpr_axi``
-     - 1,044
-     - 186.9
+     - 1,009
+     - 185.4
      - 3,500
      -
    * - ``cpr_bank_read``
-     - 532
+     - 534
      - 98.4
      - 1,000
      -
    * - ``cpr_llr_out``
-     - 493
-     - 118.4
+     - 491
+     - 118.2
      - 700
      -
    * - ``cpr_frame``
-     - 420
-     - 85.1
+     - 414
+     - 84.4
      - 800
      -
    * - ``cpr_ts``
-     - 189
-     - 44.1
+     - 187
+     - 44.0
      - 400
      -
    * - ``cpr_reset``, ``cpr_clock_gate``
-     - 45
-     - 7.4
+     - 47
+     - 8.1
      - 300
      -
    * - ``cpr_sram_32x46`` wrappers (8)
-     - 112
-     - 4.9
+     - 120
+     - 7.3
      -
      -
    * - top level
      - 1,393
-     - 72.0
+     - 72.1
      -
      -
    * - clock tree
-     - 359
-     - 84.7
+     - 421
+     - 96.1
      -
      -
    * - hold buffers
-     - 2,691
-     - 206.6
+     - 3,897
+     - 311.9
      -
      -
    * - timing repair and port buffers
-     - 4,587
-     - 333.0
+     - 4,813
+     - 346.2
      -
      -
    * - SRAM macros (8)
@@ -537,8 +538,8 @@ include 544 that pad the input ports against the chip's clock skew. Fill, decap 
      -
      -
    * - total
-     - 105,945
-     - 15,847.7
+     - 107,692
+     - 16,025.4
      - 52,300
      - 100,000
 

@@ -124,3 +124,12 @@ commit of its RTL.
      - 0
      - 28,976 die
      - ``r12_clock_gating.rst``
+   * - r13
+     - release 1.1, fresh clone, both levels
+     - +32.5; pair as r12
+     - 0
+     - +12.2; pair as r12
+     - 0
+     - 0
+     - 28,976 die
+     - ``r13_release_1_1.rst``
