@@ -82,6 +82,9 @@ include scripts/metrics.mk
 include scripts/proofs.mk
 include scripts/power.mk
 
+# RELEASE 1.2 ECO
+include eco/eco.mk
+
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
 

@@ -213,6 +213,23 @@ the pair, both from the sign-offs of run r13, with each engine at its typical po
      - 0.781
      - 1.095
 
+Carrier line register
+---------------------
+
+From release 1.2, ``LINE`` (offset 0x050) gives the refined line of each engine's latest block. Firmware reads it with
+one access, so intercept and slope always belong to one block. The slope field, sign-extended to 22 bits, counts
+2\ :sup:`-20` turn per symbol, and the symbols of a block are consecutive symbols of one polarization at 136 GBd, so the
+residual frequency offset is
+
+    delta_f = slope x 136e9 / 2^20 Hz
+
+about 129.7 kHz per step, and the 18-bit field spans -17.0 to +17.0 GHz. A positive slope means that the carrier phase
+advances from symbol to symbol. The intercept field is the carrier phase at symbol 0 of the block in 2\ :sup:`-10`
+turn, modulo one turn. The 32 engines of a polarization each see every 32nd block, so firmware can average the slope
+over the engines of a polarization and over several reads to steer the local oscillator. ``LINE`` reads 0 after a core
+reset until an engine's first block has been fitted, and a read of 0 then means that no line is present yet, not a zero
+offset.
+
 Left to the chip
 ----------------
 

@@ -253,6 +253,12 @@ Registers
      - RO
      - core
      - ``BLOCKS`` at that strobe
+   * - 0x050
+     - ``LINE``
+     - RO
+     - core
+     - refined line of the latest block: bits 9 to 0 ``theta0`` bits 19 to 10 (2\ :sup:`-10` turn), bits 31 to 10
+       ``slope`` (2\ :sup:`-20` turn per symbol) sign-extended from 18 bits (0)
 
 Reset values are in brackets. Unused bits read 0, and ``wstrb`` selects the bytes written in RW registers.
 
@@ -260,10 +266,18 @@ Reset values are in brackets. Unused bits read 0, and ``wstrb`` selects the byte
 * While the core domain is in reset, reads and writes of core-domain registers answer SLVERR, with ``rdata`` 0.
 * A write and a read of one register offered in the same cycle: the write is served first and the read returns the new
   value.
-* A counter read at the AXI edge at which it increments returns the old value.
+* A counter read at the AXI edge at which it increments returns the old value, and so does a ``LINE`` read at the AXI
+  edge at which ``LINE`` changes.
 * A block captures the active set as registered before the edge that ends its cycle 0. A ``COMMIT`` that completes at
   that same edge is seen first by the next block.
 * A block keeps its capture for both passes, whatever is committed later.
+
+``LINE`` holds the refined line with which the second pass of the latest block derotates. It changes at the edge that
+ends the block's cycle 96, at which the fitter registers that line, and both fields come from that one edge, so a single
+read is always consistent. A block aborted before its fit leaves ``LINE`` as it was, since a written block always goes
+on to its fit and second pass. With ``fit_phase_en`` low the refined line is the pilot line, and ``LINE`` shows the
+pilot line. ``LINE`` reads 0 after a core reset until the first refined line is registered. It was added in release
+1.2, and in release 1.1 the offset 0x050 was unmapped.
 
 Resets
 ------
@@ -280,7 +294,7 @@ Core domain alone (``core_rst_n``):
 * Every block whose word 0 was on the pins in cycle r or earlier is forgotten. LLR words due in cycle r + 2 or later do
   not appear, and a block in its write slot is dropped without an abort count. ``llr_valid`` is low while the domain does
   not run.
-* Bank rotation restarts, and ``BLOCKS``, ``ABORTS``, ``SNAP_TIME`` and ``SNAP_BLOCKS`` return to 0.
+* Bank rotation restarts, and ``BLOCKS``, ``ABORTS``, ``SNAP_TIME``, ``SNAP_BLOCKS`` and ``LINE`` return to 0.
 * The configuration stays readable and writable. Core-domain registers answer SLVERR.
 * The timestamp pass-through goes on.
 

@@ -258,6 +258,22 @@ Units
    * - ``cpr_reset``, ``cpr_clock_gate``
      - reset pipeline of each domain, clock gate wrapper
 
+Line register
+-------------
+
+Release 1.2 adds the read-only ``LINE`` register, from which firmware follows each engine's carrier. It reads the
+fitter's own output registers, ``line_theta0`` bits 19 to 10 and all 18 bits of ``line_slope``, which take the refined
+line at the edge that ends cycle 96 and hold it until the next block's fit, so the line needs no copy. One new register,
+``line_loaded`` in ``cpr_fit``, is cleared by the core reset and set at that same edge, and ``LINE`` reads 0 while it is
+low. It is clocked by ``u_gate_fit``, which is open at cycle 96 and in reset, so the gate schedule is unchanged. The AXI
+read multiplexer takes the 28 bits and ``line_loaded`` over core-to-AXI paths of one ``core_clk`` period, as it takes
+the counters, and the sign extension of ``slope`` is wiring.
+
+The engine was released at 1.1, so the register is added by an ECO on the 1.1 layout. The RTL change is kept as a patch
+at the register boundaries of the netlist change: ``line_loaded`` is the only new register, and only the next-state
+functions of ``rdata_hold`` and ``rresp_hold`` in ``cpr_axi`` change. The 1.1 layout holds no spare cells, so the ECO
+places new cells in free sites and cannot be a metal-only change.
+
 Clocks and resets
 -----------------
 
