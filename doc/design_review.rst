@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
-ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), and the clock
-gating of release 1.1 four more (G1 to G4). Every fault below was shown with a failing case, and the plan was changed
+ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock
+gating of release 1.1 four more (G1 to G4), and the ``LINE`` register of release 1.2 five more (L1 to L5). Every fault below was shown with a failing case, and the plan was changed
 for each. The last column names the bench run (``+test=NAME`` of the engine testbench), the flow run or the script that
 covers it. The results of each run are in the run records.
 
@@ -215,3 +215,60 @@ below are in the plan's text.
      - low
      - The specification states the sizes that the tree builder leaves, and the flow sets the SRAM gates to LVT x4.
      - ``make clock-check`` (insertion and skew to every flop and SRAM)
+
+LINE register of release 1.2
+----------------------------
+
+The ``LINE`` register was read against the requirements and the change alone (the interface rows and rules, the
+specification's section, the integration notes and the RTL patch). Resets of each domain in mid-block and as one-cycle
+pulses, aborts, ``fit_phase_en`` low, a singular fit, a read at the edge of a change, the decode against the counters'
+range, the bit packing, the gate schedule of ``line_loaded`` and the core-to-AXI timing came out clean. The five faults
+below are in the documents and the plan of the ECO.
+
+The ECO is estimated at 70 cells: ``line_loaded`` as a scan flop with one gate for its next state, five gates of read
+decode, one at ``rresp_hold[1]``, 28 gates that select the line's bits, 32 gates at the ``rdata_hold`` inputs, and two
+buffers. The ECO's sign-off holds ``cells_added`` to twice that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The integration notes said that a read of 0 means that no line is present. A fitted line with slope 0 and
+       ``theta0`` below 0x00400 also reads 0, and once the oscillator is steered a slope of 0 is the normal state.
+     - medium
+     - The notes take ``LINE`` as valid once ``BLOCKS`` is not 0, since the core reset clears both and a block's line is
+       registered before its last LLR word leaves.
+     - ``line`` (reads 0 in the first cycle after a core reset, then the first line)
+   * - L2
+     - The notes gave the slope's range as 17.0 GHz either way. The pilot unit unwraps each 32-symbol pilot step within
+       half a turn, so a true 3.0 GHz offset reads as about -1.25 GHz and firmware would steer the wrong way.
+     - medium
+     - The notes give 2.125 GHz as the unambiguous range, the 4.25 GHz period of the wrap, and the need for a coarse
+       offset from elsewhere.
+     - ``limits`` (a phase that turns more than once per block), ``LINE`` checked against the model
+   * - L3
+     - The notes called the intercept the carrier phase at symbol 0, but the field is ``theta0`` rounded down while the
+       second pass rounds to nearest, so ``theta0`` = 0x007FF reads 1 where 2 was applied.
+     - low
+     - The notes define the field as floor(``theta0`` / 2\ :sup:`10`) and give the bias of half a step.
+     - every run of the patched bench (bits 19 to 10 of ``theta0`` against the model)
+   * - L4
+     - The plan did not say how ``line_loaded`` gets scan. Added after stitching, it would be a plain or unstitched flop,
+       and the scan shift check walks only the chains that it is given.
+     - low
+     - The ECO places a scan flop, stitches it into chain 2 in front of ``line_slope[17]``, its neighbour on the same
+       clock leaf, and writes the new chain file that the scan shift check reads.
+     - ``make scan-shift`` on the ECO's netlist and chain file
+   * - L5
+     - The notes told firmware that 0x050 was unmapped in release 1.1. A probe of 0x050 during a core reset answers
+       SLVERR from a release 1.2 engine too, so firmware would take it for release 1.1.
+     - low
+     - The notes say that a probe is valid only while ``STATUS`` bit 0 is 1.
+     - ``line`` (reads and a write of ``LINE`` during a core reset)
+

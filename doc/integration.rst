@@ -223,12 +223,22 @@ residual frequency offset is
 
     delta_f = slope x 136e9 / 2^20 Hz
 
-about 129.7 kHz per step, and the 18-bit field spans -17.0 to +17.0 GHz. A positive slope means that the carrier phase
-advances from symbol to symbol. The intercept field is the carrier phase at symbol 0 of the block in 2\ :sup:`-10`
-turn, modulo one turn. The 32 engines of a polarization each see every 32nd block, so firmware can average the slope
-over the engines of a polarization and over several reads to steer the local oscillator. ``LINE`` reads 0 after a core
-reset until an engine's first block has been fitted, and a read of 0 then means that no line is present yet, not a zero
-offset.
+about 129.7 kHz per step. A positive slope means that the carrier phase advances from symbol to symbol. The field spans
+-17.0 to +17.0 GHz, but the pilots are 32 symbols apart and the pilot unit unwraps each pilot step within half a turn,
+so an offset is measured without ambiguity only within 2.125 GHz either way. Outside that range the reading wraps with
+a period of 4.25 GHz (a true 3.0 GHz reads as about -1.25 GHz), so the coarse offset must be brought within 2.125 GHz by
+other means before firmware steers by ``LINE``.
+
+The intercept field is floor(``theta0`` / 2\ :sup:`10`), the carrier phase at symbol 0 of the block modulo one turn. The
+second pass rounds ``theta0`` to the nearest step, so the field can read one step below the phase that was applied, half
+a step low on average.
+
+The 32 engines of a polarization each see every 32nd block, so firmware can average the slope over the engines of a
+polarization and over several reads to steer the local oscillator. ``LINE`` reads 0 after a core reset until an
+engine's first block has been fitted, and a fitted line can read 0 as well (a slope within 65 kHz of zero and an
+intercept below one step). Firmware therefore takes ``LINE`` as valid once ``BLOCKS`` is not 0, since the core reset
+clears both and a block's line is registered before its last LLR word leaves. A probe for the register of a release 1.2
+engine is only valid while ``STATUS`` bit 0 is 1, because every core-domain register answers SLVERR during a core reset.
 
 Left to the chip
 ----------------
