@@ -68,6 +68,16 @@ synth-pair: $(PAIR_NETLIST)
 NETLIST := $(SYNTH_NETLIST)
 SDC := $(ENGINE_FUNC_SDC)
 include flow/flow.mk
+
+# RELEASED ENGINE
+# Release 1.2 is an ECO of the 1.1 layout. The 1.1 flow above still builds the base that the ECO starts from, and the
+# pair, the hand-off and the checks of the final layout read the ECO's database.
+RELEASE_RESULTS := build/eco/pnr
+ENGINE_RESULTS := $(RELEASE_RESULTS)
+ENGINE_FINAL := $(RELEASE_RESULTS)/7_final
+ENGINE_VIEWS := $(RELEASE_RESULTS)/views
+IR_ENGINE_REPORT := build/signoff/cpr_engine_eco/report.json
+POWER_SIGNOFF_DIR := build/signoff/cpr_engine_eco
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(PNR_RESULTS)/3_place.v
 
@@ -114,8 +124,11 @@ equivalence-place: $(EQ_DIR)/place.passed
 HANDOFF_DIR := build/handoff/cpr_engine
 include scripts/handoff.mk
 
-.PHONY: handoff
-handoff: gds views
+.PHONY: handoff handoff-files
+handoff: eco-gds eco-views
+	@$(MAKE) --no-print-directory handoff-files PNR_RESULTS=$(RELEASE_RESULTS)
+
+handoff-files:
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_RESULTS)/7_final.gds $(HANDOFF_DIR)/cpr_engine.gds
 	cp $(PNR_RESULTS)/7_final.v $(HANDOFF_DIR)/cpr_engine.v
@@ -168,7 +181,7 @@ bench:
 bench-mutants:
 	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-bench-pair:
+bench-pair: eco-source
 	$(SIGNOFF) signoff/cpr_pair.toml --only lock,design,bench,coverage --out build/signoff/bench_pair
 
 early: early-engine early-pair
@@ -187,13 +200,13 @@ signoff-pair: pair-gds
 	$(SIGNOFF) signoff/cpr_pair.toml
 
 # Every level and every own check runs, so one pass lists all that is open.
-SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics proofs power-by-unit
+SIGNOFF_STEPS := signoff-engine signoff-eco signoff-pair eco-fourstate eco-scan-shift metrics proofs power-by-unit
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench-mutants bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
+CI_STEPS := bench-mutants bench-eco bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad
 
 .PHONY: ci

@@ -3,7 +3,7 @@
 # below are applied to a copy under build/eco/source, and the ECO stage edits a copy of the 1.1 final database.
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch eco/pair_bench.patch)
 ECO_COPIED := rtl model tb
 ECO_DESIGN := designs/cpr_engine_eco.json
 
@@ -26,3 +26,108 @@ $(ECO_SOURCE)/applied: $(ECO_DIR)/source.sha256
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
+
+# The pair's design names the patched files, so they are made by applying the patches.
+$(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/applied ;
+
+# SYNTHESIS OF THE PATCHED RTL
+# The sign-off compares the ECO's netlist with this one register by register. It is not placed: the ECO edits the
+# 1.1 layout by hand-written steps instead.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/cpr_engine.v
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,cpr_engine,$(ENGINE_FUNC_SDC),$(ECO_SYNTH_DIR),$(ECO_RTL),)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# ECO STAGE
+# The stage reads the 1.1 final database, its parasitics and its scan chains, and is keyed on the 1.1 final stamp,
+# which holds the sums of every stage before it. The 1.1 database is an order-only prerequisite, so a rebuild
+# with the same content does not run the ECO again.
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_START := $(PNR_RESULTS)/7_final
+ECO_ENV = RESULTS=$(ECO_PNR) SDC=$(SDC) ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START).spef \
+  ECO_START_CHAINS=$(PNR_RESULTS)/3_place.chains
+
+$(ECO_PNR)/6_eco.stamp: $(PNR_RESULTS)/7_final.stamp FORCE
+	@mkdir -p $(ECO_PNR)
+	$(call write_stamp,$< $(SDC) $(FLOW_COMMON) eco/line_eco.tcl)
+
+$(ECO_PNR)/7_final.stamp: $(ECO_PNR)/6_eco.stamp FORCE
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/final.tcl flow/scripts/gds.py)
+
+# $(call eco_stage,SCRIPT,LOG)
+define eco_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: the tool make include defines it"; exit 1; }
+	@mkdir -p $(ECO_PNR)/logs
+	@echo "eco: $(1)"
+	@$(ECO_ENV) $(PNR) $(1) > $(ECO_PNR)/logs/$(2).log 2>&1 \
+	  || { rm -f $(ECO_PNR)/$(2).odb; tail -40 $(ECO_PNR)/logs/$(2).log; \
+	       echo "eco: $(1) failed, log $(ECO_PNR)/logs/$(2).log"; exit 1; }
+	@grep -h "^eco:\|^timing:\|^final:\|^clock:" $(ECO_PNR)/logs/$(2).log || true
+endef
+
+$(ECO_PNR)/6_eco.odb: $(ECO_PNR)/6_eco.stamp | $(PNR_RESULTS)/7_final.odb
+	$(call eco_stage,eco/line_eco.tcl,6_eco)
+
+$(ECO_PNR)/7_final.odb: $(ECO_PNR)/7_final.stamp $(ECO_PNR)/6_eco.odb
+	$(call eco_stage,flow/scripts/final.tcl,7_final)
+
+$(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.odb
+	@$(KLAYOUT) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(ECO_PNR)/7_final.def -rd out=$@ \
+	  -r flow/scripts/gds.py > $(ECO_PNR)/logs/7_final_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_PNR)/logs/7_final_gds.log; exit 1; }
+	@grep -h "^gds:" $(ECO_PNR)/logs/7_final_gds.log
+
+# VIEWS
+# Written by the 1.1 scripts from the ECO's database, each corner's timing model in a session of its own.
+ECO_VIEWS_DIR := $(ECO_PNR)/views
+ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/cpr_engine_$(corner).lib) $(ECO_VIEWS_DIR)/cpr_engine.lef
+
+$(ECO_VIEWS_DIR)/cpr_engine_%.lib: $(ECO_PNR)/7_final.odb $(SDC) flow/scripts/views.tcl $(FLOW_COMMON)
+	@RESULTS=$(ECO_PNR) NETLIST=$(NETLIST) SDC=$(SDC) CORNER=$* $(PNR) flow/scripts/views.tcl \
+	  > $(ECO_PNR)/logs/views_$*.log 2>&1 || { rm -f $@; tail -20 $(ECO_PNR)/logs/views_$*.log; exit 1; }
+	@grep -h "^views:" $(ECO_PNR)/logs/views_$*.log
+
+$(ECO_VIEWS_DIR)/cpr_engine.lef: $(ECO_PNR)/7_final.odb flow/scripts/abstract.tcl $(FLOW_COMMON)
+	@RESULTS=$(ECO_PNR) NETLIST=$(NETLIST) SDC=$(SDC) $(PNR) flow/scripts/abstract.tcl \
+	  > $(ECO_PNR)/logs/abstract.log 2>&1 || { rm -f $@; tail -20 $(ECO_PNR)/logs/abstract.log; exit 1; }
+	@grep -h "^views:" $(ECO_PNR)/logs/abstract.log
+
+.PHONY: eco eco-final eco-gds eco-views
+eco: $(ECO_PNR)/6_eco.odb
+eco-final: $(ECO_PNR)/7_final.odb
+eco-gds: $(ECO_PNR)/7_final.gds
+eco-views: $(ECO_VIEWS)
+
+# SIGN-OFF OF THE ECO
+.PHONY: signoff-eco bench-eco
+signoff-eco: eco-source eco-synth eco-gds eco-views
+	$(SIGNOFF) signoff/cpr_engine_eco.toml
+
+# The patches apply and the patched bench passes on the patched RTL.
+bench-eco: eco-source
+	$(SIGNOFF) signoff/cpr_engine_eco.toml --only lock,design,bench --out build/signoff/bench_eco
+
+# OWN CHECKS ON THE ECO'S DATABASE
+# The 1.1 targets, pointed at the patched RTL, the ECO's netlist and its chain file. The metrics and the power by unit
+# read the released database already (RELEASE_RESULTS in the Makefile).
+.PHONY: eco-fourstate eco-scan-shift eco-picture
+eco-fourstate: eco-source $(ECO_PNR)/7_final.odb
+	@$(MAKE) --no-print-directory fourstate ENGINE_RTL="$(ECO_RTL)" FOURSTATE_NETLIST=$(ECO_PNR)/7_final.v \
+	  FOURSTATE_DIR=$(CHECKS_DIR)/fourstate_eco
+
+eco-scan-shift: $(ECO_PNR)/7_final.odb
+	@$(MAKE) --no-print-directory scan-shift SCAN_CHAINS=$(ECO_PNR)/6_eco.chains SCAN_NETLIST=$(ECO_PNR)/7_final.v \
+	  SCAN_DIR=$(CHECKS_DIR)/scan_shift_eco
+
+# The layout picture of the ECO marks the cells that it added.
+eco-picture:
+	python3 eco/picture.py $(ECO_PNR)/7_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) --width 760 \
+	  -o doc/cpr_engine_eco_layout.png
