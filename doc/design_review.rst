@@ -225,9 +225,10 @@ pulses, aborts, ``fit_phase_en`` low, a singular fit, a read at the edge of a ch
 range, the bit packing, the gate schedule of ``line_loaded`` and the core-to-AXI timing came out clean. The five faults
 below are in the documents and the plan of the ECO.
 
-The ECO is estimated at 70 cells: ``line_loaded`` as a scan flop with one gate for its next state, five gates of read
-decode, one at ``rresp_hold[1]``, 28 gates that select the line's bits, 32 gates at the ``rdata_hold`` inputs, and two
-buffers. The ECO's sign-off holds ``cells_added`` to twice that.
+The ECO is estimated at 72 cells: ``line_loaded`` as a scan flop with one gate for its next state, five gates of read
+decode, four buffers that keep the decode's load off the AXI state register, one gate at ``rresp_hold[1]``, 28 gates
+that select the line's bits and 32 gates at the ``rdata_hold`` inputs. The ECO's sign-off holds ``cells_added`` to
+twice that.
 
 .. list-table::
    :header-rows: 1

@@ -131,3 +131,44 @@ eco-scan-shift: $(ECO_PNR)/7_final.odb
 eco-picture:
 	python3 eco/picture.py $(ECO_PNR)/7_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) --width 760 \
 	  -o doc/cpr_engine_eco_layout.png
+
+# LIBERTY PORT ARCS OF 1.1 AND 1.2
+# Each view is timed alone in a wrapper, a session a corner, and every port arc of one release must be timed in the
+# other. Arcs that differ by more than 1 ps are listed by port group, and are not a failure: the ECO loads registers on
+# the AXI read path. The bad input drops ten arcs from a copy of the 1.1 table.
+VIEWS_COMPARE_OUT := build/metrics/views_compare
+VIEWS_COMPARE_TOLERANCE_PS := 1
+
+# $(call view_slacks,CORNER,VIEW FOLDER,TABLE)
+view_slacks = VIEWS_CORNER=$(1) VIEWS_SIDE=view VIEWS_TOP=cpr_engine VIEWS_TABLE=$(3) \
+	VIEWS_LIB=$(2)/cpr_engine_$(1).lib VIEWS_LEF=$(2)/cpr_engine.lef VIEWS_SDC=$(ENGINE_FUNC_SDC) \
+	$(PNR) scripts/metrics/port_slacks.tcl > $(basename $(3)).log 2>&1 \
+	|| { $(call no_verdict,views-compare,$(basename $(3)).log); exit 1; };
+
+# $(call views_compare,FOLDER,CORNERS)
+views_compare = python3 scripts/metrics/compare_views.py --name views-compare --sides 1.1 1.2 --groups \
+	--tolerance $(VIEWS_COMPARE_TOLERANCE_PS) $(foreach corner,$(2),--corner $(corner) $(1)/$(corner)_1.1.tsv $(1)/$(corner)_1.2.tsv)
+
+.PHONY: views-compare views-compare-bad
+views-compare: eco-views
+	@mkdir -p $(VIEWS_COMPARE_OUT)
+	@cmp -s $(VIEWS_DIR)/cpr_engine.lef $(ECO_VIEWS_DIR)/cpr_engine.lef \
+	  && echo "views: the LEF of 1.2 equals the LEF of 1.1" || echo "views: the LEF of 1.2 differs from the LEF of 1.1"
+	@$(foreach corner,$(VIEW_CORNERS),$(call view_slacks,$(corner),$(VIEWS_DIR),$(VIEWS_COMPARE_OUT)/$(corner)_1.1.tsv) \
+	  $(call view_slacks,$(corner),$(ECO_VIEWS_DIR),$(VIEWS_COMPARE_OUT)/$(corner)_1.2.tsv)) true
+	$(call metric,views-compare,$(call views_compare,$(VIEWS_COMPARE_OUT),$(VIEW_CORNERS)),$(VIEWS_COMPARE_OUT)/check.log)
+
+views-compare-bad: views-compare
+	@mkdir -p $(VIEWS_COMPARE_OUT)/bad
+	@cp $(VIEWS_COMPARE_OUT)/SS_1.2.tsv $(VIEWS_COMPARE_OUT)/bad/SS_1.2.tsv
+	@head -n -10 $(VIEWS_COMPARE_OUT)/SS_1.1.tsv > $(VIEWS_COMPARE_OUT)/bad/SS_1.1.tsv
+	$(call metric_bad,views-compare,$(call views_compare,$(VIEWS_COMPARE_OUT)/bad,SS),$(VIEWS_COMPARE_OUT)/bad/check.log,a 1.1 table short of ten arcs,^CHECK views-compare FAIL .*on one side only)
+
+# EQUIVALENCE OF THE ECO
+# The ECO's final netlist against the patched RTL, with the 1.1 synthesis's stages as hints, since the netlist descends
+# from that synthesis.
+ECO_EQ_DIR := $(ECO_DIR)/equivalence
+
+.PHONY: eco-equivalence
+eco-equivalence: eco-source $(ECO_PNR)/7_final.odb
+	$(call equivalence,cpr_engine,$(ECO_PNR)/7_final.v,$(SYNTH_DIR)/stages,$(ECO_EQ_DIR),$(ECO_RTL))

@@ -46,8 +46,10 @@ proc complement {name} {
 }
 
 # NEW CELLS
+# Cells placed at the register that they serve are kept in anchored, with that register.
 set eco_cells {}
 set touched_nets {}
+set anchored {}
 
 proc add_cell {name master_name connections} {
   set master [[ord::get_db] findMaster $master_name]
@@ -136,9 +138,16 @@ set request {}
 for {set bit 2} {$bit <= 11} {incr bit} {
   dict set request $bit [complement "u_axi.request_addr\\\[$bit\\\]\$_DFFE_PP_"]
 }
+
+# The state register drives the AXI ready and valid outputs, so the decode takes it through a buffer placed at the
+# register, which keeps the load on those port paths as it was.
 set state {}
 for {set bit 0} {$bit <= 3} {incr bit} {
-  dict set state $bit [complement "u_axi.state\\\[$bit\\\]\$_DFFE_PP_"]
+  set name "u_axi.state\\\[$bit\\\]\$_DFFE_PP_"
+  set buffered [add_net eco_line_state_net_$bit]
+  dict set anchored [add_cell eco_line_state_$bit BUFx2_ASAP7_75t_R [list A [complement $name] Y $buffered]] \
+    [register $name]
+  dict set state $bit $buffered
 }
 set decode_low_a [add_net eco_line_decode_a_net]
 set decode_low_b [add_net eco_line_decode_b_net]
@@ -160,16 +169,17 @@ add_cell eco_line_sel_data OR3x4_ASAP7_75t_R [list \
   A $decode_miss B $decode_high C $loaded_complement Y $sel_data_n]
 
 # READ RESPONSE
-# A read of LINE while the core runs answers OKAY, so rresp_hold[1] is cleared.
+# A read of LINE while the core runs answers OKAY, so rresp_hold[1] is cleared. The gate is placed at its register.
 set response [register {u_axi.rresp_hold\[1\]$_DFFE_PP_}]
 set response_next [add_net eco_line_rresp_next]
-add_cell eco_line_rresp OA21x2_ASAP7_75t_R [list \
-  A1 $decode_miss A2 $decode_high B [pin_net $response D] Y $response_next]
+dict set anchored [add_cell eco_line_rresp OA21x2_ASAP7_75t_R [list \
+  A1 $decode_miss A2 $decode_high B [pin_net $response D] Y $response_next]] $response
 reconnect $response D $response_next
 
 # READ DATA
 # Bit k of LINE joins rdata_hold[k] by an OR in front of its D pin, since the old multiplexer gives 0 for word 0x014.
-# Bits 31 to 28 repeat slope bit 17.
+# Bits 31 to 28 repeat slope bit 17. Each OR is placed at its register, so the forwarded read data from m_axi_rdata
+# gains the gate's delay and little wire.
 set line_bits {}
 for {set bit 0} {$bit <= 9} {incr bit} {
   lappend line_bits [complement "u_fit.line_theta0\\\[[expr {$bit + 10}]\\\]\$_DFFE_PP_"]
@@ -186,14 +196,14 @@ for {set bit 0} {$bit <= 27} {incr bit} {
 for {set bit 0} {$bit <= 31} {incr bit} {
   set data [register "u_axi.rdata_hold\\\[$bit\\\]\$_DFFE_PP_"]
   set data_next [add_net eco_line_rdata_net_$bit]
-  add_cell eco_line_rdata_$bit OR2x2_ASAP7_75t_R [list \
-    A [pin_net $data D] B [lindex $terms [expr {min($bit, 27)}]] Y $data_next]
+  dict set anchored [add_cell eco_line_rdata_$bit OR2x2_ASAP7_75t_R [list \
+    A [pin_net $data D] B [lindex $terms [expr {min($bit, 27)}]] Y $data_next]] $data
   reconnect $data D $data_next
 }
 summary "eco: [llength $eco_cells] cells added"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells on its nets, and the legaliser moves only new cells, since every
+# Each new cell starts at the mean of the cells on its nets, or at the register it serves, and the legaliser moves only new cells, since every
 # start cell is locked while it runs.
 proc mean_location {inst} {
   set xs {}
@@ -218,7 +228,11 @@ proc mean_location {inst} {
 }
 
 foreach inst $eco_cells {
-  lassign [mean_location $inst] x y
+  if {[dict exists $anchored $inst]} {
+    lassign [location [dict get $anchored $inst]] x y
+  } else {
+    lassign [mean_location $inst] x y
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
@@ -235,11 +249,15 @@ foreach inst $locked {
 }
 set far 0
 foreach inst $eco_cells {
-  lassign [mean_location $inst] x y
+  if {[dict exists $anchored $inst]} {
+    lassign [location [dict get $anchored $inst]] x y
+  } else {
+    lassign [mean_location $inst] x y
+  }
   lassign [location $inst] px py
   set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
 }
-summary [format "eco: new cells placed, the farthest %.1f um from the mean of its nets" [microns $far]]
+summary [format "eco: new cells placed, the farthest %.1f um from its target" [microns $far]]
 
 # ROUTING
 set touched_nets [lsort -unique $touched_nets]
