@@ -279,13 +279,72 @@ set drc_count [router_violations line_eco_check]
 summary "eco: $drc_count router violations"
 
 # EXTRACTED TIMING
-extract_for_timing [file join $results 6_eco.spef]
-summary "timing: setup on extracted wires, [slack_figures max]"
-summary "timing: hold on extracted wires, [slack_figures min]"
-summary "timing: port hold on extracted wires, [port_hold_figures]"
+proc electrical_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
+}
+
+# Worst slack of the paths through the new cells, at one corner
+proc eco_path_slack {side corner} {
+  set paths [find_timing_paths -path_delay $side -scenes $corner -through [get_pins eco_line_*/Y] \
+    -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    fail "no $side path through the new cells at $corner"
+  }
+  return [format "%.1f" [expr {[[lindex $paths 0] slack] * 1e12}]]
+}
+
+proc eco_figures {label} {
+  summary "timing: setup $label, [slack_figures max]"
+  summary "timing: hold $label, [slack_figures min]"
+  summary "timing: port hold $label, [port_hold_figures]"
+  summary "timing: through the new cells $label, setup [eco_path_slack max SS] ps at SS, hold [eco_path_slack min FF] ps at FF"
+}
+
+set spef [file join $results 6_eco.spef]
+extract_for_timing $spef
+eco_figures "on extracted wires"
+set violations [electrical_violations]
+summary "eco: $violations slew, capacitance or fanout violations on extracted wires"
+
+# REPAIR
+# A round runs only for a setup miss, a broken limit or hold under the flow's margin. Start cells are held, so repair
+# buffers and sizes only around the new cells, and the incremental session routes only the nets that it touches.
+set held 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {[sta::worst_slack -max] >= 0 && [hold_with_port_skew] >= $hold_margin && $violations == 0} {
+    summary "eco: timing met, no repair round $round"
+    break
+  }
+  if {!$held} {
+    foreach inst $start_cells {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    set held 1
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_hold
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports line_eco_drc_$round.rpt] -verbose 1
+  extract_for_timing $spef
+  set violations [electrical_violations]
+  eco_figures "after repair round $round"
+  summary "eco: $violations slew, capacitance or fanout violations after repair round $round"
+}
+if {$held} {
+  foreach inst $start_cells {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+}
 foreach corner $timing_corners {
-  report_checks -path_delay max -scenes $corner -through [get_nets [$sel_data_n getName]] -group_path_count 3 \
+  report_checks -path_delay max -scenes $corner -through [get_pins eco_line_*/Y] -group_path_count 5 \
     > [file join $reports line_eco_setup_$corner.rpt]
+  report_checks -path_delay min -scenes $corner -through [get_pins eco_line_*/Y] -group_path_count 5 \
+    > [file join $reports line_eco_hold_$corner.rpt]
 }
 
 write_stage 6_eco
