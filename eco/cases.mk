@@ -17,3 +17,23 @@ eco-cases-check: $(ECO_SOURCE)/applied
 	    { echo "eco-cases-check: $(ECO_CASES_REFERENCE)/$$folder differs from the patched generator's"; exit 1; }; \
 	done
 	@echo "eco-cases-check: $(words $(ECO_CASE_FOLDERS)) folders as the patched generator writes them"
+
+# LOCKED BENCH ON THE PATCHED RTL
+# The release 1.1 bench, as locked, runs on the patched RTL. It passes only with exactly the verdicts and failed
+# checks that the expected file lists, so a run that passes where it should fail, or fails in another way, stops it.
+ECO_LOCKED_BENCH := $(ECO_DIR)/locked_bench
+ECO_LOCKED_EXPECTED ?= tests/cases/line_locked_bench/expected.txt
+ECO_LOCKED_RUNS := workload gaps config core_reset axi_reset axi sync limits weights
+ECO_BENCH_MODELS := sim/fakeram_32x46.v sim/ICGx4_ASAP7_75t_R.v tb/cpr_axi_above.sv
+
+.PHONY: eco-locked-bench
+eco-locked-bench: $(ECO_SOURCE)/applied
+	@rm -rf $(ECO_LOCKED_BENCH)
+	@mkdir -p $(ECO_LOCKED_BENCH)
+	@for run in $(ECO_LOCKED_RUNS); do \
+	  $(call simulate,cpr_engine_tb,$(ECO_RTL) $(ECO_BENCH_MODELS) tb/cpr_engine_tb.sv,$(ECO_LOCKED_BENCH)/$$run.log,+test=$$run); \
+	  grep -E "^(MISMATCH|BENCH)" $(ECO_LOCKED_BENCH)/$$run.log | sed "s/^/test=$$run /" >> $(ECO_LOCKED_BENCH)/seen.txt; \
+	done
+	@diff $(ECO_LOCKED_EXPECTED) $(ECO_LOCKED_BENCH)/seen.txt || \
+	  { echo "eco-locked-bench: the 1.1 bench differs from $(ECO_LOCKED_EXPECTED) (left) on the patched RTL"; exit 1; }
+	@echo "eco-locked-bench: $(words $(ECO_LOCKED_RUNS)) runs, failed checks as expected: $$(grep -c MISMATCH $(ECO_LOCKED_EXPECTED))"
