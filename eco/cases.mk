@@ -37,3 +37,29 @@ eco-locked-bench: $(ECO_SOURCE)/applied
 	@diff $(ECO_LOCKED_EXPECTED) $(ECO_LOCKED_BENCH)/seen.txt || \
 	  { echo "eco-locked-bench: the 1.1 bench differs from $(ECO_LOCKED_EXPECTED) (left) on the patched RTL"; exit 1; }
 	@echo "eco-locked-bench: $(words $(ECO_LOCKED_RUNS)) runs, failed checks as expected: $$(grep -c MISMATCH $(ECO_LOCKED_EXPECTED))"
+
+# BAD INPUTS OF THE PATCHED BENCH
+# Each bad input is a one-line change of the patched RTL. The core_reset run, which passes on the patched RTL, must
+# then fail on a LINE read.
+ECO_BENCH_BAD := $(ECO_DIR)/bench_bad
+ECO_BAD_INPUTS := line_sign_zero_extended line_kept_through_reset
+ECO_BAD_RUN := core_reset
+ECO_BENCH := $(ECO_BENCH_MODELS) $(ECO_SOURCE)/tb/cpr_engine_tb.sv
+
+.PHONY: eco-bench-bad
+eco-bench-bad: $(ECO_SOURCE)/applied
+	@rm -rf $(ECO_BENCH_BAD)
+	@mkdir -p $(ECO_BENCH_BAD)
+	@$(call simulate,cpr_engine_tb,$(ECO_RTL) $(ECO_BENCH),$(ECO_BENCH_BAD)/patched.log,+test=$(ECO_BAD_RUN))
+	@grep -qx "BENCH PASS" $(ECO_BENCH_BAD)/patched.log || \
+	  { echo "eco-bench-bad: the $(ECO_BAD_RUN) run does not pass on the patched RTL"; exit 1; }
+	@for bad in $(ECO_BAD_INPUTS); do \
+	  mkdir -p $(ECO_BENCH_BAD)/$$bad && cp -r $(ECO_SOURCE)/rtl $(ECO_BENCH_BAD)/$$bad/ && \
+	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_BENCH_BAD)/$$bad < tests/cases/$$bad/rtl.patch || exit 1; \
+	  $(call simulate,cpr_engine_tb,$(subst $(ECO_SOURCE)/,$(ECO_BENCH_BAD)/$$bad/,$(ECO_RTL)) $(ECO_BENCH),$(ECO_BENCH_BAD)/$$bad.log,+test=$(ECO_BAD_RUN)); \
+	  if grep -qx "BENCH FAIL" $(ECO_BENCH_BAD)/$$bad.log && grep -q "^MISMATCH.*\(00050\|LINE\)" $(ECO_BENCH_BAD)/$$bad.log; then \
+	    echo "eco-bench-bad: $$bad rejected: $$(grep -m 1 "^MISMATCH.*\(00050\|LINE\)" $(ECO_BENCH_BAD)/$$bad.log)"; \
+	  else \
+	    echo "eco-bench-bad: $$bad was not rejected by a LINE check"; exit 1; \
+	  fi; \
+	done
