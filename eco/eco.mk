@@ -31,17 +31,32 @@ eco-source: $(ECO_SOURCE)/applied
 $(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/applied ;
 
 # SYNTHESIS OF THE PATCHED RTL
-# The sign-off compares the ECO's netlist with this one register by register. It is not placed: the ECO edits the
-# 1.1 layout by hand-written steps instead.
+# The sign-off compares the ECO's netlist with this one register by register, and the ECO's netlist descends from the
+# 1.1 synthesis. The 1.1 RTL is therefore synthesized again to write how its operators were built, which must give the
+# 1.1 netlist byte for byte, and the patched RTL is built with those operators. It is not placed: the ECO edits the
+# 1.1 layout by its own steps.
+include tools/synth_like.mk
+
+ECO_BASE_SYNTH_DIR := $(ECO_DIR)/synth_base
+ECO_CHOICES := $(ECO_BASE_SYNTH_DIR)/choices.txt
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/cpr_engine.v
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
+$(ECO_BASE_SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/inputs.sha256 tools/synth_like.tcl FORCE
+	$(call stamp,)
+
+$(ECO_CHOICES): $(ECO_BASE_SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+	$(call synthesize_like,cpr_engine,$(ENGINE_FUNC_SDC),$(ECO_BASE_SYNTH_DIR),$(ENGINE_RTL),$@,)
+	@cmp -s $(ECO_BASE_SYNTH_DIR)/cpr_engine.v $(SYNTH_NETLIST) \
+	  || { echo "synthesis: the 1.1 RTL no longer gives the 1.1 netlist"; rm -f $@; exit 1; }
+	@echo "synthesis: the 1.1 RTL gives the 1.1 netlist byte for byte"
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied $(ECO_CHOICES) $(ENGINE_FUNC_SDC) tools/synth_like.tcl FORCE
 	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	$(call synthesize,cpr_engine,$(ENGINE_FUNC_SDC),$(ECO_SYNTH_DIR),$(ECO_RTL),)
+	$(call synthesize_like,cpr_engine,$(ENGINE_FUNC_SDC),$(ECO_SYNTH_DIR),$(ECO_RTL),,$(ECO_CHOICES))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
@@ -168,7 +183,8 @@ views-compare-bad: views-compare
 # The ECO's final netlist against the patched RTL, with the 1.1 synthesis's stages as hints, since the netlist descends
 # from that synthesis.
 ECO_EQ_DIR := $(ECO_DIR)/equivalence
+ECO_STAGES ?= $(ECO_SYNTH_DIR)/stages
 
 .PHONY: eco-equivalence
 eco-equivalence: eco-source $(ECO_PNR)/7_final.odb
-	$(call equivalence,cpr_engine,$(ECO_PNR)/7_final.v,$(SYNTH_DIR)/stages,$(ECO_EQ_DIR),$(ECO_RTL))
+	$(call equivalence,cpr_engine,$(ECO_PNR)/7_final.v,$(ECO_STAGES),$(ECO_EQ_DIR),$(ECO_RTL))
