@@ -179,9 +179,9 @@ the closed sums) and the fit depth F together. The pipeline uses all of them:
      - 14
      - 96
 
-So P1 = 16 and F = 14, and the refined line is registered at the edge that ends cycle 96 with no cycle to spare. The fit
-has a fixed depth, so its worst case is its only case. The limits run of the bench fits blocks whose weights are all at
-full scale and checks their LLRs.
+So P1 = 16 and F = 14. The fitter registers the refined line at the edge that ends cycle 95, and the second pass's slot
+register takes it at the edge that ends cycle 96, with no cycle to spare. The fit has a fixed depth, so its worst case
+is its only case. The limits run of the bench fits blocks whose weights are all at full scale and checks their LLRs.
 
 Pilot line
 ~~~~~~~~~~
@@ -263,9 +263,9 @@ Line register
 
 Release 1.2 adds the read-only ``LINE`` register, from which firmware follows each engine's carrier. It reads the
 fitter's own output registers, ``line_theta0`` bits 19 to 10 and all 18 bits of ``line_slope``, which take the refined
-line at the edge that ends cycle 96 and hold it until the next block's fit, so the line needs no copy. One new register,
+line at the edge that ends cycle 95 and hold it until the next block's fit, so the line needs no copy. One new register,
 ``line_loaded`` in ``cpr_fit``, is cleared by the core reset and set at that same edge, and ``LINE`` reads 0 while it is
-low. It is clocked by ``u_gate_fit``, which is open at cycle 96 and in reset, so the gate schedule is unchanged. The AXI
+low. It is clocked by ``u_gate_fit``, which is open at that edge and in reset, so the gate schedule is unchanged. The AXI
 read multiplexer takes the 28 bits and ``line_loaded`` over core-to-AXI paths of one ``core_clk`` period, as it takes
 the counters, and the sign extension of ``slope`` is wiring.
 
