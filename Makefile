@@ -206,7 +206,7 @@ signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench-mutants bench-eco bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
+CI_STEPS := bench-mutants bench-eco eco-cases-check eco-locked-bench eco-bench-bad bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad
 
 .PHONY: ci

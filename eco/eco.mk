@@ -188,3 +188,6 @@ ECO_STAGES ?= $(ECO_SYNTH_DIR)/stages
 .PHONY: eco-equivalence
 eco-equivalence: eco-source $(ECO_PNR)/7_final.odb
 	$(call equivalence,cpr_engine,$(ECO_PNR)/7_final.v,$(ECO_STAGES),$(ECO_EQ_DIR),$(ECO_RTL))
+
+# CASES OF THE PATCHED BENCH
+include eco/cases.mk
