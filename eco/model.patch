@@ -20,7 +20,7 @@ diff --git a/model/cpr_model.py b/model/cpr_model.py
  # CYCLE-LEVEL STREAM
  
  LATENCY_PINS = 111
-+FIT_EDGE_PINS = 97     # start pin cycle to the pin cycle whose closing edge registers the refined line
++FIT_EDGE_PINS = 96     # start pin cycle to the pin cycle whose closing edge registers the refined line
 +RESET_EDGE_PINS = 2    # low reset pin to the pin cycle whose closing edge resets the core
  FLAG_ABORTED = 1
  FLAG_AXI_RESET = 2
@@ -261,7 +261,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +result = run_stream(one_block)
 +line_text = result.line_lines()[0]
-+assert line_text[:8] == f"{2 + 97:08x}" and line_text[16] == "1"
++assert line_text[:8] == f"{2 + 96:08x}" and line_text[16] == "1"
 +assert int(line_text[8:16], 16) == cpr_model.line_register(result.blocks[0].result.refined) != 0
 +
 +result = run_stream(aborted)
@@ -269,13 +269,13 @@ diff --git a/model/test_model.py b/model/test_model.py
 +assert result.blocks[0].line_value == 0
 +
 +# A reset two cycles before the fit edge forgets the block, one cycle later it clears the registered line.
-+late = one_block[:2 + 95] + [(0, 0, 0)] + one_block[2 + 96:]
++late = one_block[:2 + 94] + [(0, 0, 0)] + one_block[2 + 95:]
 +assert not run_stream(late).blocks[0].line_written
-+after = one_block[:2 + 96] + [(0, 0, 0)] + one_block[2 + 97:]
++after = one_block[:2 + 95] + [(0, 0, 0)] + one_block[2 + 96:]
 +result = run_stream(after)
 +assert result.blocks[0].line_written and result.blocks[0].line_value != 0
 +two = one_block[:60] + [(1, 1, 1)] + [(1, 1, 0)] * 31 + one_block[60:]
-+result = run_stream(two[:2 + 98] + [(0, 0, 0)] + two[2 + 99:])
++result = run_stream(two[:2 + 97] + [(0, 0, 0)] + two[2 + 98:])
 +assert [record.line_written for record in result.blocks] == [True, False]
 +assert result.blocks[1].line_value == 0
 +
