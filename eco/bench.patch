@@ -58,7 +58,7 @@ diff --git a/tb/cpr_engine_tb.sv b/tb/cpr_engine_tb.sv
  
 +    // LINE expectations, one line for each block start
 +    while (line_count < BLOCK_DEPTH && line_edge(line_count) != -1) begin
-+      if (line_count >= block_count || line_edge(line_count) != block_pin(line_count) + 97) begin
++      if (line_count >= block_count || line_edge(line_count) != block_pin(line_count) + 96) begin
 +        fail($sformatf("line.hex line %0d does not belong to block %0d of blocks.hex", line_count, line_count));
 +      end
 +      line_count++;
@@ -470,7 +470,7 @@ diff --git a/tb/cpr_engine_tb.sv b/tb/cpr_engine_tb.sv
          index = timed_read(address(0, REG_BLOCKS), target);
          void'(timed_read(address(0, REG_BLOCKS), target + 3));
          check_read_at(index, target);
-@@ -2127,6 +2344,189 @@
+@@ -2127,6 +2344,191 @@
      wait_axi(now() + 10);
    endtask
  
@@ -534,34 +534,36 @@ diff --git a/tb/cpr_engine_tb.sv b/tb/cpr_engine_tb.sv
 +      end
 +    end
 +
-+    // read at the AXI edge at which LINE changes, three cycles later, and in the cycle after the next change
++    // reads around a change edge between AXI edges, and at the AXI edge that ends the next block's cycle 96
++    // That AXI edge follows the change edge by one core cycle, so a LINE that changes one edge late fails there. The
++    // read at the first fit edge after the core reset, which is an AXI edge, fails on one that changes an edge early.
 +    edge_block = -1;
 +    for (int block = 1; block < line_count && edge_block < 0; block++) begin
-+      if (line_mem[block][0] && line_edge_core(block) % 2 == 1 && (line_edge_core(block) >> 1) > now() + 8 &&
++      if (line_mem[block][0] && line_edge_core(block) % 2 == 0 && (line_edge_core(block) >> 1) > now() + 8 &&
 +          line_mem[block + 1][0] && line_edge(block + 1) == line_edge(block) + 32) begin
 +        edge_block = block;
 +      end
 +    end
 +    if (edge_block < 0) begin
-+      fail("bench: no pair of blocks whose fit edges fall on AXI edges");
++      fail("bench: no pair of blocks whose fit edges fall between AXI edges");
 +    end else begin
 +      next_block = edge_block + 1;
-+      target = line_edge_core(edge_block) >> 1;
++      target = (line_edge_core(edge_block) >> 1) - 1;
 +      if (line_before(edge_block) == line_value(edge_block) || line_value(edge_block) == line_value(next_block)) begin
 +        fail("bench: LINE does not change at the edges chosen");
 +      end
 +      wait_axi(target - accept_latency - 1);
 +      index = timed_read(address(0, REG_LINE), target);
 +      after_index = timed_read(address(0, REG_LINE), target + 3);
-+      line_expect_read(index, target, OKAY, line_before(edge_block), "at the AXI edge at which LINE changes");
-+      line_expect_read(after_index, target + 3, OKAY, line_value(edge_block), "three AXI cycles after LINE changed");
-+      target = (line_edge_core(next_block) >> 1) + 1;
++      line_expect_read(index, target, OKAY, line_before(edge_block), "at the AXI edge before LINE changes");
++      line_expect_read(after_index, target + 3, OKAY, line_value(edge_block), "three AXI cycles later");
++      target = line_edge_core(next_block) >> 1;
 +      wait_axi(target - accept_latency - 1);
 +      index = timed_read(address(0, REG_LINE), target);
-+      line_expect_read(index, target, OKAY, line_value(next_block), "in the AXI cycle after LINE changed");
++      line_expect_read(index, target, OKAY, line_value(next_block), "at the AXI edge that ends the block's cycle 96");
 +    end
 +
-+    // aborted blocks leave LINE, read in the first AXI cycle after the edge of their fit slot
++    // aborted blocks leave LINE, read at the first AXI edge after the edge of their fit slot
 +    for (int block = 1; block < block_count; block++) begin
 +      if (block_field(block, 3)[0] && (line_edge_core(block) >> 1) > now() + 4) begin
 +        if (line_mem[block][0] || line_value(block) != line_before(block) || line_value(block) == 32'h0) begin
@@ -626,14 +628,14 @@ diff --git a/tb/cpr_engine_tb.sv b/tb/cpr_engine_tb.sv
 +      for (int block = 0; block < line_count && next_block < 0; block++) begin
 +        if (line_mem[block][0] && block_pin(block) > low_last) next_block = block;
 +      end
-+      if (next_block < 0 || line_edge_core(next_block) % 2 != 0) begin
-+        fail("bench: no block after the core reset whose fit edge falls between AXI edges");
++      if (next_block < 0 || line_edge_core(next_block) % 2 != 1) begin
++        fail("bench: no block after the core reset whose fit edge falls on an AXI edge");
 +      end else begin
-+        target = (line_edge_core(next_block) >> 1) - 1;
++        target = line_edge_core(next_block) >> 1;
 +        wait_axi(target - accept_latency - 1);
 +        index = timed_read(address(0, REG_LINE), target);
 +        after_index = timed_read(address(0, REG_LINE), target + 3);
-+        line_expect_read(index, target, OKAY, 32'h0, "before the first fit after a core reset");
++        line_expect_read(index, target, OKAY, 32'h0, "at the edge of the first fit after a core reset");
 +        line_expect_read(after_index, target + 3, OKAY, line_value(next_block), "after the first fit after a core reset");
 +      end
 +    end
@@ -660,7 +662,7 @@ diff --git a/tb/cpr_engine_tb.sv b/tb/cpr_engine_tb.sv
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -2142,6 +2542,7 @@
+@@ -2142,6 +2544,7 @@
        "axi_reset": run_axi_reset();
        "axi": run_axi();
        "sync": run_sync();
