@@ -39,27 +39,30 @@ eco-locked-bench: $(ECO_SOURCE)/applied
 	@echo "eco-locked-bench: $(words $(ECO_LOCKED_RUNS)) runs, failed checks as expected: $$(grep -c MISMATCH $(ECO_LOCKED_EXPECTED))"
 
 # BAD INPUTS OF THE PATCHED BENCH
-# Each bad input is a one-line change of the patched RTL. The core_reset run, which passes on the patched RTL, must
-# then fail on a LINE read.
+# Each bad input is a small change of the patched RTL, named with the run that must then fail on a LINE read. That
+# run must first pass on the patched RTL.
 ECO_BENCH_BAD := $(ECO_DIR)/bench_bad
-ECO_BAD_INPUTS := line_sign_zero_extended line_kept_through_reset
-ECO_BAD_RUN := core_reset
+ECO_BAD_INPUTS := line_sign_zero_extended:core_reset line_kept_through_reset:core_reset line_from_second_pass:line
+ECO_BAD_RUNS := $(sort $(foreach input,$(ECO_BAD_INPUTS),$(lastword $(subst :, ,$(input)))))
 ECO_BENCH := $(ECO_BENCH_MODELS) $(ECO_SOURCE)/tb/cpr_engine_tb.sv
 
 .PHONY: eco-bench-bad
 eco-bench-bad: $(ECO_SOURCE)/applied
 	@rm -rf $(ECO_BENCH_BAD)
 	@mkdir -p $(ECO_BENCH_BAD)
-	@$(call simulate,cpr_engine_tb,$(ECO_RTL) $(ECO_BENCH),$(ECO_BENCH_BAD)/patched.log,+test=$(ECO_BAD_RUN))
-	@grep -qx "BENCH PASS" $(ECO_BENCH_BAD)/patched.log || \
-	  { echo "eco-bench-bad: the $(ECO_BAD_RUN) run does not pass on the patched RTL"; exit 1; }
-	@for bad in $(ECO_BAD_INPUTS); do \
+	@for run in $(ECO_BAD_RUNS); do \
+	  $(call simulate,cpr_engine_tb,$(ECO_RTL) $(ECO_BENCH),$(ECO_BENCH_BAD)/patched_$$run.log,+test=$$run); \
+	  grep -qx "BENCH PASS" $(ECO_BENCH_BAD)/patched_$$run.log || \
+	    { echo "eco-bench-bad: the $$run run does not pass on the patched RTL"; exit 1; }; \
+	done
+	@for input in $(ECO_BAD_INPUTS); do \
+	  bad=$${input%%:*}; run=$${input##*:}; \
 	  mkdir -p $(ECO_BENCH_BAD)/$$bad && cp -r $(ECO_SOURCE)/rtl $(ECO_BENCH_BAD)/$$bad/ && \
 	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_BENCH_BAD)/$$bad < tests/cases/$$bad/rtl.patch || exit 1; \
-	  $(call simulate,cpr_engine_tb,$(subst $(ECO_SOURCE)/,$(ECO_BENCH_BAD)/$$bad/,$(ECO_RTL)) $(ECO_BENCH),$(ECO_BENCH_BAD)/$$bad.log,+test=$(ECO_BAD_RUN)); \
+	  $(call simulate,cpr_engine_tb,$(subst $(ECO_SOURCE)/,$(ECO_BENCH_BAD)/$$bad/,$(ECO_RTL)) $(ECO_BENCH),$(ECO_BENCH_BAD)/$$bad.log,+test=$$run); \
 	  if grep -qx "BENCH FAIL" $(ECO_BENCH_BAD)/$$bad.log && grep -q "^MISMATCH.*\(00050\|LINE\)" $(ECO_BENCH_BAD)/$$bad.log; then \
-	    echo "eco-bench-bad: $$bad rejected: $$(grep -m 1 "^MISMATCH.*\(00050\|LINE\)" $(ECO_BENCH_BAD)/$$bad.log)"; \
+	    echo "eco-bench-bad: $$bad rejected by the $$run run: $$(grep -m 1 "^MISMATCH.*\(00050\|LINE\)" $(ECO_BENCH_BAD)/$$bad.log)"; \
 	  else \
-	    echo "eco-bench-bad: $$bad was not rejected by a LINE check"; exit 1; \
+	    echo "eco-bench-bad: $$bad was not rejected by a LINE check of the $$run run"; exit 1; \
 	  fi; \
 	done
