@@ -138,7 +138,7 @@ arrive every 32 cycles.
      - first pass derotates, demaps and weights
    * - 65 to 96
      - idle
-     - first pass drains, accumulators close, fitter solves, refined line written by the end of cycle 96
+     - first pass drains, accumulators close, fitter solves, refined line written at the end of cycle 95
    * - 97 to 128
      - second-pass reads
      - second pass derotates and demaps
@@ -331,7 +331,8 @@ the following bank, and an aborted block leaves its bank to the next block.
    * - ``u_gate_fit``
      - ``core_clk``
      - accumulators and fitter
-     - 45 to 96 (from the edge that moves word 0 through the error units until the edge that writes the refined line)
+     - 45 to 96 (from the edge that moves word 0 through the error units until the edge after the one that writes the
+       refined line, which clears its valid flag)
    * - ``u_gate_pass2``
      - ``core_clk``
      - second-pass line generator, rotators and demappers
