@@ -52,7 +52,8 @@ $(ECO_CHOICES): $(ECO_BASE_SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	  || { echo "synthesis: the 1.1 RTL no longer gives the 1.1 netlist"; rm -f $@; exit 1; }
 	@echo "synthesis: the 1.1 RTL gives the 1.1 netlist byte for byte"
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied $(ECO_CHOICES) $(ENGINE_FUNC_SDC) tools/synth_like.tcl FORCE
+# Keyed on the patched RTL alone, so a change of the bench's patch does not synthesize again.
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL) $(ECO_CHOICES) $(ENGINE_FUNC_SDC) tools/synth_like.tcl FORCE
 	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256

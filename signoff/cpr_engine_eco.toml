@@ -1,6 +1,10 @@
 include = "signoff/cpr_engine.limits.toml"
 design = "designs/cpr_engine_eco.json"
 
+# The register comparison with the resynthesized RTL decides the last arithmetic registers (demapper distances,
+# accumulator terms) only with sixteen times the default effort.
+patience = 16
+
 [files]
 synth = "build/eco/synth/cpr_engine.v"
 def = "build/eco/pnr/7_final.def"
