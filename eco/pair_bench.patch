@@ -9,16 +9,15 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
  
    localparam logic [31:0] ID_VALUE    = 32'h4350_5201;
    localparam logic [31:0] DEMAP_RESET = 32'h0006_0610;
-@@ -43,6 +44,8 @@ module cpr_pair_tb;
+@@ -43,6 +44,7 @@ module cpr_pair_tb;
    localparam int CHECK_FROM   = 8;       // first core cycle whose LLR outputs are judged
    localparam int MONITOR_FROM = 3;       // first axi cycle whose AXI outputs are judged
    localparam int SLACK        = 6;       // cycles a counter may take to show an event
-+  localparam int LINE_FROM    = 98;      // cycles from a block's start on the pins to the first that shows its refined line
-+  localparam int LINE_SLACK   = 2;       // cycles either side of a fit in which LINE is judged neither 0 nor held
++  localparam int LINE_FROM    = 97;      // cycles from a block's start on the pins to the first that shows its refined line
  
    // CLOCKS
    logic core_clk = 1'b0;
-@@ -755,7 +758,8 @@ module cpr_pair_tb;
+@@ -755,7 +757,8 @@ module cpr_pair_tb;
    endfunction
  
    function automatic bit core_register(input logic [11:0] offset);
@@ -28,26 +27,27 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
    endfunction
  
    // write response and effect
-@@ -779,6 +783,39 @@ module cpr_pair_tb;
+@@ -779,6 +782,40 @@ module cpr_pair_tb;
      return OKAY;
    endfunction
  
 +  // LINE MODEL
 +  // The bench has no model of the refined line. It knows when LINE must read 0 and when
-+  // it must hold its value, and leaves the value itself to the engine bench.
++  // it must hold its value, and leaves the value itself to the engine bench. A read takes
++  // LINE at an axi_clk edge, so it sees LINE as it was in an odd core cycle.
 +  bit          line_seen [0:1];           // a LINE value was read since the last core reset
 +  logic [31:0] line_seen_value [0:1];
-+  int          line_seen_from [0:1];      // first core cycle of the window of that read
++  int          line_seen_from [0:1];      // earliest core cycle that read can have seen
 +  int          line_reads [0:3];          // judged as 0, as held, as free, and refused in reset
 +
-+  // Fits that may show in core cycles from to to. Aborted blocks and blocks refused at
-+  // the pins have none.
++  // Fits that change LINE between a read of core cycle from and one of core cycle to.
++  // Aborted blocks and blocks refused at the pins have none.
 +  function automatic bit line_fit_between(input int copy, input int from, input int to);
 +    for (int block = 0; block < block_count[copy]; block++) begin
 +      int shown;
 +      if (block_flags[copy][block][0] || !core_run(block_start[copy][block])) continue;
 +      shown = block_start[copy][block] + LINE_FROM;
-+      if (shown >= from - LINE_SLACK && shown <= to + LINE_SLACK) return 1'b1;
++      if (shown > from && shown <= to) return 1'b1;
 +    end
 +    return 1'b0;
 +  endfunction
@@ -60,7 +60,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
 +      int start;
 +      start = block_start[copy][block];
 +      if (block_flags[copy][block][0] || !core_run(start)) continue;
-+      if (start > cleared && start + LINE_FROM - LINE_SLACK <= s) return 1'b1;
++      if (start > cleared && start + LINE_FROM <= s) return 1'b1;
 +    end
 +    return 1'b0;
 +  endfunction
@@ -68,7 +68,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
    // read served somewhere in core cycles low to high
    function automatic bit read_matches(input int copy, input logic [17:0] addr, input int low, input int high,
                                        input logic [1:0] resp, input logic [31:0] data, output string expected);
-@@ -855,6 +892,37 @@ module cpr_pair_tb;
+@@ -855,6 +892,41 @@ module cpr_pair_tb;
          end
          expected = $sformatf("OKAY %h", snap_time_seen[copy][high]);
        end
@@ -77,12 +77,16 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
 +      REG_LINE: begin
 +        bit zero;
 +        bit held;
++        int first;
++        int last;
++        first = low | 1;
++        last = (high - 1) | 1;
 +        zero = 1'b1;
-+        for (int c = low; c <= high; c++) begin
++        for (int c = first; c <= last; c += 2) begin
 +          if (line_may_show(copy, c)) zero = 1'b0;
 +        end
-+        held = line_seen[copy] && !line_fit_between(copy, line_seen_from[copy], high) &&
-+               last_clear[(high < CYCLES) ? high : CYCLES - 1] < line_seen_from[copy];
++        held = line_seen[copy] && !line_fit_between(copy, line_seen_from[copy], last) &&
++               last_clear[(last < CYCLES) ? last : CYCLES - 1] < line_seen_from[copy];
 +        if (zero) begin
 +          expected = "OKAY 0";
 +          value_ok = resp == OKAY && data == 32'h0;
@@ -97,7 +101,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
 +          line_reads[zero ? 0 : held ? 1 : 2]++;
 +          line_seen[copy] = 1'b1;
 +          line_seen_value[copy] = data;
-+          line_seen_from[copy] = low;
++          line_seen_from[copy] = first;
 +        end else begin
 +          if (resp == SLVERR) line_reads[3]++;
 +          line_seen[copy] = 1'b0;
@@ -106,7 +110,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
        default: begin
          expected = "SLVERR";
          return resp == SLVERR;
-@@ -1348,6 +1416,8 @@ module cpr_pair_tb;
+@@ -1348,6 +1420,8 @@ module cpr_pair_tb;
               test_name, llr_words[0], llr_words[1], served[0], served[1], served[2], served[3], refused);
      $display("contested accepts: %0d first valid together, %0d read first, %0d write first while busy, %0d not judged",
               contest_same, contest_read_first, contest_write_first, contest_free);
@@ -115,7 +119,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1745,6 +1815,10 @@ module cpr_pair_tb;
+@@ -1745,6 +1819,10 @@ module cpr_pair_tb;
      int hops [0:4];
      logic [31:0] value;
      start_domains();
@@ -126,7 +130,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
      run_jobs(CYCLES);
  
      // copy 1 registers, and copy 0 untouched by them
-@@ -1778,7 +1852,7 @@ module cpr_pair_tb;
+@@ -1778,7 +1856,7 @@ module cpr_pair_tb;
      write_check(address(1, REG_SNAP_TIME), 32'hFFFF_FFFF, 4'hF, SLVERR);
      write_check(address(1, 12'h030), 32'hFFFF_FFFF, 4'hF, SLVERR);
      write_check(address(1, 12'hFFC), 32'hFFFF_FFFF, 4'hF, SLVERR);
@@ -135,7 +139,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
      read_any(address(1, 12'h800));
      read_check(address(1, REG_ID), ID_VALUE, OKAY);
      read_any(address(1, REG_BLOCKS));
-@@ -1881,6 +1955,14 @@ module cpr_pair_tb;
+@@ -1881,6 +1959,14 @@ module cpr_pair_tb;
      wait_streams();
      final_counts();
      if (contest_same < 2 || contest_read_first == 0 || contest_write_first == 0) fail("bench: an arbitration case was not reached");
@@ -150,7 +154,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
    endtask
  
    // SYNC RUN
-@@ -1949,6 +2031,8 @@ module cpr_pair_tb;
+@@ -1949,6 +2035,8 @@ module cpr_pair_tb;
      expect_accept(READ, index, during);
      if (requests[READ][index].resp !== SLVERR) fail("SNAP_TIME read during a core reset not answered SLVERR");
      read_check(address(1, REG_SNAP_BLOCKS), 32'h0, SLVERR);
@@ -159,7 +163,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
      read_check(address(0, REG_STATUS), 32'h2, OKAY);
      read_check(address(1, REG_STATUS), 32'h2, OKAY);
      read_check(address(1, REG_PRIOR_ACT), active[1][1], OKAY);
-@@ -2080,6 +2164,8 @@ module cpr_pair_tb;
+@@ -2080,6 +2168,8 @@ module cpr_pair_tb;
      end
      read_check(address(0, REG_BLOCKS), 32'h0, OKAY);
      read_check(address(0, REG_ABORTS), 32'h0, OKAY);
@@ -168,7 +172,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
      read_check(address(1, REG_STATUS), 32'h3, OKAY);
  
      // AXI reset before the second part. A hop 1 read in flight is never answered, and
-@@ -2157,6 +2243,7 @@ module cpr_pair_tb;
+@@ -2157,6 +2247,7 @@ module cpr_pair_tb;
        read_any(address(1, REG_ABORTS));
        read_any(address(1, REG_BLOCKS));
        read_any(address(0, REG_BLOCKS));
@@ -176,7 +180,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
        wait_axi(now() + 23);
      end
      wait_streams();
-@@ -2201,6 +2288,7 @@ module cpr_pair_tb;
+@@ -2201,6 +2292,7 @@ module cpr_pair_tb;
      while (now() < stream_end / 2) begin
        read_any(address(1, REG_BLOCKS));
        read_any(address(1, REG_ABORTS));
@@ -184,7 +188,7 @@ diff --git a/tb/cpr_pair_tb.sv b/tb/cpr_pair_tb.sv
        wait_axi(now() + 23);
      end
      wait_streams();
-@@ -2230,7 +2318,9 @@ module cpr_pair_tb;
+@@ -2230,7 +2322,9 @@ module cpr_pair_tb;
        taken_first[copy] = -1;
        taken_last[copy] = -1;
        commit_count[copy] = 0;
