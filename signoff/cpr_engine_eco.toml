@@ -1,9 +1,9 @@
 include = "signoff/cpr_engine.limits.toml"
 design = "designs/cpr_engine_eco.json"
 
-# The register comparison with the resynthesized RTL decides the last arithmetic registers (demapper distances,
-# accumulator terms) only with sixteen times the default effort.
-patience = 16
+# The register comparison with the resynthesized RTL leaves 60 arithmetic registers undecided at the default effort
+# and 7 at four times it (sixteen times leaves the same 7).
+patience = 4
 
 [files]
 synth = "build/eco/synth/cpr_engine.v"
@@ -54,9 +54,10 @@ figure = "cells_added"
 max = 144
 
 # The ECO starts from the 1.1 final layout. Only the new register joins the clock tree, as a sink of the fitter's
-# gated clock at the leaf of its scan neighbour.
+# gated clock at the leaf of its scan neighbour. The logic of every other register must be that of 1.1, which also
+# covers the registers that the comparison with the resynthesized RTL leaves undecided.
 [frozen]
 start = "build/pnr/cpr_engine/7_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_fit.line_loaded*"]
-reason = "u_fit.line_loaded is the one register that the LINE register adds, and it is clocked by the fitter's gated clock like the line registers that it qualifies"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["u_fit.line_loaded*", "u_axi.rdata_hold*", "u_axi.rresp_hold*", "u_fit.line_slope*17*"]
+reason = "u_fit.line_loaded is the one register that the LINE register adds, clocked by the fitter's gated clock like the line registers that it qualifies; rdata_hold and rresp_hold[1] take the LINE read, and line_slope[17] takes its scan input from line_loaded, which joins the chain in front of it"
