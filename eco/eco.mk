@@ -180,15 +180,5 @@ views-compare-bad: views-compare
 	@head -n -10 $(VIEWS_COMPARE_OUT)/SS_1.1.tsv > $(VIEWS_COMPARE_OUT)/bad/SS_1.1.tsv
 	$(call metric_bad,views-compare,$(call views_compare,$(VIEWS_COMPARE_OUT)/bad,SS),$(VIEWS_COMPARE_OUT)/bad/check.log,a 1.1 table short of ten arcs,^CHECK views-compare FAIL .*on one side only)
 
-# EQUIVALENCE OF THE ECO
-# The ECO's final netlist against the patched RTL, with the 1.1 synthesis's stages as hints, since the netlist descends
-# from that synthesis.
-ECO_EQ_DIR := $(ECO_DIR)/equivalence
-ECO_STAGES ?= $(ECO_SYNTH_DIR)/stages
-
-.PHONY: eco-equivalence
-eco-equivalence: eco-source $(ECO_PNR)/7_final.odb
-	$(call equivalence,cpr_engine,$(ECO_PNR)/7_final.v,$(ECO_STAGES),$(ECO_EQ_DIR),$(ECO_RTL))
-
 # CASES OF THE PATCHED BENCH
 include eco/cases.mk

@@ -13,6 +13,20 @@ cpr_engine,setup_slack_ns,0.032536
 cpr_engine,synth_cells,99086
 cpr_engine,timed_endpoints,56986
 cpr_engine,wire_length_um,499998
+cpr_engine_eco,bench_latency_cycles,110
+cpr_engine_eco,bench_throughput_gbd,4.2508
+cpr_engine_eco,cell_area_um2,15487.4
+cpr_engine_eco,core_area_um2,27493.8
+cpr_engine_eco,die_area_um2,28976.1
+cpr_engine_eco,excepted_endpoints,0
+cpr_engine_eco,exceptions,2
+cpr_engine_eco,hold_slack_ns,0.012163
+cpr_engine_eco,period_ns,0.941
+cpr_engine_eco,power_mw,73.2963
+cpr_engine_eco,setup_slack_ns,0.032536
+cpr_engine_eco,synth_cells,98051
+cpr_engine_eco,timed_endpoints,56990
+cpr_engine_eco,wire_length_um,501681
 cpr_pair,bench_latency_cycles,110
 cpr_pair,bench_throughput_gbd,8.5016
 cpr_pair,cell_area_um2,74.1247
