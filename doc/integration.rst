@@ -29,6 +29,14 @@ Hand-off views
    * - ``cpr_engine_pins.csv``
      - pin order: name, direction, edge, layer and offset along the edge
 
+From release 1.2 the views are written from the ECO's database (``build/eco/pnr``), by the same scripts. The LEF is
+byte for byte that of release 1.1. ``make views-compare`` times the 1.1 and 1.2 timing views alone, a session a corner,
+and lists the port arcs that differ by more than 1 ps. At SS the forwarded read data ``m_axi_rdata`` loses 28 to 42 ps
+of setup slack and ``m_axi_rresp`` up to 38 ps, through the gates that add ``LINE`` to the read registers, the ready
+outputs ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready`` and ``m_axi_rready`` 10 to 12 ps, from the buffers that
+the decode adds at the state register, and every other arc less than 9 ps (run r14). Every AXI port keeps over 200 ps
+of setup slack in the view at SS (the least, 205 ps, at ``s_axi_arready``), against its budget of 941 ps.
+
 The timing views are written from the sign-off SDC without its ``set_driving_cell`` lines, so that no arc counts the
 clock port's driver. Every figure on a path through an SRAM is an estimate, because the SRAM has a typical view only.
 
