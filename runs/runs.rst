@@ -133,3 +133,12 @@ commit of its RTL.
      - 0
      - 28,976 die
      - ``r13_release_1_1.rst``
+   * - r14
+     - ECO of the LINE register on the 1.1 layout, sign-off of the ECO
+     - +32.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 28,976 die, 72 cells added
+     - ``r14_line_eco.rst``
