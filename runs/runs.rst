@@ -142,3 +142,12 @@ commit of its RTL.
      - 0
      - 28,976 die, 72 cells added
      - ``r14_line_eco.rst``
+   * - r15
+     - ECO's final configuration, pair on the ECO's views
+     - +32.5; pair as r12
+     - 0
+     - +12.2; pair as r12
+     - 0
+     - 0
+     - 28,976 die
+     - ``r15_pair_on_eco.rst``
