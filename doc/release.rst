@@ -1,6 +1,112 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds one read-only register, ``LINE`` at offset 0x050, from which firmware follows each engine's carrier.
+The engine was released at 1.1, so the register is added by an ECO on the 1.1 layout, as it would be after sign-off of
+a real macro. Its figures come from run r16, a fresh clone of commit 7116832 built with ``make signoff`` and
+``make handoff``.
+
+What changed
+~~~~~~~~~~~~
+
+* ``LINE`` reads the fitter's own output registers, which hold the refined line from the edge that ends a block's cycle
+  95 until the next fit, and one new register, ``line_loaded``, makes it read 0 after a core reset until the first line.
+  The AXI read multiplexer takes them as core-to-AXI paths of one ``core_clk`` period, as it takes the counters.
+* The RTL change is ``eco/rtl.patch``, with the model's and the benches' changes beside it in ``eco/``. ``make`` applies
+  them to a copy, so ``rtl/``, ``flow/``, ``constraints/`` and the scripts that build the 1.1 database are as in 1.1, and
+  the 1.1 database is still built bit for bit.
+* The ECO stage, ``eco/line_eco.tcl``, adds 72 cells in free sites of the 1.1 final database with every 1.1 cell locked,
+  puts ``line_loaded`` on scan chain 2 and on the fitter's clock leaf, and routes only the nets that it touches. No 1.1
+  cell is moved, removed or resized (``doc/cpr_engine_eco_layout.png`` marks the new cells).
+* The 1.1 base holds no spare cells, so a metal-only change is not possible on it.
+
+The LLRs, counters, every other register, latency (110 cycles), throughput, ports, pin order, outline and LEF are those
+of release 1.1. The AXI read path's port arcs in the Liberty views differ (below).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Open items
+   * - ``cpr_engine``, the 1.1 base
+     - SIGNOFF PASS, 28 checks passed, the record against run r12's figures among them
+     - none
+   * - ``cpr_engine_eco``, release 1.2
+     - SIGNOFF OPEN, 29 checks passed, the frozen check (logic included) and the goals (72 cells added, none moved or
+       removed, power) among them
+     - the register comparison with the resynthesized RTL, which leaves 7 arithmetic registers undecided, a 'tool:' row
+       in ``signoff/pending``
+   * - ``cpr_pair``
+     - SIGNOFF OPEN, 27 checks passed
+     - the eight slack items of the pair's own ports, as in releases 1.0 and 1.1, each a 'tool:' row, and the level
+       check, which follows the ECO's verdict
+
+The ECO's open item stands in ``signoff/pending`` with the frozen check in its place: that check holds the logic of
+every register but the 35 that the change gives new logic to the 1.1 final layout, so the 7 undecided registers keep
+the logic that the 1.1 sign-off proved. The RTL check against the patched RTL passes. Flat timing of the whole pair
+with its ports stands in for the pair's slack items and passes (setup +23.5 ps at SS, hold +12.7 ps at FF). Every own
+check of ``make signoff`` passed on the ECO's database, and the hand-off SDC matched the flow's within 0.00 ps over
+12,228 port slacks. The 1.1 base came out of ``make signoff`` bit for bit as in release 1.1 (synthesized netlist, final
+DEF, GDS, netlist, parasitics and views).
+
+Comparison with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.1 against 1.2, engine
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run r13)
+     - 1.2 (run r16)
+   * - setup at SS, hold at FF (ps)
+     - +32.5, +12.2
+     - +32.5, +12.2
+   * - power at TT on the workload (mW)
+     - 73.27
+     - 73.30
+   * - core insertion, skew by our check (ps)
+     - 217.8 to 262.4, 44.6
+     - 217.9 to 264.0, 46.1
+   * - placed cells, registers
+     - 107,692, 14,150
+     - 107,764, 14,151
+   * - cell area, wire length
+     - 15,480.7 um2, 499,998 um
+     - 15,487.4 um2, 501,681 um
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+   * - static drop in the engine, VSS
+     - 0.31%
+     - 0.31%
+   * - pair flat timing, setup at SS and hold at FF (ps)
+     - +23.8, +12.7
+     - +23.5, +12.7
+
+The ECO's record, with the cells added, the nets rerouted and the frozen check's lines, is run r14.
+
+The LEF is byte for byte that of release 1.1. ``make views-compare`` times the 1.1 and 1.2 timing views alone and lists
+the port arcs that differ by more than 1 ps. At SS, ``m_axi_rdata`` loses 28 to 42 ps of setup slack and ``m_axi_rresp``
+up to 38 ps, through the gates that join ``LINE`` to the read registers. The ready outputs ``s_axi_arready``,
+``s_axi_awready``, ``s_axi_wready`` and ``m_axi_rready`` lose 10 to 12 ps, from the buffers that take the state register
+to the decode, and every other arc moves by less than 9 ps. The least setup slack of an AXI port in the 1.2 view is
+205 ps, against a budget of 941 ps.
+
+Not checked in 1.2
+~~~~~~~~~~~~~~~~~~
+
+* The comparison of the ECO's netlist with the resynthesized RTL leaves 7 arithmetic registers undecided; the frozen
+  check, which holds their logic to the 1.1 layout's, stands in (``signoff/pending``).
+* The pair bench reads ``LINE`` but does not see the exact edge at which it changes, which the engine bench checks.
+* Everything listed as not checked for releases 1.1 and 1.0 below still holds.
+
 Release 1.1
 -----------
 
