@@ -36,7 +36,7 @@ Verdicts
      - Sign-off
      - Open items
    * - ``cpr_engine``, the 1.1 base
-     - SIGNOFF PASS, 28 checks passed, the record against run r12's figures among them
+     - SIGNOFF PASS, 29 checks passed, the lock and the record against release 1.1's figures among them
      - none
    * - ``cpr_engine_eco``, release 1.2
      - SIGNOFF OPEN, 29 checks passed, the frozen check (logic included) and the goals (72 cells added, none moved or

@@ -151,3 +151,12 @@ commit of its RTL.
      - 0
      - 28,976 die
      - ``r15_pair_on_eco.rst``
+   * - r16
+     - release 1.2, fresh clone, base, ECO and pair
+     - +32.5; pair as r15
+     - 0
+     - +12.2; pair as r15
+     - 0
+     - 0
+     - 28,976 die, 72 cells added
+     - ``r16_release_1_2.rst``
