@@ -19,8 +19,17 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Modules are grouped for the reports only. Logic is still optimised across their borders.
-set_keep_hierarchy -all -across
+# UNITS
+# Each unit keeps its ports and is built on its own, with the times at its ports taken from the borders file of an
+# earlier run where one is given. A change inside one unit then leaves every other unit's netlist as it was, so an
+# ECO's resynthesis matches the base outside the change. Modules below a unit are flattened into it. Without units,
+# modules are grouped for the reports only and logic is optimised across their borders.
+set units $::env(SYNTH_UNITS)
+if {[llength $units]} {
+    set_keep_hierarchy -ports {*}$units
+} else {
+    set_keep_hierarchy -all -across
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
@@ -40,7 +49,14 @@ if {[llength $gates]} {
 # SYNTHESIS
 # Medium effort on purpose. High effort saved 3% of area but dropped about 500 registers, and the equivalence check
 # then stayed inconclusive.
-synthesize -stages $out/stages
+set options {}
+if {[llength $units]} {
+    lappend options -content_names
+}
+if {$::env(SYNTH_BORDERS) ne ""} {
+    lappend options -borders $::env(SYNTH_BORDERS)
+}
+synthesize -stages $out/stages {*}$options
 
 # REPORTS
 report_results > $out/results.txt
@@ -53,7 +69,13 @@ report_check_types > $out/electrical.txt
 report_memories > $out/memories.txt
 
 # NETLIST
+# The layout reads the flat netlist. The netlist by unit and the times at the units' ports are kept for the next
+# change's resynthesis and for its comparison with this one.
 write_netlist -flat -paths $out/$top.v
+if {[llength $units]} {
+    write_netlist $out/${top}_units.v
+    report_borders > $out/borders.txt
+}
 
 # CELLS BY UNIT AND FLAVOUR
 # A unit is the first level of the instance path, or the first below a generate block, without indices.
