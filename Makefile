@@ -41,16 +41,20 @@ endef
 FORCE:
 
 # SYNTHESIS
+# The units are the modules that the engine's top instantiates. Each is synthesized with its ports kept.
+ENGINE_UNITS := cpr_accum cpr_axi cpr_bank_read cpr_clock_gate cpr_demap cpr_error cpr_fit cpr_frame cpr_line \
+	cpr_llr_out cpr_pilot cpr_reset cpr_rotate cpr_sched cpr_sram_32x46 cpr_ts
+
 SYNTH_DIR := build/cpr_engine/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/cpr_engine.v
 PAIR_SYNTH_DIR := build/cpr_pair/synth
 PAIR_NETLIST := $(PAIR_SYNTH_DIR)/cpr_pair.v
 
 $(SYNTH_DIR)/inputs.sha256: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(ENGINE_UNITS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(call synthesize,cpr_engine,$(ENGINE_FUNC_SDC),$(SYNTH_DIR),$(ENGINE_RTL),)
+	$(call synthesize,cpr_engine,$(ENGINE_FUNC_SDC),$(SYNTH_DIR),$(ENGINE_RTL),,$(ENGINE_UNITS),)
 	@cat $(SYNTH_DIR)/flavours.tsv
 
 # The engine is a hardened block at the pair, so the pair's netlist holds it as an instance.
@@ -69,15 +73,6 @@ NETLIST := $(SYNTH_NETLIST)
 SDC := $(ENGINE_FUNC_SDC)
 include flow/flow.mk
 
-# RELEASED ENGINE
-# Release 1.2 is an ECO of the 1.1 layout. The 1.1 flow above still builds the base that the ECO starts from, and the
-# pair, the hand-off and the checks of the final layout read the ECO's database.
-RELEASE_RESULTS := build/eco/pnr
-ENGINE_RESULTS := $(RELEASE_RESULTS)
-ENGINE_FINAL := $(RELEASE_RESULTS)/7_final
-ENGINE_VIEWS := $(RELEASE_RESULTS)/views
-IR_ENGINE_REPORT := build/signoff/cpr_engine_eco/report.json
-POWER_SIGNOFF_DIR := build/signoff/cpr_engine_eco
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(PNR_RESULTS)/3_place.v
 
@@ -91,9 +86,8 @@ include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/proofs.mk
 include scripts/power.mk
-
-# RELEASE 1.2 ECO
-include eco/eco.mk
+include scripts/cases.mk
+include scripts/synth_units.mk
 
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
@@ -124,11 +118,8 @@ equivalence-place: $(EQ_DIR)/place.passed
 HANDOFF_DIR := build/handoff/cpr_engine
 include scripts/handoff.mk
 
-.PHONY: handoff handoff-files
-handoff: eco-gds eco-views
-	@$(MAKE) --no-print-directory handoff-files PNR_RESULTS=$(RELEASE_RESULTS)
-
-handoff-files:
+.PHONY: handoff
+handoff: gds views
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_RESULTS)/7_final.gds $(HANDOFF_DIR)/cpr_engine.gds
 	cp $(PNR_RESULTS)/7_final.v $(HANDOFF_DIR)/cpr_engine.v
@@ -181,7 +172,7 @@ bench:
 bench-mutants:
 	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-bench-pair: eco-source
+bench-pair:
 	$(SIGNOFF) signoff/cpr_pair.toml --only lock,design,bench,coverage --out build/signoff/bench_pair
 
 early: early-engine early-pair
@@ -200,13 +191,13 @@ signoff-pair: pair-gds
 	$(SIGNOFF) signoff/cpr_pair.toml
 
 # Every level and every own check runs, so one pass lists all that is open.
-SIGNOFF_STEPS := signoff-engine signoff-eco signoff-pair eco-fourstate eco-scan-shift metrics proofs power-by-unit
+SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics proofs power-by-unit
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench-mutants bench-eco eco-cases-check eco-locked-bench eco-bench-bad bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
+CI_STEPS := bench-mutants cases-check bench-bad bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad
 
 .PHONY: ci

@@ -47,7 +47,8 @@
       "+test=axi",
       "+test=sync",
       "+test=limits",
-      "+test=weights"
+      "+test=weights",
+      "+test=line"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,3 +1,6 @@
+# Release 1.2 (commit 744d455) only: the LINE ECO on the 1.1 layout, kept as the record of that release and no
+# longer built, since release 1.3 holds LINE in its RTL.
+
 source [file join [file dirname [info script]] .. flow scripts common.tcl]
 
 # START DATABASE

@@ -383,6 +383,14 @@ def fit(sums, initial, config):
     return Line(theta0, slope, gain0, gain_slope)
 
 
+# LINE REGISTER
+
+
+def line_register(coefficients):
+    """LINE as read over AXI: slope sign-extended above theta0 bits 19 to 10."""
+    return ((coefficients.slope & 0x3FFFFF) << 10) | (coefficients.theta0 >> 10)
+
+
 # BLOCK
 
 
@@ -481,6 +489,8 @@ def pack_llrs(lanes):
 # CYCLE-LEVEL STREAM
 
 LATENCY_PINS = 111
+FIT_EDGE_PINS = 96     # start pin cycle to the pin cycle whose closing edge registers the refined line
+RESET_EDGE_PINS = 2    # low reset pin to the pin cycle whose closing edge resets the core
 FLAG_ABORTED = 1
 FLAG_AXI_RESET = 2
 FLAG_FORGOTTEN = 4
@@ -511,11 +521,16 @@ class BlockRecord:
     words: list = field(default_factory=list)
     complete: bool = False
     result: BlockResult = None
+    line_written: bool = False
+    line_value: int = 0
 
     def encode(self):
         fields = (self.start, self.config.demap_register(), self.config.prior_register(),
                   self.config.pilot_register(), self.flags)
         return "".join(f"{value:08x}" for value in fields)
+
+    def encode_line(self):
+        return f"{self.start + FIT_EDGE_PINS:08x}{self.line_value:08x}{int(self.line_written):01x}"
 
 
 @dataclass
@@ -530,6 +545,9 @@ class StreamResult:
 
     def counts_line(self):
         return f"{self.completed & 0xFFFFFFFF:08x}{self.aborted & 0xFFFFFFFF:08x}"
+
+    def line_lines(self):
+        return [record.encode_line() for record in self.blocks]
 
 
 def stream(stimulus, config_at):
@@ -610,6 +628,8 @@ def stream(stimulus, config_at):
             lanes = record.result.llrs[4 * word:4 * word + 4]
             outputs.append((due, int(word == 0), pack_llrs(lanes)))
 
+    line_timeline(blocks, low_cycles)
+
     outputs.sort()
     for earlier, later in zip(outputs, outputs[1:]):
         assert earlier[0] < later[0], f"two LLR words due in pin cycle {later[0]}"
@@ -618,3 +638,25 @@ def stream(stimulus, config_at):
     assert final_blocks == completed
     assert outputs == [] or outputs[-1][0] + 40 < len(stimulus), "stimulus ends before the last block is counted"
     return StreamResult(blocks, outputs, completed, aborted)
+
+
+def line_timeline(blocks, low_cycles):
+    """Sets LINE as it stands after the edge at which each block's fit registers, or would register, its line."""
+    # A reset pin low up to two cycles before that edge forgets the block, and a reset wins over a fit at one edge.
+    events = []
+    for record in blocks:
+        edge = record.start + FIT_EDGE_PINS
+        cut = any(record.start <= low <= edge - RESET_EDGE_PINS for low in low_cycles)
+        record.line_written = record.complete and not cut
+        if record.line_written:
+            events.append((edge, 1, line_register(record.result.refined)))
+    events += [(low + RESET_EDGE_PINS, 0, 0) for low in low_cycles]
+    events.sort(key=lambda event: (event[0], -event[1]))
+    value = 0
+    position = 0
+    for record in blocks:
+        edge = record.start + FIT_EDGE_PINS
+        while position < len(events) and events[position][0] <= edge:
+            value = events[position][2]
+            position += 1
+        record.line_value = value

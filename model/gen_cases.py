@@ -1,5 +1,6 @@
 # Writes the engine test cases under tests/cases/ from the reference model.
 
+import argparse
 import math
 import os
 import sys
@@ -12,6 +13,7 @@ import cpr_model
 from cpr_model import Config, StimLine
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+LINE_EXPECT = "line_expect"
 SHAPING = 0.04
 TAIL = 200
 
@@ -87,8 +89,9 @@ def make_config(scale=64, llr_shift=8, rel_shift=8, sigma=8.0, priors=None, **fi
 
 
 class Scenario:
-    def __init__(self, name, seed, channel=None):
+    def __init__(self, name, seed, channel=None, line_beside=False):
         self.name = name
+        self.line_beside = line_beside   # line.hex in the scenario's folder, not under line_expect
         self.rng = np.random.default_rng(seed)
         self.channel = channel or Channel(self.rng)
         self.stimulus = []
@@ -149,21 +152,24 @@ class Scenario:
     def write(self):
         result = cpr_model.stream(self.stimulus, self.config_at)
         folder = os.path.join(CASES_DIR, self.name)
-        os.makedirs(folder, exist_ok=True)
+        line_folder = folder if self.line_beside else os.path.join(CASES_DIR, LINE_EXPECT, self.name)
         files = {
-            "stim.hex": [line.encode() for line in self.stimulus],
-            "blocks.hex": [record.encode() for record in result.blocks],
-            "expect.hex": result.expect_lines(),
-            "counts.hex": [result.counts_line()],
+            os.path.join(folder, "stim.hex"): [line.encode() for line in self.stimulus],
+            os.path.join(folder, "blocks.hex"): [record.encode() for record in result.blocks],
+            os.path.join(folder, "expect.hex"): result.expect_lines(),
+            os.path.join(folder, "counts.hex"): [result.counts_line()],
+            os.path.join(line_folder, "line.hex"): result.line_lines(),
         }
-        for name, lines in files.items():
-            with open(os.path.join(folder, name), "w") as handle:
+        for path, lines in files.items():
+            os.makedirs(os.path.dirname(path), exist_ok=True)
+            with open(path, "w") as handle:
                 handle.write("\n".join(lines) + "\n")
         flags = [record.flags for record in result.blocks]
         print(f"{self.name}: {len(self.stimulus)} cycles, {len(result.blocks)} starts "
               f"({sum(1 for f in flags if f & 1)} aborted, {sum(1 for f in flags if f & 4)} forgotten, "
               f"{sum(1 for f in flags if f & 2)} from AXI reset), {len(result.outputs)} LLR words, "
-              f"BLOCKS {result.completed} ABORTS {result.aborted}")
+              f"BLOCKS {result.completed} ABORTS {result.aborted}, "
+              f"{sum(1 for record in result.blocks if record.line_written)} lines registered")
         assert len(self.stimulus) < 5000
         return result
 
@@ -455,12 +461,84 @@ def weights():
     return scenario
 
 
+def line_register():
+    scenario = Scenario("line", 909, line_beside=True)
+    rng = scenario.rng
+    reset = cpr_model.RESET_CONFIG
+    config = make_config(pilot_pattern=0x39)
+    pilot_only = replace(config, fit_phase_en=0)
+
+    def turning(frequency):
+        return Channel(rng, theta=float(rng.random()), frequency=frequency, walk=1e-4, sigma=5.0)
+
+    scenario.idle(4)
+    for _ in range(2):
+        scenario.block(reset, axi_reset=True)
+
+    # both slope signs, each above 2^12 in magnitude
+    for frequency in (0.004, -0.006, 0.012, -0.013):
+        scenario.block(config, channel=turning(frequency))
+
+    # pilot line
+    for frequency in (-0.009, 0.007):
+        scenario.block(pilot_only, channel=turning(frequency))
+
+    # The AXI reset before this run ends while a line is registered.
+    for _ in range(2):
+        scenario.block(reset, axi_reset=True)
+
+    # reads at and after the edge that registers a line
+    for _ in range(6):
+        scenario.block(config)
+    scenario.idle(64)
+
+    # aborts by sym_valid falling and by a new start, then a gap for a write to LINE
+    scenario.block(config, words=10)
+    scenario.idle(61)
+    scenario.block(config)
+    scenario.block(config, words=20, tail_valid=True)
+    scenario.block(config)
+    scenario.idle(160)
+
+    # core reset with a block in every slot, then the first block after it
+    for _ in range(4):
+        scenario.block(config)
+    scenario.block(config, words=21, tail_valid=True)
+    scenario.core_reset(16)
+    scenario.stray_words(1)
+    scenario.refused_start(config)
+    for _ in range(3):
+        scenario.block(config)
+    scenario.idle(TAIL)
+    return scenario
+
+
+def check_line_case(scenario, result):
+    written = [record for record in result.blocks if record.line_written]
+    slopes = [record.result.refined.slope for record in written]
+    assert min(slopes) < -(1 << 12) and max(slopes) > 1 << 12, "the line case needs large slopes of both signs"
+    for record in written:
+        if record.config.fit_phase_en:
+            continue
+        symbols = [symbol for data in record.words for symbol in cpr_model.word_symbols(data)]
+        fitted = cpr_model.block(symbols, replace(record.config, fit_phase_en=1)).refined
+        assert cpr_model.line_register(fitted) != record.line_value, "the pilot line equals the refined line"
+    values = [record.line_value for record in written]
+    assert all(earlier != later for earlier, later in zip(values, values[1:])), "two blocks register one line"
+
+
 def main():
-    for build in (workload, gaps, config_changes, core_reset, axi_reset, limits, short, weights):
+    global CASES_DIR
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", default=CASES_DIR, help="folder that receives the scenario folders")
+    CASES_DIR = parser.parse_args().cases
+    for build in (workload, gaps, config_changes, core_reset, axi_reset, limits, short, weights, line_register):
         scenario = build()
         result = scenario.write()
         if scenario.name == "workload":
             report_error_rate(scenario, result)
+        if scenario.name == "line":
+            check_line_case(scenario, result)
 
 
 if __name__ == "__main__":

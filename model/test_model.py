@@ -4,6 +4,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from dataclasses import replace
+
 import cpr_model
 from cpr_model import Config, Line, StimLine
 
@@ -140,5 +142,37 @@ result = run_stream(refused)
 assert [record.flags for record in result.blocks] == [4, 4, 4, 0]
 assert result.blocks[-1].start == 43 and (result.completed, result.aborted) == (1, 0)
 assert raises(run_stream, one_block[:140])
+
+# LINE REGISTER
+
+assert cpr_model.line_register(Line(0xABCDE, 5, 0, 0)) == 0x0000_16AF
+assert cpr_model.line_register(Line(0x003FF, -1, 0, 0)) == 0xFFFF_FC00
+assert cpr_model.line_register(Line((1 << 20) - 1, (1 << 17) - 1, 0, 0)) == 0x07FF_FFFF
+assert cpr_model.line_register(Line(0x80000, -(1 << 17), 0, 0)) == 0xF800_0200
+
+result = run_stream(one_block)
+line_text = result.line_lines()[0]
+assert line_text[:8] == f"{2 + 96:08x}" and line_text[16] == "1"
+assert int(line_text[8:16], 16) == cpr_model.line_register(result.blocks[0].result.refined) != 0
+
+result = run_stream(aborted)
+assert [record.line_written for record in result.blocks] == [False, True]
+assert result.blocks[0].line_value == 0
+
+# A reset two cycles before the fit edge forgets the block, one cycle later it clears the registered line.
+late = one_block[:2 + 94] + [(0, 0, 0)] + one_block[2 + 95:]
+assert not run_stream(late).blocks[0].line_written
+after = one_block[:2 + 95] + [(0, 0, 0)] + one_block[2 + 96:]
+result = run_stream(after)
+assert result.blocks[0].line_written and result.blocks[0].line_value != 0
+two = one_block[:60] + [(1, 1, 1)] + [(1, 1, 0)] * 31 + one_block[60:]
+result = run_stream(two[:2 + 97] + [(0, 0, 0)] + two[2 + 98:])
+assert [record.line_written for record in result.blocks] == [True, False]
+assert result.blocks[1].line_value == 0
+
+symbols = [(80, 80), (70, 90), (64, 96), (58, 100)] * 32
+pilot_only = replace(reset, fit_phase_en=0)
+fixed = cpr_model.block(symbols, pilot_only)
+assert (fixed.refined.theta0, fixed.refined.slope) == (fixed.initial.theta0, fixed.initial.slope)
 
 print("model self-test passed")

@@ -51,6 +51,9 @@ module cpr_axi (
   input  logic [31:0] aborts,
   input  logic [31:0] snap_time,
   input  logic [31:0] snap_blocks,
+  input  logic [9:0]  line_theta0,       // refined line, top bits
+  input  logic [17:0] line_slope,
+  input  logic        line_loaded,
 
   // ACTIVE CONFIGURATION
   output logic [7:0]  scale,
@@ -85,6 +88,7 @@ module cpr_axi (
   localparam logic [9:0] REG_ABORTS = 10'h011;
   localparam logic [9:0] REG_SNAP_TIME = 10'h012;
   localparam logic [9:0] REG_SNAP_BLOCKS = 10'h013;
+  localparam logic [9:0] REG_LINE = 10'h014;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -156,6 +160,7 @@ module cpr_axi (
   logic [31:0] demap_active;
   logic [31:0] prior_active;
   logic [31:0] pilot_active;
+  logic [31:0] line_view;
 
   // HANDSHAKE OUTPUTS
   // Every ready and valid is a flop qualified by run only, because the AXI budgets leave no time for a
@@ -257,9 +262,10 @@ module cpr_axi (
       REG_ABORTS: local_rdata = aborts;
       REG_SNAP_TIME: local_rdata = snap_time;
       REG_SNAP_BLOCKS: local_rdata = snap_blocks;
+      REG_LINE: local_rdata = line_view;
       default: local_rresp = RESP_SLVERR;
     endcase
-    if ((request_word[9:2] == 8'h04) & !core_run) begin
+    if (((request_word[9:2] == 8'h04) | (request_word == REG_LINE)) & !core_run) begin
       local_rdata = 32'd0;
       local_rresp = RESP_SLVERR;
     end
@@ -483,5 +489,6 @@ module cpr_axi (
   assign demap_active = {11'd0, rel_shift, 4'd0, llr_shift, scale};
   assign prior_active = {prior7, prior5, prior3, prior1};
   assign pilot_active = {14'd0, fit_gain_en, fit_phase_en, pilot_pattern, 2'd0, pilot_weight};
+  assign line_view = line_loaded ? {{4{line_slope[17]}}, line_slope, line_theta0} : 32'd0;
 
 endmodule

@@ -498,6 +498,8 @@ module cpr_engine (
     .busy          (accum_busy)
   );
 
+  logic line_loaded;
+
   cpr_fit u_fit (
     .clk                (fit_clk),
     .rst_n              (core_sync_rst_n),
@@ -521,6 +523,7 @@ module cpr_engine (
     .line_slope         (refined_line.slope),
     .line_gain0         (refined_line.gain0),
     .line_gain_slope    (refined_line.gain_slope),
+    .line_loaded        (line_loaded),
     .busy               (fit_busy)
   );
 
@@ -702,6 +705,9 @@ module cpr_engine (
     .aborts        (aborts),
     .snap_time     (snap_time),
     .snap_blocks   (snap_blocks),
+    .line_theta0   (refined_line.theta0[19:10]),
+    .line_slope    (refined_line.slope),
+    .line_loaded   (line_loaded),
     .scale         (active_config.scale),
     .llr_shift     (active_config.llr_shift),
     .rel_shift     (active_config.rel_shift),

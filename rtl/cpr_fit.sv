@@ -25,6 +25,7 @@ module cpr_fit (
   output logic [17:0]        line_slope,
   output logic [17:0]        line_gain0,
   output logic [15:0]        line_gain_slope,
+  output logic               line_loaded,       // a refined line since reset
   output logic               busy
 );
 
@@ -36,9 +37,12 @@ module cpr_fit (
     if (!rst_n) begin
       step <= '0;
       line_valid <= 1'b0;
+      line_loaded <= 1'b0;
     end else begin
       step <= {step[12:1], start};
       line_valid <= step[13];
+      if (step[13])
+        line_loaded <= 1'b1;
     end
 
   assign busy = start | (|step) | line_valid;
