@@ -66,5 +66,8 @@ missing = [
 if missing:
     raise RuntimeError("cells without layout: " + " ".join(sorted(missing)[:20]))
 
-layout.write(os.path.abspath(out))  # noqa: F821
+# No time stamp, so the same database always gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.path.abspath(out), save_options)  # noqa: F821
 print(f"gds: {out} written, top cell {top.name}, {len(list(layout.each_cell()))} cells")  # noqa: F821

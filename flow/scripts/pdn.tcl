@@ -37,7 +37,10 @@ strap sram M5 $strap_macro_m5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-pdngen -failed_via_report [file join $reports pdn_failed_vias.rpt]
+# The grid writes its report only when a via fails, so an earlier run's report is removed first.
+set failed_via_report [file join $reports pdn_failed_vias.rpt]
+file delete -force $failed_via_report
+pdngen -failed_via_report $failed_via_report
 
 # CHECKS
 # The grid check does not look inside a macro, so each SRAM must also show vias onto its own M4
@@ -72,8 +75,8 @@ foreach inst [macros] {
 # A core M6 strap that only grazes the end of a macro strap gets no via. Such a via joins nothing that
 # the grid check above did not already find joined, so it is counted, not fatal.
 set failed_vias 0
-if {[file exists [file join $reports pdn_failed_vias.rpt]]} {
-  set fd [open [file join $reports pdn_failed_vias.rpt]]
+if {[file exists $failed_via_report]} {
+  set fd [open $failed_via_report]
   set failed_vias [regexp -all {violation type} [read $fd]]
   close $fd
 }
