@@ -88,6 +88,7 @@ include scripts/proofs.mk
 include scripts/power.mk
 include scripts/cases.mk
 include scripts/synth_units.mk
+include scripts/views_compare.mk
 
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
@@ -191,13 +192,13 @@ signoff-pair: pair-gds
 	$(SIGNOFF) signoff/cpr_pair.toml
 
 # Every level and every own check runs, so one pass lists all that is open.
-SIGNOFF_STEPS := signoff-engine signoff-pair fourstate scan-shift metrics proofs power-by-unit
+SIGNOFF_STEPS := signoff-engine signoff-pair synth-units-check fourstate scan-shift metrics proofs power-by-unit
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench-mutants cases-check bench-bad bench-pair synth synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
+CI_STEPS := bench-mutants cases-check bench-bad bench-pair synth synth-units-check synth-units-check-bad synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad
 
 .PHONY: ci

@@ -35,7 +35,7 @@ IR_PAIR_REPORT ?= build/signoff/cpr_pair/report.json
 
 # RESULTS
 # Every check ends on one line 'CHECK name PASS|FAIL figures'. A run that stops without one fails.
-METRIC_LINES := "^(clock|vt|flat|views|ir|hold): |^CHECK "
+METRIC_LINES := "^(clock|vt|flat|views|ir|hold|lef): |^CHECK "
 
 no_verdict = grep -h "^CHECK " $(2) || { tail -20 $(2); echo "CHECK $(1) FAIL stopped without a verdict, log $(2)"; }
 
