@@ -33,4 +33,4 @@ max = 75.0
 [[extra_bench]]
 top = "cpr_gate_tb"
 files = ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "tb/cpr_axi_above.sv", "tests/cpr_gate_probe.sv", "tests/cpr_gate_schedule.sv", "tests/cpr_gate_tb.sv"]
-plusargs = ["+test=gate_traffic", "+test=gate_gaps", "+test=gate_axi", "+test=gate_core_reset", "+test=gate_axi_reset"]
+plusargs = ["+test=gate_traffic", "+test=gate_gaps", "+test=gate_axi", "+test=gate_core_reset", "+test=gate_axi_reset", "+test=gate_scan"]

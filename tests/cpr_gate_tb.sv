@@ -1,6 +1,9 @@
 // Clock gate bench of cpr_engine, with every gate's enable held to the specification's schedule in every cycle.
 `timescale 1ns/1ps
 
+// The path counts from the project's root, where every bench runs, since Verilator does not look beside this file.
+`include "tests/cpr_gate_scan.sv"
+
 module cpr_gate_tb;
 
   localparam int CYCLES = 4096;              // core cycles of the longest run
@@ -19,6 +22,7 @@ module cpr_gate_tb;
   // The probe sits on the gating cell and not on cpr_clock_gate, because the mutant check simulates a flattened
   // netlist that keeps the cells but not the wrapper. The cell's ENA is the wrapper's open.
   bind ICGx4_ASAP7_75t_R cpr_gate_probe probe (.enable(ENA));
+  bind ICGx4_ASAP7_75t_R cpr_gate_edge_probe edge_probe (.clock(CLK), .gated_clock(GCLK));
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -52,6 +56,7 @@ module cpr_gate_tb;
   // PINS
   logic         core_rst_n = 1'b0;
   logic         axi_rst_n = 1'b0;
+  logic         scan_en = 1'b0;
   logic [7:0]   scan_out;
   logic         sym_valid = 1'b0;
   logic         sym_start = 1'b0;
@@ -103,7 +108,7 @@ module cpr_gate_tb;
     .axi_clk       (axi_clk),
     .core_rst_n    (core_rst_n),
     .axi_rst_n     (axi_rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .sym_valid     (sym_valid),
@@ -193,6 +198,11 @@ module cpr_gate_tb;
     .sym_start  (sym_start)
   );
 
+  cpr_gate_scan scan_check (
+    .core_clk (core_clk),
+    .scan_en  (scan_en)
+  );
+
   // REPORTING
   string test_name = "gate_traffic";
   int    errors = 0;
@@ -211,12 +221,14 @@ module cpr_gate_tb;
   bit plan_start [CYCLES];
   bit plan_core_low [CYCLES];
   bit plan_axi_low [AXI_CYCLES];
+  bit plan_scan [CYCLES];
 
   initial begin
     for (int k = 0; k < CYCLES; k++) begin
       plan_valid[k] = 1'b0;
       plan_start[k] = 1'b0;
       plan_core_low[k] = k <= 11;
+      plan_scan[k] = 1'b0;
     end
     for (int a = 0; a < AXI_CYCLES; a++) begin
       plan_axi_low[a] = a <= 7;
@@ -251,6 +263,12 @@ module cpr_gate_tb;
     end
   endfunction
 
+  function automatic void add_scan(input int first, input int last);
+    for (int k = first; k <= last; k++) begin
+      plan_scan[k] = 1'b1;
+    end
+  endfunction
+
   function automatic void add_axi_reset(input int first, input int last);
     for (int a = first; a <= last; a++) begin
       plan_axi_low[a] = 1'b1;
@@ -264,6 +282,7 @@ module cpr_gate_tb;
     sym_valid <= next < CYCLES && plan_valid[next];
     sym_start <= next < CYCLES && plan_start[next];
     sym_data <= {$urandom, $urandom};
+    scan_en <= next < CYCLES && plan_scan[next];
   end
 
   // AXI HOST
@@ -536,6 +555,24 @@ module cpr_gate_tb;
     join_none
   endtask
 
+  // Shift with blocks in both passes and a configuration write granted, then shift with the engine idle, then blocks
+  // through every bank and another write with scan_en low again.
+  task automatic run_scan();
+    add_blocks(20, 4);
+    add_scan(150, 229);
+    add_scan(420, 479);
+    add_blocks(520, 5);
+    run_end = 900;
+    fork
+      begin
+        wait_axi(90);
+        write(0, REG_DEMAP, 32'h0005_0520);
+        wait_axi(300);
+        write(0, REG_CTRL, 32'h1);
+      end
+    join_none
+  endtask
+
   // SEQUENCER
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "gate_traffic";
@@ -545,6 +582,7 @@ module cpr_gate_tb;
       "gate_axi":        run_axi();
       "gate_core_reset": run_core_reset();
       "gate_axi_reset":  run_axi_reset();
+      "gate_scan":       run_scan();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         run_end = 20;
@@ -562,9 +600,10 @@ module cpr_gate_tb;
 
   task automatic finish_run();
     schedule.report();
+    scan_check.report(test_name == "gate_scan");
     $display("run %s: %0d core cycles, AXI %0d local writes, %0d forwarded writes, %0d reads",
              test_name, cycle, writes_local, writes_forwarded, reads);
-    errors += schedule.errors;
+    errors += schedule.errors + scan_check.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
