@@ -274,10 +274,10 @@ Reset values are in brackets. Unused bits read 0, and ``wstrb`` selects the byte
 
 ``LINE`` holds the refined line with which the second pass of the latest block derotates. It changes at the edge that
 ends the block's cycle 95, at which the fitter registers that line, so it shows the new line from cycle 96 on. Both
-fields come from that one edge, so a single read is always consistent. A block aborted before its fit leaves ``LINE`` as it was, since a written block always goes
-on to its fit and second pass. With ``fit_phase_en`` low the refined line is the pilot line, and ``LINE`` shows the
-pilot line. ``LINE`` reads 0 after a core reset until the first refined line is registered. It was added in release
-1.2, and in release 1.1 the offset 0x050 was unmapped.
+fields come from that one edge, so a single read is always consistent. A block aborted before its fit leaves ``LINE``
+as it was, since a written block always goes on to its fit and second pass. With ``fit_phase_en`` low the refined line
+is the pilot line, and ``LINE`` shows the pilot line. ``LINE`` reads 0 after a core reset until the first refined line
+is registered.
 
 Resets
 ------

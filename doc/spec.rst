@@ -138,7 +138,8 @@ arrive every 32 cycles.
      - first pass derotates, demaps and weights
    * - 65 to 96
      - idle
-     - first pass drains, accumulators close, fitter solves, refined line written at the end of cycle 95
+     - first pass drains, accumulators close, fitter solves, refined line written (and shown in ``LINE``) at the end
+       of cycle 95
    * - 97 to 128
      - second-pass reads
      - second pass derotates and demaps
@@ -179,9 +180,10 @@ the closed sums) and the fit depth F together. The pipeline uses all of them:
      - 14
      - 96
 
-So P1 = 16 and F = 14. The fitter registers the refined line at the edge that ends cycle 95, and the second pass's slot
-register takes it at the edge that ends cycle 96, with no cycle to spare. The fit has a fixed depth, so its worst case
-is its only case. The limits run of the bench fits blocks whose weights are all at full scale and checks their LLRs.
+So P1 = 16 and F = 14. The fitter registers the refined line at the edge that ends cycle 95, which is also the edge at
+which ``LINE`` changes, and the second pass's slot register takes it at the edge that ends cycle 96, with no cycle to
+spare. The fit has a fixed depth, so its worst case is its only case. The limits run of the bench fits blocks whose
+weights are all at full scale and checks their LLRs.
 
 Pilot line
 ~~~~~~~~~~
@@ -248,11 +250,11 @@ Units
    * - ``cpr_accum``
      - weighted sums of the block, pilots merged with their own weight
    * - ``cpr_fit``
-     - normal equations, ``cpr_lzd`` normalization, truncating divide, refined line
+     - normal equations, ``cpr_lzd`` normalization, truncating divide, refined line and the flag that one is loaded
    * - ``cpr_llr_out``
      - LLR output port registers
    * - ``cpr_axi``
-     - AXI4-Lite slave, forwarding master, staging and active register sets, status
+     - AXI4-Lite slave, forwarding master, staging and active register sets, status and ``LINE``
    * - ``cpr_ts``
      - timestamp pass-through register, snapshot of status counters and timestamp
    * - ``cpr_reset``, ``cpr_clock_gate``
@@ -261,18 +263,13 @@ Units
 Line register
 -------------
 
-Release 1.2 adds the read-only ``LINE`` register, from which firmware follows each engine's carrier. It reads the
-fitter's own output registers, ``line_theta0`` bits 19 to 10 and all 18 bits of ``line_slope``, which take the refined
-line at the edge that ends cycle 95 and hold it until the next block's fit, so the line needs no copy. One new register,
-``line_loaded`` in ``cpr_fit``, is cleared by the core reset and set at that same edge, and ``LINE`` reads 0 while it is
-low. It is clocked by ``u_gate_fit``, which is open at that edge and in reset, so the gate schedule is unchanged. The AXI
-read multiplexer takes the 28 bits and ``line_loaded`` over core-to-AXI paths of one ``core_clk`` period, as it takes
-the counters, and the sign extension of ``slope`` is wiring.
-
-The engine was released at 1.1, so the register is added by an ECO on the 1.1 layout. The RTL change is kept as a patch
-at the register boundaries of the netlist change: ``line_loaded`` is the only new register, and only the next-state
-functions of ``rdata_hold`` and ``rresp_hold`` in ``cpr_axi`` change. The 1.1 layout holds no spare cells, so the ECO
-places new cells in free sites and cannot be a metal-only change.
+The read-only ``LINE`` register lets firmware follow each engine's carrier. It reads the fitter's own output registers,
+``line_theta0`` bits 19 to 10 and all 18 bits of ``line_slope``, which take the refined line at the edge that ends
+cycle 95 and hold it until the next block's fit, so the line needs no copy. ``line_loaded`` in ``cpr_fit`` is cleared
+by the core reset and set at that same edge, and ``LINE`` reads 0 while it is low. It is clocked by ``u_gate_fit``,
+which is open at that edge and in reset, so it needs no gate window of its own. The AXI read multiplexer takes the 28
+bits and ``line_loaded`` over core-to-AXI paths of one ``core_clk`` period, as it takes the counters, and the sign
+extension of ``slope`` is wiring.
 
 Clocks and resets
 -----------------
