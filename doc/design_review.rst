@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
 ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock
-gating of release 1.1 four more (G1 to G4), and the ``LINE`` register of release 1.2 five more (L1 to L5). Every fault below was shown with a failing case, and the plan was changed
-for each. The last column names the bench run (``+test=NAME`` of the engine testbench), the flow run or the script that
-covers it. The results of each run are in the run records.
+gating of release 1.1 four more (G1 to G4), and the ``LINE`` register of release 1.2 five more (L1 to L5 of the last
+table). Every fault below was shown with a failing case, and the plan was changed for each. The last column names the
+bench run (``+test=NAME`` of the engine testbench), the flow run or the script that covers it. The results of each run
+are in the run records.
 
 Ordinary operation
 ------------------
@@ -220,15 +221,14 @@ LINE register of release 1.2
 ----------------------------
 
 The ``LINE`` register was read against the requirements and the change alone (the interface rows and rules, the
-specification's section, the integration notes and the RTL patch). Resets of each domain in mid-block and as one-cycle
+specification's section, the integration notes and the RTL change). Resets of each domain in mid-block and as one-cycle
 pulses, aborts, ``fit_phase_en`` low, a singular fit, a read at the edge of a change, the decode against the counters'
 range, the bit packing, the gate schedule of ``line_loaded`` and the core-to-AXI timing came out clean. The five faults
-below are in the documents and the plan of the ECO.
+below are in the documents and the plan of the change.
 
-The ECO is estimated at 72 cells: ``line_loaded`` as a scan flop with one gate for its next state, five gates of read
-decode, four buffers that keep the decode's load off the AXI state register, one gate at ``rresp_hold[1]``, 28 gates
-that select the line's bits and 32 gates at the ``rdata_hold`` inputs. The ECO's sign-off holds ``cells_added`` to
-twice that.
+The register was estimated at 72 cells: ``line_loaded`` as a scan flop with one gate for its next state, five gates of
+read decode, four buffers that keep the decode's load off the AXI state register, one gate at ``rresp_hold[1]``, 28
+gates that select the line's bits and 32 gates at the ``rdata_hold`` inputs.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,8 @@ twice that.
      - medium
      - The notes take ``LINE`` as valid once ``BLOCKS`` is not 0, since the core reset clears both and a block's line is
        registered before its last LLR word leaves.
-     - ``line`` (reads 0 in the first cycle after a core reset, then the first line)
+     - ``line`` (reads 0 in the first cycle after a core reset, then the first line); ``make bench-bad`` (a
+       ``line_loaded`` kept through a core reset fails ``core_reset``)
    * - L2
      - The notes gave the slope's range as 17.0 GHz either way. The pilot unit unwraps each 32-symbol pilot step within
        half a turn, so a true 3.0 GHz offset reads as about -1.25 GHz and firmware would steer the wrong way.
@@ -258,14 +259,14 @@ twice that.
        second pass rounds to nearest, so ``theta0`` = 0x007FF reads 1 where 2 was applied.
      - low
      - The notes define the field as floor(``theta0`` / 2\ :sup:`10`) and give the bias of half a step.
-     - every run of the patched bench (bits 19 to 10 of ``theta0`` against the model)
+     - every run of the engine bench (bits 19 to 10 of ``theta0`` against the model)
    * - L4
      - The plan did not say how ``line_loaded`` gets scan. Added after stitching, it would be a plain or unstitched flop,
        and the scan shift check walks only the chains that it is given.
      - low
-     - The ECO places a scan flop, stitches it into chain 2 in front of ``line_slope[17]``, its neighbour on the same
-       clock leaf, and writes the new chain file that the scan shift check reads.
-     - ``make scan-shift`` on the ECO's netlist and chain file
+     - ``line_loaded`` is a register of the RTL, so it is swapped for a scan flop and stitched by location with every
+       other ``core_clk`` flop, and the chains that the scan shift check walks include it.
+     - ``make scan-shift`` on the placed netlist and its chain file
    * - L5
      - The notes told firmware that 0x050 was unmapped in release 1.1. A probe of 0x050 during a core reset answers
        SLVERR from a release 1.2 engine too, so firmware would take it for release 1.1.
