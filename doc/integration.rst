@@ -245,8 +245,9 @@ The 32 engines of a polarization each see every 32nd block, so firmware can aver
 polarization and over several reads to steer the local oscillator. ``LINE`` reads 0 after a core reset until an
 engine's first block has been fitted, and a fitted line can read 0 as well (a slope within 65 kHz of zero and an
 intercept below one step). Firmware therefore takes ``LINE`` as valid once ``BLOCKS`` is not 0, since the core reset
-clears both and a block's line is registered before its last LLR word leaves. A probe for the register of a release 1.2
-engine is only valid while ``STATUS`` bit 0 is 1, because every core-domain register answers SLVERR during a core reset.
+clears both and a block's line is registered before its last LLR word leaves. A probe for the register on an engine of
+release 1.2 or later is only valid while ``STATUS`` bit 0 is 1, because every core-domain register answers SLVERR
+during a core reset.
 
 Left to the chip
 ----------------
