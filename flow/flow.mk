@@ -61,7 +61,7 @@ define run_stage
 	@$(PNR_ENV) $(PNR) flow/scripts/$(1).tcl > $(PNR_RESULTS)/logs/$(2).log 2>&1 \
 	  || { rm -f $(PNR_RESULTS)/$(2).odb; tail -40 $(PNR_RESULTS)/logs/$(2).log; \
 	       echo "pnr: $(1) failed, log $(PNR_RESULTS)/logs/$(2).log"; exit 1; }
-	@grep -h "^floorplan:\|^pdn:\|^place:\|^scan\|^macros:\|^supply:\|^band\|^timing:\|^clock\|^cts:\|^route:\|^eco:\|^final:" $(PNR_RESULTS)/logs/$(2).log || true
+	@grep -h "^floorplan:\|^pdn:\|^place:\|^scan\|^macros:\|^supply:\|^band\|^spares:\|^timing:\|^clock\|^cts:\|^route:\|^eco:\|^final:" $(PNR_RESULTS)/logs/$(2).log || true
 endef
 
 $(PNR_RESULTS)/1_floorplan.odb: $(PNR_RESULTS)/1_floorplan.stamp

@@ -82,6 +82,40 @@ set channel_cells {*u_bank_read*}
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
+# SPARES
+# A unit region gets one set of spare gates for every spare_cells_per_set of its cells, at least one,
+# and one spare register on the ungated clock of its domain. A lane's copy of a unit is a region of
+# its own, since a fix to that unit is needed in every copy.
+set spare_gates {
+  NAND2x1_ASAP7_75t_R 4  NOR2x1_ASAP7_75t_R 6  AND2x2_ASAP7_75t_R 4  OR2x2_ASAP7_75t_R 6
+  INVx1_ASAP7_75t_R 2    BUFx2_ASAP7_75t_R 2   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1   AND5x1_ASAP7_75t_R 1  OR5x1_ASAP7_75t_R 1   XOR2x2_ASAP7_75t_R 1
+}
+set spare_register SDFHx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_cells_per_set 2400
+set spare_area_limit 150.0              ;# um2, spare cells and their ties together
+set spare_block_width 3.0               ;# um, row length of a set before legalization
+set spare_regions {
+  pass1_demap  {^g_pass1\[(\d+)\]\.u_pass1_demap\.}   core_clk
+  pass2_demap  {^g_pass2\[(\d+)\]\.u_pass2_demap\.}   core_clk
+  pass1_rotate {^g_pass1\[(\d+)\]\.u_pass1_rotate\.}  core_clk
+  pass2_rotate {^g_pass2\[(\d+)\]\.u_pass2_rotate\.}  core_clk
+  error        {^g_pass1\[(\d+)\]\.u_error\.}         core_clk
+  fit          {^u_fit\.}                             core_clk
+  accum        {^u_accum\.}                           core_clk
+  pilot        {^u_pilot\.}                           core_clk
+  line1        {^u_line1\.}                           core_clk
+  line2        {^u_line2\.}                           core_clk
+  sched        {^u_sched\.}                           core_clk
+  bank_read    {^u_bank_read\.}                       core_clk
+  llr_out      {^u_llr_out\.}                         core_clk
+  frame        {^u_frame\.}                           core_clk
+  ts           {^u_ts\.}                              core_clk
+  axi          {^u_axi\.}                             axi_clk
+}
+
 # CLOCK TREE
 set timing_corners {SS FF}
 set clock_max_skew 40                   ;# ps, half the limit, for the wires still to come

@@ -8,6 +8,7 @@ check_macros
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own. The scan ports are still open or tied here and are

@@ -1,0 +1,183 @@
+# SPARE CELLS
+# Sourced by the placement stage after global placement. The spare register joins a scan chain in the
+# stitch below it and becomes a leaf of the clock tree, neither of which a metal-only change can add.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# UNIT REGIONS
+# Names are matched without the database's escapes. A pattern with a group (the lane) makes one region
+# of each copy.
+set region_points [dict create]
+set region_clock [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {label pattern clock} $spare_regions {
+    if {[regexp $pattern $name -> lane]} {
+      dict lappend region_points $label$lane [location $inst]
+      dict set region_clock $label$lane $clock
+      break
+    }
+  }
+}
+foreach {label pattern clock} $spare_regions {
+  if {[lsearch -glob [dict keys $region_points] $label*] < 0} {
+    fail "no placed cell matches the spare region $label ($pattern)"
+  }
+}
+
+# SET POSITIONS
+# A region with several sets is cut into strips of equal cell count across its longer side, and each
+# set goes to the median point of its strip.
+proc percentile {sorted fraction} {
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc set_points {points count} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width [expr {[percentile $xs 0.95] - [percentile $xs 0.05]}]
+  set height [expr {[percentile $ys 0.95] - [percentile $ys 0.05]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $points]
+  set centres {}
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * [llength $ordered] / $count}]
+    set last [expr {($strip + 1) * [llength $ordered] / $count - 1}]
+    set group [lrange $ordered $first $last]
+    lappend centres [list \
+      [percentile [lsort -integer [lmap point $group {lindex $point 0}]] 0.5] \
+      [percentile [lsort -integer [lmap point $group {lindex $point 1}]] 0.5]]
+  }
+  return $centres
+}
+
+# CELLS
+# Every input is tied to the value that leaves it without effect on the output (high for AND terms,
+# low for OR terms), so a change can use a gate with fewer inputs by lifting only those it needs.
+proc tie_level {master pin} {
+  switch -glob $master {
+    AOI* - AO* {
+      return [expr {[string match A* $pin] ? "high" : "low"}]
+    }
+    OAI* - OA* {
+      return [expr {[string match A* $pin] ? "low" : "high"}]
+    }
+    AND* - NAND* {
+      return high
+    }
+    default {
+      return low
+    }
+  }
+}
+
+proc kind_of {master} {
+  return [string tolower [regsub {x\d+[a-z]*_ASAP7.*$} $master {}]]
+}
+
+set core [$block getCoreArea]
+set row [dbu $row_height]
+set site [dbu $site_width]
+set block_width [dbu $spare_block_width]
+
+# Cells of a set are laid out in rows from the lower left corner of a small block around its point.
+proc add_cell {name master_name} {
+  global block db cursor_x cursor_y block_x block_width row site
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    fail "no cell $master_name for the spares"
+  }
+  if {$cursor_x + [$master getWidth] > $block_x + $block_width} {
+    set cursor_x $block_x
+    incr cursor_y $row
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $cursor_x $cursor_y
+  $inst setPlacementStatus PLACED
+  incr cursor_x [$master getWidth]
+  return $inst
+}
+
+proc area_of {inst} {
+  set master [$inst getMaster]
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set kept {}
+set kept_nets {}
+set registers 0
+set gates 0
+set ties 0
+set sets 0
+set area 0.0
+
+dict for {region points} $region_points {
+  set count [expr {max(1, round(double([llength $points]) / $spare_cells_per_set))}]
+  set index 0
+  foreach centre [set_points $points $count] {
+    lassign $centre x y
+    set block_x [expr {max([$core xMin], min([$core xMax] - $block_width, $x - $block_width / 2))}]
+    set block_x [expr {[$core xMin] + ($block_x - [$core xMin]) / $site * $site}]
+    set cursor_x $block_x
+    set cursor_y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row - 2 * $row}]
+    set cursor_y [expr {max([$core yMin], min([$core yMax] - 6 * $row, $cursor_y))}]
+    set prefix spare_${region}_$index
+
+    # TIES
+    set tie_nets [dict create]
+    foreach {level master_name pin} [list high $spare_tie_high H low $spare_tie_low L] {
+      set tie [add_cell ${prefix}_tie$level $master_name]
+      set net [odb::dbNet_create $block ${prefix}_$level]
+      $net setSigType SIGNAL
+      [$tie findITerm $pin] connect $net
+      dict set tie_nets $level $net
+      lappend kept [$tie getName]
+      lappend kept_nets [$net getName]
+      set area [expr {$area + [area_of $tie]}]
+      incr ties
+    }
+
+    # GATES
+    foreach {master_name number} $spare_gates {
+      set kind [kind_of $master_name]
+      for {set n 0} {$n < $number} {incr n} {
+        set gate [add_cell ${prefix}_${kind}_$n $master_name]
+        foreach iterm [$gate getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect [dict get $tie_nets [tie_level $master_name [[$iterm getMTerm] getName]]]
+          }
+        }
+        lappend kept [$gate getName]
+        set area [expr {$area + [area_of $gate]}]
+        incr gates
+      }
+    }
+
+    # REGISTER
+    # One for each region, in its first set. CLK joins the port's net before the tree is built, so the
+    # tree balances it like any other register. SE goes on scan_en and SI is left for the stitch. The
+    # register gets no dont_touch, since the tree builder refuses a sink that carries one.
+    if {$index == 0} {
+      set register [add_cell ${prefix}_register $spare_register]
+      [$register findITerm CLK] connect [[$block findBTerm [dict get $region_clock $region]] getNet]
+      [$register findITerm SE] connect $scan_enable
+      [$register findITerm D] connect [dict get $tie_nets low]
+      set area [expr {$area + [area_of $register]}]
+      incr registers
+    }
+    incr index
+    incr sets
+  }
+}
+
+if {$area > $spare_area_limit} {
+  fail [format "spare cells take %.1f um2, over the limit of %.1f um2" $area $spare_area_limit]
+}
+
+# Repair and resizing leave the gates, ties and tie nets as they are.
+set_dont_touch [get_cells $kept]
+set_dont_touch [get_nets $kept_nets]
+
+summary [format "spares: %d cells in %d sets over %d regions (%d registers, %d gates, %d ties), %.1f um2" \
+  [expr {$registers + $gates + $ties}] $sets [dict size $region_points] $registers $gates $ties $area]
