@@ -34,9 +34,10 @@ proc area_of {master} {
 }
 
 # UTILIZATION
-# The starting figure counts the floorplan as it left the floorplan stage: the scan-swapped
-# netlist, macros and taps over the core. The core is the extent of the rows.
-proc floorplan_utilization {def} {
+# The starting figure counts the floorplan as it left the floorplan stage (the scan-swapped
+# netlist, macros and taps) and the spare cells that placement adds, found by name in the placed
+# DEF, over the core. The core is the extent of the rows.
+proc floorplan_areas {def} {
   set db [ord::get_db]
   set area 0.0
   set x0 1e12
@@ -60,12 +61,23 @@ proc floorplan_utilization {def} {
     }
   }
   close $fd
-  return [expr {$area / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
+  return [list $area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]]
 }
 
-set starting [floorplan_utilization $::env(FLOORPLAN_DEF)]
+lassign [floorplan_areas $::env(FLOORPLAN_DEF)] netlist_area core_area
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}]
+    incr spare_count
+  }
+}
+set starting [expr {($netlist_area + $spare_area) / $core_area}]
 result "starting utilization" [expr {abs($starting - $core_utilization) <= 0.01}] \
-  [format "%.2f%% against %.0f%% +- 1 point" [expr {100 * $starting}] [expr {100 * $core_utilization}]]
+  [format "%.2f%% with %d spare cells of %.1f um2, %.2f%% without them, against %.0f%% +- 1 point" \
+    [expr {100 * $starting}] $spare_count $spare_area [expr {100 * $netlist_area / $core_area}] \
+    [expr {100 * $core_utilization}]]
 
 set core [$block getCoreArea]
 set used 0.0
