@@ -29,6 +29,7 @@ UNITS = [
     ("``cpr_sram_32x46`` wrappers (8)", None, None, r"g_bank\[\d+\]\.u_bank_[ab]\."),
     ("top level", None, None, r"_\d+_$"),
     ("LINE ECO of release 1.2", None, None, r"eco_line_\w+$"),
+    ("spare cells", None, None, r"spare_\w+$"),
     ("clock tree", None, None, r"clkbuf_\w+$|sram_clock_\d+$|axi_clock_delay_\d+$"),
     ("hold buffers", None, None, r"(hold|port_pad)\d+$"),
     ("timing repair and port buffers", None, None,
