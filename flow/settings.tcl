@@ -74,6 +74,7 @@ set supply_pin_layer M7
 
 # PLACEMENT
 set place_density 0.68
+set channel_density 50.0               ;# percent, between the macro columns
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set band_north_share 0.60               ;# height share of the north band east of the cluster
 set band_north_cells {*u_pass1_* *u_line1* *u_error* *u_accum* *u_fit* *u_lzd*}
