@@ -114,6 +114,11 @@ set area 0.0
 
 dict for {region points} $region_points {
   set count [expr {max(1, round(double([llength $points]) / $spare_cells_per_set))}]
+  set register_count [expr {($count + $spare_sets_per_register - 1) / $spare_sets_per_register}]
+  set register_sets {}
+  for {set group 0} {$group < $register_count} {incr group} {
+    lappend register_sets [expr {(2 * $group + 1) * $count / (2 * $register_count)}]
+  }
   set index 0
   foreach centre [set_points $points $count] {
     lassign $centre x y
@@ -155,10 +160,11 @@ dict for {region points} $region_points {
     }
 
     # REGISTER
-    # One for each region, in its first set. CLK joins the port's net before the tree is built, so the
-    # tree balances it like any other register. SE goes on scan_en and SI is left for the stitch. The
-    # register gets no dont_touch, since the tree builder refuses a sink that carries one.
-    if {$index == 0} {
+    # The sets of a region are taken in groups, and the middle set of each group holds a register. CLK
+    # joins the port's net before the tree is built, so the tree balances it like any other register.
+    # SE goes on scan_en and SI is left for the stitch. The register gets no dont_touch, since the tree
+    # builder refuses a sink that carries one.
+    if {$index in $register_sets} {
       set register [add_cell ${prefix}_register $spare_register]
       [$register findITerm CLK] connect [[$block findBTerm [dict get $region_clock $region]] getNet]
       [$register findITerm SE] connect $scan_enable
