@@ -557,6 +557,163 @@ include 503 that pad the input ports against the chip's clock skew. Fill, decap 
      - 52,300
      - 100,000
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout carries spare cells, so that the next change can be made in metal alone, with the base
+layers and every cell, fill included, left where they are. Placement adds them after global placement. They serve no
+function, so they stay out of the synthesized cell count and out of the unit rows of the table above.
+
+The yardstick is the ``LINE`` change of release 1.2 (run r14): one scan register and 71 gates on the AXI read path.
+By class it took one register, 60 two-input gates (32 OR2 and 28 NOR2), four buffers and seven gates of three inputs or
+more (AOI21, OA21, two AND5, OR5, NAND3 and OR3). We expect three kinds of change in this block:
+
+* a register or status bit read over AXI, as ``LINE``, which takes two-input gates for each data bit, a decode of three
+  to five inputs and a register,
+* a fix of control logic in the schedule, framing or AXI units, such as a next-state or enable term, which takes
+  AOI21 or OAI21 gates, a few two-input gates and perhaps a register,
+* a fix of arithmetic in a replicated unit (rounding, sign or saturation on a few bits), which takes XOR and
+  two-input gates and an inverter, and is needed in every copy of that unit.
+
+Every register drives QN alone, so a change mostly combines complements with NOR2 and joins an existing net with OR2, as
+``LINE`` did. The set below therefore holds more OR2 and NOR2 than AND2 and NAND2. We count the four two-input gates as
+one class in the yardstick, since the polarity that a change needs follows the nets that it taps. A NAND3 or OR3 is
+built from a spare AND5 and an inverter or from an OR5.
+
+.. list-table:: Spare set
+   :header-rows: 1
+
+   * - Cell (RVT)
+     - In each set
+     - Inputs tied
+   * - ``NAND2x1``, ``AND2x2``
+     - 4 each
+     - high
+   * - ``NOR2x1``, ``OR2x2``
+     - 6 each
+     - low
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - low
+   * - ``AOI21x1``
+     - 1
+     - A1 and A2 high, B low
+   * - ``OAI21x1``, ``OA21x2``
+     - 1 each
+     - A1 and A2 low, B high
+   * - ``AND5x1``
+     - 1
+     - high
+   * - ``OR5x1``, ``XOR2x2``
+     - 1 each
+     - low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+   * - ``SDFHx1``
+     - 1 in every third set of a region, at least 1
+     - D low
+
+A set holds 30 gates and two tie cells in 2.80 um\ :sup:`2`, and three sets cover the yardstick. Every input is tied to
+the value at which it has no effect on the output, high on an AND term and low on an OR term. A change can then use a
+gate with fewer inputs by lifting only the inputs that it needs, and both tie cells stay at hand for any input that a
+change must hold. The gates, tie cells and tie nets are kept from repair and resizing.
+
+Each unit instance is a region, found by the names of its placed cells. A lane's copy of a rotator, demapper or error
+unit is a region of its own, because a fix of that unit is needed in every copy. A region gets one set for every 2,400
+of its cells, at least one. A region with several sets is cut into strips of equal cell count across its longer side,
+with each set at the median point of its strip, and detailed placement legalizes the cells.
+
+.. list-table:: Spare sets by region
+   :header-rows: 1
+
+   * - Region
+     - Regions
+     - Cells in each
+     - Sets in each
+     - Registers in each
+     - Register clock
+   * - first-pass and second-pass demapper, each lane
+     - 8
+     - about 4,700 to 4,900
+     - 2
+     - 1
+     - ``core_clk``
+   * - first-pass and second-pass rotator, each lane
+     - 8
+     - about 2,450
+     - 1
+     - 1
+     - ``core_clk``
+   * - error unit, each lane
+     - 4
+     - about 1,700
+     - 1
+     - 1
+     - ``core_clk``
+   * - ``cpr_fit``
+     - 1
+     - 16,460
+     - 7
+     - 3
+     - ``core_clk``
+   * - ``cpr_accum``, ``cpr_pilot``
+     - 2
+     - 4,500 and 3,690
+     - 2
+     - 1
+     - ``core_clk``
+   * - ``cpr_line`` (2), ``cpr_sched``
+     - 3
+     - about 2,000
+     - 1
+     - 1
+     - ``core_clk``
+   * - ``cpr_bank_read``, ``cpr_llr_out``, ``cpr_frame``, ``cpr_ts``
+     - 4
+     - 250 to 740
+     - 1
+     - 1
+     - ``core_clk``
+   * - ``cpr_axi``
+     - 1
+     - 1,200
+     - 1
+     - 1
+     - ``axi_clk``
+   * - total
+     - 31
+     -
+     - 47
+     - 33
+     -
+
+That is 1,537 cells (33 registers, 1,410 gates and 94 tie cells) in 143.6 um\ :sup:`2`, within the limit of 150
+um\ :sup:`2`. The starting utilization counts them, and rises from 55.90% to 56.42%.
+
+The spare register is an ``SDFHx1`` whose CLK joins the ungated clock net of its region's domain before the clock tree is
+built, so that the tree balances it as a leaf. A metal-only change cannot add a leaf buffer or a clock gate, and a CLK
+pin moved by metal onto a leaf net would load that leaf unbalanced. An ungated register serves any function: an enable
+becomes a hold term in its D logic (AOI21 or OAI21 of the set), and a synchronous reset needs no gate to be open. SE is
+on ``scan_en`` and SI is left open, so the stitch puts the register into a chain by location and scan covers it like any
+other. D is tied low. There is no reset pin, as on every scan flop here, so a change that needs a reset builds it from a
+spare AND2 with the second stage of the domain's reset pipeline. A region gets one register for every three sets, at
+least one, in the middle set of each group of three. The yardstick takes one register, and every register is a clock
+sink that toggles in every cycle, so the count is kept low. Only the fitter, whose seven sets span about 76 um, gets more
+than one. The register carries no dont_touch, because the tree builder refuses a sink that has one.
+
+Reach is measured per unit instance on the placed DEF (``make spare-check``). For each cell of the unit, the spares
+within 45 um (Manhattan, centre to centre) must cover the yardstick class by class, and that must hold for at least 90% of the unit's
+cells. The budget sets the distance. 47 sets on the 27,494 um\ :sup:`2` core give one set per 585 um\ :sup:`2`, so three
+sets fill about 1,750 um\ :sup:`2`, a radius of 30 um at best. Sets sit at the units and thin out toward the core edge,
+which puts 90% of each unit's cells within 28 to 43 um of the yardstick.
+
+45 um is short against the 941 ps period. On M2 to M4 it adds about 8 fF and 6 ps of wire delay, which costs an x2
+output (``OR2x2``, ``AND2x2``, ``BUFx2``) about 25 ps more at SS, under 3% of the period, and an x1 ``NAND2`` or
+``NOR2`` about 50 ps. A change of the yardstick's size has two spare gates on its data path, as ``LINE`` had, and takes
+most of them nearer. Smaller changes take their cells from the nearest one or two sets, and a spare register lies within
+14 to 36 um of 90% of every unit's cells.
+
 Power and IR drop
 -----------------
 
