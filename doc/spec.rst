@@ -691,22 +691,22 @@ with each set at the median point of its strip, and detailed placement legalizes
 That is 1,537 cells (33 registers, 1,410 gates and 94 tie cells) in 143.6 um\ :sup:`2`, within the limit of 150
 um\ :sup:`2`. The starting utilization counts them, and rises from 55.90% to 56.42%.
 
-The spare register is an ``SDFHx1`` whose CLK joins the ungated clock net of its region's domain before the clock tree is
-built, so that the tree balances it as a leaf. A metal-only change cannot add a leaf buffer or a clock gate, and a CLK
-pin moved by metal onto a leaf net would load that leaf unbalanced. An ungated register serves any function: an enable
-becomes a hold term in its D logic (AOI21 or OAI21 of the set), and a synchronous reset needs no gate to be open. SE is
-on ``scan_en`` and SI is left open, so the stitch puts the register into a chain by location and scan covers it like any
-other. D is tied low. There is no reset pin, as on every scan flop here, so a change that needs a reset builds it from a
-spare AND2 with the second stage of the domain's reset pipeline. A region gets one register for every three sets, at
-least one, in the middle set of each group of three. The yardstick takes one register, and every register is a clock
-sink that toggles in every cycle, so the count is kept low. Only the fitter, whose seven sets span about 76 um, gets more
-than one. The register carries no dont_touch, because the tree builder refuses a sink that has one.
+The spare register is an ``SDFHx1`` whose CLK joins the ungated clock net of its region's domain before the clock tree
+is built, so that the tree balances it as a leaf. A metal-only change cannot add a leaf buffer or a clock gate, and a
+CLK pin moved by metal onto a leaf net would load that leaf unbalanced. An ungated register serves any function: an
+enable becomes a hold term in its D logic (AOI21 or OAI21 of the set), and a synchronous reset needs no gate to be open.
+SE is on ``scan_en`` and SI is left open, so the stitch puts the register into a chain by location and scan covers it
+like any other. D is tied low. There is no reset pin, as on every scan flop here, so a change that needs a reset builds
+it from a spare AND2 with the second stage of the domain's reset pipeline. A region gets one register for every three
+sets, at least one, in the middle set of each group of three. The yardstick takes one register, and every register is a
+clock sink that toggles in every cycle, so the count is kept low. Only the fitter, whose seven sets span about 76 um,
+gets more than one. The register carries no dont_touch, because the tree builder refuses a sink that has one.
 
 Reach is measured per unit instance on the placed DEF (``make spare-check``). For each cell of the unit, the spares
-within 45 um (Manhattan, centre to centre) must cover the yardstick class by class, and that must hold for at least 90% of the unit's
-cells. The budget sets the distance. 47 sets on the 27,494 um\ :sup:`2` core give one set per 585 um\ :sup:`2`, so three
-sets fill about 1,750 um\ :sup:`2`, a radius of 30 um at best. Sets sit at the units and thin out toward the core edge,
-which puts 90% of each unit's cells within 28 to 43 um of the yardstick.
+within 45 um (Manhattan, centre to centre) must cover the yardstick class by class, and that must hold for at least 90%
+of the unit's cells. The budget sets the distance. 47 sets on the 27,494 um\ :sup:`2` core give one set per 585
+um\ :sup:`2`, so three sets fill about 1,750 um\ :sup:`2`, a radius of 30 um at best. Sets sit at the units and thin out
+toward the core edge, which puts 90% of each unit's cells within 28 to 43 um of the yardstick.
 
 45 um is short against the 941 ps period. On M2 to M4 it adds about 8 fF and 6 ps of wire delay, which costs an x2
 output (``OR2x2``, ``AND2x2``, ``BUFx2``) about 25 ps more at SS, under 3% of the period, and an x1 ``NAND2`` or
