@@ -5,7 +5,7 @@ import fnmatch
 import re
 import sys
 
-from cells_by_unit import read_masters
+from cells_by_unit import PHYSICAL_CLASSES, read_masters
 
 # YARDSTICK
 # The LINE change of release 1.2 by class: one register, 60 two-input gates (32 OR2 and 28 NOR2), four buffers,
@@ -47,6 +47,8 @@ UNITS = [
     ("SRAM wrappers", r"g_bank\[\d+\]\.u_bank_[ab]\."),
 ]
 BIN_UM = 1.0
+ROW_HEIGHT_UM = 0.27
+CHUNK = 2000
 
 
 def fail(message):
@@ -126,11 +128,11 @@ def main():
     for name, master, x, y in placed:
         if master not in masters or masters[master]["area"] is None:
             fail(f"master {master} of {name} has no SIZE in the LEFs given")
+        if masters[master]["class"].startswith("BLOCK") or masters[master]["class"] in PHYSICAL_CLASSES:
+            continue
         area = masters[master]["area"]
-        height = 0.27
-        width = area / height
-        x += width / 2
-        y += height / 2
+        x += area / ROW_HEIGHT_UM / 2
+        y += ROW_HEIGHT_UM / 2
         if name.startswith(SPARE_PREFIX):
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in absent):
                 left_out += 1
@@ -158,33 +160,23 @@ def main():
         fail("no cell of any unit found")
 
     # REACH
-    # For each bin, the distance (Manhattan, between centres) within which the spares cover the yardstick
-    # in every class. A class short of spares on the whole layout gives an infinite distance.
-    def cover_distance(bins):
-        points = numpy.array(bins, dtype=float) * BIN_UM + BIN_UM / 2
-        distance = numpy.zeros(len(points))
-        for label, needed in YARDSTICK.items():
-            found = numpy.array(spares[label], dtype=float).reshape(-1, 2)
-            if len(found) < needed:
-                return numpy.full(len(points), numpy.inf)
-            for start in range(0, len(points), 2000):
-                chunk = points[start:start + 2000]
-                apart = numpy.abs(chunk[:, None, 0] - found[None, :, 0]) + numpy.abs(chunk[:, None, 1] - found[None, :, 1])
-                nth = numpy.partition(apart, needed - 1, axis=1)[:, needed - 1]
-                distance[start:start + 2000] = numpy.maximum(distance[start:start + 2000], nth)
-        return distance
-
-    def nearest(bins, label):
+    # For each bin, the distance (Manhattan, between centres) to the nth nearest spare of a class, and the
+    # distance within which the spares cover the yardstick in every class. A class with fewer than n spares
+    # on the whole layout gives an infinite distance.
+    def nth_distance(bins, label, nth):
         points = numpy.array(bins, dtype=float) * BIN_UM + BIN_UM / 2
         found = numpy.array(spares[label], dtype=float).reshape(-1, 2)
-        if len(found) == 0:
+        if len(found) < nth:
             return numpy.full(len(points), numpy.inf)
         result = numpy.zeros(len(points))
-        for start in range(0, len(points), 2000):
-            chunk = points[start:start + 2000]
+        for start in range(0, len(points), CHUNK):
+            chunk = points[start:start + CHUNK]
             apart = numpy.abs(chunk[:, None, 0] - found[None, :, 0]) + numpy.abs(chunk[:, None, 1] - found[None, :, 1])
-            result[start:start + 2000] = apart.min(axis=1)
+            result[start:start + CHUNK] = numpy.partition(apart, nth - 1, axis=1)[:, nth - 1]
         return result
+
+    def cover_distance(bins):
+        return numpy.max([nth_distance(bins, label, needed) for label, needed in YARDSTICK.items()], axis=0)
 
     def weighted_percentile(values, weights, fraction):
         order = numpy.argsort(values)
@@ -202,7 +194,7 @@ def main():
         distance = cover_distance(bins)
         share = float(weights[distance <= REACH_UM].sum() / weights.sum())
         reach = weighted_percentile(distance, weights, CELL_SHARE)
-        register = weighted_percentile(nearest(bins, "register"), weights, CELL_SHARE)
+        register = weighted_percentile(nth_distance(bins, "register", 1), weights, CELL_SHARE)
         ok = share >= CELL_SHARE
         shares.append(share)
         if not ok:
@@ -213,7 +205,8 @@ def main():
 
     problems = []
     if failed:
-        problems.append(f"{len(failed)} units short of reach ({', '.join(failed[:4])}{' and more' if len(failed) > 4 else ''})")
+        named = ", ".join(failed[:4]) + (" and more" if len(failed) > 4 else "")
+        problems.append(f"{len(failed)} units short of reach ({named})")
     if missing:
         problems.append(f"no cells of {', '.join(missing)}")
     if not_rvt:

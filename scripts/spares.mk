@@ -15,4 +15,5 @@ spare-check-bad: $(PNR_RESULTS)/3_place.odb scripts/spare_reach.py $(SPARE_ABSEN
 	  grep -h "FAIL\|^CHECK" $(PNR_RESULTS)/logs/spare_check_bad.log; \
 	  if [ $$status -ne 0 ] && grep -q "^spare reach: u_fit: .*FAIL$$" $(PNR_RESULTS)/logs/spare_check_bad.log; then \
 	    echo "spare reach: the check failed on the bad input, as it must"; \
-	  else echo "spare reach: the bad input was not caught as expected, log $(PNR_RESULTS)/logs/spare_check_bad.log"; exit 1; fi
+	  else echo "spare reach: the bad input was not caught as expected, log $(PNR_RESULTS)/logs/spare_check_bad.log"; \
+	    exit 1; fi
