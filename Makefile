@@ -88,6 +88,7 @@ include scripts/proofs.mk
 include scripts/power.mk
 include scripts/cases.mk
 include scripts/gate_scan.mk
+include scripts/spares.mk
 include scripts/synth_units.mk
 include scripts/views_compare.mk
 
@@ -199,7 +200,7 @@ signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench-mutants cases-check bench-bad gate-scan-bad bench-pair synth synth-units-check synth-units-check-bad synth-pair place equivalence-place early floorplan-check floorplan-check-bad \
+CI_STEPS := bench-mutants cases-check bench-bad gate-scan-bad bench-pair synth synth-units-check synth-units-check-bad synth-pair place equivalence-place early floorplan-check floorplan-check-bad spare-check spare-check-bad \
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad
 
 .PHONY: ci

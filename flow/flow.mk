@@ -40,7 +40,7 @@ $(PNR_RESULTS)/2_pdn.stamp: $(PNR_RESULTS)/1_floorplan.stamp FORCE
 	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/pdn.tcl)
 
 $(PNR_RESULTS)/3_place.stamp: $(PNR_RESULTS)/2_pdn.stamp FORCE
-	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/place.tcl)
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/spares.tcl)
 
 $(PNR_RESULTS)/4_cts.stamp: $(PNR_RESULTS)/3_place.stamp FORCE
 	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/cts.tcl)
