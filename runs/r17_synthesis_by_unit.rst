@@ -58,3 +58,21 @@ for byte, and a copy with a one-line change of ``cpr_axi`` (``LINE`` moved to wo
 
 The top module's wire declarations came out in another order. ``make synth-units-check-bad`` changes ``cpr_ts`` as well
 and fails on it. Synthesis takes about 10 seconds at four threads, so both targets run in CI.
+
+The review of release 1.3 added two cases, a new input port of ``cpr_axi`` and a change in the second-pass variant of
+the demapper alone, and asked how much of the changed unit stays. The check now prints that share (``make
+synth-units-check``, at commit 58ba9fe's RTL):
+
+.. code-block:: text
+
+   synth-units: synth_units_axi, a change of cpr_axi
+   unit cpr_axi: differs, 699 of 1270 cells as in the base (of 1262 there)
+   synth-units: synth_units_port, a change of cpr_axi
+   unit cpr_axi: differs, 692 of 1262 cells as in the base (of 1262 there)
+   synth-units: synth_units_demap_llr, a change of cpr_demap__1a97d48f
+   unit cpr_demap__1a97d48f: differs, 2277 of 4786 cells as in the base (of 4687 there)
+
+Every other unit, the first-pass variant of the demapper included, stayed byte for byte in all three cases. About
+half of the changed unit is drawn anew, so the netlist change of a metal-only ECO cannot be the resynthesized unit
+itself. It must be made by hand on the base netlist, within the changed registers' cones, and proved against the
+resynthesis by the sign-off's register comparison, which then meets the base everywhere outside the changed unit.

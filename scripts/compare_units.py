@@ -4,11 +4,17 @@ import re
 import sys
 
 MODULE = re.compile(r"^module (\S+?)\(.*?^endmodule\n", re.S | re.M)
+CELL = re.compile(r"^(?!module\b)[A-Za-z]\w*\s+\\?\S+\s*\(")
 
 
 def fail(message):
     print(f"CHECK synth-units FAIL {message}")
     sys.exit(1)
+
+
+def cells(module):
+    """Each cell's statement, with its type, name and every connection, as a set."""
+    return {statement.strip() for statement in module.split(";") if CELL.match(statement.strip())}
 
 
 def modules(path):
@@ -44,7 +50,9 @@ for name in sorted(set(base) | set(changed)):
         print(f"unit {name}: {state}")
     elif base[name] != changed[name]:
         differing.append(name)
-        print(f"unit {name}: differs")
+        kept = cells(base[name]) & cells(changed[name])
+        print(f"unit {name}: differs, {len(kept)} of {len(cells(changed[name]))} cells as in the base "
+              f"(of {len(cells(base[name]))} there)")
     else:
         print(f"unit {name}: byte for byte the base's")
 
