@@ -61,7 +61,7 @@ and fails on it. Synthesis takes about 10 seconds at four threads, so both targe
 
 The review of release 1.3 added two cases, a new input port of ``cpr_axi`` and a change in the second-pass variant of
 the demapper alone, and asked how much of the changed unit stays. The check now prints that share (``make
-synth-units-check``, at commit 58ba9fe's RTL):
+synth-units-check``, on the RTL of commit 1fe27db):
 
 .. code-block:: text
 
