@@ -160,14 +160,15 @@ foreach inst [macros] {
 # CHANNEL DENSITY
 # The channel between the macro columns carries both columns' pins. Filled to the placement density,
 # it drew AXI logic in among those pins and the global route overflowed at the east column's pin edge,
-# so placement is held to a lower density there. The blockage is soft, since taps stand under it.
+# so global placement is held to a lower density there. The placement stage removes the blockage once
+# global placement is done, since taps stand under it and a partial blockage in the final DEF must not
+# also be soft.
 lassign $cluster cluster_x0 cluster_y0 cluster_x1 cluster_y1
 set macro_width [microns [[[lindex [macros] 0] getMaster] getWidth]]
 set blockage [odb::dbBlockage_create $block \
   [dbu [expr {$cluster_x0 + $macro_width + $macro_halo}]] [dbu $cluster_y0] \
   [dbu [expr {$cluster_x1 - $macro_width - $macro_halo}]] [dbu $cluster_y1]]
 $blockage setMaxDensity $channel_density
-$blockage setSoft
 
 # PINS
 # West and east pins run on M4, north and south pins on M5. A north pin takes exactly the x of its

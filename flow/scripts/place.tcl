@@ -8,6 +8,9 @@ check_macros
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 source [file join [file dirname [info script]] spares.tcl]
 
 # PORT BUFFERS
