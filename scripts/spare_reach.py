@@ -8,43 +8,40 @@ import sys
 from cells_by_unit import PHYSICAL_CLASSES, read_masters
 
 # YARDSTICK
-# The LINE change of release 1.2 by class: one register, 60 two-input gates (32 OR2 and 28 NOR2), four buffers,
-# and seven gates of three inputs or more (AOI21, OA21, two AND5, OR5, NAND3, OR3).
-YARDSTICK = {"register": 1, "two-input": 60, "inverter or buffer": 4, "three inputs or more": 7}
-CLASSES = [
-    ("register", re.compile(r"(SDF|DFF)")),
-    ("two-input", re.compile(r"(N?AND|N?OR)2x")),
-    ("inverter or buffer", re.compile(r"(INV|BUF)x")),
-    ("three inputs or more", re.compile(r"(N?AND|N?OR)[3-5]x|A?OA?I?\d\d+x")),
-    ("exclusive or", re.compile(r"XN?OR2")),
-    ("tie", re.compile(r"TIE")),
-]
+# The LINE change of release 1.2 by exact kind. Every register drives QN alone, so a gate of one kind cannot stand in
+# for another without spare inverters. The NAND3 and OR3 of that change are built from an AND5 and an inverter and
+# from an OR5. The register must be on the unit's own clock.
+YARDSTICK = [("OR2", ("OR2",), 32), ("NOR2", ("NOR2",), 28), ("AND5", ("AND5",), 3), ("OR5", ("OR5",), 2),
+             ("INV or BUF", ("INV", "BUF"), 5), ("AOI21", ("AOI21",), 1), ("OA21", ("OA21",), 1)]
+REGISTER_KINDS = ("SDFH",)
 REACH_UM = 45.0
 CELL_SHARE = 0.90
 SPARE_PREFIX = "spare_"
 RVT_SUFFIX = "_ASAP7_75t_R"
 
 # UNITS
-# One row for each unit instance. A pattern with a group (the lane) gives a row for each copy.
+# One row for each unit instance. A pattern with a group (the lane) gives a row for each copy. A unit takes the
+# clock of the spare region that holds its cells, and the rows outside every region name their own.
 UNITS = [
-    ("g_pass1[{}].u_pass1_demap", r"g_pass1\[(\d+)\]\.u_pass1_demap\."),
-    ("g_pass2[{}].u_pass2_demap", r"g_pass2\[(\d+)\]\.u_pass2_demap\."),
-    ("g_pass1[{}].u_pass1_rotate", r"g_pass1\[(\d+)\]\.u_pass1_rotate\."),
-    ("g_pass2[{}].u_pass2_rotate", r"g_pass2\[(\d+)\]\.u_pass2_rotate\."),
-    ("g_pass1[{}].u_error", r"g_pass1\[(\d+)\]\.u_error\."),
-    ("u_fit", r"u_fit\."),
-    ("u_accum", r"u_accum\."),
-    ("u_pilot", r"u_pilot\."),
-    ("u_line1", r"u_line1\."),
-    ("u_line2", r"u_line2\."),
-    ("u_sched", r"u_sched\."),
-    ("u_axi", r"u_axi\."),
-    ("u_bank_read", r"u_bank_read\."),
-    ("u_llr_out", r"u_llr_out\."),
-    ("u_frame", r"u_frame\."),
-    ("u_ts", r"u_ts\."),
-    ("resets and clock gates", r"u_(core|axi)_reset\.|u_gate_\w+\."),
-    ("SRAM wrappers", r"g_bank\[\d+\]\.u_bank_[ab]\."),
+    ("g_pass1[{}].u_pass1_demap", r"g_pass1\[(\d+)\]\.u_pass1_demap\.", None),
+    ("g_pass2[{}].u_pass2_demap", r"g_pass2\[(\d+)\]\.u_pass2_demap\.", None),
+    ("g_pass1[{}].u_pass1_rotate", r"g_pass1\[(\d+)\]\.u_pass1_rotate\.", None),
+    ("g_pass2[{}].u_pass2_rotate", r"g_pass2\[(\d+)\]\.u_pass2_rotate\.", None),
+    ("g_pass1[{}].u_error", r"g_pass1\[(\d+)\]\.u_error\.", None),
+    ("u_fit", r"u_fit\.", None),
+    ("u_accum", r"u_accum\.", None),
+    ("u_pilot", r"u_pilot\.", None),
+    ("u_line1", r"u_line1\.", None),
+    ("u_line2", r"u_line2\.", None),
+    ("u_sched", r"u_sched\.", None),
+    ("u_axi", r"u_axi\.", None),
+    ("u_bank_read", r"u_bank_read\.", None),
+    ("u_llr_out", r"u_llr_out\.", None),
+    ("u_frame", r"u_frame\.", None),
+    ("u_ts", r"u_ts\.", None),
+    ("core reset and clock gates", r"u_core_reset\.|u_gate_(pilot|pass1|fit|pass2)\.", "core_clk"),
+    ("AXI reset and clock gate", r"u_axi_reset\.|u_gate_config\.", "axi_clk"),
+    ("SRAM wrappers", r"g_bank\[\d+\]\.u_bank_[ab]\.", "core_clk"),
 ]
 BIN_UM = 1.0
 ROW_HEIGHT_UM = 0.27
@@ -92,14 +89,49 @@ def read_placement(path):
     return placed
 
 
-def class_of(master):
-    return next((label for label, pattern in CLASSES if pattern.match(master)), None)
+def kind_of(master):
+    found = re.match(r"([A-Z]+\d*)x\d", master)
+    return found.group(1) if found else None
+
+
+def read_regions(path):
+    # The spare regions of the flow settings, as label, name pattern and clock.
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        fail(f"cannot read {error.filename} ({error.strerror})")
+    found = re.search(r"^set spare_regions \{\n(.*?)^\}", text, re.MULTILINE | re.DOTALL)
+    if found is None:
+        fail(f"{path}: no spare_regions")
+    regions = []
+    for line in found.group(1).splitlines():
+        if not line.strip() or line.strip().startswith("#"):
+            continue
+        fields = re.match(r"\s*(\w+)\s+\{(.+)\}\s+(\w+)\s*$", line)
+        if fields is None:
+            fail(f"{path}: unparsed spare region '{line.strip()}'")
+        regions.append((fields.group(1), re.compile(fields.group(2)), fields.group(3)))
+    return regions
+
+
+def region_clock(spare, regions):
+    # A spare is named spare_<region>_<set>_<cell>, and a region of a unit with copies carries the lane after its
+    # label.
+    found = re.match(rf"{SPARE_PREFIX}(\w+?)_\d+_", spare)
+    if found:
+        for label, pattern, clock in regions:
+            lane = found.group(1)[len(label):]
+            if found.group(1).startswith(label) and (lane == "" or (pattern.groups and lane.isdigit())):
+                return clock
+    fail(f"spare {spare} is in no spare region of the settings")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", metavar="DEF", help="placed layout")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, once a file")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings with the spare regions")
     parser.add_argument("--absent", help="file of spare name patterns to leave out, one a line")
     arguments = parser.parse_args()
 
@@ -107,6 +139,7 @@ def main():
         import numpy
     except ImportError:
         fail("NumPy is not installed")
+    regions = read_regions(arguments.settings)
     try:
         masters = read_masters(arguments.lef)
         placed = read_placement(arguments.def_file)
@@ -118,13 +151,15 @@ def main():
         fail(f"cannot read {error.filename} ({error.strerror})")
 
     # SPARES AND UNIT CELLS
-    # Positions are cell centres. Unit cells are counted in bins of one micron.
+    # Positions are cell centres. Unit cells are counted in bins of one micron. A spare register is counted as a
+    # register of its region's clock.
     spares = collections.defaultdict(list)
     left_out = 0
     not_rvt = []
     spare_area = 0.0
-    units = [(label, re.compile(pattern)) for label, pattern in UNITS]
+    units = [(label, re.compile(pattern), clock) for label, pattern, clock in UNITS]
     unit_bins = collections.defaultdict(collections.Counter)
+    unit_clocks = collections.defaultdict(set)
     for name, master, x, y in placed:
         if master not in masters or masters[master]["area"] is None:
             fail(f"master {master} of {name} has no SIZE in the LEFs given")
@@ -137,35 +172,43 @@ def main():
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in absent):
                 left_out += 1
                 continue
-            spare_class = class_of(master)
-            if spare_class is None:
-                fail(f"spare {name} is a {master}, which no class takes")
+            kind = kind_of(master)
+            if kind is None:
+                fail(f"spare {name} is a {master}, whose kind cannot be read")
+            if kind in REGISTER_KINDS:
+                kind = f"register on {region_clock(name, regions)}"
             if not master.endswith(RVT_SUFFIX):
                 not_rvt.append(name)
-            spares[spare_class].append((x, y))
+            spares[kind].append((x, y))
             spare_area += area
             continue
-        for label, pattern in units:
+        for label, pattern, clock in units:
             found = pattern.match(name)
             if found:
                 unit = label.format(found.group(1)) if "{}" in label else label
                 unit_bins[unit][(int(x / BIN_UM), int(y / BIN_UM))] += 1
+                if clock is None:
+                    clock = next((clock for _, region, clock in regions if region.match(name)), "none")
+                unit_clocks[unit].add(clock)
                 break
 
     spare_count = sum(len(points) for points in spares.values())
     print(f"spare reach: {spare_count} spare cells of {spare_area:.1f} um2 in {arguments.def_file}"
           + (f", {left_out} left out by {arguments.absent}" if arguments.absent else ""))
-    print("spare reach: by class, " + ", ".join(f"{label} {len(spares[label])}" for label, _ in CLASSES))
+    print("spare reach: by kind, " + ", ".join(f"{kind} {len(spares[kind])}" for kind in sorted(spares)))
     if not unit_bins:
         fail("no cell of any unit found")
+    for unit, clocks in sorted(unit_clocks.items()):
+        if len(clocks) != 1 or "none" in clocks:
+            fail(f"{unit} has no single clock in the spare regions ({', '.join(sorted(clocks))})")
 
     # REACH
-    # For each bin, the distance (Manhattan, between centres) to the nth nearest spare of a class, and the
-    # distance within which the spares cover the yardstick in every class. A class with fewer than n spares
-    # on the whole layout gives an infinite distance.
-    def nth_distance(bins, label, nth):
+    # For each bin, the distance (Manhattan, between centres) to the nth nearest spare of some kinds, and the
+    # distance within which the spares cover the yardstick in every kind. Fewer than n such spares on the whole layout
+    # give an infinite distance.
+    def nth_distance(bins, kinds, nth):
         points = numpy.array(bins, dtype=float) * BIN_UM + BIN_UM / 2
-        found = numpy.array(spares[label], dtype=float).reshape(-1, 2)
+        found = numpy.array([point for kind in kinds for point in spares[kind]], dtype=float).reshape(-1, 2)
         if len(found) < nth:
             return numpy.full(len(points), numpy.inf)
         result = numpy.zeros(len(points))
@@ -175,9 +218,6 @@ def main():
             result[start:start + CHUNK] = numpy.partition(apart, nth - 1, axis=1)[:, nth - 1]
         return result
 
-    def cover_distance(bins):
-        return numpy.max([nth_distance(bins, label, needed) for label, needed in YARDSTICK.items()], axis=0)
-
     def weighted_percentile(values, weights, fraction):
         order = numpy.argsort(values)
         cumulative = numpy.cumsum(weights[order])
@@ -185,23 +225,30 @@ def main():
 
     failed = []
     shares = []
-    expected = [label for label, _ in UNITS if "{}" not in label]
+    expected = [label for label, _, _ in UNITS if "{}" not in label]
     missing = [label for label in expected if label not in unit_bins]
     for unit in sorted(unit_bins):
         counter = unit_bins[unit]
         bins = list(counter)
         weights = numpy.array([counter[key] for key in bins], dtype=float)
-        distance = cover_distance(bins)
+        clock = next(iter(unit_clocks[unit]))
+        needs = YARDSTICK + [(f"register on {clock}", (f"register on {clock}",), 1)]
+        distances = [nth_distance(bins, kinds, count) for _, kinds, count in needs]
+        distance = numpy.max(distances, axis=0)
         share = float(weights[distance <= REACH_UM].sum() / weights.sum())
         reach = weighted_percentile(distance, weights, CELL_SHARE)
-        register = weighted_percentile(nth_distance(bins, "register", 1), weights, CELL_SHARE)
+        by_kind = [weighted_percentile(each, weights, CELL_SHARE) for each in distances]
         ok = share >= CELL_SHARE
         shares.append(share)
+        verdict = "PASS"
         if not ok:
             failed.append(unit)
-        print(f"spare reach: {unit}: {int(weights.sum())} cells, the yardstick within {REACH_UM:.0f} um of "
-              f"{100 * share:.1f}% of them, {100 * CELL_SHARE:.0f}% within {reach:.1f} um, a spare register "
-              f"within {register:.1f} um: {'PASS' if ok else 'FAIL'}")
+            short = [label for (label, _, _), each in zip(needs, by_kind) if each > REACH_UM]
+            verdict = "FAIL, short of " + (", ".join(short) if short else "the kinds together")
+        print(f"spare reach: {unit} ({clock}): {int(weights.sum())} cells, the yardstick within {REACH_UM:.0f} um "
+              f"of {100 * share:.1f}% of them, {100 * CELL_SHARE:.0f}% within {reach:.1f} um, by kind "
+              + ", ".join(f"{label} {each:.1f}" for (label, _, _), each in zip(needs, by_kind))
+              + f": {verdict}")
 
     problems = []
     if failed:
