@@ -28,7 +28,6 @@ UNITS = [
     ("``cpr_reset``, ``cpr_clock_gate``", 300, None, r"u_(core|axi)_reset\.|u_gate_\w+\."),
     ("``cpr_sram_32x46`` wrappers (8)", None, None, r"g_bank\[\d+\]\.u_bank_[ab]\."),
     ("top level", None, None, r"_\d+_$"),
-    ("LINE ECO of release 1.2", None, None, r"eco_line_\w+$"),
     ("spare cells", None, None, r"spare_\w+$"),
     ("clock tree", None, None, r"clkbuf_\w+$|sram_clock_\d+$|axi_clock_delay_\d+$"),
     ("hold buffers", None, None, r"(hold|port_pad)\d+$"),
