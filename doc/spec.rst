@@ -576,9 +576,10 @@ more (AOI21, OA21, two AND5, OR5, NAND3 and OR3). We expect three kinds of chang
   two-input gates and an inverter, and is needed in every copy of that unit.
 
 Every register drives QN alone, so a change mostly combines complements with NOR2 and joins an existing net with OR2, as
-``LINE`` did. The set below therefore holds more OR2 and NOR2 than AND2 and NAND2. We count the four two-input gates as
-one class in the yardstick, since the polarity that a change needs follows the nets that it taps. A NAND3 or OR3 is
-built from a spare AND5 and an inverter or from an OR5.
+``LINE`` did. The set below therefore holds more OR2 and NOR2 than AND2 and NAND2. A gate of one kind cannot stand in
+for another without spare inverters at its pins, so the yardstick is counted by exact kind: 32 OR2, 28 NOR2, three AND5,
+two OR5, five inverters or buffers, one AOI21, one OA21 and one register. The NAND3 of ``LINE`` is built from an AND5
+and an inverter and its OR3 from an OR5, which gives the third AND5, the second OR5 and the fifth inverter.
 
 .. list-table:: Spare set
    :header-rows: 1
@@ -614,10 +615,10 @@ built from a spare AND5 and an inverter or from an OR5.
      - 1 in every third set of a region, at least 1
      - D low
 
-A set holds 30 gates and two tie cells in 2.80 um\ :sup:`2`, and three sets cover the yardstick. Every input is tied to
-the value at which it has no effect on the output, high on an AND term and low on an OR term. A change can then use a
-gate with fewer inputs by lifting only the inputs that it needs, and both tie cells stay at hand for any input that a
-change must hold. The gates, tie cells and tie nets are kept from repair and resizing.
+A set holds 30 gates and two tie cells in 2.80 um\ :sup:`2`. Six sets cover the yardstick, because its 32 OR2 come six
+to a set. Every input is tied to the value at which it has no effect on the output, high on an AND term and low on an OR
+term. A change can then use a gate with fewer inputs by lifting only the inputs that it needs, and both tie cells stay
+at hand for any input that a change must hold. The gates, tie cells and tie nets are kept from repair and resizing.
 
 Each unit instance is a region, found by the names of its placed cells. A lane's copy of a rotator, demapper or error
 unit is a region of its own, because a fix of that unit is needed in every copy. A region gets one set for every 2,400
@@ -702,17 +703,45 @@ sets, at least one, in the middle set of each group of three. The yardstick take
 clock sink that toggles in every cycle, so the count is kept low. Only the fitter, whose seven sets span about 76 um,
 gets more than one. The register carries no dont_touch, because the tree builder refuses a sink that has one.
 
-Reach is measured per unit instance on the placed DEF (``make spare-check``). For each cell of the unit, the spares
-within 45 um (Manhattan, centre to centre) must cover the yardstick class by class, and that must hold for at least 90%
-of the unit's cells. The budget sets the distance. 47 sets on the 27,494 um\ :sup:`2` core give one set per 585
-um\ :sup:`2`, so three sets fill about 1,750 um\ :sup:`2`, a radius of 30 um at best. Sets sit at the units and thin out
-toward the core edge, which puts 90% of each unit's cells within 28 to 43 um of the yardstick.
+Reach is measured per unit instance (``make spare-check`` on the placed DEF, ``make spare-check-final`` on the final
+one). For each cell of the unit, the spares within 45 um (Manhattan, centre to centre) must cover the yardstick kind by
+kind, and that must hold for at least 90% of the unit's cells. Only a spare register on the unit's own clock counts, as
+the spare regions of the flow settings give it: ``axi_clk`` for ``cpr_axi``, the AXI reset pipeline and the
+configuration gate, and ``core_clk`` for every other unit. The final layout is the base of a metal-only change, and the
+spare register is legalized again after the clock tree is built, so reach is measured there as well.
+
+The budget sets the distance. 47 sets on the 27,494 um\ :sup:`2` core give one set per 585 um\ :sup:`2`, so six sets
+fill about 3,500 um\ :sup:`2`, a radius of 42 um at best. Sets sit at the units and thin out toward the core edge. On
+the placement of release 1.3, 17 of the 34 units meet the rule, ``cpr_axi`` among them with 90% of its cells within 44.0
+um of the yardstick. The other 17 are short of OR2, and most of them of NOR2 too, at 45.3 to 64.1 um. They are eleven
+demapper and rotator copies, the first lane's error unit, ``cpr_fit``, ``cpr_accum``, ``cpr_pilot``, ``cpr_frame`` and
+``cpr_llr_out``.
 
 45 um is short against the 941 ps period. On M2 to M4 it adds about 8 fF and 6 ps of wire delay, which costs an x2
 output (``OR2x2``, ``AND2x2``, ``BUFx2``) about 25 ps more at SS, under 3% of the period, and an x1 ``NAND2`` or
 ``NOR2`` about 50 ps. A change of the yardstick's size has two spare gates on its data path, as ``LINE`` had, and takes
-most of them nearer. Smaller changes take their cells from the nearest one or two sets, and a spare register lies within
-14 to 36 um of 90% of every unit's cells.
+most of them nearer. Smaller changes take their cells from the nearest one or two sets. A ``core_clk`` spare register
+lies within 14.4 to 40.0 um of 90% of the cells of every ``core_clk`` unit. The one ``axi_clk`` register lies within
+42.1 um of 90% of the cells of ``cpr_axi``.
+
+The spares limit what a change can be:
+
+* At most one register can be added in a region, three in the fitter, and one in the AXI domain. A new 32-bit status
+  register therefore cannot be added as storage, while a read of 32 existing registers can. Such a read takes 32 OR2,
+  32 NOR2 and a decode, within 43.1 um of 90% of the cells of ``cpr_axi`` (62.9 um at most).
+* A fix of one lane's demapper is needed in all four copies of its pass, and the XOR2 cap it. Each copy's own two sets
+  hold two XOR2 and two AOI21 (an AOI21 and a NOR2 make an XOR), and neighbouring copies draw on the same sets. Three
+  XOR2 lie within 31.8 to 38.5 um of 90% of a copy's cells and six within 43.8 to 63.9 um. A fix with one XOR for each
+  LLR (six in a copy, 24 in a pass) is beyond the eight XOR2 of a pass's own sets.
+* The fitter runs on the gated clock of ``u_gate_fit``, but its spare registers are on the ungated ``core_clk``. A
+  register added to the fitter must therefore hold its value with the gate's enable as a term of its D logic. The gate
+  is 34.4, 58.8 and 81.3 um from the three fitter registers, so the enable is rebuilt from fitter logic nearby. The
+  unit's ``rst_n`` port is at hand for a synchronous reset.
+* The clock gates and reset pipelines are no spare region of their own. The nearest spare inverter is 2.5 um from the
+  first-pass gate, 8.0 um from the configuration gate, 15.7 um from the second-pass gate, 22.5 um from the fitter's and
+  25.2 um from the pilot unit's. An inverter and 23 um of wire cost about 50 ps at SS, and an enable is timed against
+  the early clock at its gate, so an enable can be changed only where the routed base leaves that slack. The run record
+  of release 1.3 gives the setup slack at every clock gate's enable pin.
 
 Power and IR drop
 -----------------
