@@ -2,11 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
-ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock
-gating of release 1.1 four more (G1 to G4), and the ``LINE`` register of release 1.2 five more (L1 to L5 of the last
-table). Every fault below was shown with a failing case, and the plan was changed for each. The last column names the
-bench run (``+test=NAME`` of the engine testbench), the flow run or the script that covers it. The results of each run
-are in the run records.
+ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock gating
+of release 1.1 four more (G1 to G4), the ``LINE`` register of release 1.2 five more (L1 to L5 of its table), and the
+base of release 1.3 sixteen more (S1 to S16). Every fault below was shown with a failing case, and the plan was changed
+for each, except S4 of release 1.3, which is still open. The last column names the bench run (``+test=NAME`` of the
+engine testbench), the flow run or the script that covers it. The results of each run are in the run records.
 
 Ordinary operation
 ------------------
@@ -274,3 +274,122 @@ gates that select the line's bits and 32 gates at the ``rdata_hold`` inputs.
      - The notes say that a probe is valid only while ``STATUS`` bit 0 is 1.
      - ``line`` (reads and a write of ``LINE`` during a core reset)
 
+Base of release 1.3
+-------------------
+
+Release 1.3 is the base on which release 1.4 is to be made as a metal-only change. It was read for that purpose: the
+spare cells against the layout, the synthesis by unit against resynthesis of a changed unit, and the ``LINE`` register
+folded into the RTL. The placements read were those of the spare script with 31 and with 33 registers, and three
+resynthesis runs were made with the base's unit borders. Kind F marks a fault and L a limit of the plan, which is
+written down where no fix is needed before the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Id
+     - Finding
+     - Kind
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The committed spares failed their own check at ``u_fit``, with the yardstick within 45 um of 82.9% of its cells
+       and the nearest register up to 65.3 um away. The specification's counts of registers and cells were wrong.
+     - F, fixed
+     - One spare register for every three sets of a region, 33 registers and 1,537 cells in 143.6 um\ :sup:`2`, and
+       the figures corrected.
+     - ``make spare-check`` (the fitter's register within 25.9 um of 90% of its cells), ``make spare-check-bad``
+   * - S2
+     - The spare check was not part of CI, because its make include and its CI step were not committed.
+     - F, fixed
+     - Both are committed.
+     - ``make -n ci`` in a fresh clone lists ``spare-check`` and ``spare-check-bad``
+   * - S3
+     - An edit of the spare script left a stale placement, because the place stage's stamp did not hash it.
+     - F, fixed
+     - The stamp lists the spare script.
+     - ``make -n place`` after an edit of the spare script lists the place stage, and ``spare-check`` in CI measures
+       the new placement
+   * - S4
+     - The check counted NAND2, AND2, NOR2 and OR2 as one class, but every register drives QN alone, so an OR2 cannot
+       stand in for a NAND2 without two spare inverters. By exact kind ``LINE`` needs six sets, not three.
+     - F
+     - The check counts the yardstick by exact kind (32 OR2, 28 NOR2, three AND5, two OR5, five inverters or buffers,
+       an AOI21, an OA21 and a register), at 45 um for 90% of each unit's cells. ``cpr_axi`` meets it at 44.0 um. 17 of
+       the 34 units do not, at 45.3 to 64.1 um, and the spare mix is still to be changed for them.
+     - ``make spare-check``; ``make spare-check-bad`` (without the AXI set's six OR2, ``u_axi`` must fail short of OR2,
+       which the count by class passed at 38.5 um)
+   * - S5
+     - Register reach took any spare register, so ``u_axi`` counted ``core_clk`` registers that an ``axi_clk`` change
+       cannot use.
+     - F, fixed
+     - Only registers on the unit's own clock count, as the spare regions of the flow settings give it. The one
+       ``axi_clk`` register lies within 42.1 um of 90% of ``u_axi``'s cells, so no register was added.
+     - ``make spare-check``; ``make spare-check-bad`` (without the ``axi_clk`` register, ``u_axi`` must fail short of
+       it)
+   * - S6
+     - ``LINE`` made again in metal alone works on the 1.3 layout. The fitter's ungated spare register is 18.5 um from
+       ``line_loaded``, one AOI21 gives both its hold and its reset, and the register is already on ``scan_en`` and in
+       a chain.
+     - L
+     - None needed before the release.
+     - Not covered before release 1.4: the trial ECO of the next change
+   * - S7
+     - A new 32-bit status register cannot be added as storage, since a region holds one spare register. A read of 32
+       existing registers can be added.
+     - L
+     - The limit is written in the specification (one register a region, three in the fitter, one in the AXI domain).
+     - the specification's limits of the spares
+   * - S8
+     - A fix inside one lane's demapper, needed in all four copies, is capped by the XOR2. Six XOR2 lie 43.8 to 63.9 um
+       from 90% of a copy's cells, and neighbouring copies share them.
+     - L
+     - The limit is written in the specification.
+     - the specification's limits of the spares
+   * - S9
+     - A fitter register that needs a synchronous reset works for distance and reset, but the spare is on the ungated
+       clock while the fitter runs on ``u_gate_fit``'s, which is 34.4 to 81.3 um from the fitter's registers.
+     - L
+     - The enable must be rebuilt from fitter logic nearby, as the specification states.
+     - Not covered before release 1.4: the trial ECO of the next change
+   * - S10
+     - An inverter on a clock gate's enable is within reach (2.5 to 25.2 um), but an inverter and 23 um of wire cost
+       about 50 ps at SS, and the enable's slack on the routed base is not known.
+     - L
+     - The limit is written in the specification.
+     - the specification's limits of the spares, with the enable slack of every clock gate in run r18
+   * - S11
+     - Synthesis by unit keeps every other unit byte for byte, but about half of the changed unit is drawn afresh
+       (692 of 1,262 cells of ``cpr_axi`` kept for one new register word).
+     - L
+     - The ECO edits the base netlist and equivalence proves it against the resynthesis.
+     - ``make synth-units-check``, which prints the changed unit's share of unchanged cells
+   * - S12
+     - A change of a unit's port list resynthesizes cleanly, with the other units kept.
+     - L
+     - None needed.
+     - ``make synth-units-check`` on ``synth_units_port`` (a new input port of ``cpr_axi``)
+   * - S13
+     - A change in one parameter variant of a unit resynthesizes cleanly, but the check accepted every demapper variant
+       as changed and so could not show it.
+     - L
+     - The case names the one variant that may change.
+     - ``make synth-units-check`` on ``synth_units_demap_llr`` (the second-pass demapper alone, judged with
+       ``--changed-unit cpr_demap__1a97d48f``)
+   * - S14
+     - The unit borders that a resynthesis reads are a build product, read only by a later run of the same synthesis
+       version.
+     - L
+     - Release 1.4 rebuilds the 1.3 synthesis at its commit with that version.
+     - run r18, which records the synthesized netlist's sha256 and the synthesis version
+   * - S15
+     - Reach was measured on the placement, but the base of a metal-only change is the final layout, and the spare
+       register is legalized again after the clock tree.
+     - L
+     - The same check runs on the final DEF.
+     - ``make spare-check-final`` in ``make signoff``
+   * - S16
+     - The ``LINE`` fold: the RTL, the model, the specification and the register row agree. No fault was found.
+     - \-
+     - None needed.
+     - the bench's ``line`` run, ``test_model.py`` and ``make bench-bad``
