@@ -89,7 +89,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 # least one. A lane's copy of a unit is a region of its own, since a fix to that unit is needed in
 # every copy.
 set spare_gates {
-  NAND2x1_ASAP7_75t_R 4  NOR2x1_ASAP7_75t_R 6  AND2x2_ASAP7_75t_R 4  OR2x2_ASAP7_75t_R 6
+  OR2x2_ASAP7_75t_R 11   NOR2x1_ASAP7_75t_R 10 NAND2x1_ASAP7_75t_R 2
   INVx1_ASAP7_75t_R 2    BUFx2_ASAP7_75t_R 2   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1
   OA21x2_ASAP7_75t_R 1   AND5x1_ASAP7_75t_R 1  OR5x1_ASAP7_75t_R 1   XOR2x2_ASAP7_75t_R 1
 }
@@ -98,7 +98,7 @@ set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_cells_per_set 2400
 set spare_sets_per_register 3
-set spare_area_limit 150.0              ;# um2, spare cells and their ties together
+set spare_area_limit 200.0              ;# um2, spare cells and their ties together
 set spare_block_width 3.0               ;# um, row length of a set before legalization
 set spare_regions {
   pass1_demap  {^g_pass1\[(\d+)\]\.u_pass1_demap\.}   core_clk

@@ -23,10 +23,10 @@ define spare_bad
 endef
 
 SPARE_LOG_DIR ?= $(PNR_RESULTS)/logs
-SPARE_BAD_CASES := spare_fit_absent spare_axi_or2_absent spare_axi_register_absent
+SPARE_BAD_CASES := spare_fit_absent spare_or2_absent spare_axi_register_absent
 
 spare-check-bad: $(PNR_RESULTS)/3_place.odb scripts/spare_reach.py $(SPARE_BAD_CASES:%=tests/cases/%/absent.txt)
 	@mkdir -p $(SPARE_LOG_DIR)
 	$(call spare_bad,spare_fit_absent,u_fit,register on core_clk)
-	$(call spare_bad,spare_axi_or2_absent,u_axi,OR2)
+	$(call spare_bad,spare_or2_absent,u_axi,OR2)
 	$(call spare_bad,spare_axi_register_absent,u_axi,register on axi_clk)
