@@ -5,8 +5,8 @@ The plan was reviewed against the requirements alone, before design work started
 ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock gating
 of release 1.1 four more (G1 to G4), the ``LINE`` register of release 1.2 five more (L1 to L5 of its table), and the
 base of release 1.3 sixteen more (S1 to S16). Every fault below was shown with a failing case, and the plan was changed
-for each, except S4 of release 1.3, which is still open. The last column names the bench run (``+test=NAME`` of the
-engine testbench), the flow run or the script that covers it. The results of each run are in the run records.
+for each. The last column names the bench run (``+test=NAME`` of the engine testbench), the flow run or the script that
+covers it. The results of each run are in the run records.
 
 Ordinary operation
 ------------------
@@ -296,9 +296,9 @@ written down where no fix is needed before the release.
      - The committed spares failed their own check at ``u_fit``, with the yardstick within 45 um of 82.9% of its cells
        and the nearest register up to 65.3 um away. The specification's counts of registers and cells were wrong.
      - F, fixed
-     - One spare register for every three sets of a region, 33 registers and 1,537 cells in 143.6 um\ :sup:`2`, and
-       the figures corrected.
-     - ``make spare-check`` (the fitter's register within 25.9 um of 90% of its cells), ``make spare-check-bad``
+     - One spare register for every three sets of a region, 33 registers in all, and the figures corrected. With the
+       mix of S4 the spares are 1,678 cells in 155.9 um\ :sup:`2`.
+     - ``make spare-check`` (the fitter's register within 25.5 um of 90% of its cells), ``make spare-check-bad``
    * - S2
      - The spare check was not part of CI, because its make include and its CI step were not committed.
      - F, fixed
@@ -312,19 +312,23 @@ written down where no fix is needed before the release.
        the new placement
    * - S4
      - The check counted NAND2, AND2, NOR2 and OR2 as one class, but every register drives QN alone, so an OR2 cannot
-       stand in for a NAND2 without two spare inverters. By exact kind ``LINE`` needs six sets, not three.
-     - F
+       stand in for a NAND2 without two spare inverters. By exact kind ``LINE`` needed six sets of the old mix (six OR2
+       and six NOR2 in each), not three, and 17 of the 34 units fell short of reach at 45.3 to 64.1 um.
+     - F, fixed
      - The check counts the yardstick by exact kind (32 OR2, 28 NOR2, three AND5, two OR5, five inverters or buffers,
-       an AOI21, an OA21 and a register), at 45 um for 90% of each unit's cells. ``cpr_axi`` meets it at 44.0 um. 17 of
-       the 34 units do not, at 45.3 to 64.1 um, and the spare mix is still to be changed for them.
-     - ``make spare-check``; ``make spare-check-bad`` (without the AXI set's six OR2, ``u_axi`` must fail short of OR2,
-       which the count by class passed at 38.5 um)
+       an AOI21, an OA21 and a register), at 45 um for 90% of each unit's cells. A set now holds 11 OR2, 10 NOR2 and 2
+       NAND2 in place of 4 NAND2, 6 NOR2, 4 AND2 and 6 OR2, so three sets cover the yardstick. All 34 units meet it,
+       the least with 92.2% of its cells within reach (``u_axi``, 41.9 um for 90%). The spares take 155.9
+       um\ :sup:`2` of a budget of 200 um\ :sup:`2`.
+     - ``make spare-check``; ``make spare-check-bad`` (with every spare OR2 left out, ``u_axi`` must fail short of OR2
+       while its NOR2 and NAND2 stay in reach. Leaving out the AXI set's OR2 alone no longer fails, because the
+       neighbouring sets give it OR2 within 38.8 um of 90% of its cells.)
    * - S5
      - Register reach took any spare register, so ``u_axi`` counted ``core_clk`` registers that an ``axi_clk`` change
        cannot use.
      - F, fixed
      - Only registers on the unit's own clock count, as the spare regions of the flow settings give it. The one
-       ``axi_clk`` register lies within 42.1 um of 90% of ``u_axi``'s cells, so no register was added.
+       ``axi_clk`` register lies within 41.9 um of 90% of ``u_axi``'s cells, so no register was added.
      - ``make spare-check``; ``make spare-check-bad`` (without the ``axi_clk`` register, ``u_axi`` must fail short of
        it)
    * - S6

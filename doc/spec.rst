@@ -576,10 +576,11 @@ more (AOI21, OA21, two AND5, OR5, NAND3 and OR3). We expect three kinds of chang
   two-input gates and an inverter, and is needed in every copy of that unit.
 
 Every register drives QN alone, so a change mostly combines complements with NOR2 and joins an existing net with OR2, as
-``LINE`` did. The set below therefore holds more OR2 and NOR2 than AND2 and NAND2. A gate of one kind cannot stand in
-for another without spare inverters at its pins, so the yardstick is counted by exact kind: 32 OR2, 28 NOR2, three AND5,
-two OR5, five inverters or buffers, one AOI21, one OA21 and one register. The NAND3 of ``LINE`` is built from an AND5
-and an inverter and its OR3 from an OR5, which gives the third AND5, the second OR5 and the fifth inverter.
+``LINE`` did. The set below is therefore made mostly of OR2 and NOR2, close to the yardstick's 32 to 28, with two NAND2
+and no AND2. A gate of one kind cannot stand in for another without spare inverters at its pins, so the yardstick is
+counted by exact kind: 32 OR2, 28 NOR2, three AND5, two OR5, five inverters or buffers, one AOI21, one OA21 and one
+register. The NAND3 of ``LINE`` is built from an AND5 and an inverter and its OR3 from an OR5, which gives the third
+AND5, the second OR5 and the fifth inverter.
 
 .. list-table:: Spare set
    :header-rows: 1
@@ -587,12 +588,15 @@ and an inverter and its OR3 from an OR5, which gives the third AND5, the second 
    * - Cell (RVT)
      - In each set
      - Inputs tied
-   * - ``NAND2x1``, ``AND2x2``
-     - 4 each
-     - high
-   * - ``NOR2x1``, ``OR2x2``
-     - 6 each
+   * - ``OR2x2``
+     - 11
      - low
+   * - ``NOR2x1``
+     - 10
+     - low
+   * - ``NAND2x1``
+     - 2
+     - high
    * - ``INVx1``, ``BUFx2``
      - 2 each
      - low
@@ -615,10 +619,11 @@ and an inverter and its OR3 from an OR5, which gives the third AND5, the second 
      - 1 in every third set of a region, at least 1
      - D low
 
-A set holds 30 gates and two tie cells in 2.80 um\ :sup:`2`. Six sets cover the yardstick, because its 32 OR2 come six
-to a set. Every input is tied to the value at which it has no effect on the output, high on an AND term and low on an OR
-term. A change can then use a gate with fewer inputs by lifting only the inputs that it needs, and both tie cells stay
-at hand for any input that a change must hold. The gates, tie cells and tie nets are kept from repair and resizing.
+A set holds 33 gates and two tie cells in 3.06 um\ :sup:`2`. Three sets cover the yardstick, because its 32 OR2 come
+eleven to a set, its 28 NOR2 ten to a set and its three AND5 one to a set. Every input is tied to the value at which it
+has no effect on the output, high on an AND term and low on an OR term. A change can then use a gate with fewer inputs
+by lifting only the inputs that it needs, and both tie cells stay at hand for any input that a change must hold. The
+gates, tie cells and tie nets are kept from repair and resizing.
 
 Each unit instance is a region, found by the names of its placed cells. A lane's copy of a rotator, demapper or error
 unit is a region of its own, because a fix of that unit is needed in every copy. A region gets one set for every 2,400
@@ -689,19 +694,24 @@ with each set at the median point of its strip, and detailed placement legalizes
      - 33
      -
 
-That is 1,537 cells (33 registers, 1,410 gates and 94 tie cells) in 143.6 um\ :sup:`2`, within the limit of 150
-um\ :sup:`2`. The starting utilization counts them, and rises from 55.90% to 56.42%.
+That is 1,678 cells (33 registers, 1,551 gates and 94 tie cells) in 155.9 um\ :sup:`2`, within the budget of 200
+um\ :sup:`2`. The starting utilization counts them, and rises from 55.90% to 56.46%. The budget is set by the floorplan
+check, which holds the starting utilization to 56% within one point. Spares of 200 um\ :sup:`2` would bring it to about
+56.6%, well inside that window.
 
 The spare register is an ``SDFHx1`` whose CLK joins the ungated clock net of its region's domain before the clock tree
 is built, so that the tree balances it as a leaf. A metal-only change cannot add a leaf buffer or a clock gate, and a
 CLK pin moved by metal onto a leaf net would load that leaf unbalanced. An ungated register serves any function: an
 enable becomes a hold term in its D logic (AOI21 or OAI21 of the set), and a synchronous reset needs no gate to be open.
 SE is on ``scan_en`` and SI is left open, so the stitch puts the register into a chain by location and scan covers it
-like any other. D is tied low. There is no reset pin, as on every scan flop here, so a change that needs a reset builds
-it from a spare AND2 with the second stage of the domain's reset pipeline. A region gets one register for every three
-sets, at least one, in the middle set of each group of three. The yardstick takes one register, and every register is a
-clock sink that toggles in every cycle, so the count is kept low. Only the fitter, whose seven sets span about 76 um,
-gets more than one. The register carries no dont_touch, because the tree builder refuses a sink that has one.
+like any other. D is tied low. There is no reset pin, as on every scan flop here, so a change that needs a reset takes
+it from the QN of the second stage of the domain's reset pipeline, which is high during reset. A register that loads its
+next state takes a spare NOR2 of that QN and the complement of the next state. A register that is set and then holds
+(next state ``a | q``) takes the set's AOI21, with the complements of ``a`` and ``q`` on A1 and A2 (``q`` from its own
+QN) and the reset on B, so that one gate gives both hold and reset. A region gets one register for every three sets, at
+least one, in the middle set of each group of three. The yardstick takes one register, and every register is a clock
+sink that toggles in every cycle, so the count is kept low. Only the fitter, whose seven sets span about 76 um, gets
+more than one. The register carries no dont_touch, because the tree builder refuses a sink that has one.
 
 Reach is measured per unit instance (``make spare-check`` on the placed DEF, ``make spare-check-final`` on the final
 one). For each cell of the unit, the spares within 45 um (Manhattan, centre to centre) must cover the yardstick kind by
@@ -710,19 +720,56 @@ the spare regions of the flow settings give it: ``axi_clk`` for ``cpr_axi``, the
 configuration gate, and ``core_clk`` for every other unit. The final layout is the base of a metal-only change, and the
 spare register is legalized again after the clock tree is built, so reach is measured there as well.
 
-The budget sets the distance. 47 sets on the 27,494 um\ :sup:`2` core give one set per 585 um\ :sup:`2`, so six sets
-fill about 3,500 um\ :sup:`2`, a radius of 42 um at best. Sets sit at the units and thin out toward the core edge. On
-the placement of release 1.3, 17 of the 34 units meet the rule, ``cpr_axi`` among them with 90% of its cells within 44.0
-um of the yardstick. The other 17 are short of OR2, and most of them of NOR2 too, at 45.3 to 64.1 um. They are eleven
-demapper and rotator copies, the first lane's error unit, ``cpr_fit``, ``cpr_accum``, ``cpr_pilot``, ``cpr_frame`` and
-``cpr_llr_out``.
+The budget sets the distance. 47 sets on the 27,494 um\ :sup:`2` core give one set per 585 um\ :sup:`2`, so three
+sets fill about 1,750 um\ :sup:`2`, a radius of 30 um at best. Sets sit at the units and thin out toward the core edge.
+On the placement of release 1.3 all 34 units meet the rule. The table gives, for each kind, the distance within which
+90% of a unit's cells have the yardstick's count of it, from the nearest unit to the farthest.
+
+.. list-table:: Reach on the placement of release 1.3
+   :header-rows: 1
+
+   * - Kind
+     - 90% of the cells within (um)
+     - Farthest unit
+   * - OR2
+     - 27.5 to 42.2
+     - ``cpr_frame``
+   * - NOR2
+     - 26.9 to 42.3
+     - ``cpr_frame``
+   * - AND5
+     - 25.8 to 41.8
+     - second-pass rotator, lane 2
+   * - OR5
+     - 20.7 to 35.3
+     - second-pass rotator, lane 0
+   * - inverter or buffer
+     - 19.8 to 35.4
+     - second-pass rotator, lane 0
+   * - AOI21
+     - 9.5 to 31.3
+     - SRAM wrappers
+   * - OA21
+     - 8.3 to 31.2
+     - SRAM wrappers
+   * - register on ``core_clk``
+     - 14.2 to 40.3
+     - core reset and clock gates
+   * - register on ``axi_clk``
+     - 30.9 to 41.9
+     - ``cpr_axi``
+   * - whole yardstick
+     - 27.5 to 42.3
+     - ``cpr_frame``
+
+The tightest units are ``cpr_axi``, with the yardstick within 45 um of 92.2% of its cells and its register the
+farthest kind, the second-pass rotators of lanes 2 and 0 (96.4% and 97.7%), the first-pass demapper of lane 0 (97.1%)
+and ``cpr_frame`` (98.3%). Every other unit has at least 98.6% of its cells within reach.
 
 45 um is short against the 941 ps period. On M2 to M4 it adds about 8 fF and 6 ps of wire delay, which costs an x2
-output (``OR2x2``, ``AND2x2``, ``BUFx2``) about 25 ps more at SS, under 3% of the period, and an x1 ``NAND2`` or
-``NOR2`` about 50 ps. A change of the yardstick's size has two spare gates on its data path, as ``LINE`` had, and takes
-most of them nearer. Smaller changes take their cells from the nearest one or two sets. A ``core_clk`` spare register
-lies within 14.4 to 40.0 um of 90% of the cells of every ``core_clk`` unit. The one ``axi_clk`` register lies within
-42.1 um of 90% of the cells of ``cpr_axi``.
+output (``OR2x2``, ``BUFx2``) about 25 ps more at SS, under 3% of the period, and an x1 ``NAND2`` or ``NOR2`` about 50
+ps. A change of the yardstick's size has two spare gates on its data path, as ``LINE`` had, and takes most of them
+nearer. Smaller changes take their cells from the nearest one or two sets.
 
 The spares limit what a change can be:
 
