@@ -149,7 +149,7 @@ set scan_column_width 10.0              ;# a chain snakes through its strip in c
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set allowed_signal_layers {M1 M2 M3 M4 M5 M6 M7}
-set layer_adjustments {M2-M7 0.25}
+set layer_adjustments {M2-M3 0.25 M4 0.20 M5-M7 0.25}
 set route_setup_allowance 20            ;# ps of setup miss that detailed routing may start with
 set route_iterations 64
 
