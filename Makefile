@@ -193,8 +193,18 @@ signoff-engine: gds views
 signoff-pair: pair-gds
 	$(SIGNOFF) signoff/cpr_pair.toml
 
+# The final layout's netlist, with its hold buffers and spare cells, is simulated as well as the placed one.
+.PHONY: fourstate-final scan-shift-final
+fourstate-final: $(PNR_RESULTS)/7_final.odb
+	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(PNR_RESULTS)/7_final.v \
+	  FOURSTATE_DIR=$(CHECKS_DIR)/fourstate_final
+
+scan-shift-final: $(PNR_RESULTS)/7_final.odb
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_RESULTS)/7_final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_final
+
 # Every level and every own check runs, so one pass lists all that is open.
-SIGNOFF_STEPS := signoff-engine signoff-pair synth-units-check fourstate scan-shift metrics proofs power-by-unit
+SIGNOFF_STEPS := signoff-engine signoff-pair synth-units-check spare-check-final fourstate fourstate-final scan-shift \
+	scan-shift-final metrics proofs power-by-unit
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
