@@ -191,3 +191,16 @@ hold-paths:
 hold-paths-bad:
 	@mkdir -p $(HOLD_OUT)/bad
 	$(call metric_bad,hold-paths,$(call hold_paths,FF,$(HOLD_BAD_CASE)/edit.tcl,$(HOLD_OUT)/bad),$(HOLD_OUT)/bad/FF.log,$(HOLD_BAD_CASE),^CHECK hold-paths FAIL .*inputs)
+
+# CLOCK GATE ENABLES
+# A report for the spare-cell plan, not a check: the setup slack at each clock gate's enable at SS, and how many
+# gates keep less than a spare gate and its wire would take.
+GATES_NEAR_PS := 60
+
+.PHONY: gate-enables
+gate-enables:
+	@mkdir -p $(METRICS_DIR)
+	@GATES_NETLIST=$(ENGINE_FINAL).v GATES_SPEF=$(call engine_spef,SS) GATES_SDC=$(ENGINE_FUNC_SDC) \
+	  GATES_NEAR_PS=$(GATES_NEAR_PS) $(PNR) scripts/metrics/gate_enables.tcl > $(METRICS_DIR)/gate_enables.log 2>&1 \
+	  || { $(call no_verdict,gate-enables,$(METRICS_DIR)/gate_enables.log); exit 1; }
+	@grep -h "^gates:" $(METRICS_DIR)/gate_enables.log | tail -1
