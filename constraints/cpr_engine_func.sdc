@@ -34,8 +34,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 
+# The layout's repair stages set input_setup_margin, so that input ports keep setup for the port buffers and clock
+# skew of a parent block such as cpr_pair. Sign-off and the views read the budgets alone.
+if {![info exists ::input_setup_margin]} {
+  set ::input_setup_margin 0
+}
+
 # SYMBOL INPUT (WEST)
-set_input_delay {*}$core_outside -max 376 [get_ports sym_*]
+set_input_delay {*}$core_outside -max [expr {376 + $::input_setup_margin}] [get_ports sym_*]
 set_input_delay {*}$core_outside -min 0 [get_ports sym_*]
 
 # LLR OUTPUT (EAST)
@@ -43,7 +49,7 @@ set_output_delay {*}$core_outside -max 471 [get_ports llr_*]
 set_output_delay {*}$core_outside -min 0 [get_ports llr_*]
 
 # TIMESTAMP (SOUTH TO NORTH)
-set_input_delay {*}$core_outside -max 329 [get_ports ts_in_*]
+set_input_delay {*}$core_outside -max [expr {329 + $::input_setup_margin}] [get_ports ts_in_*]
 set_input_delay {*}$core_outside -min 0 [get_ports ts_in_*]
 set_output_delay {*}$core_outside -max 329 [get_ports ts_out_*]
 set_output_delay {*}$core_outside -min 0 [get_ports ts_out_*]
@@ -51,15 +57,15 @@ set_output_delay {*}$core_outside -min 0 [get_ports ts_out_*]
 # AXI SLAVE (SOUTH) AND FORWARDING MASTER (NORTH)
 set axi_inputs [get_ports -filter "direction == input" {s_axi_* m_axi_*}]
 set axi_outputs [get_ports -filter "direction == output" {s_axi_* m_axi_*}]
-set_input_delay {*}$axi_outside -max 941 $axi_inputs
+set_input_delay {*}$axi_outside -max [expr {941 + $::input_setup_margin}] $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 941 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # RESETS AND SCAN
-set_input_delay {*}$core_outside -max 376 [get_ports {core_rst_n scan_en scan_in*}]
+set_input_delay {*}$core_outside -max [expr {376 + $::input_setup_margin}] [get_ports {core_rst_n scan_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_en scan_in*}]
-set_input_delay {*}$axi_outside -max 376 [get_ports axi_rst_n]
+set_input_delay {*}$axi_outside -max [expr {376 + $::input_setup_margin}] [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 set_output_delay {*}$core_outside -max 471 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
