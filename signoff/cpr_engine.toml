@@ -24,6 +24,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and the RTL leaves scan_in unread and scan_out at 0"
 
+# Synthesis keeps each unit's registers, so each lane keeps its own copy of the valid, first and last pipelines that
+# the RTL reader joins across lanes (112 registers of the final netlist have no partner). The first flags of lanes 1
+# to 3 of the second-pass demapper are then compared through their unpaired inputs and cannot be proved. The
+# equivalence check of the synthesized and the placed netlist against the RTL (make equivalence), with registers left
+# unpaired, proves them.
+[[retimed]]
+registers = ["g_pass2[1].u_pass2_demap.first", "g_pass2[2].u_pass2_demap.first", "g_pass2[3].u_pass2_demap.first"]
+reason = "synthesis by unit keeps the lanes' duplicate pipeline flags that the RTL joins; make equivalence proves them"
+
 # The power target of release 1.1, 10% below release 1.0, on the workload at TT
 [[goal]]
 figure = "power_mw"
