@@ -10,6 +10,7 @@ import klayout.lay as lay
 # The first pattern that matches an instance name sets its colour. Names are matched after the DEF's
 # escapes are removed.
 ENGINE_GROUPS = [
+    ("spare cells", "#e31a1c", r"spare_"),
     ("first-pass demappers", "#1f5fa8", r"g_pass1\[\d+\]\.u_pass1_demap\."),
     ("first-pass rotators", "#7fb2e5", r"g_pass1\[\d+\]\.u_pass1_rotate\."),
     ("error units", "#2bb3b3", r"g_pass1\[\d+\]\.u_error\."),
