@@ -135,7 +135,7 @@ set port_hold_skew 20                   ;# ps of chip clock skew that port paths
 set port_pad_buffer BUFx2_ASAP7_75t_R
 set port_pad_rounds 6
 set port_pad_setup_guard 150            ;# ps of setup at SS a port keeps before it is padded
-set input_setup_margin 60               ;# ps at SS on input ports in the repair stages, for the pair
+set input_repair_margin 60               ;# ps at SS on input ports in the repair stages, for the pair
 
 # SCAN
 set scan_chain_count 8

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Input ports are repaired against budgets shorter by this margin, which the pair's port buffers and the skew between
 # its copies take (the constraints add it to every input delay). The final stage reports the budgets alone.
-set ::input_setup_margin $input_setup_margin
+set ::input_setup_margin $input_repair_margin
 
 read_stage 2_pdn
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
