@@ -34,10 +34,10 @@ cpr_pair,core_area_um2,63605.3
 cpr_pair,die_area_um2,64707.5
 cpr_pair,excepted_endpoints,0
 cpr_pair,exceptions,2
-cpr_pair,hold_slack_ns,-0.167322
+cpr_pair,hold_slack_ns,-0.174091
 cpr_pair,period_ns,0.941
 cpr_pair,power_mw,146.952
-cpr_pair,setup_slack_ns,-0.232372
+cpr_pair,setup_slack_ns,-0.193339
 cpr_pair,synth_cells,0
 cpr_pair,timed_endpoints,1730
 cpr_pair,wire_length_um,5575.16
