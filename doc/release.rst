@@ -1,6 +1,114 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a base revision of the engine for metal-only changes, at the outline, pins, pin order and targets of
+release 1.2. Its figures come from run r19, a fresh clone of commit 094aa37 built with ``make signoff`` and ``make
+handoff``.
+
+What changed
+~~~~~~~~~~~~
+
+* The ``LINE`` register of release 1.2 is in the RTL, the model and the benches, and the ECO's patches and stage left
+  the build. The function is that of release 1.2.
+* The engine is synthesized unit by unit, each unit with its ports kept and the times at its ports written beside the
+  netlist. A later resynthesis that reads those times builds every unchanged unit byte for byte as before (run r17,
+  ``make synth-units-check``), so a change's netlist can be proved against the base outside the changed unit. This
+  cost 0.9% more cells against flat synthesis, and no area.
+* The layout carries 1,678 spare cells (155.9 um2): 47 sets of 33 RVT gates, mostly OR2 and NOR2, with their tie cells,
+  in 31 unit regions, and 33 spare scan registers on the ungated clocks, stitched into the chains and balanced by the
+  tree. Every unit has the cells of the ``LINE`` change, by kind, within 45 um of at least 90% of its cells. The
+  specification's "Spare cells" subsection gives the plan and its limits.
+* The flow holds the channel between the macro columns to half density during global placement, keeps 20% of M4
+  for the detailed router in place of 25%, and repairs the input ports with 60 ps of setup in hand for the pair's port
+  buffers (run r18).
+* The grid stage counts only its own failed vias, the pair's GDS is written without time stamps, and the clock-gating
+  bench checks that every gate opens in shift.
+
+The LLRs, counters, registers, latency (110 cycles), throughput, ports, pin order and outline are those of release
+1.2.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Open items
+   * - ``cpr_engine``
+     - SIGNOFF PASS, 29 checks passed, the lock and the record among them
+     - none
+   * - ``cpr_pair``
+     - SIGNOFF OPEN, 28 checks passed, the level check on the engine's PASS among them
+     - the eight slack items of the pair's own ports, as in every release, each a 'tool:' row
+
+Every own check of ``make signoff`` passed on the 1.3 layout. Flat timing of the whole pair with its ports stands in
+for the pair's slack items and passes (setup +12.0 ps at SS, hold +11.2 ps at FF). The hand-off SDC matched the flow's within 0.00 ps over 12,228 port slacks.
+
+Comparison with release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.2 against 1.3, engine
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run r16)
+     - 1.3 (run r19)
+   * - setup at SS, hold at FF (ps)
+     - +32.5, +12.2
+     - +33.3, +10.7
+   * - power at TT on the workload (mW)
+     - 73.30
+     - 72.97
+   * - cells synthesized, registers
+     - 98,051 (the patched RTL), 14,151
+     - 99,138, 14,245
+   * - cells placed, of them spare
+     - 107,764, none
+     - 108,005, 1,678 (33 registers, 1,551 gates, 94 ties)
+   * - cell area, wire length
+     - 15,487.4 um2, 501,681 um
+     - 15,514.8 um2, 495,317 um
+   * - starting and routed utilization
+     - 56.03% (1.1 base), 58.69%
+     - 56.46% with spares (55.90% without), 58.79%
+   * - core insertion, skew by our check (ps)
+     - 217.9 to 264.0, 46.1
+     - 206.4 to 243.7, 37.3
+   * - skew by sign-off (ps)
+     - 31.3
+     - 25.5
+   * - static drop in the engine
+     - 0.31%
+     - 0.36%
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+   * - pair flat timing, setup at SS and hold at FF (ps)
+     - +23.5, +12.7
+     - +12.0, +11.2
+
+The LEF keeps the size, pins and pin order of release 1.2 (``make views-compare``: size, 513 pins and their order
+equal; its obstructions are equal too). The Liberty port arcs all move, since the rebuild places and repairs every
+port's logic anew: at SS, 1,977 of 2,032 port arcs differ by more than 1 ps, from -128.8 ps (``m_axi_wdata`` hold) to
++145.5 ps (``m_axi_rdata`` setup). The forwarding master's read data inputs move most: their setup slack rises by 12.7
+to 145.5 ps and their hold slack falls by 11.2 to 102.1 ps. No arc is timed in one release and not the other. The least setup slack of an AXI port in the
+1.3 view at SS is 235.7 ps (``m_axi_rready``), against 205 ps in 1.2. The chip team's floorplan and the pin
+positions therefore stay valid, and its timing must be run again on the 1.3 views.
+
+Not checked in 1.3
+~~~~~~~~~~~~~~~~~~
+
+* No metal-only change has been made on the spares yet. Release 1.4 will be the first, and it is what judges the
+  spares, their ties and the synthesis by unit.
+* The spare registers' clock power is counted in the sign-off's power, not measured apart.
+* Everything listed as not checked for releases 1.2, 1.1 and 1.0 below still holds, but the 1.2 items that concern
+  its ECO.
+
 Release 1.2
 -----------
 

@@ -160,3 +160,30 @@ commit of its RTL.
      - 0
      - 28,976 die, 72 cells added
      - ``r16_release_1_2.rst``
+   * - r17
+     - placement, synthesis by unit against flat
+     - -11.3 by unit, -12.6 flat (trial tree)
+     - -45.5, -79.4
+     -
+     - 0 (trial route)
+     -
+     - 14,174.7 and 14,171.9 (cells)
+     - ``r17_synthesis_by_unit.rst``
+   * - r18
+     - GDS and sign-off, trial layouts of the 1.3 base
+     - +32.6 (before the input margin)
+     - 0
+     - +11.0
+     - 3, 1, then 0
+     - 0
+     - 28,976 die, 1,678 spare cells
+     - ``r18_base_1_3.rst``
+   * - r19
+     - release 1.3, fresh clone, both levels
+     - +33.3; pair -193.3 (flat +12.0)
+     - 0
+     - +10.7; pair -174.1 (flat +11.2)
+     - 0
+     - 0
+     - 28,976 die, 1,678 spare cells
+     - ``r19_release_1_3.rst``
