@@ -29,13 +29,41 @@ Hand-off views
    * - ``cpr_engine_pins.csv``
      - pin order: name, direction, edge, layer and offset along the edge
 
-From release 1.2 the views are written from the ECO's database (``build/eco/pnr``), by the same scripts. The LEF is
-byte for byte that of release 1.1. ``make views-compare`` times the 1.1 and 1.2 timing views alone, a session a corner,
-and lists the port arcs that differ by more than 1 ps. At SS the forwarded read data ``m_axi_rdata`` loses 28 to 42 ps
-of setup slack and ``m_axi_rresp`` up to 38 ps, through the gates that add ``LINE`` to the read registers, the ready
-outputs ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready`` and ``m_axi_rready`` 10 to 12 ps, from the buffers that
-the decode adds at the state register, and every other arc less than 9 ps (run r14). Every AXI port keeps over 200 ps
-of setup slack in the view at SS (the least, 205 ps, at ``s_axi_arready``), against its budget of 941 ps.
+Release 1.3 is a full rebuild, and its views are written by the same scripts from the 1.3 final layout
+(``build/pnr/cpr_engine``). The LEF keeps the size (208.386 by 139.050 um), the 513 pins, their order and the
+obstructions of release 1.2, so a chip floorplan made for 1.2 stands (``make views-compare``, run r19). The port
+timing does not stand, because synthesis and layout placed the logic behind every port anew. ``make views-compare``
+times the 1.2 and 1.3 timing views alone, a session a corner, and lists the port arcs that differ by more than 1 ps:
+1977 of the 2032 arcs at SS, 1962 at TT and 1902 at FF. The chip's timing must therefore be run again on the 1.3 views.
+
+The table gives the port groups whose arcs moved by more than 100 ps at SS. A positive change is slack that 1.3
+gained. Every other group moved by less than 100 ps, and the largest change is 93.1 ps at TT and 60.3 ps at FF, both on
+the setup arc of ``m_axi_rdata[29]``.
+
+.. list-table:: Port arcs of 1.3 against 1.2 at SS, run r19
+   :header-rows: 1
+
+   * - Ports
+     - Setup change (ps)
+     - Hold change (ps)
+   * - ``m_axi_rdata``
+     - +12.7 to +145.5
+     - -102.1 to -11.2
+   * - ``m_axi_wdata``
+     - -88.0 to +139.1
+     - -128.8 to +78.0
+   * - ``ts_out_time``
+     - -77.0 to +126.7
+     - -113.1 to +74.7
+   * - ``llr_data``
+     - -65.8 to +118.1
+     - -108.2 to +60.3
+   * - ``s_axi_arready``
+     - +88.1 to +103.3
+     - -30.2 to -26.0
+
+Every AXI port keeps over 200 ps of setup slack in the view at SS (the least, 235.7 ps, at ``m_axi_rready``), against
+its budget of 941 ps.
 
 The timing views are written from the sign-off SDC without its ``set_driving_cell`` lines, so that no arc counts the
 clock port's driver. Every figure on a path through an SRAM is an estimate, because the SRAM has a typical view only.
@@ -64,16 +92,16 @@ Clocks
 
 * ``core_clk`` (941 ps) and ``axi_clk`` (1882 ps) come from one source, with every rising edge of ``axi_clk`` on a rising
   edge of ``core_clk``.
-* Port budgets count from the mean clock arrival at the engine's registers (238.6 ps after the pin for ``core_clk`` and
-  234.9 ps for ``axi_clk`` at SS in the sign-off of run r13). The timing views carry that insertion in their arcs.
+* Port budgets count from the mean clock arrival at the engine's registers (226.9 ps after the pin for ``core_clk`` and
+  236.8 ps for ``axi_clk`` at SS in the sign-off of run r19). The timing views carry that insertion in their arcs.
 * Each SRAM is clocked through a clock gate of its own inside the engine, and part of the pass and configuration
   registers through others. The gates are open in reset and in ``shift``, and none of them shows at the pins.
 
 The chip's clock tree must balance its own registers against the engine's insertion. The table gives the mean arrival
-from each clock pin to every register and SRAM clock pin of that clock, on the final layout of run r13. Each sink counts
+from each clock pin to every register and SRAM clock pin of that clock, on the final layout of run r19. Each sink counts
 midway between its early and late arrival, so the 5% OCV derate cancels. The figures come from ``make clock-check``.
 
-.. list-table:: Mean clock insertion (ps), run r13
+.. list-table:: Mean clock insertion (ps), run r19
    :header-rows: 1
 
    * - Clock
@@ -81,21 +109,21 @@ midway between its early and late arrival, so the 5% OCV derate cancels. The fig
      - TT
      - FF
    * - ``core_clk``
-     - 238.1
-     - 178.1
-     - 144.9
+     - 224.7
+     - 167.4
+     - 136.4
    * - ``axi_clk``
-     - 235.6
-     - 169.7
-     - 132.2
+     - 236.5
+     - 169.4
+     - 131.2
 
 Power
 -----
 
 * The engine's supply pins are its M7 straps. M8 and M9 are left to the chip grid.
 * The drop limit of 2% per rail is shared: 0.5% inside the engine from its M7 pins and 1.5% in the chip grid.
-* Each engine draws 73.3 mW on the sign-off workload at TT (run r13), of which the eight SRAMs take 29.1 mW. Release
-  1.0 drew 83.3 mW (run r09).
+* Each engine draws 72.97 mW on the sign-off workload at TT (run r19), of which the eight SRAMs take 29.11 mW (39.9%).
+  Release 1.0 drew 83.3 mW (run r09).
 * The chip grid of ``cpr_pair`` is fed at bumps on M9. For each engine, VDD bumps sit at
   (34.71 + 50i, 70.40 + 46.35j) um from the engine's origin, over the SRAM cluster in the first column, and VSS bumps are
   offset from them by (25, 23.175) um.
@@ -110,7 +138,7 @@ carry the 200 MHz scan clock and ``scan_en`` is high.
 Two-copy evidence
 -----------------
 
-``cpr_pair`` stacks two engines as in a column (run r13), built on the LEF, timing views and GDS of the engine of the
+``cpr_pair`` stacks two engines as in a column (run r19), built on the LEF, timing views and GDS of the engine of the
 same run. Copy 1 sits directly on copy 0, and all 151 nets between the copies meet pin to pin. The die is 225.666 by
 286.740 um, with 713 port buffers along its edges, one clock root with a leaf for each copy, and the chip grid on M8 and
 M9 fed at bumps.
@@ -119,7 +147,8 @@ M9 fed at bumps.
    :width: 480
    :alt: routed cpr_pair, copy 1 abutted on copy 0
 
-Routed ``cpr_pair`` of run r13, copy 0 to the south and copy 1 abutted on its north edge.
+Routed ``cpr_pair`` of run r19, copy 0 to the south and copy 1 abutted on its north edge, drawn by ``make
+pair-picture``.
 
 North-south links
 ~~~~~~~~~~~~~~~~~
@@ -127,10 +156,10 @@ North-south links
 Every path between the copies (timestamp, sync strobe and forwarded AXI in both directions) closes on the engine views
 alone. The pair flow's final stage (``make pair-final``) times them on the views, and ``make pair-flat`` times them flat
 on the engines' netlists and parasitics, one corner a session. ``make flat-timing`` gives the same flat figures at SS
-and FF. The pair's tree brings the four clock pins of the two copies within 2.0 ps of each other at SS and 1.3 ps at FF
-(``make pair-cts``).
+and FF. The pair's tree brings the four clock pins of the two copies within 1.7 ps of each other at SS and 1.2 ps at FF
+(``make pair-cts``, run r19).
 
-.. list-table:: Worst slack between the copies (ps), run r13
+.. list-table:: Worst slack between the copies (ps), run r19
    :header-rows: 1
 
    * - Corner
@@ -139,20 +168,20 @@ and FF. The pair's tree brings the four clock pins of the two copies within 2.0 
      - Setup, flat
      - Hold, flat
    * - SS
-     - 294.6
-     - 261.8
-     - 295.2
-     - 261.7
+     - 295.6
+     - 251.2
+     - 296.1
+     - 251.2
    * - TT
-     - 506.1
-     - 170.3
-     - 506.5
-     - 170.5
+     - 505.4
+     - 164.8
+     - 505.8
+     - 165.0
    * - FF
-     - 620.1
-     - 120.1
-     - 620.5
-     - 120.1
+     - 623.7
+     - 115.4
+     - 623.9
+     - 115.4
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,21 +190,21 @@ Views against flat timing
 its flat netlist with parasitics. Port delays count from the clock pins on both sides, because the view has no
 registers to take a mean over. The limit is 10 ps at each corner.
 
-.. list-table:: Views against flat timing, run r13
+.. list-table:: Views against flat timing, run r19
    :header-rows: 1
 
    * - Corner
      - Worst difference (ps)
      - Port arc
    * - SS
-     - 0.9
-     - ``ts_out_time[31]`` setup
+     - 5.8
+     - ``m_axi_rvalid`` hold
    * - TT
-     - 0.7
-     - ``ts_out_time[9]`` setup
+     - 3.7
+     - ``m_axi_rvalid`` hold
    * - FF
-     - 0.5
-     - ``ts_out_time[10]`` setup
+     - 2.5
+     - ``m_axi_rvalid`` hold
 
 Flat timing of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,10 +212,10 @@ Flat timing of the pair
 ``make flat-timing`` times the whole pair with its ports, each copy read as its netlist with its own parasitics, so the
 port budgets count from the engines' port registers. The pair's sign-off counts them from the ideal clock at the pair's
 pins, since the engines' registers sit inside hardened blocks, and leaves those rows open. Flat timing stands in for
-them. The worst setup endpoint lies in a rotator of copy 1 and the worst hold endpoint on a scan connection in a
-demapper of copy 0, neither on a link or a port.
+them. The worst setup endpoint lies in a second-pass demapper of copy 1 and the worst hold endpoint on a scan
+connection in the fitter of copy 0, neither on a link or a port.
 
-.. list-table:: Flat timing of the whole pair, run r13
+.. list-table:: Flat timing of the whole pair, run r19
    :header-rows: 1
 
    * - Check
@@ -194,16 +223,16 @@ demapper of copy 0, neither on a link or a port.
      - Worst slack (ps)
    * - setup
      - SS
-     - 23.8
+     - 12.0
    * - hold
      - FF
-     - 12.7
+     - 11.2
 
 IR drop at the bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make ir-split`` adds the engine's worst static drop from its M7 pins to the chip grid's worst drop from the bumps at
-the pair, both from the sign-offs of run r13, with each engine at its typical power on the sign-off workload.
+the pair, both from the sign-offs of run r19, with each engine at its typical power on the sign-off workload.
 
 .. list-table:: Static IR drop (% of the supply)
    :header-rows: 1
@@ -213,13 +242,13 @@ the pair, both from the sign-offs of run r13, with each engine at its typical po
      - Chip grid at the pair (limit 1.5)
      - Sum (limit 2)
    * - VDD
-     - 0.298
-     - 0.933
-     - 1.231
+     - 0.299
+     - 0.931
+     - 1.230
    * - VSS
-     - 0.313
-     - 0.781
-     - 1.095
+     - 0.357
+     - 0.780
+     - 1.137
 
 Carrier line register
 ---------------------
@@ -261,7 +290,7 @@ The engine's own runs and the pair cannot show the following, so the chip team m
   measured with both copies' pins nearly aligned. The least of them is hold at FF.
 * Hold at the engine's ports is repaired with every minimum port delay lowered by 20 ps, so each port path keeps at
   least 20 ps of hold beyond its budget at FF for skew between the engine's clock pins and those of the block at the
-  other end (``make hold-paths``, run r13: inputs +35.6 ps, outputs +38.7 ps). More skew than that must be repaired at
+  other end (``make hold-paths``, run r19: inputs +33.6 ps, outputs +36.4 ps). More skew than that must be repaired at
   the chip.
 * The top engine of every column has its north master inputs tied off, and ``axi_rst_n`` is one net for a column and
   its host, as the column rules give. Both are chip nets outside the engine. The pair's testbench applies the tie-off.
