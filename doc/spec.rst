@@ -403,11 +403,14 @@ outline is sized from the measured area:
 * a core of about 26,660 um\ :sup:`2` at 56%, or 201.1 by 132.6 um, inside a die of 205.4 by 136.9 um with a 2.16 um margin.
 
 The outline is fixed at RTL freeze, at 208.386 by 139.050 um. The floorplan takes it as given, and the starting
-utilization follows from the netlist: 55.95% in release 1.0 and 56.03% in release 1.1 (run r13).
+utilization follows from the netlist: 55.95% in release 1.0, 56.03% in release 1.1 (run r13), and 55.90% in release
+1.3, or 56.46% with the spare cells (run r19, at the floorplan stage).
 
 * The eight macros (6.08 by 11.2 um) form one cluster at the west-center in two columns of four. The columns face each
   other across a 12 to 16 um channel, the west column mirrored so that all pins face the channel. The channel holds the
-  write data, bank addresses and both passes' read registers.
+  write data, bank addresses and both passes' read registers. Global placement holds the channel to 50% density,
+  because with synthesis by unit it drew the AXI unit's logic into the channel, and those cells crowded the east
+  column's pins until global routing overflowed there (run r18). The limit is lifted once global placement is done.
 * The input registers, framing and pilot unit lie west of the cluster, next to the ``sym_`` pins.
 * East of the cluster the core is split into two bands sized by their cells. The first pass, accumulators and fitter
   take the north band, about 60% of the height. The second pass takes the south band and runs east to the ``llr_`` pins,
@@ -423,12 +426,13 @@ M4 supply pins, and M7 straps that are the block's supply pins. M8 and M9 are le
 Cells by unit
 ~~~~~~~~~~~~~
 
-The table gives the final layout's cells and cell area by unit (``make cells-by-unit``, run r13) against the first
+The table gives the final layout's cells and cell area by unit (``make cells-by-unit``, run r19) against the first
 estimate and the corrected size above. The corrected figures for the eight demappers and the eight rotators are split
-evenly between the passes. Clock, hold and repair buffers have no unit and stand in rows of their own; the hold buffers
-include 503 that pad the input ports against the chip's clock skew. Fill, decap and tap cells are left out.
+evenly between the passes. Spare cells, clock, hold and repair buffers have no unit and stand in rows of their own. The
+hold buffers include 448 that pad the input ports against the chip's clock skew. Fill, decap and tap cells are left
+out.
 
-.. list-table:: Cells by unit, run r13
+.. list-table:: Cells by unit, run r19
    :header-rows: 1
 
    * - Unit
@@ -437,108 +441,113 @@ include 503 that pad the input ports against the chip's clock skew. Fill, decap 
      - Planned cells
      - Corrected cells
    * - first-pass demappers (4)
-     - 18,950
-     - 2,907.5
+     - 19,388
+     - 2,929.0
      - 4,800
      - 18,000
    * - second-pass demappers (4)
-     - 18,557
-     - 2,821.8
+     - 18,687
+     - 2,821.0
      - 4,800
      - 18,000
    * - ``cpr_fit``
-     - 17,364
-     - 2,451.0
+     - 16,426
+     - 2,374.0
      - 5,000
      - 15,000
    * - first-pass rotators (4)
-     - 9,512
-     - 1,394.6
+     - 9,769
+     - 1,420.4
      - 8,000
      - 9,000
    * - second-pass rotators (4)
-     - 9,518
-     - 1,396.7
+     - 9,726
+     - 1,420.4
      - 8,000
      - 9,000
    * - ``cpr_error`` (4)
-     - 6,793
-     - 998.4
+     - 6,741
+     - 997.6
      - 6,000
      -
    * - ``cpr_accum``
-     - 4,402
-     - 673.8
+     - 4,498
+     - 675.4
      - 3,000
      -
    * - ``cpr_pilot``
-     - 3,751
-     - 552.3
+     - 3,688
+     - 544.1
      - 3,000
      -
    * - ``cpr_line`` (2)
-     - 4,037
-     - 620.8
+     - 4,048
+     - 620.5
      - 1,500
      -
    * - ``cpr_sched``
-     - 1,474
-     - 291.5
+     - 1,949
+     - 330.4
      - 1,500
      -
    * - ``cpr_axi``
-     - 1,009
-     - 185.4
+     - 1,184
+     - 195.6
      - 3,500
      -
    * - ``cpr_bank_read``
-     - 534
-     - 98.4
+     - 659
+     - 104.3
      - 1,000
      -
    * - ``cpr_llr_out``
-     - 491
-     - 118.2
+     - 739
+     - 125.6
      - 700
      -
    * - ``cpr_frame``
-     - 414
-     - 84.4
+     - 515
+     - 90.3
      - 800
      -
    * - ``cpr_ts``
-     - 187
-     - 44.0
+     - 258
+     - 47.8
      - 400
      -
    * - ``cpr_reset``, ``cpr_clock_gate``
-     - 47
-     - 8.1
+     - 12
+     - 3.7
      - 300
      -
    * - ``cpr_sram_32x46`` wrappers (8)
-     - 120
-     - 7.3
+     - 136
+     - 8.7
      -
      -
    * - top level
-     - 1,393
-     - 72.1
+     - 19
+     - 1.6
+     -
+     -
+   * - spare cells
+     - 1,678
+     - 155.9
      -
      -
    * - clock tree
-     - 421
-     - 96.1
+     - 388
+     - 93.5
      -
      -
    * - hold buffers
-     - 3,897
-     - 311.9
+     - 3,042
+     - 234.3
      -
      -
    * - timing repair and port buffers
-     - 4,813
-     - 346.2
+     - 4,455
+     - 320.6
      -
      -
    * - SRAM macros (8)
@@ -552,8 +561,8 @@ include 503 that pad the input ports against the chip's clock skew. Fill, decap 
      -
      -
    * - total
-     - 107,692
-     - 16,025.4
+     - 108,013
+     - 16,059.6
      - 52,300
      - 100,000
 
