@@ -62,8 +62,9 @@ Own checks
      FF 60.3 ps (limit 1 ps)
    gates: 21 clock gates, worst enable setup slack 153.1 ps at SS, 0 under 60 ps
 
-The mutant proofs passed. ``make pair-flat`` gave the links between the copies at TT: setup +505.4 ps and hold +164.8
-ps. Every bad input failed its check as it must (views and LEF comparison, clock, SLVT, flat timing, views, IR split,
+The mutant proofs passed. ``make pair-flat`` gave the links between the copies at TT: setup +505.8 ps and hold +165.0
+ps (+505.4 ps and +164.8 ps on the views, in the pair's final stage). The starting utilization with the spares,
+56.46%, is ``make floorplan-check``'s figure (CI and the working build); the floorplan stage prints 55.90% without them. Every bad input failed its check as it must (views and LEF comparison, clock, SLVT, flat timing, views, IR split,
 hold by path class, proofs, hand-off SDC, power by unit, synthesis by unit, and the three spare inputs).
 
 Release 1.2 against 1.3
