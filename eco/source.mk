@@ -4,6 +4,7 @@
 ECO_DIR ?= build/eco
 ECO_SOURCE ?= $(ECO_DIR)/source
 ECO_DESIGN := designs/cpr_engine_eco.json
+ECO_RTL ?= $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
 ECO_COPIED := rtl model tb
 ECO_REQUIRED_PATCHES := eco/rtl.patch eco/bench.patch eco/pair_bench.patch
 ECO_PATCHES := $(sort $(ECO_REQUIRED_PATCHES) $(wildcard eco/*.patch))
