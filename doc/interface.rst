@@ -317,3 +317,83 @@ Integration
   chip's clock tree, because the engine's Liberty views describe port timing only and cannot show paths between the two
   clocks inside the engine.
 * In ``shift`` both clock pins carry the scan clock and ``scan_en`` is high.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the ``STRAY`` status flag and revision 2 of the register map, as a metal-only change of the 1.3
+layout. Ports, the LLR output and every register not listed here are as in release 1.3, which the sections above
+describe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Release 1.3
+     - Release 1.4
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43505201
+     - 0x43505202
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - bit 0 ``COMMIT``. Reads 0.
+     - bit 0 ``COMMIT``, bit 1 ``CLEAR_STRAY``: writing 1 with ``wstrb[0]`` set clears ``STRAY``. Both bits act in one
+       write, each on its own. Reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - bit 0 core domain reset stage 2, bit 1 AXI domain runs (1 when readable)
+     - bits 0 and 1 as in 1.3, bit 2 ``STRAY`` (core domain, 0): a stray word was dropped since the last clear or core
+       reset
+
+Stray words
+~~~~~~~~~~~
+
+A stray word is a word on the ``sym_*`` pins with ``sym_valid`` high and ``sym_start`` low, taken while the core
+domain runs, for which no block is in progress. This is the case after word 31 of a block, after an abort, and when
+no block has started since the core reset. The words of a block that follow a cycle with ``sym_valid`` low are
+therefore strays. Stray words are dropped without a count, as in 1.3. A word dropped because the core domain does not
+run is not a stray, and a word with ``sym_start`` high never is.
+
+A stray word on the pins in cycle t is in the input port register in cycle t + 1 and sets ``STRAY`` at the edge that
+ends that cycle, so the flag reads 1 from cycle t + 2 on. It holds until a clear or a core reset.
+
+Clearing the flag
+~~~~~~~~~~~~~~~~~
+
+Let a ``CTRL`` write with bit 1 and ``wstrb[0]`` set be accepted at AXI edge E, and let core cycle c start at E. The
+clear acts at the edge that ends cycle c, in the middle of the first AXI cycle of the response. It acts at that edge
+only, however long the response waits for ``bready``. A stray word in the port register in cycle c sets the flag at
+that same edge, and the set wins, so no stray word is lost.
+
+=============================== ======================== ============================
+Stray word on the pins in cycle In the port register     ``STRAY`` after the clear
+=============================== ======================== ============================
+c - 2 or earlier                c - 1 or earlier         0
+c - 1                           c                        1
+c or later                      c + 1 or later           1, set after the clear
+=============================== ======================== ============================
+
+The response is OKAY, as for any ``CTRL`` write. A ``CTRL`` write forwarded to an engine above clears only that
+engine's flag.
+
+Reading the flag
+~~~~~~~~~~~~~~~~
+
+A ``STATUS`` read takes ``STRAY`` as registered before the AXI edge that ends the read's grant cycle. A read at the
+AXI edge at which the flag changes returns the old value, as for the counters. The flag changes at an AXI edge when
+its stray word was on the pins in a cycle that starts at an AXI edge.
+
+Resets
+~~~~~~
+
+* A core reset clears ``STRAY`` at the first edge with reset stage 2 low. ``STRAY`` reads 0 whenever the core domain
+  does not run (stage 1 or stage 2 low), which includes the cycle before that edge.
+* A ``CLEAR_STRAY`` write while the core domain is in reset answers OKAY and leaves the flag at 0.
+* An AXI reset alone leaves the flag as it is. A clear accepted before the AXI reset has acted one core cycle after
+  its accept, although its response is never presented.
