@@ -9,11 +9,11 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-read_def [file join $results 6_eco_edit.def]
+read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
 
 set touched [dict create]
-set fd [open [file join $results eco_touched.txt]]
+set fd [open $::env(ECO_NETS)]
 foreach name [split [string trim [read $fd]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -69,9 +69,10 @@ foreach net [$block getNets] {
 summary "eco: $held nets held, [dict size $touched] nets to route"
 
 # ROUTE
-# Wires of the extended nets that lie above the guides stay, since the router's top layer is kept above them, and
-# new wire follows the guides. Antenna repair is left out because it may add cells; the sign-off's antenna check
-# judges the result.
+# One pass takes the extended nets whose wire climbs above the guides' layers, with the router's top layer at
+# theirs, so their wire stays and only the branch is added. The other routes the new nets, the nets routed anew and
+# the other extended nets along the guides, with the top layer at the guides'. Antenna repair is left out because it may
+# add cells; the sign-off's antenna check judges the result.
 set guides [file join $results eco.guide]
 if {$pass eq "guides"} {
   set_routing_layers -signal [join $eco_guide_layers -] -clock [join $eco_guide_layers -]
@@ -79,8 +80,11 @@ if {$pass eq "guides"} {
   write_guides $guides
   exit
 }
-read_guides $guides
+if {$::env(ECO_TOP) eq [lindex $eco_guide_layers 1]} {
+  read_guides $guides
+}
 detailed_route -output_drc [file join $reports eco_route_drc.rpt] -bottom_routing_layer [lindex $eco_guide_layers 0] \
-  -top_routing_layer $eco_top_layer -first_nets [dict keys $touched] -skip_antennas -verbose 1
-write_def [file join $results 6_eco_routed.def]
+  -top_routing_layer $::env(ECO_TOP) -first_nets [dict keys $touched] -skip_antennas -verbose 1
+write_def $::env(ECO_ROUTED)
+summary "eco: route up to $::env(ECO_TOP), [router_violations eco_route_check] router violations"
 write_summary eco_route_summary

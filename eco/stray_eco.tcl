@@ -426,11 +426,22 @@ foreach net [dict values $rerouted] {
 }
 
 # RECORD
-set fd [open [file join $results eco_touched.txt] w]
+# Extended nets whose wire climbs above the ECO's layers are routed in a pass of their own with the router's top
+# layer at their own, since the router would route them anew below it.
+set low [open [file join $results eco_touched_low.txt] w]
+set high [open [file join $results eco_touched_high.txt] w]
+set all [open [file join $results eco_touched.txt] w]
 foreach net [concat $new_nets [dict values $rerouted] [dict values $extended]] {
-  puts $fd [$net getName]
+  puts $all [$net getName]
+  if {[dict exists $extended [$net getName]] && [wire_top $net] > $guide_top} {
+    puts $high [$net getName]
+  } else {
+    puts $low [$net getName]
+  }
 }
-close $fd
+close $low
+close $high
+close $all
 
 set fd [open [file join $reports eco_spares.tsv] w]
 puts $fd "cell\tspare\tkind\tregion\tx_um\ty_um"
@@ -484,11 +495,36 @@ proc step {name command} {
   }
   close $fd
 }
-set ::env(ECO_PASS) guides
-step eco_guides [list $tool -exit -no_splash [file join $here route_held.tcl]]
-set ::env(ECO_PASS) route
-step eco_route [list $tool -exit -no_splash [file join $here route_held.tcl]]
-step eco_splice [list python3 [file join $here splice_nets.py] [file join $results 6_eco_edit.def] \
-  [file join $results 6_eco_routed.def] [file join $results eco_touched.txt] -o [file join $results 6_eco_spliced.def]]
+proc route_pass {name pass nets input output top} {
+  array set ::env [list ECO_PASS $pass ECO_NETS [file join $::results $nets] ECO_DEF [file join $::results $input] \
+    ECO_ROUTED [file join $::results $output] ECO_TOP $top]
+  step $name [list $::tool -exit -no_splash [file join $::here route_held.tcl]]
+}
+
+proc splice {name base routed nets output} {
+  step $name [list python3 [file join $::here splice_nets.py] [file join $::results $base] \
+    [file join $::results $routed] [file join $::results $nets] -o [file join $::results $output]]
+}
+
+# The extended nets above the guides go first, since their branches may not move once held, and the other nets
+# then route around them.
+set high_top 0
+set fd [open [file join $results eco_touched_high.txt]]
+foreach name [split [string trim [read $fd]] \n] {
+  if {$name ne ""} {
+    set high_top [expr {max($high_top, [wire_top [$block findNet $name]])}]
+  }
+}
+close $fd
+route_pass eco_guides guides eco_touched_low.txt 6_eco_edit.def "" [lindex $eco_guide_layers 1]
+if {$high_top > 0} {
+  set top_layer [[[$db getTech] findRoutingLayer $high_top] getName]
+  route_pass eco_route_high route eco_touched_high.txt 6_eco_edit.def 6_eco_routed_high.def $top_layer
+  splice eco_splice_high 6_eco_edit.def 6_eco_routed_high.def eco_touched_high.txt 6_eco_high.def
+} else {
+  file copy -force [file join $results 6_eco_edit.def] [file join $results 6_eco_high.def]
+}
+route_pass eco_route_low route eco_touched_low.txt 6_eco_high.def 6_eco_routed_low.def [lindex $eco_guide_layers 1]
+splice eco_splice_low 6_eco_high.def 6_eco_routed_low.def eco_touched_low.txt 6_eco_spliced.def
 step eco_finish [list $tool -exit -no_splash [file join $here finish.tcl]]
 file copy -force [file join [file dirname $::env(ECO_START)] 3_place.chains] [file join $results 6_eco.chains]
