@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Find the nets of a netlist that carry given functions of its registers."""
+"""Find the nets of a netlist that carry given functions of its registers.
+
+Random states of every register pick the candidates, and each candidate is then proved over every state of the
+registers and inputs that its cone and the function read. A candidate whose support is too wide to enumerate is
+dropped, never taken on the random states alone."""
 
 import argparse
 import gzip
+import os
 import random
 import re
 import sys
@@ -175,10 +180,12 @@ class Registers:
     def __init__(self, registers, mask):
         self.registers = registers
         self.mask = mask
+        self.read = set()
 
     def bit(self, name):
         if name not in self.registers:
             raise KeyError(f'no register {name} in the netlist')
+        self.read.add(name)
         return self.registers[name]
 
     def equals(self, prefix, low, high, value):
@@ -187,6 +194,97 @@ class Registers:
             bit = self.bit(f'{prefix}[{index}]')
             result &= bit if (value >> (index - low)) & 1 else ~bit & self.mask
         return result
+
+
+# PROOF
+class Cones:
+    """Each net as a function of the registers, ports and unmodelled outputs that its cone reaches."""
+
+    def __init__(self, instances, ports, cells):
+        self.cells = cells
+        self.driver = {}
+        for master, name, pins in instances:
+            for pin, net in pins.items():
+                if pin in cells[master]['outputs']:
+                    self.driver[net] = (master, name, pins, pin)
+        self.functions = {}
+
+    def leaf(self, net):
+        """The variable behind a net that is not a modelled gate output, with its polarity."""
+        if net not in self.driver:
+            return (f'port {net}', False)
+        master, name, pins, pin = self.driver[net]
+        cell = self.cells[master]
+        if cell['state']:
+            return (f'register {register_name(name)}', pin.startswith('QN'))
+        if cell['outputs'][pin] is None:
+            return (f'net {net}', False)
+        return None
+
+    def support(self, net, limit):
+        found = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current in ("1'b0", "1'b1"):
+                continue
+            seen.add(current)
+            leaf = self.leaf(current)
+            if leaf:
+                found.add(leaf[0])
+                if len(found) > limit:
+                    return None
+                continue
+            master, name, pins, pin = self.driver[current]
+            stack.extend(n for p, n in pins.items() if p in self.cells[master]['inputs'])
+        return found
+
+    def evaluate(self, net, variables, mask, memo):
+        if net == "1'b0":
+            return 0
+        if net == "1'b1":
+            return mask
+        if net in memo:
+            return memo[net]
+        leaf = self.leaf(net)
+        if leaf:
+            value = variables[leaf[0]]
+            value = ~value & mask if leaf[1] else value
+        else:
+            master, name, pins, pin = self.driver[net]
+            cell = self.cells[master]
+            function = python_function(cell['outputs'][pin], cell['inputs'])
+            inputs = {p: self.evaluate(n, variables, mask, memo) for p, n in pins.items() if p in cell['inputs']}
+            value = function(inputs) & mask
+        memo[net] = value
+        return value
+
+
+def proved(cones, net, expression, names, complement, limit):
+    """True if the net equals the expression, or its complement, in every state of the joint support."""
+    support = cones.support(net, limit)
+    if support is None:
+        return False
+    support |= {f'register {name}' for name in names}
+    if len(support) > limit:
+        return False
+    order = sorted(support)
+    width = 1 << len(order)
+    mask = (1 << width) - 1
+    variables = {}
+    for index, variable in enumerate(order):
+        pattern = 0
+        for state in range(width):
+            if (state >> index) & 1:
+                pattern |= 1 << state
+        variables[variable] = pattern
+    registers = {variable.split(' ', 1)[1]: value for variable, value in variables.items()
+                 if variable.startswith('register ')}
+    view = Registers(registers, mask)
+    target = expression(view, mask)
+    value = cones.evaluate(net, variables, mask, {})
+    return value == ((~target & mask) if complement else target)
 
 
 def main():
@@ -198,7 +296,10 @@ def main():
     parser.add_argument('--prefix', default='', help='only nets whose name starts so, or nets between units')
     parser.add_argument('--width', type=int, default=2048)
     parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('-o', '--output', required=True)
+    parser.add_argument('--support', type=int, default=20, help='most variables a proof enumerates')
+    parser.add_argument('--check', nargs=2, metavar=('FUNCTION', 'NET'),
+                        help='prove one net against one function and stop, exit 1 if it is not that function')
+    parser.add_argument('-o', '--output')
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -213,32 +314,66 @@ def main():
             if pin in cells[master]['inputs']:
                 loads[net] = loads.get(net, 0) + 1
 
+    cones = Cones(instances, ports, cells)
     failed = False
     defined = {}
-    with open(args.taps) as text, open(args.output, 'w') as out:
+    expressions = {}
+    if not args.check and not args.output:
+        parser.error('-o is needed unless --check is given')
+    with open(args.taps) as text, open(args.output or os.devnull, 'w') as out:
         for line in text:
             if not line.strip() or line.lstrip().startswith('#'):
                 continue
             name, expression = line.split(None, 1)
+            view.read = set()
             target = eval(expression, {'R': view, 'mask': mask, **defined}) & mask
+            names = set(view.read)
+            for other, (other_names, other_text) in expressions.items():
+                if re.search(rf'\b{other}\b', expression):
+                    names |= other_names
+            expressions[name] = (names, expression)
             defined[name] = target
+
+            def exact(registers, width_mask, text=expression):
+                scope = {'R': registers, 'mask': width_mask}
+                for other, (other_names, other_text) in expressions.items():
+                    if other != name and re.search(rf'\b{other}\b', text):
+                        scope[other] = eval(other_text, {'R': registers, 'mask': width_mask}) & width_mask
+                return eval(text, scope) & width_mask
             ones = bin(target).count('1')
-            if ones < args.width // 64 or ones > args.width - args.width // 64:
+            if not args.check and (ones < args.width // 64 or ones > args.width - args.width // 64):
                 print(f'taps: {name} is 1 in {ones} of {args.width} vectors, too few to tell nets apart')
                 failed = True
                 continue
+            if args.check and args.check[0] == name:
+                net = args.check[1]
+                verdicts = [polarity for polarity in ('true', 'complement')
+                            if proved(cones, net, exact, names, polarity == 'complement', args.support)]
+                if verdicts:
+                    print(f'taps: {net} carries {name} ({verdicts[0]}), proved')
+                    sys.exit(0)
+                print(f'taps: {net} does not carry {name}')
+                sys.exit(1)
+            if args.check:
+                continue
             found = []
+            dropped = 0
             for net, value in values.items():
                 if net.startswith("1'b") or not loads.get(net):
                     continue
-                if value == target:
-                    found.append((loads[net], net, 'true'))
-                elif value == ~target & mask:
-                    found.append((loads[net], net, 'complement'))
+                if value == target or value == ~target & mask:
+                    polarity = 'true' if value == target else 'complement'
+                    if proved(cones, net, exact, names, polarity == 'complement', args.support):
+                        found.append((loads[net], net, polarity))
+                    else:
+                        dropped += 1
             found.sort()
-            print(f'taps: {name}, {len(found)} nets ({ones} of {args.width} vectors true)')
+            print(f'taps: {name}, {len(found)} nets proved, {dropped} matched on random states alone and dropped '
+                  f'({ones} of {args.width} vectors true)')
             for count, net, polarity in found:
                 out.write(f'{name}\t{polarity}\t{net}\t{count}\n')
+    if args.check:
+        sys.exit(f'taps: no function {args.check[0]} in {args.taps}')
     if failed:
         sys.exit(1)
 
