@@ -459,6 +459,16 @@ foreach inst [dict values $chosen] {
 }
 summary "eco: [dict size $chosen] spares used, [join [lmap {key count} $used_by_region {format "%s %d" $key $count}] {, }]"
 summary "eco: [llength $new_nets] new nets, [dict size $rerouted] nets routed anew, [dict size $extended] nets extended"
+set touched_regions [lsort -unique [lmap inst [dict values $chosen] {spare_region $inst}]]
+foreach region $touched_regions {
+  set left [dict create]
+  foreach inst $spares {
+    if {[spare_region $inst] eq $region && [spare_is_free $inst] && ![dict exists $taken $inst]} {
+      dict incr left [spare_kind $inst]
+    }
+  }
+  summary "eco: left in region $region, [join [lmap {kind count} $left {format "%s %d" $kind $count}] {, }]"
+}
 set far 0
 foreach name [dict keys $gate_nets] {
   set inst [dict get $chosen $name]
