@@ -11,15 +11,16 @@
    localparam logic [31:0] DEMAP_RESET = 32'h0006_0610;
    localparam logic [31:0] PRIOR_RESET = 32'h0000_0000;
    localparam logic [31:0] PILOT_RESET = 32'h0003_0010;
-@@ -255,6 +257,7 @@
+@@ -255,6 +257,8 @@
    int           abort_count = 0;
    logic [67:0]  line_mem [0:BLOCK_DEPTH-1];     // edge pin cycle, LINE after that edge, line registered
    int           line_count = 0;
 +  bit           stim_idle [0:STIM_DEPTH-1];     // no word and no block waiting for one, far from a core reset
++  int           stim_stray_first = -1;          // first pin cycle of the case with a stray word
  
    function automatic int expect_cycle(input int index);
      return int'(expect_mem[index][155:124]);
-@@ -358,6 +361,26 @@
+@@ -358,6 +362,27 @@
          end
        end
      end
@@ -38,6 +39,7 @@
 +          if (!stim_mem[pin + ahead][66]) reset_near = pin;
 +        end
 +        stim_idle[pin] = expected == 0 && !line[65] && pin - reset_near > 4;
++        if (stim_stray_first < 0 && expected == 0 && line[65] && !line[64]) stim_stray_first = pin;
 +        if (!line[66]) expected = 0;
 +        else if (line[65] && line[64]) expected = 1;
 +        else if (expected != 0) expected = (line[65] && expected < 31) ? expected + 1 : 0;
@@ -46,7 +48,7 @@
      $display("scenario %s: %0d stimulus cycles, %0d LLR words, %0d block starts, %0d aborts",
               scenario, stim_count, expect_count, block_count, abort_count);
    endtask
-@@ -389,10 +412,14 @@
+@@ -389,10 +414,14 @@
    endfunction
  
    // CORE PINS
@@ -63,7 +65,7 @@
    end
  
    function automatic logic [31:0] timestamp(input int core_cycle);
-@@ -411,6 +438,7 @@
+@@ -411,6 +440,7 @@
      logic [67:0] line;
      next = cycle + 1;
      line = stim_at(next);
@@ -71,7 +73,7 @@
      core_rst_n <= line[66] && next > init_core_last && !(next >= core_reset_from && next <= core_reset_to);
      sym_valid <= line[65];
      sym_start <= line[64];
-@@ -464,6 +492,24 @@
+@@ -464,6 +494,24 @@
    int          line_idle_run = 0;
    int          line_reads = 0;
  
@@ -96,7 +98,7 @@
    task automatic core_check(input int k);
      int pin;
      logic due;
-@@ -474,6 +520,10 @@
+@@ -474,12 +522,17 @@
      core_run_at[k & 3] = core_run_now;
      core_s2_at[k & 3] = core_s2_now;
      pin = (stream_base >= 0) ? k - stream_base : -1;
@@ -107,7 +109,15 @@
  
      // INPUT WORDS
      if (pin >= 0 && pin < STIM_DEPTH) begin
-@@ -601,6 +651,24 @@
+       taken_mem[pin] = sym_valid && core_run_now;
+       start_mem[pin] = sym_valid && sym_start && core_run_now;
+-      if (measure && taken_mem[pin]) begin
++      // A bench stray word has no LLR word and stays out of the figures.
++      if (measure && taken_mem[pin] && !pin_bench) begin
+         fifo_cycle[fifo_tail % STIM_DEPTH] = k;
+         fifo_tail++;
+         taken_total++;
+@@ -601,6 +654,24 @@
                       line_next - 1, line_now, line_value(line_next - 1)));
      end
  
@@ -132,7 +142,7 @@
      ts_time_before = ts_in_time;
      ts_sync_before = ts_in_sync;
      core_pin_2 = core_pin_1;
-@@ -723,6 +791,8 @@
+@@ -723,6 +794,8 @@
            if (wdata[0] && wstrb[0]) begin
              for (int field = 0; field < 3; field++) active_value[field] = stage_value[field];
            end
@@ -141,7 +151,7 @@
          end
          default: expect_resp = SLVERR;
        endcase
-@@ -731,7 +801,9 @@
+@@ -731,7 +804,9 @@
          REG_ID:          expect_data = ID_VALUE;
          REG_CTRL:        expect_data = 32'h0;
          REG_STATUS: begin
@@ -152,7 +162,7 @@
            expect_status = core_s2_at[(2*a - 1) & 3] != core_s2_at[(2*a) & 3] ||
                            core_s2_at[(2*a) & 3] != core_s2_at[(2*a + 1) & 3];
          end
-@@ -1320,6 +1392,8 @@
+@@ -1320,6 +1395,8 @@
  
    task automatic finish_run();
      line_summary();
@@ -161,7 +171,7 @@
      $display("run %s: %0d LLR words and %0d block configurations checked", test_name, llr_words, config_checks);
      $display("AXI: %0d local and %0d forwarded transactions, %0d cycles of requests refused in reset, %0d cancelled by reset",
               local_count, forward_count, refused_count, cancel_count);
-@@ -1418,6 +1492,39 @@
+@@ -1418,6 +1495,39 @@
      end
    endtask
  
@@ -201,7 +211,7 @@
    // Read checked by the monitor alone
    task automatic read_any(input logic [17:0] addr);
      int index;
-@@ -1440,6 +1547,13 @@
+@@ -1440,6 +1550,13 @@
      return index;
    endfunction
  
@@ -215,7 +225,7 @@
    task automatic check_read_at(input int index, input int target);
      wait_read(index);
      if (rq_done[index] && !rq_aborted[index] && rq_accept[index] != target) begin
-@@ -1865,7 +1979,7 @@
+@@ -1865,7 +1982,7 @@
      read_check(address(0, REG_PRIOR), 32'h5A5A_0F0F, OKAY);
      read_check(address(0, REG_ABORTS), 32'h0, OKAY);
      read_check(address(0, REG_SNAP_TIME), 32'h0, OKAY);
@@ -224,7 +234,7 @@
      write_check(address(0, REG_PRIOR), prior, 4'hF, OKAY);
      if (strobes != 0) begin
        pulse_sync(2 * now() + 5);
-@@ -1875,13 +1989,55 @@
+@@ -1875,13 +1992,102 @@
      end
    endtask
  
@@ -263,11 +273,58 @@
 +    status_check(1'b0, what);
 +  endtask
 +
++  // STRAY HELD THROUGH TRAFFIC
++  // Word 31 of a block is in the port register 32 cycles after its start, and the block's bank is written at the
++  // edge that ends that cycle. A read accepted in AXI cycle a takes STRAY as registered in core cycle 2a + 1.
++  localparam int STRAY_HOLD_BLOCKS = 32;   // workload, eight blocks to each bank
++  localparam int STRAY_HOLD_GAPS = 6;      // gaps, every complete block ahead of the case's stray words
++
++  int stray_held_blocks = 0;   // complete blocks written while the flag was read back as held
++
++  function automatic int blocks_written(input int from_cycle, input int to_cycle);
++    int count;
++    count = 0;
++    for (int j = 0; j < block_count; j++) begin
++      int written_cycle;
++      if (block_field(j, 3)[0] || block_field(j, 3)[2]) continue;
++      written_cycle = stream_base + block_pin(j) + 32;
++      if (written_cycle > from_cycle && written_cycle < to_cycle) count++;
++    end
++    return count;
++  endfunction
++
++  // STATUS read that must show STRAY still set since core cycle 'since'
++  task automatic stray_held_read(input int since, input string what);
++    int index;
++    index = queue_read(address(0, REG_STATUS), now() + 1, 0);
++    wait_read(index);
++    if (!rq_done[index] || rq_aborted[index] || rq_resp[index] !== OKAY || rq_data[index] !== 32'h7) begin
++      fail($sformatf("STATUS read %s: expected resp 0 data 00000007, seen resp %0d data %h", what, rq_resp[index],
++                     rq_data[index]));
++    end else begin
++      stray_held_blocks = blocks_written(since, 2*rq_accept[index] + 1);
++    end
++  endtask
++
    // RUNS
    task automatic run_workload();
      measure = 1'b1;
      start_run(0);
++    place_stray(stream_base + 1);
      run_plan();
++
++    // STRAY, set by a stray word ahead of the first block, read after the last word of every block until it has
++    // been held through STRAY_HOLD_BLOCKS blocks, then cleared in mid-stream
++    for (int j = 0; j < block_count && stray_held_blocks < STRAY_HOLD_BLOCKS; j++) begin
++      wait_axi((stream_base + block_pin(j) + 32) >> 1);
++      stray_held_read(stream_base + 2, $sformatf("after the last word of block %0d", j));
++    end
++    $display("workload: STRAY held through %0d complete blocks", stray_held_blocks);
++    if (stray_held_blocks < STRAY_HOLD_BLOCKS) fail("bench: STRAY was not held through the blocks of the workload");
++
++    // LINE is read first, because the clear and its read would fill the window that has just opened.
++    line_catch();
++    stray_clear("in back-to-back traffic");
 +
 +    // STATUS in back-to-back traffic, which has no stray word
 +    while (now() < (stream_base + last_pin) / 2) begin
@@ -280,7 +337,7 @@
      if (latency_min != latency_max) begin
        fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
      end
-@@ -1900,16 +2056,32 @@
+@@ -1900,16 +2106,49 @@
      $display("FIGURE latency_cycles %0d", latency_max);
    endtask
  
@@ -297,14 +354,32 @@
 +
    task automatic run_gaps();
 +    int cleared;
++    int hold_end;
++    logic holding;
      start_run(0);
++    place_stray(stream_base + 1);
      run_plan();
++
++    // STRAY is set by a stray word ahead of the first block and held through the blocks and aborts of the gaps.
++    // The hold ends with a clear well ahead of the case's first stray word, so that the reads after it see the
++    // case's own strays.
++    hold_end = ((stream_base + stim_stray_first) >> 1) - 16;
++    holding = 1'b1;
 +    cleared = 0;
++    wait_axi((stream_base + 4) >> 1);   // STRAY set from core cycle stream_base + 3
      while (now() < (stream_base + last_pin) / 2) begin
++      if (holding && now() >= hold_end) begin
++        $display("gaps: STRAY held through %0d complete blocks", stray_held_blocks);
++        if (stray_held_blocks < STRAY_HOLD_GAPS) fail("bench: STRAY was not held through the blocks of the gaps");
++        stray_clear("ahead of the case's stray words");
++        holding = 1'b0;
++      end
        read_any(address(0, REG_BLOCKS));
        read_any(address(0, REG_ABORTS));
-+      status_poll(cleared);
-       wait_axi(now() + 29);
+-      wait_axi(now() + 29);
++      if (holding) stray_held_read(stream_base + 2, "in the gaps");
++      else status_poll(cleared);
++      wait_axi((holding && now() + 29 > hold_end) ? hold_end : now() + 29);
      end
      wait_stream_end();
      final_reads();
@@ -313,7 +388,7 @@
    endtask
  
    task automatic run_config();
-@@ -2056,7 +2228,7 @@
+@@ -2056,7 +2295,7 @@
      read_check(address(0, REG_PILOT_ACT), PILOT_RESET, OKAY);
      read_check(address(0, REG_CTRL), 32'h0, OKAY);
      read_check(address(0, REG_ID), ID_VALUE, OKAY);
@@ -322,7 +397,7 @@
      read_check(address(1, 12'h020), 32'h0, OKAY);
  
      // one-cycle pulses, with the access raised in the engine's first accepting
-@@ -2110,7 +2282,7 @@
+@@ -2110,7 +2349,7 @@
  
      // plain registers
      read_check(address(0, REG_ID), ID_VALUE, OKAY);
@@ -331,7 +406,7 @@
      read_check(address(0, REG_CTRL), 32'h0, OKAY);
      read_check(address(0, REG_DEMAP_ACT), demap, OKAY);
  
-@@ -2529,11 +2701,274 @@
+@@ -2529,11 +2768,274 @@
      if (negative_seen == 0 || positive_seen == 0 || pilot_seen == 0) fail("bench: the line case missed a slope sign or the pilot line");
    endtask
  
@@ -606,7 +681,7 @@
        default: scenario = test_name;
      endcase
      case (test_name)
-@@ -2545,6 +2980,8 @@
+@@ -2545,6 +3047,8 @@
        "axi": run_axi();
        "sync": run_sync();
        "line": run_line();

@@ -62,9 +62,10 @@ eco-bench-bad-netlist: $(ECO_SOURCE)/applied $(GATE_MODELS) $(MACRO_MODELS)
 	  $(call eco_rejected,eco-bench-bad-netlist (ID),$(ECO_BAD_DIR)/base_netlist.log,$(ECO_ID_MISMATCH)); \
 	  $(call eco_rejected,eco-bench-bad-netlist (STRAY),$(ECO_BAD_DIR)/base_netlist.log,$(ECO_STATUS_MISMATCH))
 
-# Mutants of the patched RTL, each a patch in its own case folder, named with the run that must reject it
+# Mutants of the patched RTL, each a patch in its own case folder, named with a run that must reject it. A mutant
+# may be named with several runs.
 ECO_BAD_MUTANTS := stray_clear_every_edge:stray stray_clear_without_strobe:stray stray_clear_forwarded:stray \
-	stray_not_gated:stray_resets stray_in_block:workload
+	stray_not_gated:stray_resets stray_in_block:workload stray_cleared_by_bank_two:workload stray_cleared_by_bank_two:gaps
 ECO_BAD_RUNS := $(sort $(foreach input,$(ECO_BAD_MUTANTS),$(lastword $(subst :, ,$(input)))))
 
 eco-bench-bad-mutants: $(ECO_SOURCE)/applied $(foreach input,$(ECO_BAD_MUTANTS),tests/cases/$(firstword $(subst :, ,$(input)))/rtl.patch)
@@ -74,8 +75,8 @@ eco-bench-bad-mutants: $(ECO_SOURCE)/applied $(foreach input,$(ECO_BAD_MUTANTS),
 	  rm -rf $(ECO_BAD_DIR)/$$bad && mkdir -p $(ECO_BAD_DIR)/$$bad && cp -r $(ECO_SOURCE)/rtl $(ECO_BAD_DIR)/$$bad/ && \
 	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_BAD_DIR)/$$bad < tests/cases/$$bad/rtl.patch || exit 1; \
 	  $(call simulate,cpr_engine_tb,$(subst $(ECO_SOURCE)/,$(ECO_BAD_DIR)/$$bad/,$(ECO_RTL)) $(ECO_RTL_MODELS) $(ECO_BENCH),\
-	    $(ECO_BAD_DIR)/$$bad.log,+test=$$run); \
-	  $(call eco_rejected,eco-bench-bad-mutants $$bad ($$run run),$(ECO_BAD_DIR)/$$bad.log,$(ECO_STATUS_MISMATCH)); \
+	    $(ECO_BAD_DIR)/$$bad.$$run.log,+test=$$run); \
+	  $(call eco_rejected,eco-bench-bad-mutants $$bad ($$run run),$(ECO_BAD_DIR)/$$bad.$$run.log,$(ECO_STATUS_MISMATCH)); \
 	done
 
 # LOCKED BENCH ON A NETLIST OF RELEASE 1.4
