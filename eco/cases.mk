@@ -79,6 +79,26 @@ eco-bench-bad-mutants: $(ECO_SOURCE)/applied $(foreach input,$(ECO_BAD_MUTANTS),
 	  $(call eco_rejected,eco-bench-bad-mutants $$bad ($$run run),$(ECO_BAD_DIR)/$$bad.$$run.log,$(ECO_STATUS_MISMATCH)); \
 	done
 
+# PATCHED BENCH ON A NETLIST OF RELEASE 1.4
+# Every run of the patched bench on the ECO's netlist with the kit's cell models, as eco-bench-bad-netlist runs the
+# 1.3 netlist. The verdict of each run is printed, and the target fails when any run ends without BENCH PASS.
+ECO_GATE_NETLIST ?= build/eco/pnr/7_final.v
+ECO_GATE_OUT ?= $(ECO_BENCH_DIR)/bench_gate
+
+.PHONY: eco-bench-gate
+eco-bench-gate: $(ECO_SOURCE)/applied $(GATE_MODELS) $(MACRO_MODELS)
+	@test -f $(ECO_GATE_NETLIST) || { echo "eco-bench-gate: $(ECO_GATE_NETLIST) is missing"; exit 1; }
+	@rm -rf $(ECO_GATE_OUT)
+	@mkdir -p $(ECO_GATE_OUT)
+	@failed=0; for run in $(ECO_RUNS); do \
+	  $(call simulate,cpr_engine_tb,$(GATE_MODELS) $(ECO_GATE_NETLIST) $(ECO_BENCH),$(ECO_GATE_OUT)/$$run.log,\
+	    $(SIM_GATE_OPTIONS) +test=$$run); \
+	  if grep -q "^BENCH PASS$$" $(ECO_GATE_OUT)/$$run.log; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "eco-bench-gate: $$run $$verdict, $$(grep -c "^MISMATCH" $(ECO_GATE_OUT)/$$run.log) mismatches, $$(grep "^STRAY:" $(ECO_GATE_OUT)/$$run.log)"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco-bench-gate: $$failed of $(words $(ECO_RUNS)) runs failed on $(ECO_GATE_NETLIST), logs in $(ECO_GATE_OUT)"; exit 1; fi
+	@echo "eco-bench-gate: $(words $(ECO_RUNS)) runs passed on $(ECO_GATE_NETLIST)"
+
 # LOCKED BENCH ON A NETLIST OF RELEASE 1.4
 # The 1.3 bench, as locked, on the ECO's final netlist. It must fail on the checks that the change touches (the ID and
 # STATUS reads after stray words) and on no other: the verdicts and failed checks of every run must be exactly those
