@@ -29,6 +29,9 @@ EQ_CONSTANTS := scan_en: 0
 EQ_HIDDEN_PORTS := scan_out
 EQ_LIBS = $(subst $(space),$(comma) ,$(patsubst %,'%',$(abspath $(SYNTH_LIBS))))
 
+# The checker's exit status for a difference found, as against no answer (2)
+EQ_UNEQUAL := 1
+
 # $(call equivalence,TOP,NETLIST,STAGES,FOLDER,FILES)
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real folder with its inputs
 # one level down. The scan outputs exist only in the netlist, so they are taken off both sides.
