@@ -37,13 +37,14 @@ endef
 FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
 FOURSTATE_BENCH := tests/fourstate_tb.sv
 FOURSTATE_NETLIST ?= build/cpr_engine/synth/cpr_engine.v
+FOURSTATE_RTL ?= $(ENGINE_RTL)
 FOURSTATE_BAD_ARGS = $(shell grep -v '^\#' tests/cases/fourstate_no_axi_reset/plusargs)
 
 .PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-bad
 
 fourstate: fourstate-rtl fourstate-netlist
 
-fourstate-rtl: $(ENGINE_RTL) $(RTL_MODELS) $(FOURSTATE_BENCH)
+fourstate-rtl: $(FOURSTATE_RTL) $(RTL_MODELS) $(FOURSTATE_BENCH)
 	@mkdir -p $(FOURSTATE_DIR)
 	@$(call simulate,fourstate_tb,$^,$(FOURSTATE_DIR)/rtl.log,); status=$$?; \
 	$(call expect_pass,fourstate,$$status,$(FOURSTATE_DIR)/rtl.log,^fourstate: PASSED)

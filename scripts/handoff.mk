@@ -1,4 +1,5 @@
 PNR_RESULTS ?= build/pnr/cpr_engine
+HANDOFF_RESULTS ?= $(PNR_RESULTS)
 HANDOFF_DIR ?= build/handoff/cpr_engine
 HANDOFF_CHECK_OUT ?= build/metrics/handoff
 HANDOFF_BAD_OUT ?= build/metrics/handoff_bad
@@ -11,7 +12,7 @@ HANDOFF_LINES := "^handoff: |^CHECK "
 
 # STEPS
 # $(call handoff_write,MODE,CORNER,FOLDER) writes FOLDER/cpr_engine_MODE_CORNER.sdc from the final layout.
-handoff_write = RESULTS=$(PNR_RESULTS) SDC=constraints/cpr_engine_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+handoff_write = RESULTS=$(HANDOFF_RESULTS) SDC=constraints/cpr_engine_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	HANDOFF_SDC=$(3)/cpr_engine_$(1)_$(2).sdc $(PNR) flow/scripts/handoff_sdc.tcl
 
 # $(call handoff_slacks,MODE,CORNER,SIDE,SDC,NETLIST FOLDER,NETLIST,SPEF,FOLDER)
@@ -81,7 +82,7 @@ handoff-sdc-bad:
 	@diff $(HANDOFF_BAD_WRITTEN) $(HANDOFF_BAD_SDC) | grep "^[<>]" | cut -c1-120; \
 	changed=$$(diff $(HANDOFF_BAD_WRITTEN) $(HANDOFF_BAD_SDC) | grep -c "^>"); \
 	if [ "$$changed" != 1 ]; then echo "CHECK handoff-sdc-bad FAIL the edit changed $$changed lines, not one"; exit 1; fi
-	@$(call handoff_sessions,func,SS,$(HANDOFF_BAD_OUT),$(PNR_RESULTS),7_final.v,7_final.spef,$(HANDOFF_BAD_OUT))
+	@$(call handoff_sessions,func,SS,$(HANDOFF_BAD_OUT),$(HANDOFF_RESULTS),7_final.v,7_final.spef,$(HANDOFF_BAD_OUT))
 	@log=$(HANDOFF_BAD_OUT)/check.log; $(call handoff_compare,func,SS,$(HANDOFF_BAD_OUT)) > $$log 2>&1; \
 	status=$$?; grep -h -E $(HANDOFF_LINES) $$log; \
 	if [ $$status -ne 0 ] && grep -q -E '$(HANDOFF_BAD_PATTERN)' $$log; then \

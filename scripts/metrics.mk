@@ -16,13 +16,15 @@ IR_TOTAL_MAX_PCT := 2
 
 # INPUTS
 # The engine's final layout, its views and the pair's final layout, as the two flows write them. ASAP7
-# has one set of extraction rules, so one parasitics file serves every corner.
+# has one set of extraction rules, so one parasitics file serves every corner. The views are read beside the
+# engine's layout, and the pair's checks read the engine layout that the pair is built on.
 ENGINE_FINAL ?= $(PNR_RESULTS)/7_final
-ENGINE_VIEWS ?= $(PNR_RESULTS)/views
+FINAL_VIEWS ?= $(dir $(ENGINE_FINAL))views
+PAIR_ENGINE_FINAL ?= $(ENGINE_FINAL)
 PAIR_FINAL ?= $(PAIR_RESULTS)/6_final
 engine_spef = $(ENGINE_FINAL).spef
 pair_spef = $(PAIR_FINAL).spef
-view_lib = $(ENGINE_VIEWS)/cpr_engine_$(1).lib
+view_lib = $(FINAL_VIEWS)/cpr_engine_$(1).lib
 
 CLOCK_DB ?= $(ENGINE_FINAL).odb
 CLOCK_SPEF ?= $(ENGINE_FINAL).spef
@@ -113,8 +115,8 @@ vt-check-bad:
 # FLAT TIMING OF THE PAIR
 # $(call flat_timing,EDIT,FOLDER)
 flat_timing = FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_COPIES="$(FLAT_COPIES)" FLAT_SDC=$(PAIR_FUNC_SDC) \
-	FLAT_ENGINE_NETLIST=$(ENGINE_FINAL).v FLAT_PAIR_NETLIST=$(PAIR_FINAL).v FLAT_EDIT=$(1) METRICS_OUT=$(2) \
-	$(foreach corner,$(FLAT_CORNERS),FLAT_ENGINE_SPEF_$(corner)=$(call engine_spef,$(corner)) \
+	FLAT_ENGINE_NETLIST=$(PAIR_ENGINE_FINAL).v FLAT_PAIR_NETLIST=$(PAIR_FINAL).v FLAT_EDIT=$(1) METRICS_OUT=$(2) \
+	$(foreach corner,$(FLAT_CORNERS),FLAT_ENGINE_SPEF_$(corner)=$(PAIR_ENGINE_FINAL).spef \
 	FLAT_PAIR_SPEF_$(corner)=$(call pair_spef,$(corner))) \
 	$(PNR) scripts/metrics/flat_timing.tcl
 
@@ -133,7 +135,7 @@ flat-timing-bad:
 # $(call port_slacks,CORNER,SIDE,FOLDER,VIEW)
 port_slacks = VIEWS_CORNER=$(1) VIEWS_SIDE=$(2) VIEWS_TOP=cpr_engine VIEWS_TABLE=$(3)/$(1)_$(2).tsv \
 	VIEWS_NETLIST=$(ENGINE_FINAL).v VIEWS_SPEF=$(call engine_spef,$(1)) VIEWS_LIB=$(4) \
-	VIEWS_LEF=$(ENGINE_VIEWS)/cpr_engine.lef VIEWS_SDC=$(ENGINE_FUNC_SDC) \
+	VIEWS_LEF=$(FINAL_VIEWS)/cpr_engine.lef VIEWS_SDC=$(ENGINE_FUNC_SDC) \
 	$(PNR) scripts/metrics/port_slacks.tcl > $(3)/$(1)_$(2).log 2>&1 \
 	|| { $(call no_verdict,views-check,$(3)/$(1)_$(2).log); exit 1; };
 
