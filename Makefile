@@ -193,6 +193,45 @@ signoff-engine: gds views
 signoff-pair: pair-gds
 	$(SIGNOFF) signoff/cpr_pair.toml
 
+# RECORD
+# The sign-off command rewrites runs/signoff.csv with its three figure columns alone, so a run that records goes
+# through this target. The rows that the run measured get this release and the checkout's commit, and every other row
+# keeps its own. A checkout with changes to its tracked files has no commit to name, unless RECORD_COMMIT names one.
+RELEASE := 1.4
+RECORD_CONFIG ?=
+RECORD_ONLY ?=
+RECORD_COMMIT ?=
+RECORD_DIR := build/record
+record_name = $(basename $(notdir $(RECORD_CONFIG)))
+record_out = $(if $(RECORD_ONLY),$(RECORD_DIR)/$(record_name),build/signoff/$(record_name))
+
+.PHONY: record record-bad
+record:
+	@test -n "$(RECORD_CONFIG)" || { echo "record: name the configuration, RECORD_CONFIG=signoff/NAME.toml"; exit 1; }
+	@test -n "$(RECORD_COMMIT)" || test -z "$$(git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv')" \
+	  || { echo "record: the checkout has changes, so no commit holds what the run measures"; exit 1; }
+	@mkdir -p $(RECORD_DIR)
+	@cp runs/signoff.csv $(RECORD_DIR)/before.csv
+	@commit=$${RECORD_COMMIT:-$$(git rev-parse --short=7 HEAD)}; \
+	  $(SIGNOFF) $(RECORD_CONFIG) --record $(if $(RECORD_ONLY),--only $(RECORD_ONLY)) --out $(record_out); status=$$?; \
+	  python3 scripts/record_columns.py $(RECORD_DIR)/before.csv runs/signoff.csv --name $(record_name) \
+	    --report $(record_out)/report.json --release $(RELEASE) --commit $$commit \
+	  || { cp $(RECORD_DIR)/before.csv runs/signoff.csv; echo "record: runs/signoff.csv is left as it was"; exit 1; }; \
+	  exit $$status
+
+# A record that the sign-off command rewrote alone has no release or commit, and must be refused.
+record-bad:
+	@mkdir -p $(RECORD_DIR)/bad
+	@cut -d, -f1-3 runs/signoff.csv > $(RECORD_DIR)/bad/before.csv
+	@cp $(RECORD_DIR)/bad/before.csv $(RECORD_DIR)/bad/signoff.csv
+	@echo '{"name": "cpr_engine", "figures": {"synth_cells": 99138}}' > $(RECORD_DIR)/bad/report.json
+	@python3 scripts/record_columns.py $(RECORD_DIR)/bad/before.csv $(RECORD_DIR)/bad/signoff.csv --name cpr_engine \
+	  --report $(RECORD_DIR)/bad/report.json --release $(RELEASE) --commit 0000000 > $(RECORD_DIR)/bad/check.log; \
+	  status=$$?; cat $(RECORD_DIR)/bad/check.log; \
+	  if [ $$status -ne 0 ] && grep -q "^record: FAIL .*has no release and commit" $(RECORD_DIR)/bad/check.log; then \
+	    echo "record-bad: the record without release and commit was refused, as it must"; \
+	  else echo "record-bad: the record without release and commit was taken"; exit 1; fi
+
 # The final layout's netlist, with its hold buffers and spare cells, is simulated as well as the placed one.
 .PHONY: fourstate-final scan-shift-final
 fourstate-final: $(PNR_RESULTS)/7_final.odb
