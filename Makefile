@@ -92,6 +92,11 @@ include scripts/spares.mk
 include scripts/synth_units.mk
 include scripts/views_compare.mk
 
+# RELEASE 1.4 ECO
+include eco/source.mk
+include eco/eco.mk
+include eco/cases.mk
+
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
 
