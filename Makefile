@@ -79,6 +79,15 @@ PLACED_NETLIST ?= $(PNR_RESULTS)/3_place.v
 # The placement step writes its DEF and netlist beside the database.
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_RESULTS)/3_place.odb ;
 
+# RELEASED ENGINE
+# Release 1.4 is a metal-only ECO of the 1.3 layout (eco/). The flow above still builds the 1.3 base that the ECO
+# starts from. The pair is built on the ECO's views and GDS, and its flat timing and drop split read the ECO's layout.
+ECO_PNR := build/eco/pnr
+ENGINE_RESULTS := $(ECO_PNR)
+ENGINE_DB := $(PNR_RESULTS)/4_cts.odb
+PAIR_ENGINE_FINAL := $(ECO_PNR)/7_final
+IR_ENGINE_REPORT := build/signoff/cpr_engine_eco/report.json
+
 include flow/pair/pair.mk
 
 # OWN CHECKS
@@ -180,7 +189,7 @@ bench:
 bench-mutants:
 	$(SIGNOFF) signoff/cpr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-bench-pair:
+bench-pair: eco-source
 	$(SIGNOFF) signoff/cpr_pair.toml --only lock,design,bench,coverage --out build/signoff/bench_pair
 
 early: early-engine early-pair

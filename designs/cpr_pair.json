@@ -1,28 +1,28 @@
 {
   "top": "cpr_pair",
   "files": [
-    "rtl/cpr_sine_rom.sv",
-    "rtl/cpr_pilot_recip_rom.sv",
-    "rtl/cpr_error_rom.sv",
-    "rtl/cpr_reset.sv",
-    "rtl/cpr_clock_gate.sv",
-    "rtl/cpr_sram_32x46.sv",
-    "rtl/cpr_frame.sv",
-    "rtl/cpr_pilot.sv",
-    "rtl/cpr_sched.sv",
-    "rtl/cpr_bank_read.sv",
-    "rtl/cpr_line.sv",
-    "rtl/cpr_rotate.sv",
-    "rtl/cpr_demap.sv",
-    "rtl/cpr_error.sv",
-    "rtl/cpr_accum.sv",
-    "rtl/cpr_lzd.sv",
-    "rtl/cpr_fit.sv",
-    "rtl/cpr_llr_out.sv",
-    "rtl/cpr_axi.sv",
-    "rtl/cpr_ts.sv",
-    "rtl/cpr_engine.sv",
-    "rtl/cpr_pair.sv"
+    "build/eco/source/rtl/cpr_sine_rom.sv",
+    "build/eco/source/rtl/cpr_pilot_recip_rom.sv",
+    "build/eco/source/rtl/cpr_error_rom.sv",
+    "build/eco/source/rtl/cpr_reset.sv",
+    "build/eco/source/rtl/cpr_clock_gate.sv",
+    "build/eco/source/rtl/cpr_sram_32x46.sv",
+    "build/eco/source/rtl/cpr_frame.sv",
+    "build/eco/source/rtl/cpr_pilot.sv",
+    "build/eco/source/rtl/cpr_sched.sv",
+    "build/eco/source/rtl/cpr_bank_read.sv",
+    "build/eco/source/rtl/cpr_line.sv",
+    "build/eco/source/rtl/cpr_rotate.sv",
+    "build/eco/source/rtl/cpr_demap.sv",
+    "build/eco/source/rtl/cpr_error.sv",
+    "build/eco/source/rtl/cpr_accum.sv",
+    "build/eco/source/rtl/cpr_lzd.sv",
+    "build/eco/source/rtl/cpr_fit.sv",
+    "build/eco/source/rtl/cpr_llr_out.sv",
+    "build/eco/source/rtl/cpr_axi.sv",
+    "build/eco/source/rtl/cpr_ts.sv",
+    "build/eco/source/rtl/cpr_engine.sv",
+    "build/eco/source/rtl/cpr_pair.sv"
   ],
   "inc": [],
   "clocks": [
@@ -35,7 +35,7 @@
   ],
   "bench": {
     "top": "cpr_pair_tb",
-    "files": ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "tb/cpr_pair_tb.sv"],
+    "files": ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "build/eco/source/tb/cpr_pair_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 2,

@@ -16,11 +16,13 @@ sdc = ["constraints/cpr_pair_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_pair_shift.sdc"]
 
+# Release 1.4: the engine is the ECO of the 1.3 layout, whose own run is named cpr_engine_eco.
 [[macro]]
 name = "cpr_engine"
-lef = "build/pnr/cpr_engine/views/cpr_engine.lef"
-gds = "build/pnr/cpr_engine/7_final.gds"
-lib = { slow = "build/pnr/cpr_engine/views/cpr_engine_SS.lib", typical = "build/pnr/cpr_engine/views/cpr_engine_TT.lib", fast = "build/pnr/cpr_engine/views/cpr_engine_FF.lib" }
+lef = "build/eco/pnr/views/cpr_engine.lef"
+gds = "build/eco/pnr/7_final.gds"
+lib = { slow = "build/eco/pnr/views/cpr_engine_SS.lib", typical = "build/eco/pnr/views/cpr_engine_TT.lib", fast = "build/eco/pnr/views/cpr_engine_FF.lib" }
+report = "build/signoff/cpr_engine_eco/report.json"
 
 [[macro]]
 name = "fakeram_32x46"
