@@ -135,15 +135,22 @@ equivalence-place: $(EQ_DIR)/place.passed
 HANDOFF_DIR := build/handoff/cpr_engine
 include scripts/handoff.mk
 
-.PHONY: handoff
-handoff: gds views
+# Release 1.3's views and release 1.4's (the ECO's, eco-handoff) are written into folders of their own.
+.PHONY: handoff handoff-base handoff-files
+handoff: handoff-base eco-handoff
+
+handoff-base: gds views
+	@$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(PNR_RESULTS)/7_final.gds $(HANDOFF_DIR)/cpr_engine.gds
-	cp $(PNR_RESULTS)/7_final.v $(HANDOFF_DIR)/cpr_engine.v
-	cp $(PNR_RESULTS)/7_final.spef $(HANDOFF_DIR)/cpr_engine.spef
-	cp $(VIEWS) $(HANDOFF_DIR)/
+	cp $(HANDOFF_RESULTS)/7_final.gds $(HANDOFF_DIR)/cpr_engine.gds
+	cp $(HANDOFF_RESULTS)/7_final.v $(HANDOFF_DIR)/cpr_engine.v
+	cp $(HANDOFF_RESULTS)/7_final.spef $(HANDOFF_DIR)/cpr_engine.spef
+	cp $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_RESULTS)/views/cpr_engine_$(corner).lib) \
+	  $(HANDOFF_RESULTS)/views/cpr_engine.lef $(HANDOFF_DIR)/
 	$(handoff_sdc)
-	python3 scripts/pin_order.py $(PNR_RESULTS)/7_final.def $(HANDOFF_DIR)/cpr_engine_pins.csv
+	python3 scripts/pin_order.py $(HANDOFF_RESULTS)/7_final.def $(HANDOFF_DIR)/cpr_engine_pins.csv
 
 # LAYOUT PICTURE
 # The picture in the documents and the table of cells by unit read the final DEF as it stands. It is no
