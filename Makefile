@@ -262,9 +262,11 @@ fourstate-final: $(PNR_RESULTS)/7_final.odb
 scan-shift-final: $(PNR_RESULTS)/7_final.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_RESULTS)/7_final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_final
 
-# Every level and every own check runs, so one pass lists all that is open.
-SIGNOFF_STEPS := signoff-engine signoff-pair synth-units-check spare-check-final fourstate fourstate-final scan-shift \
-	scan-shift-final metrics proofs power-by-unit
+# Every level and every own check runs, so one pass lists all that is open: the 1.3 base, the ECO on it and the pair
+# on the ECO. The pair's level check needs the ECO's run to have passed first.
+SIGNOFF_STEPS := signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
+	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
+	eco-metrics eco-power-by-unit eco-handoff
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
