@@ -199,6 +199,11 @@ Blocks may arrive with gaps. A block is aborted when ``sym_valid`` falls or ``sy
 aborted block frees its bank, the next block takes that same bank, and the abort is counted. A pass's clock gate is open
 while its slot is active or any stage holds a valid word, so a lone block drains through both passes.
 
+A valid word with ``sym_start`` low that arrives with no block in progress is a stray word. This is the case after word
+31 of a block, for the remaining words of an aborted block, and before the first block after a core reset. Release 1.3
+drops stray words without a count. Release 1.4 drops them too, and each one sets the ``STRAY`` flag (see Stray flag).
+A word dropped because the core domain does not run is not a stray.
+
 Configuration
 ~~~~~~~~~~~~~
 
@@ -230,7 +235,7 @@ Units
    * - Module
      - Function
    * - ``cpr_frame``
-     - input port registers, block framing, abort, write packing, pilot tap
+     - input port registers, block framing, abort, write packing, pilot tap, and in release 1.4 the ``STRAY`` flag
    * - ``cpr_pilot``
      - pilot demodulation, CORDIC angle and magnitude, unwrap, closed-form initial line
    * - ``cpr_sched``
@@ -270,6 +275,38 @@ by the core reset and set at that same edge, and ``LINE`` reads 0 while it is lo
 which is open at that edge and in reset, so it needs no gate window of its own. The AXI read multiplexer takes the 28
 bits and ``line_loaded`` over core-to-AXI paths of one ``core_clk`` period, as it takes the counters, and the sign
 extension of ``slope`` is wiring.
+
+Stray flag
+----------
+
+Release 1.4 shows upstream framing faults to software. Its register map is revision 2, which differs from that of
+release 1.3 in three places and leaves every other register, the ports and the LLR output as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.3
+     - Release 1.4
+   * - ``ID`` (0x000)
+     - 0x43505201
+     - 0x43505202
+   * - ``CTRL`` (0x004) bit 1
+     - no function
+     - ``CLEAR_STRAY``: writing 1 with ``wstrb[0]`` clears ``STRAY``, independently of ``COMMIT`` in the same write
+   * - ``STATUS`` (0x008) bit 2
+     - reads 0
+     - ``STRAY``: set by every stray word, held until a clear or a core reset, and read as 0 while the core domain
+       does not run
+
+The flag is a register of ``cpr_frame`` on ``core_clk``, reset by stage 2 of the core reset pipeline. A word in the
+input port register sets it when it is valid, has no start and finds no block in progress. ``cpr_axi`` raises the clear
+request from its held request registers while the response to a local ``CTRL`` write with bit 1 and ``wstrb[0]`` is
+pending. Because ``axi_clk`` runs at half the rate of ``core_clk``, that request is high over at least two core edges,
+so a second register (``clear_taken``) holds the request of the previous core edge, and the clear acts at the first
+edge alone. A stray word in the port register at that edge sets the flag again, so no stray word is lost. The flag
+reaches the AXI read multiplexer over a core-to-AXI path of one ``core_clk`` period, as the counters do. The cycles of a
+clear, a read and each reset are given in the interface specification, section "Release 1.4".
 
 Clocks and resets
 -----------------
@@ -780,11 +817,21 @@ output (``OR2x2``, ``BUFx2``) about 25 ps more at SS, under 3% of the period, an
 ps. A change of the yardstick's size has two spare gates on its data path, as ``LINE`` had, and takes most of them
 nearer. Smaller changes take their cells from the nearest one or two sets.
 
+Release 1.4 bears out the wire part of this estimate. Its longest new wire, 59.3 um, has 10.5 ps from the driver pin
+to the farthest load at SS, against the 6 ps estimated for 45 um. Its driver is an x1 ``NOR2``, and the run record
+does not give how much that load slows the gate, so the 50 ps figure was not measured. The whole path through the wire
+keeps 215.2 ps of setup slack, so reach did not limit that change.
+
 The spares limit what a change can be:
 
 * At most one register can be added in a region, three in the fitter, and one in the AXI domain. A new 32-bit status
   register therefore cannot be added as storage, while a read of 32 existing registers can. Such a read takes 32 OR2,
   32 NOR2 and a decode, within 43.1 um of 90% of the cells of ``cpr_axi`` (62.9 um at most).
+
+  Correction after release 1.4: one register a region is not enough for a core-domain flag that the AXI domain
+  clears. The clear request is held over at least two core edges, since ``axi_clk`` runs at half the rate, so the flag
+  needs a second register that takes the request's first edge. Release 1.4 took that register from a neighbouring
+  region, 12 um away, and a change of this kind must do the same.
 * A fix of one lane's demapper is needed in all four copies of its pass, and the XOR2 cap it. Each copy's own two sets
   hold two XOR2 and two AOI21 (an AOI21 and a NOR2 make an XOR), and neighbouring copies draw on the same sets. Three
   XOR2 lie within 31.8 to 38.5 um of 90% of a copy's cells and six within 43.8 to 63.9 um. A fix with one XOR for each
@@ -798,6 +845,127 @@ The spares limit what a change can be:
   25.2 um from the pilot unit's. An inverter and 23 um of wire cost about 50 ps at SS, and an enable is timed against
   the early clock at its gate, so an enable can be changed only where the routed base leaves that slack. The run record
   of release 1.3 gives the setup slack at every clock gate's enable pin.
+
+First metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 (run r20) wires the ``STRAY`` flag from the spares of the 1.3 layout. It uses 16 spares, 14 gates and two
+registers, and moves no cell. The edit makes 14 new nets, routes 8 nets anew and extends 16. In the GDS, M1, V0 and
+every layer from V4 up are those of 1.3.
+
+.. list-table:: Spares used by release 1.4
+   :header-rows: 1
+
+   * - Region
+     - Gates
+     - Registers
+     - Used for
+   * - ``cpr_axi``
+     - 10: 2 OR2, 1 NOR2, 2 NAND2, 2 INV, 1 AND5, 1 OR5, 1 OA21
+     - none
+     - clear request, ``STATUS`` bit 2, ``ID`` bits 0 and 1
+   * - ``cpr_frame``
+     - 4: 1 NAND2, 1 NOR2, 1 AOI21, 1 OA21
+     - 1 (``spare_frame_0_register``)
+     - stray word, hold and clear, set and reset, the flag
+   * - first-pass rotator, lane 0
+     - none
+     - 1 (``spare_pass1_rotate0_0_register``)
+     - ``clear_taken``
+   * - total
+     - 14
+     - 2
+     -
+
+The longest new wire is the clear request, 59.3 um from the NOR2 of the AXI set to the framer's AOI21 and the borrowed
+register, with 10.5 ps from the driver pin to the farthest load at SS. The worst slacks through the new nets are
++215.2 ps of setup at SS (the AXI-to-core path of the clear) and +51.0 ps of hold at FF (``STATUS`` bit 2). The flow's
+setup and hold on the final database are within 0.4 ps of release 1.3's.
+
+Each region that the change touched has one set. What is left of it:
+
+.. list-table:: Spares left after release 1.4
+   :header-rows: 1
+
+   * - Kind
+     - In a set
+     - ``cpr_axi``
+     - ``cpr_frame``
+     - first-pass rotator, lane 0
+   * - OR2
+     - 11
+     - 9
+     - 11
+     - 11
+   * - NOR2
+     - 10
+     - 9
+     - 9
+     - 10
+   * - NAND2
+     - 2
+     - 0
+     - 1
+     - 2
+   * - INV
+     - 2
+     - 0
+     - 2
+     - 2
+   * - BUF
+     - 2
+     - 2
+     - 2
+     - 2
+   * - AOI21
+     - 1
+     - 1
+     - 0
+     - 1
+   * - OAI21
+     - 1
+     - 1
+     - 1
+     - 1
+   * - OA21
+     - 1
+     - 0
+     - 0
+     - 1
+   * - AND5
+     - 1
+     - 0
+     - 1
+     - 1
+   * - OR5
+     - 1
+     - 0
+     - 1
+     - 1
+   * - XOR2
+     - 1
+     - 1
+     - 1
+     - 1
+   * - register
+     - 1
+     - 1 (``axi_clk``)
+     - 0
+     - 0
+
+The plan predicted the gates but not the registers:
+
+* Each unit's own set held what its part of the change needed. The AXI set gave 10 gates, among them both NAND2, both
+  inverters and its one AND5, OR5 and OA21, and the framer's set gave 4. No gate came from another set.
+* The change needs two ``core_clk`` registers in the framer's domain, the flag and the register that takes the clear
+  request's first edge. The yardstick and the plan give one a region, so the second came from the region of the
+  neighbouring first-pass rotator of lane 0, 12 um from the framer's register. The limit above is corrected for it.
+* The reach rule is per unit, and says nothing of a change that spans two units. The clear request crosses 59 um from
+  the AXI set to the framer's set, beyond the 45 um of the rule, and still keeps the setup slack given above.
+* The plan takes a reset from the QN of reset stage 2 on the AOI21's B input. The flag has a clear besides its set and
+  hold, so the AOI21 gives hold and clear (``stray & ~clear``), and the OA21 gives set and reset, with a buffered copy
+  of reset stage 2 in true polarity on its B input. The first tap chosen for that input was false (design review,
+  row S17).
 
 Power and IR drop
 -----------------
