@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
 ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock gating
-of release 1.1 four more (G1 to G4), the ``LINE`` register of release 1.2 five more (L1 to L5 of its table), and the
-base of release 1.3 sixteen more (S1 to S16). Every fault below was shown with a failing case, and the plan was changed
-for each. The last column names the bench run (``+test=NAME`` of the engine testbench), the flow run or the script that
-covers it. The results of each run are in the run records.
+of release 1.1 four more (G1 to G4), the ``LINE`` register of release 1.2 five more (L1 to L5 of its table), the base of
+release 1.3 sixteen more (S1 to S16), and the ``STRAY`` change of release 1.4 nine more (S17 to S25). Every fault below
+was shown with a failing case, and the plan was changed for each, except S18, which is open. The last column names the
+bench run (``+test=NAME`` of the engine testbench), the flow run or the script that covers it. The results of each run
+are in the run records.
 
 Ordinary operation
 ------------------
@@ -397,3 +398,111 @@ written down where no fix is needed before the release.
      - \-
      - None needed.
      - the bench's ``line`` run, ``test_model.py`` and ``make bench-bad``
+
+STRAY flag of release 1.4
+-------------------------
+
+Release 1.4 was read against its definition (the interface specification, section "Release 1.4"), the RTL patch, the
+ECO stage and the routed ECO netlist. For this reading a directed bench of the patched framer, AXI unit and reset
+pipelines ran on 2:1 clocks with aligned rising edges, every net that the new gates read was traced back to registers
+and ports and compared with its intended function over all values of its support, and every new net was timed at SS
+and FF. No fault was found in the RTL patch. The four faults (S17 to S20) lie in the ECO stage, its checks and a
+working note, and rows S21 to S25 are the case groups that passed, each with the test that now covers it. In these
+rows a ``CTRL`` write is accepted at AXI edge E, and core cycle c starts at E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Id
+     - Finding
+     - Kind
+     - Fix or reason
+     - Covered by
+   * - S17
+     - In trial 4 of run r20 the flag's reset came from ``u_sched._188224541008_``, which the tap search had matched to
+       core reset stage 2 on 4,096 random register states. That net is stage 2 held low while word 31 of a block is
+       written to bank 2, so the netlist cleared ``STRAY`` at word 31 of every block written to bank 2, and in steady
+       traffic the flag lasted at most four blocks. The one state that tells the nets apart has a probability of
+       2\ :sup:`-11` in a random vector, and no check then held the flag across four blocks.
+     - F, fixed
+     - The tap search proves each candidate over every state of the registers and inputs that its cone and its
+       function read (at most 20), and drops what random states alone matched, two candidates of stage 2 among them.
+       The flag's reset is now a buffered copy of stage 2.
+     - ``make eco-taps-bad`` (the proof rejects the net of ``eco_tap_false_reset``); ``workload`` and ``gaps`` of the
+       1.4 bench, which hold ``STRAY`` through 32 and 6 complete blocks and reject the mutant
+       ``stray_cleared_by_bank_two`` (``make eco-bench-bad-mutants``), as ``stray_resets`` also does; ``make
+       eco-bench-gate``
+   * - S18
+     - Our equivalence proof of the ECO netlist against the patched RTL ended without an answer, on the netlist with
+       the fault of S17 and on a copy with its fix alike, with 145 registers of the RTL unpaired and its suspects in
+       ``u_llr_out``, far from the change. Such a run fails the build, but it cannot tell a correct ECO from a faulty
+       one, so it would not have found S17.
+     - F, open
+     - The sign-off's equivalence check passed 6 of 6 items on the ECO layout at its default effort in run r21. Our
+       own proof is still undecided. One route is to name the partners of the two spare registers
+       (``spare_frame_0_register`` for ``u_frame.stray``, ``spare_pass1_rotate0_0_register`` for
+       ``u_frame.clear_taken``) and to check that the 1.3 final netlist proves with the same recipe.
+     - sign-off ``equiv`` of run r21; our own proof open
+   * - S19
+     - The read-grant tap first chosen, ``u_axi._480741624878_``, equals the read grant only where the core domain
+       runs or the word is not a counter or ``LINE`` (offsets 0x040 to 0x050). It was right inside the AND5 and the
+       NAND2, whose ``STATUS`` and ``ID`` decodes exclude those words, but wrong for any other use.
+     - F, fixed
+     - The tap proof drops it, and the change reads ``u_axi._499110581007_``, which equals the read grant over its
+       four state bits.
+     - the tap proof of the ECO stage (run r20); ``make eco-bench-gate``
+   * - S20
+     - The change's working definition placed ``u_frame.clear_taken`` on ``spare_bank_read_0_register``. The ECO used
+       ``spare_pass1_rotate0_0_register``, the nearest free register on ``core_clk`` to its gates, because the
+       framer's region has one spare register and the flag takes it. The design is not affected.
+     - F, fixed
+     - The specification and run r20 name the register used.
+     - the ECO stage's list of spares used (run r20)
+   * - S21
+     - A clear against the 2:1 clocks acts as the interface specification states. A stray word on the pins in
+       c - 3 or c - 2 is cleared, one in c - 1 leaves the flag set, and one from c on sets it after the clear. The
+       clear acts once over a response held 12 AXI cycles, a second clear acts, ``COMMIT`` and ``CLEAR_STRAY`` act in
+       one write, and a write without ``wstrb[0]``, a write to ``DEMAP`` or ``STATUS`` and a forwarded ``CTRL`` write
+       leave the flag.
+     - \-
+     - None needed.
+     - ``stray`` of the 1.4 bench on the RTL and the ECO netlist (words in c - 3 to c + 1, ``bready`` on time and 5
+       cycles late); the mutants ``stray_clear_every_edge``, ``stray_clear_without_strobe`` and
+       ``stray_clear_forwarded``, which it rejects
+   * - S22
+     - A core reset clears the flag, and ``STATUS`` bit 2 reads 0 whenever the core domain does not run, also while
+       stage 1 is low and stage 2 still high. The first words after a core reset are dropped or taken as strays as the
+       interface specification states, and a ``CLEAR_STRAY`` during a core reset answers OKAY and leaves no late
+       clear. An AXI reset alone keeps the flag, also when it cuts the response of a clear. From power-up no unknown
+       value reaches the flag, although ``clear_taken`` has no reset.
+     - \-
+     - None needed.
+     - ``stray_resets`` of the 1.4 bench on the RTL and on the ECO netlist from unknown values (AXI resets in traffic,
+       core resets in both phases of ``axi_clk`` with stray words in the last taken, every dropped and the first taken
+       cycle); the mutant ``stray_not_gated``, which it rejects
+   * - S23
+     - A ``STATUS`` read at the AXI edge at which ``STRAY`` rises returns the old value, as a counter read does, and a
+       read in the AXI cycle in which it rises between AXI edges returns the new one. A read cannot meet a clear, since
+       one transaction is served at a time and the clear acts between AXI edges.
+     - \-
+     - None needed.
+     - ``stray`` of the 1.4 bench (reads at both points) on the RTL and the ECO netlist
+   * - S24
+     - The gates map the RTL. The clear request, the stray word, ``STATUS`` bit 2 and ``ID`` bits 0 and 1 each match
+       it over the whole support of their cones, with the unused inputs of the AXI set's OA21 and OR5 on its tie-low
+       net. Both spare registers are clocked from leaves of the ungated ``core_clk`` tree, with SE on ``scan_en`` and
+       SI in chain 3.
+     - \-
+     - None needed.
+     - ``make eco-bench-gate`` (every run of the 1.4 bench on the ECO netlist); ``make eco-locked-bench`` (the 1.3
+       bench fails exactly the 29 checks of ``stray_locked_bench``); the mutant ``stray_in_block``, which ``workload``
+       rejects; sign-off ``equiv`` of run r21
+   * - S25
+     - The new paths cross between the clocks both ways and meet setup at SS and hold at FF with the inter-clock
+       uncertainty. The worst slacks through the new nets are +215.2 ps of setup (the clear, AXI to core) and +51.0 ps
+       of hold (``STATUS`` bit 2, core to AXI). No clock net was touched, and the flow's setup and hold on the final
+       database are within 0.4 ps of release 1.3's.
+     - \-
+     - None needed.
+     - run r20; sign-off ``slack`` of run r21
