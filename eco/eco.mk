@@ -116,18 +116,26 @@ bench-eco: eco-source
 	$(SIGNOFF) signoff/cpr_engine_eco.toml --only lock,design,bench --out build/signoff/bench_eco
 
 # EQUIVALENCE WITH THE PATCHED RTL
-# The 1.3 stages guide the search, since the ECO's netlist is the 1.3 netlist with new connections. The 1.3 final
-# netlist lacks the change and must be found unequal.
+# The stages of the patched RTL's synthesis guide the search, since every unit but two of the ECO's netlist is that
+# synthesis byte for byte. The proof pairs registers by name, so a copy of the netlist gives each spare register
+# that the ECO used the name of its RTL register (the ECO writes the table). The 1.3 final netlist lacks the change and
+# must be found unequal.
 ECO_EQ_DIR := $(ECO_DIR)/equivalence
-ECO_EQ_STAGES ?= $(SYNTH_DIR)/stages
+ECO_EQ_STAGES ?= $(ECO_SYNTH_DIR)/stages
 
 $(ECO_PNR)/7_final.v $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.spef: $(ECO_PNR)/7_final.odb ;
+$(ECO_PNR)/eco_registers.tsv: $(ECO_PNR)/6_eco.odb ;
 
-$(ECO_EQ_DIR)/final.sha256: $(ECO_PNR)/7_final.v $(ECO_RTL) $(EQUIVALENCE_INPUTS) FORCE
+# $(call eco_named,NETLIST,TABLE,COPY)
+eco_named = mkdir -p $(dir $(3)) && python3 eco/rename_registers.py $(1) $(2) $(ECO_NETLIST) -o $(3)
+
+$(ECO_EQ_DIR)/final.sha256: $(ECO_PNR)/7_final.v $(ECO_PNR)/eco_registers.tsv $(ECO_NETLIST) $(ECO_RTL) \
+  $(EQUIVALENCE_INPUTS) eco/rename_registers.py FORCE
 	$(call stamp,$(SYNTH_LIBS))
 
-$(ECO_EQ_DIR)/final.passed: $(ECO_EQ_DIR)/final.sha256 $(SYNTH_NETLIST)
-	$(call equivalence,cpr_engine,$(ECO_PNR)/7_final.v,$(ECO_EQ_STAGES),$(ECO_EQ_DIR)/final,$(ECO_RTL))
+$(ECO_EQ_DIR)/final.passed: $(ECO_EQ_DIR)/final.sha256
+	@$(call eco_named,$(ECO_PNR)/7_final.v,$(ECO_PNR)/eco_registers.tsv,$(ECO_EQ_DIR)/named/final.v)
+	$(call equivalence,cpr_engine,$(ECO_EQ_DIR)/named/final.v,$(ECO_EQ_STAGES),$(ECO_EQ_DIR)/final,$(ECO_RTL))
 	@cp $< $@
 
 # A run that must fail is judged by the exit status that the canned recipe prints. Only a difference found counts,
@@ -141,13 +149,21 @@ eco-equivalence: $(ECO_EQ_DIR)/final.passed
 eco-equivalence-run:
 	$(call equivalence,cpr_engine,$(ECO_EQ_NETLIST),$(ECO_EQ_STAGES),$(ECO_EQ_FOLDER),$(ECO_RTL))
 
-eco-equivalence-bad: $(PNR_RESULTS)/7_final.odb $(ECO_RTL) $(SYNTH_NETLIST)
+# The 1.3 final netlist, or in CI the placed one, which holds the same logic.
+ECO_EQ_BAD_NETLIST ?= $(PNR_RESULTS)/7_final.v
+$(PNR_RESULTS)/7_final.v: $(PNR_RESULTS)/7_final.odb ;
+
+eco-equivalence-bad: $(ECO_EQ_BAD_NETLIST) $(ECO_RTL) $(ECO_NETLIST)
 	@mkdir -p $(ECO_EQ_DIR)
-	@$(MAKE) --no-print-directory eco-equivalence-run ECO_EQ_NETLIST=$(PNR_RESULTS)/7_final.v \
+	@$(MAKE) --no-print-directory eco-equivalence-run ECO_EQ_NETLIST=$(ECO_EQ_BAD_NETLIST) \
 	  ECO_EQ_FOLDER=$(ECO_EQ_DIR)/bad > $(ECO_EQ_DIR)/bad.log 2>&1; grep -v "^make" $(ECO_EQ_DIR)/bad.log; \
 	  if grep -q "^equivalence of .*: exit $(EQ_UNEQUAL)$$" $(ECO_EQ_DIR)/bad.log; then \
-	    echo "eco-equivalence-bad: the 1.3 netlist differs from the patched RTL, as it must"; \
+	    echo "eco-equivalence-bad: the 1.3 netlist $(ECO_EQ_BAD_NETLIST) differs from the patched RTL, as it must"; \
 	  else echo "eco-equivalence-bad: the 1.3 netlist was not found unequal, log $(ECO_EQ_DIR)/bad.log"; exit 1; fi
+
+.PHONY: eco-equivalence-bad-placed
+eco-equivalence-bad-placed: $(PNR_RESULTS)/3_place.odb
+	@$(MAKE) --no-print-directory eco-equivalence-bad ECO_EQ_BAD_NETLIST=$(PNR_RESULTS)/3_place.v
 
 # NETLIST CHANGE ON THE PLACED DATABASE
 # CI has no routed layout, so the ECO's edit alone runs on the placed 1.3 database, and the netlist that it writes
@@ -166,11 +182,13 @@ $(ECO_PLACE_NETLIST): $(ECO_PLACE)/edit.stamp | $(PNR_RESULTS)/3_place.odb
 	$(call eco_stage,$(ECO_SCRIPT),6_eco_edit,$(ECO_PLACE),$(ECO_PLACE_ENV))
 	@test -f $@ || { echo "eco: the edit wrote no netlist $@"; exit 1; }
 
-$(ECO_EQ_DIR)/place.sha256: $(ECO_PLACE_NETLIST) $(ECO_RTL) $(EQUIVALENCE_INPUTS) FORCE
+$(ECO_EQ_DIR)/place.sha256: $(ECO_PLACE_NETLIST) $(ECO_NETLIST) $(ECO_RTL) $(EQUIVALENCE_INPUTS) \
+  eco/rename_registers.py FORCE
 	$(call stamp,$(SYNTH_LIBS))
 
-$(ECO_EQ_DIR)/place.passed: $(ECO_EQ_DIR)/place.sha256 $(SYNTH_NETLIST)
-	$(call equivalence,cpr_engine,$(ECO_PLACE_NETLIST),$(ECO_EQ_STAGES),$(ECO_EQ_DIR)/place,$(ECO_RTL))
+$(ECO_EQ_DIR)/place.passed: $(ECO_EQ_DIR)/place.sha256
+	@$(call eco_named,$(ECO_PLACE_NETLIST),$(ECO_PLACE)/eco_registers.tsv,$(ECO_EQ_DIR)/named/place.v)
+	$(call equivalence,cpr_engine,$(ECO_EQ_DIR)/named/place.v,$(ECO_EQ_STAGES),$(ECO_EQ_DIR)/place,$(ECO_RTL))
 	@cp $< $@
 
 .PHONY: eco-place eco-equivalence-place

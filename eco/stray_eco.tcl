@@ -208,6 +208,7 @@ set registers {
   stray       frame core_clk
   clear_taken frame core_clk
 }
+set register_names {stray u_frame.stray clear_taken u_frame.clear_taken}
 
 set gates {
   clear_hold_n     axi   or5   {A {qn u_axi.bvalid_hold} B {qn u_axi.request_wdata[1]} C {qn u_axi.request_wstrb[0]}}
@@ -442,6 +443,13 @@ foreach net [concat $new_nets [dict values $rerouted] [dict values $extended]] {
 close $low
 close $high
 close $all
+
+# The RTL register that each spare register now holds, for the proofs, which pair registers by name.
+set fd [open [file join $results eco_registers.tsv] w]
+foreach {name rtl_name} $register_names {
+  puts $fd "$rtl_name\t[[dict get $chosen $name] getName]"
+}
+close $fd
 
 set fd [open [file join $reports eco_spares.tsv] w]
 puts $fd "cell\tspare\tkind\tregion\tx_um\ty_um"
