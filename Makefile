@@ -105,6 +105,8 @@ include scripts/views_compare.mk
 include eco/source.mk
 include eco/eco.mk
 include eco/cases.mk
+include eco/taps.mk
+include eco/report.mk
 
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
@@ -266,14 +268,16 @@ scan-shift-final: $(PNR_RESULTS)/7_final.odb
 # on the ECO. The pair's level check needs the ECO's run to have passed first.
 SIGNOFF_STEPS := signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
 	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
-	eco-metrics eco-power-by-unit eco-handoff
+	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := bench-mutants cases-check bench-bad gate-scan-bad bench-pair synth synth-units-check synth-units-check-bad synth-pair place equivalence-place early floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad
+	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad record-bad \
+	bench-eco eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth eco-synth-units eco-synth-units-bad eco-place \
+	eco-equivalence-place eco-equivalence-bad-placed eco-taps-bad
 
 .PHONY: ci
 ci:

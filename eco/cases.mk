@@ -134,3 +134,8 @@ eco-locked-bench-rtl: $(ECO_SOURCE)/applied
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-locked-bench \
 	  ECO_LOCKED_DUT="$(ECO_RTL) $(ECO_RTL_MODELS)" ECO_LOCKED_OPTIONS= ECO_LOCKED_OUT=$(ECO_BENCH_DIR)/locked_bench_rtl \
 	  ECO_LOCKED_NAME="the patched RTL"
+
+# CI has no final layout, so its netlist bad input is the placed 1.3 netlist, which holds the same logic.
+.PHONY: eco-bench-bad-placed
+eco-bench-bad-placed: $(PNR_RESULTS)/3_place.odb
+	@$(MAKE) --no-print-directory eco-bench-bad-netlist ECO_BASE_NETLIST=$(PNR_RESULTS)/3_place.v
