@@ -5,7 +5,7 @@ The plan was reviewed against the requirements alone, before design work started
 ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock gating
 of release 1.1 four more (G1 to G4), the ``LINE`` register of release 1.2 five more (L1 to L5 of its table), the base of
 release 1.3 sixteen more (S1 to S16), and the ``STRAY`` change of release 1.4 nine more (S17 to S25). Every fault below
-was shown with a failing case, and the plan was changed for each, except S18, which is open. The last column names the
+was shown with a failing case, and the plan was changed for each. The last column names the
 bench run (``+test=NAME`` of the engine testbench), the flow run or the script that covers it. The results of each run
 are in the run records.
 
@@ -438,12 +438,14 @@ rows a ``CTRL`` write is accepted at AXI edge E, and core cycle c starts at E.
        the fault of S17 and on a copy with its fix alike, with 145 registers of the RTL unpaired and its suspects in
        ``u_llr_out``, far from the change. Such a run fails the build, but it cannot tell a correct ECO from a faulty
        one, so it would not have found S17.
-     - F, open
-     - The sign-off's equivalence check passed 6 of 6 items on the ECO layout at its default effort in run r21. Our
-       own proof is still undecided. One route is to name the partners of the two spare registers
-       (``spare_frame_0_register`` for ``u_frame.stray``, ``spare_pass1_rotate0_0_register`` for
-       ``u_frame.clear_taken``) and to check that the 1.3 final netlist proves with the same recipe.
-     - sign-off ``equiv`` of run r21; our own proof open
+     - F, fixed
+     - The proof pairs registers by name, and the two spare registers had none. A copy of the ECO netlist now takes
+       the RTL names of the spare registers (``spare_frame_0_register`` as ``u_frame.stray``,
+       ``spare_pass1_rotate0_0_register`` as ``u_frame.clear_taken``, from the table that the ECO writes), and the
+       stages of the patched RTL's synthesis guide the search. The final and the placed edit's netlists prove
+       EQUIVALENT in about 80 s each, and the 1.3 netlist is found unequal with the same recipe.
+     - ``make eco-equivalence`` (final netlist, in ``make signoff``), ``make eco-equivalence-place`` (CI),
+       ``make eco-equivalence-bad`` and ``eco-equivalence-bad-placed``; sign-off ``equiv`` of run r21
    * - S19
      - The read-grant tap first chosen, ``u_axi._480741624878_``, equals the read grant only where the core domain
        runs or the word is not a counter or ``LINE`` (offsets 0x040 to 0x050). It was right inside the AND5 and the
@@ -500,8 +502,8 @@ rows a ``CTRL`` write is accepted at AXI edge E, and core cycle c starts at E.
        rejects; sign-off ``equiv`` of run r21
    * - S25
      - The new paths cross between the clocks both ways and meet setup at SS and hold at FF with the inter-clock
-       uncertainty. The worst slacks through the new nets are +215.2 ps of setup (the clear, AXI to core) and +51.0 ps
-       of hold (``STATUS`` bit 2, core to AXI). No clock net was touched, and the flow's setup and hold on the final
+       uncertainty. The worst slacks through the new nets are +215.7 ps of setup (the clear, AXI to core) and +51.2 ps
+       of hold (the flag's hold and clear term). No clock net was touched, and the flow's setup and hold on the final
        database are within 0.4 ps of release 1.3's.
      - \-
      - None needed.

@@ -820,7 +820,7 @@ nearer. Smaller changes take their cells from the nearest one or two sets.
 Release 1.4 bears out the wire part of this estimate. Its longest new wire, 59.3 um, has 10.5 ps from the driver pin
 to the farthest load at SS, against the 6 ps estimated for 45 um. Its driver is an x1 ``NOR2``, and the run record
 does not give how much that load slows the gate, so the 50 ps figure was not measured. The whole path through the wire
-keeps 215.2 ps of setup slack, so reach did not limit that change.
+keeps 215.7 ps of setup slack, so reach did not limit that change.
 
 The spares limit what a change can be:
 
@@ -879,7 +879,7 @@ every layer from V4 up are those of 1.3.
 
 The longest new wire is the clear request, 59.3 um from the NOR2 of the AXI set to the framer's AOI21 and the borrowed
 register, with 10.5 ps from the driver pin to the farthest load at SS. The worst slacks through the new nets are
-+215.2 ps of setup at SS (the AXI-to-core path of the clear) and +51.0 ps of hold at FF (``STATUS`` bit 2). The flow's
++215.7 ps of setup at SS (the AXI-to-core path of the clear) and +51.2 ps of hold at FF (the flag's hold and clear term). The flow's
 setup and hold on the final database are within 0.4 ps of release 1.3's.
 
 Each region that the change touched has one set. What is left of it:

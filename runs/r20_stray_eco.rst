@@ -75,14 +75,16 @@ read grant from ``u_axi._499110581007_``, whose wire reaches M6, so three extend
 Result
 ------
 
+With the proved taps (``make eco``, ``make eco-final`` and ``make eco-report`` at commit 4fd8c28):
+
 .. code-block:: text
 
    eco: route up to M6, 0 router violations
    eco: route up to M4, 0 router violations
    timing: setup at SS on extracted wires, WNS 26.8 ps, TNS 0.0 ps
    timing: hold on extracted wires, WNS 11.2 ps, TNS 0.0 ps
-   eco: worst setup slack through the new nets at SS 215.2 ps (eco_ctrl_local_n)
-   eco: worst hold slack through the new nets at FF 51.0 ps (eco_status_bit)
+   eco: worst setup slack through the new nets at SS 215.7 ps (eco_ctrl_local_n)
+   eco: worst hold slack through the new nets at FF 51.2 ps (eco_keep)
    eco: longest new wire eco_clear_request, 59.3 um, 10.5 ps from driver pin to farthest load at SS
 
 The flow's own figures on the final database are those of 1.3 within 0.4 ps (setup 27.2 ps, hold 11.2 ps in run r19's
