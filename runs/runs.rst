@@ -187,3 +187,21 @@ commit of its RTL.
      - 0
      - 28,976 die, 1,678 spare cells
      - ``r19_release_1_3.rst``
+   * - r20
+     - ECO on the 1.3 layout, trials of its route
+     - +26.8 (flow, final stage); new paths +215.7
+     - 0
+     - +11.2 (flow); new paths +51.2
+     - 0
+     - 0 router violations
+     - 28,976 die, 16 spares used, no cell added
+     - ``r20_stray_eco.rst``
+   * - r21
+     - sign-off of the ECO, working build
+     - +32.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 28,976 die, 0 cells added, removed, moved or resized
+     - ``r21_eco_signoff.rst``
