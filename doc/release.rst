@@ -1,6 +1,120 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the ``STRAY`` status flag, so that upstream framing faults no longer go unseen, and register map
+revision 2. It is made in metal alone on the 1.3 layout (commit 094aa37), as it would be on a taped-out macro: every
+cell, fill included, stands where it stood, and only M2 to M4 and V1 to V3 differ. Its figures come from run r22, a
+fresh clone of commit 4fd8c28 built with ``make signoff`` and ``make handoff``, which builds and signs off the 1.3 base
+and the ECO on it.
+
+What changed
+~~~~~~~~~~~~
+
+* ``STATUS`` bit 2 ``STRAY`` is set by every valid word dropped because no block is in progress and ``sym_start`` is
+  low, and held until ``CTRL`` bit 1 ``CLEAR_STRAY`` is written or the core domain is reset; it reads 0 while the core
+  domain does not run. ``ID`` reads 0x43505202. The interface specification, section "Release 1.4", gives the core edge
+  at which a clear acts and the rule for a read at the flag's change.
+* The RTL change is ``eco/rtl.patch``, with the benches' patches beside it, applied by make to a copy. ``rtl/``,
+  ``model/``, ``tb/`` and the flow are those of 1.3, and the 1.3 layout still builds bit for bit.
+* The ECO stage, ``eco/stray_eco.tcl``, finds the decodes it reads by query and proves each, places the change on 16
+  spare cells chosen by query (14 gates, and two spare registers for the flag and the clear's first-edge register),
+  lifts only the ties it needs, rewires the three read-data registers and routes only the 38 touched nets, with every
+  other net held as it was. The two spare registers keep their clock, scan connections and places; the flag's reset is
+  built from spare gates.
+* The patched RTL is resynthesized by unit for the sign-off's equivalence check, and every unit but ``cpr_axi`` and
+  ``cpr_frame`` is the 1.3 netlist byte for byte.
+
+The LLRs, every other register, latency (110 cycles), throughput, ports, pin order and outline are those of release
+1.3.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Open items
+   * - ``cpr_engine_eco`` (1.4)
+     - SIGNOFF PASS, 30 checks passed, the lock, the record and the frozen check among them
+     - none
+   * - ``cpr_engine`` (the 1.3 base)
+     - SIGNOFF PASS, 29 checks passed
+     - none
+   * - ``cpr_pair`` on the 1.4 views
+     - SIGNOFF OPEN, 28 checks passed, the level check on the engine's PASS among them
+     - the eight slack items of the pair's own ports, as in every release, each a 'tool:' row
+
+Every own check of ``make signoff`` passed on both layouts (24 steps), with our proof of the ECO netlist against the
+patched RTL among them. The ECO's goals hold: ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` are 0, and power is 72.22 mW against 75.0.
+
+Comparison with release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.3 against 1.4, engine
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (run r19)
+     - 1.4 (run r22)
+   * - setup at SS, hold at FF (ps)
+     - +33.3, +10.7
+     - +32.8, +10.7
+   * - power at TT on the bench's workload (mW)
+     - 72.97
+     - 72.22, on the 1.4 workload, which also reads ``STATUS``
+   * - spares used
+     - none
+     - 16 of 1,678
+   * - cells placed; added, removed, moved, resized
+     - 108,005
+     - 108,005; 0, 0, 0, 0
+   * - nets rerouted
+     -
+     - 38
+   * - masks changed
+     -
+     - M2 to M4, V1 to V3
+   * - core insertion, skew by our check (ps)
+     - 206.4 to 243.7, 37.3
+     - 206.4 to 244.2, 37.8
+   * - skew by sign-off (ps)
+     - 25.5
+     - 26.0
+   * - static drop in the engine
+     - 0.36%
+     - 0.35%
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+   * - pair flat timing, setup at SS and hold at FF (ps)
+     - +12.0, +11.2
+     - +12.0, +11.2
+
+The LEF keeps the size, the 513 pins, their order and the obstructions of release 1.3 (``make views-compare``). Its
+file lists the pins in another order, so it is not byte for byte 1.3's. In the Liberty views, 36 port arcs at SS (22
+at TT, 19 at FF) move by more than 1 ps, all on the AXI path that the change loads: ``m_axi_rdata[0]`` and ``[1]``
+pass one more gate to ``rdata_hold`` and lose up to 79.3 ps of setup slack (846.0 ps are left), ``s_axi_bvalid``
+gains about 35 ps of hold, and a few arcs of ``m_axi_rresp``, ``s_axi_awvalid``, ``s_axi_rdata`` and ``s_axi_wdata``
+move by 1.0 to 2.9 ps. No arc is timed in one release and not the other. The chip team's floorplan and pins stay
+valid; its timing of the AXI chain should be run again on the 1.4 views.
+
+Software reads ``ID`` to tell the revisions apart: 0x43505201 for releases 1.0 to 1.3, 0x43505202 for 1.4.
+
+Not checked in 1.4
+~~~~~~~~~~~~~~~~~~
+
+* The reach of the spares left is not measured on the 1.4 layout; the regions that the change touched lose what the
+  specification's "First metal-only change" lists.
+* The 1.4 bench sees ``STRAY`` only at its reads, and the pair bench judges it loosely and writes no ``CLEAR_STRAY``.
+* The 1.4 power figure is on a longer workload than 1.3's and is not a like-for-like comparison.
+* Everything listed as not checked for release 1.3 and earlier still holds.
+
 Release 1.3
 -----------
 
@@ -103,8 +217,7 @@ positions therefore stay valid, and its timing must be run again on the 1.3 view
 Not checked in 1.3
 ~~~~~~~~~~~~~~~~~~
 
-* No metal-only change has been made on the spares yet. Release 1.4 will be the first, and it is what judges the
-  spares, their ties and the synthesis by unit.
+* No metal-only change had been made on the spares yet. Release 1.4 is the first (above).
 * The spare registers' clock power is counted in the sign-off's power, not measured apart.
 * Everything listed as not checked for releases 1.2, 1.1 and 1.0 below still holds, but the 1.2 items that concern
   its ECO.

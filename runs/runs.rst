@@ -205,3 +205,12 @@ commit of its RTL.
      - 0
      - 28,976 die, 0 cells added, removed, moved or resized
      - ``r21_eco_signoff.rst``
+   * - r22
+     - release 1.4, fresh clone, the 1.3 base, the ECO and the pair
+     - +32.8 (1.3 base +33.3); pair -193.5 (flat +12.0)
+     - 0
+     - +10.7; pair -174.1 (flat +11.2)
+     - 0
+     - 0
+     - 28,976 die, 16 spares used, 0 cells added
+     - ``r22_release_1_4.rst``
