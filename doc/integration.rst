@@ -33,8 +33,7 @@ Release 1.4 is the 1.3 layout with a metal-only change (the ``STRAY`` flag), and
 ``build/handoff/cpr_engine_eco`` under the same file names. Its LEF keeps the size, pins, pin order and obstructions
 of 1.3, and only 36 port arcs at SS move by more than 1 ps, all on the AXI chain: ``m_axi_rdata[0]`` and ``[1]`` lose
 up to 79.3 ps of setup slack (846.0 ps are left) and ``s_axi_bvalid`` gains about 35 ps of hold (run r22, release
-note). Every figure below is that of 1.3 and holds for 1.4 within those arcs; the 1.4 sign-off's figures are in run
-r22. Firmware tells the revisions apart by ``ID`` (0x43505202 in 1.4).
+note). The figures below are those of 1.3 (run r19); those of 1.4 are in run r22. Firmware tells the revisions apart by ``ID`` (0x43505202 in 1.4).
 
 Release 1.3 is a full rebuild, and its views are written by the same scripts from the 1.3 final layout
 (``build/pnr/cpr_engine``). The LEF keeps the size (208.386 by 139.050 um), the 513 pins, their order and the
