@@ -13,20 +13,20 @@ cpr_engine,setup_slack_ns,0.032536,1.1,25fa7bf
 cpr_engine,synth_cells,99086,1.1,25fa7bf
 cpr_engine,timed_endpoints,56986,1.1,25fa7bf
 cpr_engine,wire_length_um,499998,1.1,25fa7bf
-cpr_engine_eco,bench_latency_cycles,110,1.2,744d455
-cpr_engine_eco,bench_throughput_gbd,4.2508,1.2,744d455
-cpr_engine_eco,cell_area_um2,15487.4,1.2,744d455
-cpr_engine_eco,core_area_um2,27493.8,1.2,744d455
-cpr_engine_eco,die_area_um2,28976.1,1.2,744d455
-cpr_engine_eco,excepted_endpoints,0,1.2,744d455
-cpr_engine_eco,exceptions,2,1.2,744d455
-cpr_engine_eco,hold_slack_ns,0.012163,1.2,744d455
-cpr_engine_eco,period_ns,0.941,1.2,744d455
-cpr_engine_eco,power_mw,73.2963,1.2,744d455
-cpr_engine_eco,setup_slack_ns,0.032536,1.2,744d455
-cpr_engine_eco,synth_cells,98051,1.2,744d455
-cpr_engine_eco,timed_endpoints,56990,1.2,744d455
-cpr_engine_eco,wire_length_um,501681,1.2,744d455
+cpr_engine_eco,bench_latency_cycles,110,1.4,4fd8c28
+cpr_engine_eco,bench_throughput_gbd,4.2508,1.4,4fd8c28
+cpr_engine_eco,cell_area_um2,15514.8,1.4,4fd8c28
+cpr_engine_eco,core_area_um2,27493.8,1.4,4fd8c28
+cpr_engine_eco,die_area_um2,28976.1,1.4,4fd8c28
+cpr_engine_eco,excepted_endpoints,0,1.4,4fd8c28
+cpr_engine_eco,exceptions,2,1.4,4fd8c28
+cpr_engine_eco,hold_slack_ns,0.010675,1.4,4fd8c28
+cpr_engine_eco,period_ns,0.941,1.4,4fd8c28
+cpr_engine_eco,power_mw,72.2241,1.4,4fd8c28
+cpr_engine_eco,setup_slack_ns,0.032813,1.4,4fd8c28
+cpr_engine_eco,synth_cells,99134,1.4,4fd8c28
+cpr_engine_eco,timed_endpoints,57436,1.4,4fd8c28
+cpr_engine_eco,wire_length_um,495859,1.4,4fd8c28
 cpr_pair,bench_latency_cycles,110,1.1,25fa7bf
 cpr_pair,bench_throughput_gbd,8.5016,1.1,25fa7bf
 cpr_pair,cell_area_um2,74.1247,1.1,25fa7bf
