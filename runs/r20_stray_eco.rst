@@ -1,5 +1,5 @@
 r20: the STRAY ECO on the 1.3 layout, from the first route to the release stage
-==============================================================================
+===============================================================================
 
 Run r20 collects the trials that decided the ECO stage of release 1.4 (``eco/stray_eco.tcl``). Each started from the
 1.3 final database of run r19 (its DEF, GDS and netlist bit for bit those of the release), ran the edit, the route of
