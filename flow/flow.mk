@@ -10,8 +10,10 @@ SDC ?= constraints/cpr_engine_func.sdc
 OPENROAD ?= openroad
 
 FLOW_SETTINGS := flow/settings.tcl
-FLOW_COMMON := flow/scripts/common.tcl $(FLOW_SETTINGS)
-PNR_ENV = RESULTS=$(PNR_RESULTS) NETLIST=$(NETLIST) SDC=$(SDC)
+# A speed grade's own settings are read after flow/settings.tcl (grade/grade.mk); the 1.3 build has none.
+FLOW_GRADE_SETTINGS ?=
+FLOW_COMMON := flow/scripts/common.tcl $(FLOW_SETTINGS) $(FLOW_GRADE_SETTINGS)
+PNR_ENV = RESULTS=$(PNR_RESULTS) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)
 
 .PHONY: floorplan pdn place cts route eco final gds views floorplan-check floorplan-check-bad place-picture pnr-clean FORCE
 

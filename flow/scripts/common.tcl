@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] .. settings.tcl]
+# A speed grade's settings change some of those above.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
 set_thread_count $thread_count
 
 set results $::env(RESULTS)
