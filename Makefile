@@ -108,6 +108,9 @@ include eco/cases.mk
 include eco/taps.mk
 include eco/report.mk
 
+# THE 144 GBD SPEED GRADE
+include grade/grade.mk
+
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
 

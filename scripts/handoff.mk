@@ -10,9 +10,14 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_TOLERANCE_PS := 1
 HANDOFF_LINES := "^handoff: |^CHECK "
 
+# The flow's SDC of each mode
+HANDOFF_SDC_func ?= constraints/cpr_engine_func.sdc
+HANDOFF_SDC_shift ?= constraints/cpr_engine_shift.sdc
+handoff_mode_sdc = $$(if [ $(1) = func ]; then echo $(HANDOFF_SDC_func); else echo $(HANDOFF_SDC_shift); fi)
+
 # STEPS
 # $(call handoff_write,MODE,CORNER,FOLDER) writes FOLDER/cpr_engine_MODE_CORNER.sdc from the final layout.
-handoff_write = RESULTS=$(HANDOFF_RESULTS) SDC=constraints/cpr_engine_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+handoff_write = RESULTS=$(HANDOFF_RESULTS) SDC=$(call handoff_mode_sdc,$(1)) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	HANDOFF_SDC=$(3)/cpr_engine_$(1)_$(2).sdc $(PNR) flow/scripts/handoff_sdc.tcl
 
 # $(call handoff_slacks,MODE,CORNER,SIDE,SDC,NETLIST FOLDER,NETLIST,SPEF,FOLDER)
@@ -28,7 +33,7 @@ handoff_compare = HANDOFF_STEP=compare HANDOFF_MODES="$(1)" HANDOFF_CORNERS="$(2
 define handoff_sessions
 for mode in $(1); do for corner in $(2); do \
 	for side in flow handoff; do \
-		if [ $$side = flow ]; then sdc=constraints/cpr_engine_$$mode.sdc; else sdc=$(3)/cpr_engine_$${mode}_$$corner.sdc; fi; \
+		if [ $$side = flow ]; then sdc=$(call handoff_mode_sdc,$$mode); else sdc=$(3)/cpr_engine_$${mode}_$$corner.sdc; fi; \
 		log=$(7)/$${mode}_$${corner}_$$side.log; \
 		$(call handoff_slacks,$$mode,$$corner,$$side,$$sdc,$(4),$(5),$(6),$(7)) > $$log 2>&1 \
 		|| { grep -h "^CHECK " $$log || { tail -20 $$log; echo "CHECK handoff-sdc FAIL stopped without a verdict, log $$log"; }; \

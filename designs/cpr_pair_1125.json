@@ -1,0 +1,60 @@
+{
+  "top": "cpr_pair",
+  "files": [
+    "build/eco/source/rtl/cpr_sine_rom.sv",
+    "build/eco/source/rtl/cpr_pilot_recip_rom.sv",
+    "build/eco/source/rtl/cpr_error_rom.sv",
+    "build/eco/source/rtl/cpr_reset.sv",
+    "build/eco/source/rtl/cpr_clock_gate.sv",
+    "build/eco/source/rtl/cpr_sram_32x46.sv",
+    "build/eco/source/rtl/cpr_frame.sv",
+    "build/eco/source/rtl/cpr_pilot.sv",
+    "build/eco/source/rtl/cpr_sched.sv",
+    "build/eco/source/rtl/cpr_bank_read.sv",
+    "build/eco/source/rtl/cpr_line.sv",
+    "build/eco/source/rtl/cpr_rotate.sv",
+    "build/eco/source/rtl/cpr_demap.sv",
+    "build/eco/source/rtl/cpr_error.sv",
+    "build/eco/source/rtl/cpr_accum.sv",
+    "build/eco/source/rtl/cpr_lzd.sv",
+    "build/eco/source/rtl/cpr_fit.sv",
+    "build/eco/source/rtl/cpr_llr_out.sv",
+    "build/eco/source/rtl/cpr_axi.sv",
+    "build/eco/source/rtl/cpr_ts.sv",
+    "build/eco/source/rtl/cpr_engine.sv",
+    "build/eco/source/rtl/cpr_pair.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.888889, "target_ns": 0.888889},
+    {"port": "axi_clk", "period_ns": 1.777778, "target_ns": 1.777778}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "cpr_pair_tb",
+    "files": ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "build/eco/source/tb/cpr_pair_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=axi",
+      "+test=sync",
+      "+test=resets",
+      "+test=limits",
+      "+test=config",
+      "+test=north"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cpr_model.py",
+  "macros": ["cpr_engine", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cpr_pair_1125_func.sdc"]},
+  "goal": {"figure": "bench_throughput_gbd", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
