@@ -14,6 +14,8 @@ from cells_by_unit import PHYSICAL_CLASSES, read_masters
 YARDSTICK = [("OR2", ("OR2",), 32), ("NOR2", ("NOR2",), 28), ("AND5", ("AND5",), 3), ("OR5", ("OR5",), 2),
              ("INV or BUF", ("INV", "BUF"), 5), ("AOI21", ("AOI21",), 1), ("OA21", ("OA21",), 1)]
 REGISTER_KINDS = ("SDFH",)
+TIE_KINDS = ("TIEHI", "TIELO")
+SCAN_PINS = ("SI", "SE")
 REACH_UM = 45.0
 CELL_SHARE = 0.90
 SPARE_PREFIX = "spare_"
@@ -94,6 +96,102 @@ def kind_of(master):
     return found.group(1) if found else None
 
 
+def read_data_pins(paths):
+    # Signal inputs of each master, with a register's scan pins left out, since a spare register sits in a chain.
+    pins = collections.defaultdict(list)
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "MACRO" and len(fields) > 1:
+                    master = fields[1]
+                elif master and fields[0] == "PIN" and len(fields) > 1:
+                    pin = {"name": fields[1], "input": False, "signal": True}
+                elif pin and fields[0] == "DIRECTION":
+                    pin["input"] = fields[1] == "INPUT"
+                elif pin and fields[0] == "USE":
+                    pin["signal"] = fields[1] == "SIGNAL"
+                elif pin and fields[0] == "END" and fields[1:] == [pin["name"]]:
+                    if pin["input"] and pin["signal"] and pin["name"] not in SCAN_PINS:
+                        pins[master].append(pin["name"])
+                    pin = None
+                elif master and fields[0] == "END" and fields[1:] == [master]:
+                    master = None
+    return pins
+
+
+def read_spare_nets(path):
+    # The net on each pin of a spare cell, from the connections of the NETS section.
+    connections = {}
+    in_nets = False
+    header = None
+    with open(path) as stream:
+        for line in stream:
+            if not in_nets:
+                in_nets = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                header = ""
+            if header is None:
+                continue
+            ends = "+" in stripped or stripped.endswith(";")
+            header += " " + re.split(r"[+;]", stripped, maxsplit=1)[0]
+            if not ends:
+                continue
+            fields = header.split()
+            net = fields[1].replace("\\", "")
+            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", header):
+                if instance.startswith(SPARE_PREFIX):
+                    connections[(instance, pin)] = net
+            header = None
+        else:
+            fail(f"{path}: no complete NETS section")
+    return connections
+
+
+def read_used(path):
+    # The spare column of the ECO's list of the cells it chose.
+    try:
+        with open(path) as stream:
+            rows = [line.rstrip("\n").split("\t") for line in stream if line.strip()]
+    except OSError as error:
+        fail(f"cannot read {error.filename} ({error.strerror})")
+    if not rows or "spare" not in rows[0]:
+        fail(f"{path}: no header with a spare column")
+    column = rows[0].index("spare")
+    used = set()
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(rows[0]) or not row[column].startswith(SPARE_PREFIX):
+            fail(f"{path} line {number}: not a row of {len(rows[0])} fields naming a spare")
+        used.add(row[column])
+    if not used:
+        fail(f"{path}: no spare listed")
+    return used
+
+
+def untied_spares(path, placed, data_pins):
+    # A spare is in use once a data input has left the tie cells of its set.
+    connections = read_spare_nets(path)
+    ties = {net for (instance, _), net in connections.items()
+            if instance in placed and kind_of(placed[instance][1]) in TIE_KINDS}
+    untied = set()
+    for name, (_, master, _, _) in placed.items():
+        if not name.startswith(SPARE_PREFIX) or kind_of(master) in TIE_KINDS:
+            continue
+        if master not in data_pins:
+            fail(f"master {master} of {name} has no input pins in the LEFs given")
+        if any(connections.get((name, pin)) not in ties for pin in data_pins[master]):
+            untied.add(name)
+    return untied
+
+
 def read_regions(path):
     # The spare regions of the flow settings, as label, name pattern and clock.
     try:
@@ -133,6 +231,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, once a file")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings with the spare regions")
     parser.add_argument("--absent", help="file of spare name patterns to leave out, one a line")
+    parser.add_argument("--used", metavar="TSV", help="spares that a metal-only change used, to be left out; each "
+                        "must have an input off its ties in the DEF, and no other spare may")
     arguments = parser.parse_args()
 
     try:
@@ -147,8 +247,34 @@ def main():
         if arguments.absent:
             with open(arguments.absent) as stream:
                 absent = [line.strip() for line in stream if line.strip() and not line.startswith("#")]
+        used = set()
+        if arguments.used:
+            used = read_used(arguments.used)
+            spares_placed = {name: (name, master, x, y) for name, master, x, y in placed
+                             if name.startswith(SPARE_PREFIX)}
+            untied = untied_spares(arguments.def_file, spares_placed, read_data_pins(arguments.lef))
     except OSError as error:
         fail(f"cannot read {error.filename} ({error.strerror})")
+
+    # USED SPARES
+    # The list and the layout must name the same spares, so that a spare wired without the list, or listed but
+    # still tied, is found.
+    if arguments.used:
+        unknown = sorted(used - set(spares_placed))
+        tied = sorted(used & set(spares_placed) - untied)
+        unlisted = sorted(untied - used)
+        problems = []
+        if unknown:
+            problems.append(f"{len(unknown)} listed spares are not in the DEF ({', '.join(unknown[:4])})")
+        if tied:
+            problems.append(f"{len(tied)} listed spares are still tied ({', '.join(tied[:4])})")
+        if unlisted:
+            problems.append(f"{len(unlisted)} spares with an input off their ties are not listed "
+                            f"({', '.join(unlisted[:4])})")
+        if problems:
+            fail(f"{arguments.used} disagrees with {arguments.def_file}: {'; '.join(problems)}")
+        print(f"spare reach: {len(used)} spares used by {arguments.used}, the same {len(untied)} that have an input "
+              f"off their ties in the DEF")
 
     # SPARES AND UNIT CELLS
     # Positions are cell centres. Unit cells are counted in bins of one micron. A spare register is counted as a
@@ -169,6 +295,8 @@ def main():
         x += area / ROW_HEIGHT_UM / 2
         y += ROW_HEIGHT_UM / 2
         if name.startswith(SPARE_PREFIX):
+            if name in used:
+                continue
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in absent):
                 left_out += 1
                 continue
@@ -194,6 +322,7 @@ def main():
 
     spare_count = sum(len(points) for points in spares.values())
     print(f"spare reach: {spare_count} spare cells of {spare_area:.1f} um2 in {arguments.def_file}"
+          + (f", {len(used)} used" if arguments.used else "")
           + (f", {left_out} left out by {arguments.absent}" if arguments.absent else ""))
     print("spare reach: by kind, " + ", ".join(f"{kind} {len(spares[kind])}" for kind in sorted(spares)))
     if not unit_bins:
