@@ -140,9 +140,10 @@ equivalence-place: $(EQ_DIR)/place.passed
 HANDOFF_DIR := build/handoff/cpr_engine
 include scripts/handoff.mk
 
-# Release 1.3's views and release 1.4's (the ECO's, eco-handoff) are written into folders of their own.
+# Release 1.3's views, release 1.4's (the ECO's, eco-handoff) and the 144 GBd grade's (grade-handoff) are written into
+# folders of their own.
 .PHONY: handoff handoff-base handoff-files
-handoff: handoff-base eco-handoff
+handoff: handoff-base eco-handoff grade-handoff
 
 handoff-base: gds views
 	@$(MAKE) --no-print-directory handoff-files
@@ -223,7 +224,7 @@ signoff-pair: pair-gds
 # The sign-off command rewrites runs/signoff.csv with its three figure columns alone, so a run that records goes
 # through this target. The rows that the run measured get this release and the checkout's commit, and every other row
 # keeps its own. A checkout with changes to its tracked files has no commit to name, unless RECORD_COMMIT names one.
-RELEASE := 1.4
+RELEASE := 1.5
 RECORD_CONFIG ?=
 RECORD_ONLY ?=
 RECORD_COMMIT ?=
@@ -268,10 +269,12 @@ scan-shift-final: $(PNR_RESULTS)/7_final.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_RESULTS)/7_final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_final
 
 # Every level and every own check runs, so one pass lists all that is open: the 1.3 base, the ECO on it and the pair
-# on the ECO. The pair's level check needs the ECO's run to have passed first.
+# on the ECO, then the 144 GBd grade and its pair. Each pair's level check needs its engine's run to have passed first.
 SIGNOFF_STEPS := signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
 	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
-	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks
+	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks \
+	eco-spare-check signoff-grade signoff-grade-pair grade-synth-units grade-equivalence grade-fourstate grade-scan-shift \
+	grade-spare-check grade-metrics grade-flat-timing grade-ir-split grade-power-by-unit grade-handoff grade-ports-absolute
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
@@ -280,7 +283,8 @@ signoff:
 CI_STEPS := bench-mutants cases-check bench-bad gate-scan-bad bench-pair synth synth-units-check synth-units-check-bad synth-pair place equivalence-place early floorplan-check floorplan-check-bad spare-check spare-check-bad \
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad record-bad \
 	bench-eco eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth eco-synth-units eco-synth-units-bad eco-place \
-	eco-equivalence-place eco-equivalence-bad-placed eco-taps-bad
+	eco-equivalence-place eco-equivalence-bad-placed eco-taps-bad \
+	bench-grade grade-synth grade-synth-units-bad grade-place grade-equivalence-place early-grade
 
 .PHONY: ci
 ci:

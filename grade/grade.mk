@@ -134,7 +134,10 @@ grade-synth-units-bad: $(GRADE_UNITS_DIR)/$(GRADE_UNITS_BAD_CASE)/check.status
 # hints, registers left unpaired where synthesis by unit keeps the lanes' copies.
 GRADE_EQ_DIR := $(GRADE_DIR)/equivalence
 
+# The stages write these netlists beside their databases; in a make pointed at the grade, the flow's rules name them.
+ifneq ($(PNR_RESULTS),$(GRADE_PNR))
 $(GRADE_PNR)/3_place.v $(GRADE_PNR)/7_final.v: ;
+endif
 
 $(GRADE_EQ_DIR)/%.sha256: $(GRADE_PNR)/%.v $(GRADE_RTL) $(EQUIVALENCE_INPUTS) FORCE
 	$(call stamp,$(SYNTH_LIBS))
@@ -197,3 +200,18 @@ bench-grade: eco-source
 
 early-grade: grade-place
 	$(SIGNOFF) signoff/cpr_engine_$(GRADE).toml --early $(GRADE_PNR)/3_place.def --out build/signoff/early_$(GRADE)
+
+# PORTS AT THE 1062.5 MHZ BUDGETS
+# The grade's final layout timed with the external delays of the 1062.5 MHz engine left as they were, for the case
+# where the chip's paths outside the engine do not shrink with the period. A report, not a check.
+GRADE_ABSOLUTE_SDC := $(GRADE_DIR)/absolute_ports.sdc
+
+.PHONY: grade-ports-absolute
+grade-ports-absolute: grade-final
+	@mkdir -p $(GRADE_DIR)
+	@sed -e 's/{355\.2 + /{376 + /g; s/-max 445\.0 /-max 471 /g; s/{310\.8 + /{329 + /; s/-max 310\.8 /-max 329 /' \
+	  -e 's/{888\.9 + /{941 + /; s/-max 888\.9 /-max 941 /' $(GRADE_SDC) > $(GRADE_ABSOLUTE_SDC)
+	@test "$$(diff $(GRADE_SDC) $(GRADE_ABSOLUTE_SDC) | grep -c '^>')" = 9 \
+	  || { echo "grade: the budgets of $(GRADE_SDC) were not all found"; exit 1; }
+	@$(MAKE) --no-print-directory grade-gap GAP_STAGE=7_final GAP_SPEF=$(GRADE_PNR)/7_final.spef \
+	  GAP_OUT=$(GRADE_PNR)/reports/gap_absolute GRADE_SDC=$(GRADE_ABSOLUTE_SDC)

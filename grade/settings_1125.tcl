@@ -1,3 +1,3 @@
 # THE 144 GBD SPEED GRADE
-# Read after flow/settings.tcl by every stage of the grade's layout (grade/grade.mk). Each setting here is one that
-# the shorter period changes; the specification's speed-grade section gives the reasons.
+# Read after flow/settings.tcl by every stage of the grade's layout. The grade keeps every setting of the 1062.5 MHz
+# flow: its margins are absolute and none scales with the period. A setting that this grade must change goes here.

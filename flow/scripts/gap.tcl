@@ -108,3 +108,20 @@ if {[llength $paths] >= $limit} {
 }
 puts [format "gap: %s at %s on %s: %d endpoints under %s ps in %d classes, %s" \
   [expr {$side eq "max" ? "setup" : "hold"}] $corner $stage $total $slack_max [array size count] [slack_figures $side]]
+
+# PORT GROUPS
+# The worst path from each input group and to each output group, at the corner's side.
+foreach {direction groups} {from {sym_* ts_in_* s_axi_* m_axi_* core_rst_n axi_rst_n} to {llr_* ts_out_* s_axi_* m_axi_*}} {
+  foreach group $groups {
+    set ports [get_ports -quiet -filter "direction == [expr {$direction eq "from" ? "input" : "output"}]" $group]
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set found [find_timing_paths -path_delay $side -scenes $corner -$direction $ports -group_path_count 1 -sort_by_slack]
+    if {[llength $found] == 0} {
+      fail "no $side path $direction $group"
+    }
+    puts [format "gap: port %s %s, worst %s slack %.1f ps" $direction $group \
+      [expr {$side eq "max" ? "setup" : "hold"}] [expr {[[lindex $found 0] slack] * 1e12}]]
+  }
+}
