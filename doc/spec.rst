@@ -1003,6 +1003,208 @@ of them are estimates.
 The gates themselves and the shorter clock branches behind them move the result by a few tenths of a milliwatt either
 way. The measured figure of each release is in the README.
 
+Speed grade at 144 GBd
+----------------------
+
+The 144 GBd product takes the same engine at a shorter period. ``cpr_engine_1125`` runs ``core_clk`` at 1125 MHz
+(888.889 ps) and ``axi_clk`` at 562.5 MHz from the same source, with the function of release 1.4 cycle for cycle, the
+1.3 outline, pins, pin order, layers, SRAMs and spare plan, and synthesis by unit. Either grade therefore takes the same
+place in the chip's columns. The scan clock stays at 200 MHz. The grade is synthesized from the patched sources of
+release 1.4, which make builds from ``eco/``, and laid out by a second configuration of the same flow scripts
+(``grade/``). The 1.3 base and the 1.4 ECO are left as released. The grade ships the same hand-off views as the other
+releases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the pin order), and its pair
+``cpr_pair_1125`` is closed on those views.
+
+The grade is synthesized and placed anew, so its instance names, positions and free tracks are its own. A later
+metal-only change takes the same kind of spares in both grades, but it is scripted, made and signed off once for each
+grade.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The chip team budgets ports as shares of the period, and its limits for the grade give every external delay as the
+1062.5 MHz one scaled by 888.889/941 and rounded up to 0.1 ps. This is 0.1 ps above the exact ratio 1062.5/1125 on
+``llr_*`` and AXI, on the safe side. For the case where the paths outside the engine do not shrink, the grade's final
+layout was also timed with the 1062.5 MHz delays left as they were (``make grade-ports-absolute``, run r23). Every
+port group still meets setup at SS, the tightest ``sym_*`` with +80.4 ps and ``llr_*`` with +114.3 ps. The SDC gives both periods to the fraction of a picosecond. Uncertainty (28 ps
+setup, 8 ps hold, 48 and 28 ps between the clocks), insertion (350 ps), skew (80 ps), the SLVT share (25%) and the drop
+split (0.5% and 1.5%) are absolute and unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 1062.5 MHz (ps)
+     - 1125 MHz (ps)
+     - Left inside the engine at 1125 MHz (ps)
+   * - ``sym_*``, other west inputs
+     - 376 input
+     - 355.2 input
+     - 505.7 to the first register
+   * - ``llr_*``, ``scan_out``
+     - 471 output
+     - 445.0 output
+     - 415.9 from the last register
+   * - ``ts_in_*`` and ``ts_out_*``
+     - 329 each way
+     - 310.8 each way
+     - 550.1 each way
+   * - ``s_axi_*``, ``m_axi_*``
+     - 941 each way
+     - 888.9 each way
+     - 860.9 of the 1777.8 ps AXI period
+   * - every port in ``shift``
+     - 2000 each way
+     - 2000 each way
+     - 2972 of 5000, after 28 ps of uncertainty
+
+Power may rise with the clock at the same energy per symbol, so the goal is 75.0 mW times 1125/1062.5, or 79.4 mW at TT
+on the workload. The drop follows the power. Release 1.4 read 0.35% inside the engine and 1.22% on the chip grid at
+about 72 mW, so 79.4 mW would give about 0.39% and 1.35%, against 0.5% and 1.5%. The chip grid reaches its share at
+about 88 mW an engine.
+
+Gap
+~~~
+
+The 1.3 layout keeps +33.3 ps of setup at 941 ps (run r19), so about 19 ps must come out of its worst paths before any
+margin. The flow's own timing of the extracted 1.4 layout reads 6.5 ps less than the sign-off (+26.8 ps at 941 ps), and
+52.3 ps less period leaves -25.5 ps, so the gap is nearer 26 ps. Run r23 measured it two ways, with the failing endpoints grouped by start and end unit
+(``flow/scripts/gap.tcl``, lanes of a unit taken together).
+
+* The 1.4 final layout timed under the grade's SDC, on its own extracted wires, misses setup at SS by 25.3 ps on 548
+  endpoints in 18 classes. Hold at FF keeps +11.2 ps, since hold does not depend on the period.
+* The 1.4 netlist placed anew under the grade's SDC, behind the placement's trial tree, misses by 16.2 ps on 27
+  endpoints in 7 classes, the worst from the second-pass rotator into its demapper.
+
+.. list-table:: Setup at SS of the 1.4 final layout under the 1125 MHz constraints (run r23)
+   :header-rows: 1
+
+   * - Start unit
+     - End unit
+     - Endpoints
+     - Worst (ps)
+     - Where (um, start to end)
+   * - first-pass rotator
+     - same
+     - 85
+     - -25.3
+     - 51,51 to 58,53, east of the cluster
+   * - error unit
+     - same
+     - 38
+     - -24.5
+     - 137,96 to 137,100, north band
+   * - second-pass rotator
+     - same
+     - 80
+     - -22.4
+     - 54,26 to 62,26, south band
+   * - second-pass demapper
+     - same
+     - 87
+     - -22.0
+     - 165,37 to 172,37, south band
+   * - first-pass demapper
+     - same
+     - 76
+     - -21.2
+     - 141,67 to 148,68, north band
+   * - fitter
+     - same
+     - 43
+     - -19.9
+     - 76,121 to 64,121, north band
+   * - pilot unit
+     - same
+     - 39
+     - -17.4
+     - 13,113 to 18,113, west of the cluster
+   * - accumulators
+     - same
+     - 21
+     - -13.8
+     - 123,106 to 123,118, north band
+   * - ten classes between units
+     - 
+     - 79
+     - -12.3 to -3.4
+     - schedule to demappers and line generators, error to accumulators, accumulators to fitter, rotator to
+       demapper, framing to pilot unit, 4 to 21 um apart
+
+Every class is register to register inside one unit or between neighbours. The start and end of each lie within
+21 um of each other, no class crosses the macro channel or runs along the cluster, and no port path fails. The cause
+is therefore the depth of logic at the cells that synthesis chose for 941 ps, and not placement, the floorplan or the
+clock tree.
+
+Closure
+~~~~~~~
+
+Every class is closed by cell choice. The grade's synthesis by unit runs against the grade's own constraints, so it
+maps the critical cones of each unit to faster cells, and the layout's repair stages then work at the shorter period.
+The floorplan, bands, channel limit, clock tree and the settings of the flow are those of 1.3. No RTL is changed, so no
+cycle moves: the bank rotation fixes the latency at 110, the fit slot has no spare cycle, and the pilot line must be
+ready eight cycles after the last pilot.
+
+Two ways were carried through the whole flow and compared at the final layout (run r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the final layout
+     - 1.4 netlist, repair at 1125 MHz
+     - Synthesis at 1125 MHz (chosen)
+   * - Setup at SS, flow's timing (ps)
+     - +20.2
+     - +20.5
+   * - Hold at FF (ps)
+     - +6.1
+     - +12.0
+   * - SLVT share
+     - 8.37%
+     - 6.27%
+   * - LVT share
+     - 23.5%
+     - 25.1%
+   * - Cells (without taps and fill)
+     - 110,250
+     - 111,140
+
+The layout's repair alone reaches the period, but it does so by swapping to SLVT cells after placement, and its hold
+repair then keeps only 6.1 ps of the 10 ps margin at FF. Synthesis at the grade's period puts LVT cells into the
+critical cones from the start, so fewer SLVT cells are needed and hold keeps its margin. The grade is therefore
+synthesized against its own constraints. No attempt beyond these two was needed.
+
+After closure the classes of the table above keep +20.5 to +39.0 ps at SS. The grade's netlist is 2% larger than 1.4's
+(101,121 cells synthesized, against 99,134), and its starting utilization is 56.45% against the 56% target (1.3: 56.46%
+with the spare cells).
+
+Margins
+~~~~~~~
+
+Every margin of the flow is absolute, so each is kept as at 1062.5 MHz.
+
+* 15 ps of setup at SS until the wires are extracted, the difference between the estimate and the extracted wires.
+* 10 ps of hold at FF inside the engine, since flat timing at the pair reads a block's hold 4 to 6 ps worse.
+* 20 ps of chip clock skew that port paths absorb at FF, the allowance between the clock pins of neighbouring engines.
+* 60 ps of setup at SS on input ports in the repair stages, for the pair's port buffer and wire ahead of each engine
+  input. The pair's buffers and wires do not scale with the period. Outputs take no such margin, because every output
+  is registered next to its pin and keeps over 100 ps at SS. The flat timing of ``cpr_pair_1125`` through its port
+  buffers shows both.
+* 150 ps of setup that a port keeps before it is padded for hold, about five pad buffers at SS.
+* The M4 reserve (a global-route adjustment of 0.20) is a share of routing tracks and does not depend on the period.
+  The grade's global route has no overflow.
+
+Spare cells at the shorter period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan, its sets and its reach rule are those of 1.3, and the grade's spare check runs on its final layout. A
+spare gate with 45 um of wire costs about 50 ps at SS, 5.6% of the 888.9 ps period against 5.3% of 941 ps. With the
+15 ps that the flow keeps until the wires are extracted, a change through a spare on a path with less than 65 ps of
+setup needs a nearer spare or another path. The grade has 1238 such endpoints at SS (run r23), nearly all inside the
+datapath units. The control logic has 43 of them: the schedule's configuration into the demappers and line generators
+(33, the worst +29.4 ps) and the framer into the pilot unit (10, +31.2 ps). The AXI unit and the status logic, where
+releases 1.2 and 1.4 made their changes, have none (release 1.4's new paths kept 215.7 ps at 941 ps).
+
 Verification
 ------------
 
