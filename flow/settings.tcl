@@ -100,6 +100,8 @@ set spare_cells_per_set 2400
 set spare_sets_per_register 3
 set spare_area_limit 200.0              ;# um2, spare cells and their ties together
 set spare_block_width 3.0               ;# um, row length of a set before legalization
+set spare_set_position median           ;# median point of each strip, or reach
+set spare_reach_share 0.90              ;# of a strip's cells, for the reach position
 set spare_regions {
   pass1_demap  {^g_pass1\[(\d+)\]\.u_pass1_demap\.}   core_clk
   pass2_demap  {^g_pass2\[(\d+)\]\.u_pass2_demap\.}   core_clk

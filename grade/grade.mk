@@ -153,6 +153,8 @@ $(GRADE_EQ_DIR)/%.passed: $(GRADE_EQ_DIR)/%.sha256
 	$(call equivalence,cpr_engine,$(GRADE_PNR)/$*.v,$(GRADE_SYNTH_DIR)/stages,$(GRADE_EQ_DIR)/$*,$(GRADE_RTL))
 	@cp $< $@
 
+.SECONDARY: $(GRADE_EQ_DIR)/3_place.sha256 $(GRADE_EQ_DIR)/7_final.sha256
+
 .PHONY: grade-equivalence grade-equivalence-place
 grade-equivalence: grade-final $(GRADE_EQ_DIR)/synth.passed
 	@$(MAKE) --no-print-directory $(GRADE_EQ_DIR)/7_final.passed
@@ -215,3 +217,14 @@ grade-ports-absolute: grade-final
 	  || { echo "grade: the budgets of $(GRADE_SDC) were not all found"; exit 1; }
 	@$(MAKE) --no-print-directory grade-gap GAP_STAGE=7_final GAP_SPEF=$(GRADE_PNR)/7_final.spef \
 	  GAP_OUT=$(GRADE_PNR)/reports/gap_absolute GRADE_SDC=$(GRADE_ABSOLUTE_SDC)
+
+# PICTURES
+# The grade's layout and its pair for the documents, from the final DEFs as they stand, as for 1.3.
+.PHONY: grade-picture grade-pair-picture
+grade-picture:
+	python3 flow/scripts/picture.py engine $(GRADE_PNR)/7_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) \
+	  --width 760 -o doc/cpr_engine_1125_layout.png
+
+grade-pair-picture:
+	python3 flow/scripts/picture.py pair $(GRADE_PAIR_RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(GRADE_PNR)/views/cpr_engine.lef) --width 600 -o doc/cpr_pair_1125_layout.png

@@ -27,9 +27,72 @@ foreach {label pattern clock} $spare_regions {
 
 # SET POSITIONS
 # A region with several sets is cut into strips of equal cell count across its longer side, and each
-# set goes to the median point of its strip.
+# set goes to the median point of its strip, or with spare_set_position reach to the point that has the
+# reach share of the strip's cells nearest (a unit split between its pin groups has its median off that point).
+# A reach point stays out of the macro cluster and its channel, unless the strip's median lies there.
 proc percentile {sorted fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+set cluster [list [[$block getCoreArea] xMax] [[$block getCoreArea] yMax] 0 0]
+foreach inst [macros] {
+  set box [$inst getBBox]
+  set halo [dbu $macro_halo]
+  lassign $cluster x0 y0 x1 y1
+  set cluster [list [expr {min($x0, [$box xMin] - $halo)}] [expr {min($y0, [$box yMin] - $halo)}] \
+    [expr {max($x1, [$box xMax] + $halo)}] [expr {max($y1, [$box yMax] + $halo)}]]
+}
+
+proc in_cluster {x y} {
+  lassign $::cluster x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc reach_distance {points x y} {
+  set distances [lsort -integer [lmap point $points {
+    expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+  }]]
+  return [percentile $distances $::spare_reach_share]
+}
+
+# A coarse grid over the strip, then a fine one around its best point. Every few cells stand for the rest.
+proc reach_point {points} {
+  set stride [expr {max(1, [llength $points] / 600)}]
+  set sample {}
+  for {set i 0} {$i < [llength $points]} {incr i $stride} {
+    lappend sample [lindex $points $i]
+  }
+  set xs [lsort -integer [lmap point $sample {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $sample {lindex $point 1}]]
+  set best_x [percentile $xs 0.5]
+  set best_y [percentile $ys 0.5]
+  set anywhere [in_cluster $best_x $best_y]
+  set best [reach_distance $sample $best_x $best_y]
+  foreach {step span} [list [dbu 4.0] {} [dbu 0.5] [dbu 4.0]] {
+    if {$span eq ""} {
+      set x_range [list [percentile $xs 0.05] [percentile $xs 0.95]]
+      set y_range [list [percentile $ys 0.05] [percentile $ys 0.95]]
+    } else {
+      set x_range [list [expr {$best_x - $span}] [expr {$best_x + $span}]]
+      set y_range [list [expr {$best_y - $span}] [expr {$best_y + $span}]]
+    }
+    set centre_x $best_x
+    set centre_y $best_y
+    for {set x [lindex $x_range 0]} {$x <= [lindex $x_range 1]} {incr x $step} {
+      for {set y [lindex $y_range 0]} {$y <= [lindex $y_range 1]} {incr y $step} {
+        if {!$anywhere && [in_cluster $x $y]} {
+          continue
+        }
+        set distance [reach_distance $sample $x $y]
+        if {$distance < $best} {
+          set best $distance
+          set best_x $x
+          set best_y $y
+        }
+      }
+    }
+  }
+  return [list $best_x $best_y]
 }
 
 proc set_points {points count} {
@@ -44,6 +107,10 @@ proc set_points {points count} {
     set first [expr {$strip * [llength $ordered] / $count}]
     set last [expr {($strip + 1) * [llength $ordered] / $count - 1}]
     set group [lrange $ordered $first $last]
+    if {$::spare_set_position eq "reach"} {
+      lappend centres [reach_point $group]
+      continue
+    }
     lappend centres [list \
       [percentile [lsort -integer [lmap point $group {lindex $point 0}]] 0.5] \
       [percentile [lsort -integer [lmap point $group {lindex $point 1}]] 0.5]]
