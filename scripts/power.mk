@@ -22,3 +22,60 @@ power-by-unit:
 power-by-unit-bad:
 	$(call metric_bad,power-by-unit,$(call power_by_unit,$(POWER_BAD_CASE),),$(POWER_BAD_LOG),$(POWER_BAD_CASE),^power by unit: FAIL .*instances.tsv line 6: 4 fields)
 	@grep -h "^power by unit: FAIL" $(POWER_BAD_LOG)
+
+# ONE WORKLOAD
+# The 1.3 and 1.4 layouts and the 1125 MHz grade on the workload run of the locked bench, which gave the 1.3 sign-off's
+# figure. The 1.4 bench reads STATUS until it sees STRAY, so on 1.3 its workload makes other AXI reads and ends 30 cycles
+# sooner. The sign-off's power check refuses a run that fails, so 1.4 and the grade run a copy of the locked bench that
+# expects the ID of register map revision 2 and is otherwise the same. A run is the power check alone, and starts only
+# with POWER_WORKLOAD_FREE_GB of memory available, because an engine sign-off may be running beside it. Each entry is
+# LABEL:FOLDER:CONFIGURATION:LIMITS.
+POWER_WORKLOAD_DIR ?= build/power_workload
+POWER_WORKLOAD_FREE_GB ?= 16
+POWER_WORKLOAD_RUNS := 1.3:base:signoff/cpr_engine.toml:signoff/cpr_engine.limits.toml \
+	1.4:eco:signoff/cpr_engine_power_eco.toml:signoff/cpr_engine.limits.toml \
+	1125_MHz:grade_1125:signoff/cpr_engine_power_1125.toml:signoff/cpr_engine_1125.limits.toml
+POWER_WORKLOAD_TABLE := $(POWER_WORKLOAD_DIR)/power_workload.rst
+POWER_WORKLOAD_BAD_CASE := tests/cases/power_workload_differs
+
+# The copy's path is named in signoff/cpr_engine_power_eco.json and signoff/cpr_engine_power_1125.json.
+POWER_BENCH := build/power_bench/cpr_engine_tb.sv
+POWER_BENCH_ID := s/^  localparam logic \[31:0\] ID_VALUE    = 32'h4350_5201;$$/  localparam logic [31:0] ID_VALUE    = 32'h4350_5202;/
+
+$(POWER_BENCH): tb/cpr_engine_tb.sv
+	@mkdir -p $(@D)
+	@sed "$(POWER_BENCH_ID)" $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); \
+	  if [ "$$changed" -ne 1 ]; then rm -f $@; echo "power workload: $$changed lines of the bench copy differ, 1 expected"; exit 1; fi
+
+power_workload_field = $(word $(2),$(subst :, ,$(1)))
+power_workload_compare = $(foreach run,$(1),--compare "$(subst _, ,$(call power_workload_field,$(run),1))" \
+	$(2)/$(call power_workload_field,$(run),2) $(call power_workload_field,$(run),4))
+
+.PHONY: power-workload power-workload-runs power-workload-table power-workload-bad
+power-workload: power-workload-runs
+	@$(MAKE) --no-print-directory power-workload-table
+
+power-workload-runs: $(POWER_BENCH)
+	@mkdir -p $(POWER_WORKLOAD_DIR)
+	@$(foreach run,$(POWER_WORKLOAD_RUNS),\
+	  free=$$(free -g | awk '/^Mem:/ { print $$7 }'); \
+	  if [ "$$free" -lt $(POWER_WORKLOAD_FREE_GB) ]; then \
+	    echo "power workload: $$free GB available, $(POWER_WORKLOAD_FREE_GB) needed to start $(call power_workload_field,$(run),3)"; \
+	    exit 1; fi; \
+	  signoff run $(call power_workload_field,$(run),3) --only power \
+	    --out $(POWER_WORKLOAD_DIR)/$(call power_workload_field,$(run),2) -j $(THREADS) \
+	    > $(POWER_WORKLOAD_DIR)/$(call power_workload_field,$(run),2).log 2>&1; status=$$?; \
+	  grep -h "power\|^SIGNOFF" $(POWER_WORKLOAD_DIR)/$(call power_workload_field,$(run),2).log; \
+	  [ $$status -eq 0 ] || { echo "power workload: the run of $(call power_workload_field,$(run),3) failed"; exit 1; };)
+
+power-workload-table:
+	python3 scripts/power_by_unit.py $(call power_workload_compare,$(POWER_WORKLOAD_RUNS),$(POWER_WORKLOAD_DIR)) \
+	  -o $(POWER_WORKLOAD_TABLE)
+	@cat $(POWER_WORKLOAD_TABLE)
+
+# The case's second run made other AXI reads, so the comparison must refuse it.
+power-workload-bad:
+	$(call metric_bad,power-workload,python3 scripts/power_by_unit.py \
+	  --compare base $(POWER_WORKLOAD_BAD_CASE)/base $(POWER_LIMITS) \
+	  --compare change $(POWER_WORKLOAD_BAD_CASE)/change $(POWER_LIMITS),$(POWER_WORKLOAD_DIR)/bad.log,$(POWER_WORKLOAD_BAD_CASE),^power by unit: FAIL .* not on one workload: 'AXI)

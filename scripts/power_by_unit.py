@@ -37,6 +37,17 @@ QUIET_TOGGLE_PCT = 1.0
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
+# ONE WORKLOAD
+# The lines of the power run's log that fix its workload, in cycles, so that runs at other periods compare.
+WORKLOAD_LINES = [re.compile(pattern) for pattern in (
+    r"^scenario .*", r"^plan: .*", r"^sustained stretch: \d+ words in \d+ core cycles", r"^run \w+: .*checked",
+    r"^AXI: .*", r"^SIGNOFF clock core_clk \S+ (\d+)")]
+CORE_CLOCK = re.compile(r"^SIGNOFF clock core_clk (\S+) (\d+)")
+LLR_WORDS = re.compile(r"^run \w+: (\d+) LLR words")
+MISMATCHES = re.compile(r"^(\d+) mismatches")
+SYMBOLS_PER_WORD = 4
+WORKLOAD_FIGURES = ("workload_ns", "workload_energy_nj")
+
 
 def fail(message):
     sys.exit(f"power by unit: FAIL {message}")
@@ -206,18 +217,11 @@ def activity_tables(activity, registers, macros):
     return text
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("signoff_dir", nargs="?", default="build/signoff/cpr_engine", metavar="SIGNOFF_DIR",
-                        help="sign-off output folder of the engine")
-    parser.add_argument("--limits", default="signoff/cpr_engine.limits.toml", help="locked limits of the engine")
-    parser.add_argument("--registers", metavar="ACTIVITY", help="pin activity of the power run, for register groups")
-    parser.add_argument("-o", "--output", help="RST file to write, else standard output")
-    arguments = parser.parse_args()
-
-    counted_per_macro = read_counted_macro_power(arguments.limits)
-    figures = read_figures(os.path.join(arguments.signoff_dir, "report.json"))
-    instances = read_instances(os.path.join(arguments.signoff_dir, "power", "instances.tsv"))
+def sum_power(signoff_dir, limits_path):
+    # Sums by unit and kind, held to the sign-off's own figures.
+    counted_per_macro = read_counted_macro_power(limits_path)
+    figures = read_figures(os.path.join(signoff_dir, "report.json"))
+    instances = read_instances(os.path.join(signoff_dir, "power", "instances.tsv"))
 
     # SUMS
     patterns = [(label, re.compile(pattern)) for label, _, _, pattern in UNITS]
@@ -240,7 +244,7 @@ def main():
         kind = kind_of(name, cell)
         if kind == "SRAM":
             if cell not in counted_per_macro:
-                fail(f"{arguments.limits}: no counted power for macro {cell} of {name}")
+                fail(f"{limits_path}: no counted power for macro {cell} of {name}")
             counted += counted_per_macro[cell] / 1e3
             macro_cells[cell] += 1
             macros.append((name, power))
@@ -274,6 +278,98 @@ def main():
              f"{figures[LEAKAGE_FIGURE]:.3f} mW")
     if abs(total * 1e3 - figures[TOTAL_FIGURE]) > TOLERANCE_MW:
         fail(f"total {total * 1e3:.3f} mW, the report's {TOTAL_FIGURE} is {figures[TOTAL_FIGURE]:.3f} mW")
+    return (figures, instances, counted_per_macro, dynamic, leakage, kind_dynamic, kind_leakage, kind_count,
+            counted, macro_cells, physical, registers, macros, total)
+
+
+def read_workload(signoff_dir):
+    path = os.path.join(signoff_dir, "activity", "run.log")
+    try:
+        with open(path) as stream:
+            lines = [line.rstrip("\n") for line in stream]
+    except OSError as error:
+        fail(f"cannot read {error.filename} ({error.strerror})")
+    fixed = []
+    for pattern in WORKLOAD_LINES:
+        found = [match for match in map(pattern.match, lines) if match]
+        if not found:
+            fail(f"{path}: no line of the form '{pattern.pattern}'")
+        fixed.extend(match.group(match.lastindex or 0) for match in found)
+    period, cycles = next(CORE_CLOCK.match(line).groups() for line in lines if CORE_CLOCK.match(line))
+    words = int(next(LLR_WORDS.match(line).group(1) for line in lines if LLR_WORDS.match(line)))
+    mismatches = next((int(MISMATCHES.match(line).group(1)) for line in lines if MISMATCHES.match(line)), 0)
+    verdict = "BENCH PASS" if "BENCH PASS" in lines else f"BENCH FAIL, {mismatches} mismatches"
+    return fixed, float(period), int(cycles), words, verdict
+
+
+def compare(runs):
+    # Every run must be the same workload, cycle for cycle, and its sums must match its own report.
+    results = []
+    for label, signoff_dir, limits_path in runs:
+        _, _, _, dynamic, leakage, *_, total = sum_power(signoff_dir, limits_path)
+        with open(os.path.join(signoff_dir, "report.json")) as stream:
+            figures = json.load(stream).get("figures", {})
+        for name in WORKLOAD_FIGURES:
+            if not isinstance(figures.get(name), (int, float)):
+                fail(f"{signoff_dir}/report.json: figure {name} is missing or not a number")
+        results.append((label, signoff_dir, dynamic, leakage, total, figures, read_workload(signoff_dir)))
+    first = results[0]
+    for label, signoff_dir, *_, workload in results[1:]:
+        if len(workload[0]) != len(first[6][0]):
+            fail(f"{signoff_dir} and {first[1]} are not on one workload: {len(workload[0])} lines of its log fix "
+                 f"the workload, against {len(first[6][0])}")
+        for ours, theirs in zip(workload[0], first[6][0]):
+            if ours != theirs:
+                fail(f"{signoff_dir} and {first[1]} are not on one workload: '{ours}' against '{theirs}'")
+
+    def unit_total(dynamic, leakage, label):
+        return sum(dynamic[(label, kind)] for kind in KINDS) + leakage[label]
+
+    header = ["Unit"] + [f"{label} (mW)" for label, *_ in results]
+    rows = []
+    for label in [label for label, _, _, _ in UNITS] + [MACRO_ROW]:
+        rows.append([label] + [number(1e3 * unit_total(dynamic, leakage, label), 3) for _, _, dynamic, leakage, *_ in results])
+    rows.append(["total"] + [number(1e3 * total, 3) for *_, total, _, _ in results])
+    text = list_table("Power by unit on one workload", header, rows)
+
+    rows = []
+    for label, signoff_dir, _, _, total, figures, (_, period, cycles, words, verdict) in results:
+        symbols = words * SYMBOLS_PER_WORD
+        rows.append([label, f"{period:g}", number(figures["workload_ns"], 1), number(1e3 * total, 3),
+                     number(figures["workload_energy_nj"], 1), number(symbols),
+                     number(1e3 * figures["workload_energy_nj"] / symbols, 3), verdict])
+    text += "\n" + list_table("Energy per symbol", ["Layout", "Core period (ns)", "Workload (ns)", "Power (mW)",
+                                                    "Energy (nJ)", "Symbols", "Energy per symbol (pJ)", "Bench"], rows)
+    _, _, cycles, words, _ = first[6]
+    text += (f"\nEvery run is the same workload of {number(cycles)} core cycles, {number(words)} LLR words of "
+             f"{SYMBOLS_PER_WORD} symbols. The energy is the sign-off's over the whole run, reset and drain included, "
+             f"divided by the symbols carried.\n")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff_dir", nargs="?", default="build/signoff/cpr_engine", metavar="SIGNOFF_DIR",
+                        help="sign-off output folder of the engine")
+    parser.add_argument("--limits", default="signoff/cpr_engine.limits.toml", help="locked limits of the engine")
+    parser.add_argument("--registers", metavar="ACTIVITY", help="pin activity of the power run, for register groups")
+    parser.add_argument("--compare", nargs=3, action="append", metavar=("LABEL", "SIGNOFF_DIR", "LIMITS"),
+                        help="a power run to set beside the others on one workload, once a run")
+    parser.add_argument("-o", "--output", help="RST file to write, else standard output")
+    arguments = parser.parse_args()
+
+    if arguments.compare:
+        text = compare(arguments.compare)
+        if arguments.output:
+            with open(arguments.output, "w") as stream:
+                stream.write(text)
+        else:
+            sys.stdout.write(text)
+        print(f"power by unit: {len(arguments.compare)} runs on one workload", file=sys.stderr)
+        return
+
+    (figures, instances, counted_per_macro, dynamic, leakage, kind_dynamic, kind_leakage, kind_count, counted,
+     macro_cells, physical, registers, macros, total) = sum_power(arguments.signoff_dir, arguments.limits)
 
     # UNIT TABLE
     def unit_row(label):
