@@ -3,6 +3,9 @@ PNR ?= laypnr -exit -no_splash -threads $(THREADS)
 SIM ?= poppy
 EQCHECK ?= eqcheck
 
+# Settings of the layout tool's timer for the pair's flat timing
+PNR_FLAT_HOOK := tools/flat_timing.tcl
+
 include tools/poppy.mk
 
 comma := ,
