@@ -28,6 +28,13 @@ read_verilog $engine_netlist
 read_verilog $pair_netlist
 link_design -hier cpr_pair
 
+# The timer's settings for a hierarchy read flat
+set hook [env_or FLAT_HOOK ""]
+if {$hook ne ""} {
+  require_inputs $check $hook
+  source $hook
+}
+
 foreach corner $corners {
   read_spef -corner $corner $pair_spef($corner)
   foreach copy $copies {
