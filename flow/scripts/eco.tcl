@@ -8,9 +8,21 @@ read_stage 5_route $timing_corners 1
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set spef [file join $results 6_eco.spef]
 
+# Both modes hold scan_en constant, so the timer gives its buffer tree no slew, while the sign-off checks that tree's
+# slews all the same. Limits are therefore checked and repaired with scan_en left free, and held again for timing.
+proc with_scan_enable_free {script} {
+  set port [get_ports $::scan_enable_port]
+  unset_case_analysis $port
+  set result [uplevel 1 $script]
+  set_case_analysis 0 $port
+  return $result
+}
+
 proc electrical_violations {} {
   utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  with_scan_enable_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
   return [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
 }
 
@@ -31,7 +43,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_design
+  with_scan_enable_free {
+    repair_design
+  }
   repair_timing -setup -setup_margin 0
   repair_hold
   detailed_placement
