@@ -13,6 +13,20 @@ cpr_engine,setup_slack_ns,0.032536,1.1,25fa7bf
 cpr_engine,synth_cells,99086,1.1,25fa7bf
 cpr_engine,timed_endpoints,56986,1.1,25fa7bf
 cpr_engine,wire_length_um,499998,1.1,25fa7bf
+cpr_engine_1125,bench_latency_cycles,110,1.5,524b913
+cpr_engine_1125,bench_throughput_gbd,4.4994,1.5,524b913
+cpr_engine_1125,cell_area_um2,15757.6,1.5,524b913
+cpr_engine_1125,core_area_um2,27493.8,1.5,524b913
+cpr_engine_1125,die_area_um2,28976.1,1.5,524b913
+cpr_engine_1125,excepted_endpoints,0,1.5,524b913
+cpr_engine_1125,exceptions,2,1.5,524b913
+cpr_engine_1125,hold_slack_ns,0.011298,1.5,524b913
+cpr_engine_1125,period_ns,0.888889,1.5,524b913
+cpr_engine_1125,power_mw,76.787,1.5,524b913
+cpr_engine_1125,setup_slack_ns,0.030822,1.5,524b913
+cpr_engine_1125,synth_cells,101113,1.5,524b913
+cpr_engine_1125,timed_endpoints,57440,1.5,524b913
+cpr_engine_1125,wire_length_um,501429,1.5,524b913
 cpr_engine_eco,bench_latency_cycles,110,1.4,4fd8c28
 cpr_engine_eco,bench_throughput_gbd,4.2508,1.4,4fd8c28
 cpr_engine_eco,cell_area_um2,15514.8,1.4,4fd8c28
