@@ -273,7 +273,7 @@ scan-shift-final: $(PNR_RESULTS)/7_final.odb
 SIGNOFF_STEPS := signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
 	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
 	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks \
-	eco-spare-check signoff-grade signoff-grade-pair grade-synth-units grade-equivalence grade-fourstate grade-scan-shift \
+	eco-spare-check eco-spare-check-bad signoff-grade signoff-grade-pair grade-synth-units grade-equivalence grade-fourstate grade-scan-shift \
 	grade-spare-check grade-metrics grade-flat-timing grade-ir-split grade-power-by-unit grade-handoff grade-ports-absolute
 
 signoff:
@@ -284,7 +284,7 @@ CI_STEPS := bench-mutants cases-check bench-bad gate-scan-bad bench-pair synth s
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad record-bad \
 	bench-eco eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth eco-synth-units eco-synth-units-bad eco-place \
 	eco-equivalence-place eco-equivalence-bad-placed eco-taps-bad \
-	bench-grade grade-synth grade-synth-units-bad grade-place grade-equivalence-place early-grade
+	bench-grade grade-synth grade-synth-units-bad grade-place grade-equivalence-place early-grade power-workload-bad
 
 .PHONY: ci
 ci:

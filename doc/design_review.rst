@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
 ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock gating
 of release 1.1 four more (G1 to G4), the ``LINE`` register of release 1.2 five more (L1 to L5 of its table), the base of
-release 1.3 sixteen more (S1 to S16), and the ``STRAY`` change of release 1.4 nine more (S17 to S25). Every fault below
+release 1.3 sixteen more (S1 to S16), the ``STRAY`` change of release 1.4 nine more (S17 to S25), and the 144 GBd grade
+seventeen more (S26 to S42). Every fault below
 was shown with a failing case, and the plan was changed for each. The last column names the
 bench run (``+test=NAME`` of the engine testbench), the flow run or the script that covers it. The results of each run
 are in the run records.
@@ -508,3 +509,126 @@ rows a ``CTRL`` write is accepted at AXI edge E, and core cycle c starts at E.
      - \-
      - None needed.
      - run r20; sign-off ``slack`` of run r21
+
+144 GBd grade
+-------------
+
+The plan of the 1125 MHz grade (specification, section "Speed grade at 144 GBd") was read against the requirements
+alone, by working its budgets, margins and schedule through with numbers. Ten rows are faults or gaps of the plan's
+text, each fixed there with the run that now measures it, and seven case groups were found sound. For S29 the reading
+proposed an output margin, which the measured output slack makes unnecessary. No row needs the layout or the RTL
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Id
+     - Finding
+     - Kind
+     - Fix or reason
+     - Covered by
+   * - S26
+     - The plan scaled the port budgets by the period with no source for the rule. If the paths outside the engine do
+       not shrink, the engine keeps 20.8 ps (west inputs), 26.0 ps (east outputs), 18.2 ps (north-south) and 52.1 ps
+       (AXI) less than the plan gives.
+     - F, fixed
+     - The plan cites the grade's limits, in which the chip team gives the scaled budgets, and the grade is also timed
+       with the 1062.5 MHz delays left as they were: every port group meets setup at SS, the tightest ``sym_*`` with
+       +56.6 ps.
+     - ``make grade-ports-absolute`` (runs r23 and r25); sign-off ``sdc`` and ``slack``
+   * - S27
+     - The scaling ratio 888.889/941 is not the exact 1062.5/1125, and the shift row left out the 28 ps of
+       uncertainty that every other row subtracts.
+     - F, fixed
+     - The plan says the rounded ratio puts ``llr_*`` and AXI 0.1 ps on the safe side, as the limits give, and the
+       shift row reads 2972 of 5000 ps.
+     - sign-off ``sdc`` (every delay against the limits)
+   * - S28
+     - At the pair, a west input keeps 505.7 ps less the 60 ps repair margin, but the plan gave no measured figure for
+       the grade's pair.
+     - F, fixed
+     - The pair's flat timing is run on the grade's layouts and its worst input path is given in run r25.
+     - ``make grade-flat-timing``
+   * - S29
+     - Outputs take no margin for the pair's output buffer and wire, and ``llr_*`` keeps 26.3 ps less than at 941 ps.
+     - \-
+     - None needed. Every output is registered next to its pin, and the grade's outputs keep over 100 ps of setup at SS
+       even at the 1062.5 MHz budgets. The pair's flat timing runs through its output buffers.
+     - ``make grade-ports-absolute``; ``make grade-flat-timing``
+   * - S30
+     - The timestamp hop from the south engine's ``ts_out`` register to the north engine's ``ts_in`` register must fit
+       888.9 ps less uncertainty and the 20 ps pin allowance; the engine budgets alone do not prove it.
+     - \-
+     - None needed. Both ends are registered, so the two insertions cancel within the allowance.
+     - the pair flow's link report on the grade's views; ``make grade-flat-timing``
+   * - S31
+     - The plan did not name the grade's hand-off views, nor that its pair closes on them.
+     - F, fixed
+     - The plan names the views, which are written by the same scripts, and the pair ``cpr_pair_1125``.
+     - ``make grade-handoff``, ``make grade-views-check`` (in ``grade-metrics``), sign-off of ``cpr_pair_1125``
+   * - S32
+     - Every count of the schedule is in cycles (latency 110, four bank slots, the fit slot, the pilot line eight
+       cycles after the last pilot), and cell choice, repair and the tree move no register.
+     - \-
+     - None needed. Synthesis keeps every register (``set_register_policy keep``) and does no retiming.
+     - the 1.4 bench at 889 ps (sign-off ``bench``, latency 110 for every symbol); ``make grade-equivalence``
+   * - S33
+     - The plan did not say where the 1.4 function comes from; synthesized from ``rtl/`` the grade would be 1.3.
+     - F, fixed
+     - The plan says the grade is synthesized from the patched sources that make builds from ``eco/``.
+     - ``make grade-equivalence`` (against the patched RTL); sign-off ``equiv``, ``rtl`` and ``bench``
+   * - S34
+     - Throughput at four symbols a cycle is 4.5 GBd, but on the bench's 1 ps grid the clock runs at 889 ps, and a
+       separately rounded AXI clock would drift against it.
+     - \-
+     - None needed. The limits' goal is 4.499 GBd for the grid, and the bench toggles ``axi_clk`` on every
+       ``core_clk`` rising edge, so the clocks cannot drift.
+     - sign-off ``goals`` (``bench_throughput_gbd`` 4.4994)
+   * - S35
+     - Faster cells shorten minimum delays, so hold at FF could fall below the 10 ps margin.
+     - \-
+     - None needed. The grade keeps its hold margin at FF, which is why its synthesis, not the layout's repair, picks
+       the faster cells (run r23).
+     - sign-off ``slack``; ``make grade-hold-paths`` (in ``grade-metrics``); ``make grade-flat-timing``
+   * - S36
+     - The plan gave no estimate of the drop at the higher power. Scaled from release 1.4, 79.4 mW gives about 0.39%
+       in the engine and 1.35% on the chip grid, and the chip grid reaches 1.5% at about 88 mW an engine.
+     - F, fixed
+     - The plan gives the estimate and the ceiling.
+     - sign-off ``ir`` of both levels; ``make grade-ir-split``
+   * - S37
+     - SLVT share against 25% of cells.
+     - \-
+     - None needed.
+     - ``make grade-vt-check`` (in ``grade-metrics``)
+   * - S38
+     - The plan's 60 ps threshold for a spare on a path left out the 15 ps kept until extraction, and it said that
+       control logic lies far from the tight paths, which its own table contradicted for the schedule and framer.
+     - F, fixed
+     - The threshold is 65 ps, and the plan lists the 26 endpoints of control logic under it on the release layout
+       (schedule 17, framer 9) and notes that the AXI unit has none.
+     - ``make grade-gap GAP_STAGE=7_final GAP_SLACK_MAX=65`` (runs r23 and r25)
+   * - S39
+     - "Either grade takes the same metal-only changes" does not follow, since the grade is synthesized and placed
+       anew and its names, positions and tracks are its own.
+     - F, fixed
+     - The plan says a change takes the same kind of spares in both grades but is scripted and signed off once for
+       each.
+     - the sign-off configuration of each release
+   * - S40
+     - Insertion (350 ps) and skew (80 ps) are absolute and now a larger share of the period.
+     - \-
+     - None needed. They are inside the measured slack, and the tree is measured again on the grade's layout.
+     - ``make grade-clock-check`` (in ``grade-metrics``); sign-off ``clocks``
+   * - S41
+     - 33.3 ps less 52.3 ps gives -19.0 ps, but the gap measured -25.3 ps, and the plan did not say why.
+     - F, fixed
+     - The plan gives the flow's own timing of the 1.4 layout at 941 ps (+26.8 ps, 6.5 ps under the sign-off's),
+       which accounts for the measured gap.
+     - run r23
+   * - S42
+     - The plan gave neither the grade's area nor its starting utilization against 56%.
+     - F, fixed
+     - The plan gives both (101,121 cells synthesized, 56.45%).
+     - the floorplan stage's report (run r23)

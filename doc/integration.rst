@@ -80,6 +80,47 @@ register nearest the mean differs between corners, and its clock path sets the r
 so each corner has its own file. ``make handoff`` times the hand-off netlist and parasitics with both SDCs in every mode
 and corner and fails unless every port slack agrees within 1 ps.
 
+Speed grades
+------------
+
+From release 1.5 the engine comes in two speed grades that share one footprint. The 136 GBd grade runs ``core_clk`` at
+941 ps (release 1.4, ``build/handoff/cpr_engine_eco``). The 144 GBd grade, ``cpr_engine_1125``, runs it at 888.889 ps
+and ``axi_clk`` at 1777.778 ps, and its views go to ``build/handoff/cpr_engine_1125`` under the same file names. Both
+grades have the function of release 1.4 cycle for cycle, the macro name ``cpr_engine``, and a LEF with the same size,
+513 pins, pin positions, pin order and obstructions (``make views-compare``, run r26). Either grade therefore takes the
+same place in a column, and a chip floorplan made for one stands for the other.
+
+The grades cannot be told apart in operation: ``ID`` reads 0x43505202 in both, and every register, LLR and latency is
+the same. A chip takes one grade's hand-off folder, and its timing must be run on that grade's views and SDC. The
+views of the two grades must not be mixed in one chip, because their arcs differ.
+
+.. list-table:: What differs at the ports
+   :header-rows: 1
+
+   * - Figure
+     - 136 GBd (1.4, run r22)
+     - 144 GBd (1.5, run r26)
+   * - ``core_clk``, ``axi_clk`` periods
+     - 941, 1882 ps
+     - 888.889, 1777.778 ps
+   * - External delays: west in, east out, north-south, AXI
+     - 376, 471, 329, 941 ps
+     - 355.2, 445.0, 310.8, 888.9 ps
+   * - Mean clock insertion at SS: ``core_clk``, ``axi_clk``
+     - 224.7, 236.5 ps (run r19)
+     - 228.6, 240.3 ps
+   * - Power at TT on the locked bench's workload (run r24)
+     - 72.97 mW
+     - 77.59 mW
+   * - Liberty arcs that differ by more than 1 ps
+     - \-
+     - 1981 of 2032 at SS, 1937 at TT, 1912 at FF
+
+The 144 GBd grade is synthesized and placed anew, so the logic behind every port lies elsewhere and almost every arc
+moves. The release note gives the port groups. The chip's clock tree must be balanced against the grade's own
+insertion, and every port of the grade meets its scaled budget with margin. Timed with the 136 GBd budgets left as they
+were, every port group of the 144 GBd grade still meets setup at SS (``make grade-ports-absolute``).
+
 Column rules
 ------------
 

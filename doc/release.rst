@@ -1,6 +1,144 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the 144 GBd speed grade of the engine, ``cpr_engine_1125``: ``core_clk`` at 1125 MHz (888.889 ps) and
+``axi_clk`` at 562.5 MHz, with the function of release 1.4 cycle for cycle, in the 1.3 outline with the same pins and
+pin order. It is a new layout, synthesized by unit from the patched 1.4 sources against the grade's own constraints and
+laid out by the same flow scripts, and it is signed off with its own pair and hand-off views. Releases 1.3 (commit
+094aa37) and 1.4 (commit 4fd8c28) stay as released and still build bit for bit; release 1.2 is commit 744d455, release
+1.1 commit 25fa7bf and release 1.0 commit bef48fc. The figures come from run r26, a fresh clone of the
+release commit (tag v1.5) built with ``make signoff`` and ``make handoff``.
+
+What changed
+~~~~~~~~~~~~
+
+* The grade's constraints (``constraints/cpr_engine_1125_func.sdc``, ``cpr_pair_1125_func.sdc``) give both periods to
+  the fraction of a picosecond and every port budget as the 1062.5 MHz one scaled by 888.889/941. The shift mode is
+  that of 1.3.
+* ``grade/grade.mk`` synthesizes the patched sources by unit against those constraints and runs the layout stages into
+  ``build/pnr/cpr_engine_1125`` with ``grade/settings_1125.tcl`` read after the flow's settings. The only setting it
+  changes is the position of the spare sets, which go to the point that has 90% of their cells nearest, out of the
+  macro cluster (the AXI unit's register on ``axi_clk`` at its median reached 83.9% of its cells, run r25).
+* The flow's routed repair stage now checks and repairs the ``scan_en`` tree's slews with ``scan_en`` left free, since
+  both modes hold it constant and the timer gave it no slew (run r25). Release 1.3's build is unchanged bit for bit.
+* The pair's flat timing times inputs of a gate one by one, as the sign-off does (``tools/flat_timing.tcl``, run r25).
+* No RTL changed: the gap of 25.3 ps in 18 path classes (run r23) was closed by cell choice in the grade's synthesis.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Open items
+   * - ``cpr_engine_1125`` (1.5)
+     - SIGNOFF PASS, 29 checks passed, the lock and the record among them
+     - none
+   * - ``cpr_pair_1125`` on the 1.5 views
+     - SIGNOFF OPEN, 28 checks passed, the level check on the engine's PASS among them
+     - the eight slack items of the pair's own ports, each a 'tool:' row
+   * - ``cpr_engine_eco`` (1.4), ``cpr_engine`` (1.3 base), ``cpr_pair`` on the 1.4 views
+     - as in run r22: PASS, PASS and OPEN on the same eight 'tool:' rows
+     - as in run r22
+
+@SIGNOFF_LINE@
+
+Comparison with release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.4 against the 144 GBd grade, engine
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (run r22)
+     - 1.5 (run r26)
+   * - period of ``core_clk`` (ps)
+     - 941
+     - 888.889
+   * - setup at SS, hold at FF (ps)
+     - +32.8, +10.7
+     - +30.8, +11.3
+   * - worst setup by class at SS, flow's timing (ps)
+     - +26.8, first-pass rotators
+     - +21.6, first-pass rotators; +23.5 second-pass rotators, +25.3 and +25.7 the demappers
+   * - hold by class at FF: inputs, outputs, inside ``core_clk`` (ps)
+     - +33.4, +40.7, +10.7
+     - +33.9, +38.5, +11.3
+   * - power at TT (mW), energy per symbol (pJ)
+     - 72.22 on the 1.4 bench; 72.97 and 18.53 on the locked workload (run r24)
+     - 76.79 on the 1.4 bench; 77.59 and 18.61 on the locked workload (run r24)
+   * - SLVT share
+     - 5.36%
+     - 6.33%
+   * - cells synthesized, placed
+     - 99,134 (the patched RTL), 108,005
+     - 101,113, 111,080
+   * - utilization, starting and routed
+     - 56.46%, 58.79%
+     - 56.45%, 59.68%
+   * - core insertion, skew by our check (ps)
+     - 206.4 to 244.2, 37.8
+     - 220.1 to 251.6, 31.5
+   * - skew by sign-off (ps)
+     - 26.0
+     - 32.3
+   * - static drop in the engine, in the chip grid
+     - 0.35%, 0.926%
+     - 0.43%, 0.98% (VDD; VSS 0.82%)
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+   * - layout run, eight threads
+     - 2 minutes for 1.3, under 1 for the ECO
+     - about 2 minutes
+
+The LEF of the grade equals 1.4's in size, the 513 pins, their positions, their order and the obstructions (``make
+views-compare``); its file lists the pins in another order. The Liberty views differ in almost every port arc, 1981 of
+2032 at SS by more than 1 ps, because synthesis and placement built the logic behind every port anew and the clock
+insertion at the port registers moved. Timed against the same constraints, the groups that moved most at SS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Change of setup slack at SS (ps)
+     - Cause
+   * - ``ts_out_time``
+     - -116.4 to +148.3
+     - the timestamp path is placed anew, and each bit's register and wire to the north pins moved
+   * - ``sym_data``, ``sym_start``, ``sym_valid``
+     - -118.1 to -10.2
+     - the logic behind the west pins is placed anew, and the repair needs only the scaled budget with its 60 ps
+       margin; every ``sym_*`` input keeps +56.6 ps even at the 1.4 budget
+   * - ``scan_in``, ``core_rst_n``
+     - -95.2 to -11.3, -91.0 to -79.3
+     - the chains and the reset pipeline are stitched and placed anew
+   * - ``llr_data``, ``m_axi_*`` and ``s_axi_*`` data
+     - about -75 to +90
+     - output and AXI registers placed anew; every output keeps over 100 ps at the 1.4 budget
+   * - every other group
+     - under 60
+     - the same causes
+
+No arc is timed in one release and not the other. The chip team's floorplan and pins stay valid for either grade; its
+timing must be run on the views of the grade that it uses. The grades cannot be told apart by their registers (``ID``
+reads 0x43505202 in both), only by the hand-off that the chip takes.
+
+Not checked in 1.5
+~~~~~~~~~~~~~~~~~~
+
+* The adjustment for inputs that switch together, which the layout tool applies only inside the pair, is in no
+  sign-off figure; with it the grade's pair reads -7.3 ps inside an engine (run r25).
+* The spare check on the 1.4 layout fails for the framer's register (run r24); 1.4 is released and stays so.
+* The grade's power and energy per symbol carry the SRAMs' fixed 1.5 mW each, which does not scale with the clock.
+* Everything listed as not checked for release 1.4 and earlier still holds, but for the 1.4 power on another workload
+  than 1.3's, which run r24 measures on one workload.
+
 Release 1.4
 -----------
 
@@ -241,7 +379,7 @@ What changed
   the 1.1 database is still built bit for bit.
 * The ECO stage, ``eco/line_eco.tcl``, adds 72 cells in free sites of the 1.1 final database with every 1.1 cell locked,
   puts ``line_loaded`` on scan chain 2 and on the fitter's clock leaf, and routes only the nets that it touches. No 1.1
-  cell is moved, removed or resized (``doc/cpr_engine_eco_layout.png`` marks the new cells).
+  cell is moved, removed or resized (the picture ``doc/cpr_engine_eco_layout.png`` of commit 744d455 marks the new cells).
 * The 1.1 base holds no spare cells, so a metal-only change is not possible on it.
 
 The LLRs, counters, every other register, latency (110 cycles), throughput, ports, pin order, outline and LEF are those

@@ -1025,8 +1025,8 @@ Clocks and budgets
 The chip team budgets ports as shares of the period, and its limits for the grade give every external delay as the
 1062.5 MHz one scaled by 888.889/941 and rounded up to 0.1 ps. This is 0.1 ps above the exact ratio 1062.5/1125 on
 ``llr_*`` and AXI, on the safe side. For the case where the paths outside the engine do not shrink, the grade's final
-layout was also timed with the 1062.5 MHz delays left as they were (``make grade-ports-absolute``, run r23). Every
-port group still meets setup at SS, the tightest ``sym_*`` with +80.4 ps and ``llr_*`` with +114.3 ps. The SDC gives both periods to the fraction of a picosecond. Uncertainty (28 ps
+layout was also timed with the 1062.5 MHz delays left as they were (``make grade-ports-absolute``, run r25). Every
+port group still meets setup at SS, the tightest ``sym_*`` with +56.6 ps and ``llr_*`` with +126.1 ps. The SDC gives both periods to the fraction of a picosecond. Uncertainty (28 ps
 setup, 8 ps hold, 48 and 28 ps between the clocks), insertion (350 ps), skew (80 ps), the SLVT share (25%) and the drop
 split (0.5% and 1.5%) are absolute and unchanged.
 
@@ -1174,7 +1174,13 @@ repair then keeps only 6.1 ps of the 10 ps margin at FF. Synthesis at the grade'
 critical cones from the start, so fewer SLVT cells are needed and hold keeps its margin. The grade is therefore
 synthesized against its own constraints. No attempt beyond these two was needed.
 
-After closure the classes of the table above keep +20.5 to +39.0 ps at SS. The grade's netlist is 2% larger than 1.4's
+The spare check then failed on that layout, for a cause that has nothing to do with the period. The AXI unit lies
+between its south and north pin groups, so its one spare register on ``axi_clk``, at the unit's median point, reached
+only 83.9% of its cells within 45 um. The grade therefore places each spare set at the point that has 90% of its
+strip's cells nearest, outside the macro cluster and its channel (``spare_set_position reach``). The release layout
+(run r25) keeps +21.6 ps of setup at SS and +11.9 ps of hold at FF by the flow's own timing, with 6.32% SLVT.
+
+After closure the classes of the table above keep +21.6 ps (first-pass rotators) and more at SS. The grade's netlist is 2% larger than 1.4's
 (101,121 cells synthesized, against 99,134), and its starting utilization is 56.45% against the 56% target (1.3: 56.46%
 with the spare cells).
 
@@ -1200,10 +1206,10 @@ Spare cells at the shorter period
 The spare plan, its sets and its reach rule are those of 1.3, and the grade's spare check runs on its final layout. A
 spare gate with 45 um of wire costs about 50 ps at SS, 5.6% of the 888.9 ps period against 5.3% of 941 ps. With the
 15 ps that the flow keeps until the wires are extracted, a change through a spare on a path with less than 65 ps of
-setup needs a nearer spare or another path. The grade has 1238 such endpoints at SS (run r23), nearly all inside the
-datapath units. The control logic has 43 of them: the schedule's configuration into the demappers and line generators
-(33, the worst +29.4 ps) and the framer into the pilot unit (10, +31.2 ps). The AXI unit and the status logic, where
-releases 1.2 and 1.4 made their changes, have none (release 1.4's new paths kept 215.7 ps at 941 ps).
+setup needs a nearer spare or another path. The release layout has 1230 such endpoints at SS (run r25), nearly all
+inside the datapath units. The control logic has 26 of them: the schedule's configuration into the demappers and line
+generators (17, the worst +44.3 ps) and the framer into the pilot unit (9, +33.3 ps). The AXI unit and the status
+logic, where releases 1.2 and 1.4 made their changes, have none (release 1.4's new paths kept 215.7 ps at 941 ps).
 
 Verification
 ------------

@@ -214,3 +214,31 @@ commit of its RTL.
      - 0
      - 28,976 die, 16 spares used, 0 cells added
      - ``r22_release_1_4.rst``
+   * - r23
+     - gap of the 144 GBd grade by path class, and its closure two ways (1.4 netlist repaired, resynthesis at 1125 MHz)
+     - 1.4 layout at 888.9 ps -25.3; grade +20.5 (flow's timing)
+     - -5424.0 (1.4 layout); 0
+     - +12.0 (flow's timing)
+     - 0
+     - 0
+     - 28,976 die, 6.27% SLVT
+     - ``r23_speed_grade_gap.rst``
+   * - r24
+     - release 1.4 read as built: spares left (``u_frame`` short of a register), picture, power of 1.3, 1.4 and the
+       1125 MHz grade on one workload
+     - not timed
+     -
+     - not timed
+     -
+     -
+     - 16 spares used, 1,662 left; 72.967, 72.969 and 77.587 mW
+     - ``r24_release_1_4_findings.rst``
+   * - r25
+     - sign-off of the 144 GBd grade and its pair, working build; spare position, ``scan_en`` slews, flat timing
+     - +30.8; pair -200.3 (flat +21.6)
+     - 0
+     - +11.3; pair -160.8 (flat +11.9)
+     - 0
+     - 0
+     - 28,976 die, 76.79 mW, 6.33% SLVT
+     - ``r25_speed_grade_signoff.rst``

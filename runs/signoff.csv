@@ -55,3 +55,17 @@ cpr_pair,setup_slack_ns,-0.193339,1.3,094aa37
 cpr_pair,synth_cells,0,1.1,25fa7bf
 cpr_pair,timed_endpoints,1730,1.1,25fa7bf
 cpr_pair,wire_length_um,5575.16,1.1,25fa7bf
+cpr_pair_1125,bench_latency_cycles,110,1.5,ba01fab
+cpr_pair_1125,bench_throughput_gbd,8.9989,1.5,ba01fab
+cpr_pair_1125,cell_area_um2,74.1247,1.5,ba01fab
+cpr_pair_1125,core_area_um2,63605.3,1.5,ba01fab
+cpr_pair_1125,die_area_um2,64707.5,1.5,ba01fab
+cpr_pair_1125,excepted_endpoints,0,1.5,ba01fab
+cpr_pair_1125,exceptions,2,1.5,ba01fab
+cpr_pair_1125,hold_slack_ns,-0.16078,1.5,ba01fab
+cpr_pair_1125,period_ns,0.888889,1.5,ba01fab
+cpr_pair_1125,power_mw,154.005,1.5,ba01fab
+cpr_pair_1125,setup_slack_ns,-0.200322,1.5,ba01fab
+cpr_pair_1125,synth_cells,0,1.5,ba01fab
+cpr_pair_1125,timed_endpoints,1730,1.5,ba01fab
+cpr_pair_1125,wire_length_um,5574.29,1.5,ba01fab
