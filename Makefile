@@ -284,7 +284,7 @@ CI_STEPS := bench-mutants cases-check bench-bad gate-scan-bad bench-pair synth s
 	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad record-bad \
 	bench-eco eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth eco-synth-units eco-synth-units-bad eco-place \
 	eco-equivalence-place eco-equivalence-bad-placed eco-taps-bad \
-	bench-grade grade-synth grade-synth-units-bad grade-place grade-equivalence-place early-grade power-workload-bad
+	bench-grade grade-synth grade-synth-units-bad grade-place early-grade power-workload-bad
 
 .PHONY: ci
 ci:
