@@ -46,7 +46,8 @@ Verdicts
      - as in run r22: PASS, PASS and OPEN on the same eight 'tool:' rows
      - as in run r22
 
-@SIGNOFF_LINE@
+``make signoff`` ran its 39 steps: every own check passed on the grade's layout and its pair, and on the 1.3 and 1.4
+layouts as in run r22, but the spare check on the 1.4 layout, which fails for the framer's register (run r24).
 
 Comparison with release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
