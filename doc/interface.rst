@@ -397,3 +397,12 @@ Resets
 * A ``CLEAR_STRAY`` write while the core domain is in reset answers OKAY and leaves the flag at 0.
 * An AXI reset alone leaves the flag as it is. A clear accepted before the AXI reset has acted one core cycle after
   its accept, although its response is never presented.
+
+Release 1.5
+-----------
+
+Release 1.5 is the 144 GBd speed grade, with ``core_clk`` at 888.889 ps and ``axi_clk`` at 1777.778 ps from the same
+source. Its ports, pin order, registers, register map revision 2 (``ID`` 0x43505202), ``STRAY`` behaviour, latency
+and every cycle relation above are those of release 1.4, so nothing in this document depends on the grade. Software
+cannot tell the grades apart. The port budgets of the grade are in the specification, section "Speed grade at 144
+GBd".
