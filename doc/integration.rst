@@ -197,6 +197,11 @@ M9 fed at bumps.
 Routed ``cpr_pair`` of run r19, copy 0 to the south and copy 1 abutted on its north edge, drawn by ``make
 pair-picture``.
 
+``cpr_pair_1125`` (run r26) is the same pair built by the same flow on the 144 GBd grade's views and GDS
+(``make grade-pair-gds``, drawn in ``cpr_pair_1125_layout.png`` by ``make grade-pair-picture``). Its links between the
+copies keep +208.3 ps of setup at SS and +102.7 ps of hold at FF on the views, and its flat timing +21.6 ps and
++11.9 ps for the whole pair with its ports. The drop of its chip grid is 0.98% (VDD) at 154.0 mW for the two engines.
+
 North-south links
 ~~~~~~~~~~~~~~~~~
 

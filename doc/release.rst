@@ -9,8 +9,8 @@ Release 1.5 is the 144 GBd speed grade of the engine, ``cpr_engine_1125``: ``cor
 pin order. It is a new layout, synthesized by unit from the patched 1.4 sources against the grade's own constraints and
 laid out by the same flow scripts, and it is signed off with its own pair and hand-off views. Releases 1.3 (commit
 094aa37) and 1.4 (commit 4fd8c28) stay as released and still build bit for bit; release 1.2 is commit 744d455, release
-1.1 commit 25fa7bf and release 1.0 commit bef48fc. The figures come from run r26, a fresh clone of the
-release commit (tag v1.5) built with ``make signoff`` and ``make handoff``.
+1.1 commit 25fa7bf and release 1.0 commit bef48fc. The figures come from run r26, a fresh clone of commit
+3b3f16e (tag v1.5) built with ``make signoff`` and ``make handoff``.
 
 What changed
 ~~~~~~~~~~~~

@@ -116,6 +116,20 @@ engine was closed and signed off (``tools/flat_timing.tcl``). Release 1.4's +12.
    links: setup between the copies at SS, worst slack 208.3 ps
    links: hold between the copies at FF, worst slack 102.7 ps
 
+Sign-off of the pair
+--------------------
+
+``make record RECORD_CONFIG=signoff/cpr_pair_1125.toml`` on the grade's views:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cpr_pair_1125 (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt,
+         goals, faults, record
+   output setup -200.3 ps SS, -34.3 ps TT; input hold -160.8 ps SS, -132.3 ps TT, -118.5 ps FF, in both modes
+   CHECK ir-split PASS VDD 0.408 + 0.983 = 1.390%, VSS 0.434 + 0.824 = 1.257% (limits 0.5 + 1.5, sum 2)
+
+The eight slack items fail for the cause of the 'tool:' rows of every earlier pair, and are listed so.
+
 Tried and dropped
 -----------------
 
@@ -125,5 +139,5 @@ repair stop short: setup after the tree read -11.7 ps and +9.8 ps at the final l
 Not checked here
 ----------------
 
-The pair's sign-off and the IR split are in run r26. The joint-input adjustment is not in any sign-off figure; how much
+The joint-input adjustment is not in any sign-off figure; how much
 of it a real chip sees is not known here.

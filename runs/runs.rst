@@ -242,3 +242,12 @@ commit of its RTL.
      - 0
      - 28,976 die, 76.79 mW, 6.33% SLVT
      - ``r25_speed_grade_signoff.rst``
+   * - r26
+     - release 1.5, fresh clone: 1.3 base, 1.4 ECO and pair, the 144 GBd grade and its pair
+     - +30.8 (1.4 +32.8, 1.3 +33.3); pair -200.3 (flat +21.6)
+     - 0
+     - +11.3; pair -160.8 (flat +11.9)
+     - 0
+     - 0
+     - 28,976 die, 76.79 mW, 6.33% SLVT
+     - ``r26_release_1_5.rst``
