@@ -10,7 +10,7 @@ pin order. It is a new layout, synthesized by unit from the patched 1.4 sources 
 laid out by the same flow scripts, and it is signed off with its own pair and hand-off views. Releases 1.3 (commit
 094aa37) and 1.4 (commit 4fd8c28) stay as released and still build bit for bit; release 1.2 is commit 744d455, release
 1.1 commit 25fa7bf and release 1.0 commit bef48fc. The figures come from run r26, a fresh clone of commit
-3b3f16e (tag v1.5) built with ``make signoff`` and ``make handoff``.
+3b3f16e, the release commit of 1.5, built with ``make signoff`` and ``make handoff``.
 
 What changed
 ~~~~~~~~~~~~
