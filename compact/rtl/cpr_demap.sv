@@ -1,6 +1,7 @@
 // Max-log 8-PAM demapper of one lane, both dimensions.
 module cpr_demap #(
-  parameter bit FIRST_PASS = 1'b1       // 1: decision and weight, 0: LLRs
+  parameter bit FIRST_PASS = 1'b1,      // 1: decision and weight, 0: LLRs
+  parameter bit LEAD = 1'b1             // 1: builds the block configuration for every lane of its pass
 ) (
   input  logic              clk,
   input  logic              core_clk,           // ungated, for the configuration gate
@@ -31,7 +32,19 @@ module cpr_demap #(
   output logic signed [3:0] level_q,
   output logic [3:0]        weight,
   output logic [29:0]       llr,
-  output logic              busy
+  output logic              busy,
+
+  // block configuration of the lead lane, read by the other lanes of the pass
+  output logic [7:0]        config_scale,
+  output logic [107:0]      config_cost_1,
+  output logic [107:0]      config_cost_2,
+  output logic [19:0]       config_select,
+  output logic [19:0]       config_above,
+  input  logic [7:0]        lead_scale,
+  input  logic [107:0]      lead_cost_1,
+  input  logic [107:0]      lead_cost_2,
+  input  logic [19:0]       lead_select,
+  input  logic [19:0]       lead_above
 );
 
   // FLAGS
@@ -59,79 +72,120 @@ module cpr_demap #(
   assign busy = |valid | out_valid;
 
   // BLOCK CONFIGURATION
-  // Word 0 uses the inputs directly, later words the copy taken with word 0.
-  logic       load;
-  logic [7:0] scale_held;
-  logic [7:0] prior_held [4];
-  logic [4:0] shift_held;
-  logic [7:0] scale_now;
-  logic [7:0] prior_now [4];
-  logic [4:0] shift_now;
-  logic [4:0] shift_in;                 // rel_shift in the first pass, llr_shift in the second
-
-  assign load = in_valid & in_first;
-  assign shift_in = FIRST_PASS ? rel_shift : {1'b0, llr_shift};
-
-  // CONFIGURATION GATE
-  // The configuration and the registers derived from it change only while word 0 of a block passes stages 0 to 2, so
-  // their clock runs in those three cycles alone.
-  logic config_clk;
-  logic config_enable;
-
-  assign config_enable = load | first[1] | first[2];
-
-  cpr_clock_gate u_gate_config (
-    .clk       (core_clk),
-    .enable    (config_enable),
-    .in_reset  (in_reset),
-    .scan_en   (scan_en),
-    .gated_clk (config_clk)
-  );
-
-  always_ff @(posedge config_clk)
-    if (load) begin
-      scale_held <= scale;
-      prior_held[0] <= prior1;
-      prior_held[1] <= prior3;
-      prior_held[2] <= prior5;
-      prior_held[3] <= prior7;
-      shift_held <= shift_in;
-    end
-
-  assign scale_now = load ? scale : scale_held;
-  assign prior_now[0] = load ? prior1 : prior_held[0];
-  assign prior_now[1] = load ? prior3 : prior_held[1];
-  assign prior_now[2] = load ? prior5 : prior_held[2];
-  assign prior_now[3] = load ? prior7 : prior_held[3];
-  assign shift_now = load ? shift_in : shift_held;
-
-  // STAGE 1: SCALED MAGNITUDE AND COST STEPS
+  // Every lane of a pass sees the same configuration with word 0 in the same cycle, so the lead lane holds it and
+  // derives the cost steps and shift decode once for the pass. Word 0 uses the inputs directly, later words the
+  // copy taken with word 0.
   // Index x = 0..3 stands for the level magnitude L = 1, 3, 5, 7, whose cost is C = 8*scale*L*L + 64*prior.
   // Pairs (x, y) with x < y come in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3); their cost step is
   // E = C_y - C_x, and their metrics differ by k * distance with k = L_y - L_x.
   localparam int PAIR_LOW [6] = '{0, 0, 0, 1, 1, 2};
   localparam int PAIR_HIGH [6] = '{1, 2, 3, 2, 3, 3};
+  localparam int SELECT_BITS = FIRST_PASS ? 20 : 16;
 
-  logic signed [17:0] cost_step_now [6];
-  logic signed [17:0] cost_step_1 [6];
-  logic signed [17:0] cost_step_2 [6];
-  logic [4:0]         shift_1;
-  logic [4:0]         shift_2;
+  logic                    load;
+  logic [7:0]              scale_held;
+  logic [7:0]              scale_now;
+  logic signed [17:0]      cost_step_1 [6];
+  logic signed [17:0]      cost_step_2 [6];
+  logic [SELECT_BITS-1:0]  select_3;     // one-hot shift
+  logic [19:0]             above_3;      // bits at or above shift + 4
 
-  for (genvar p = 0; p < 6; p++) begin : g_cost_step
-    localparam int SQUARE_STEP = 8 * ((2 * PAIR_HIGH[p] + 1) ** 2 - (2 * PAIR_LOW[p] + 1) ** 2);
+  assign load = in_valid & in_first;
+  assign scale_now = load ? scale : scale_held;
 
-    assign cost_step_now[p] = 18'(SQUARE_STEP) * $signed({10'd0, scale_now})
-                            + $signed({4'd0, prior_now[PAIR_HIGH[p]], 6'd0}) - $signed({4'd0, prior_now[PAIR_LOW[p]], 6'd0});
+  if (LEAD) begin : g_lead
+    logic [7:0]         prior_held [4];
+    logic [4:0]         shift_held;
+    logic [7:0]         prior_now [4];
+    logic [4:0]         shift_now;
+    logic [4:0]         shift_in;       // rel_shift in the first pass, llr_shift in the second
+    logic signed [17:0] cost_step_now [6];
+    logic [4:0]         shift_1;
+    logic [4:0]         shift_2;
+
+    assign shift_in = FIRST_PASS ? rel_shift : {1'b0, llr_shift};
+
+    // CONFIGURATION GATE
+    // The configuration and the registers derived from it change only while word 0 of a block passes stages 0 to
+    // 2, so their clock runs in those three cycles alone.
+    logic config_clk;
+    logic config_enable;
+
+    assign config_enable = load | first[1] | first[2];
+
+    cpr_clock_gate u_gate_config (
+      .clk       (core_clk),
+      .enable    (config_enable),
+      .in_reset  (in_reset),
+      .scan_en   (scan_en),
+      .gated_clk (config_clk)
+    );
+
+    always_ff @(posedge config_clk)
+      if (load) begin
+        scale_held <= scale;
+        prior_held[0] <= prior1;
+        prior_held[1] <= prior3;
+        prior_held[2] <= prior5;
+        prior_held[3] <= prior7;
+        shift_held <= shift_in;
+      end
+
+    assign prior_now[0] = load ? prior1 : prior_held[0];
+    assign prior_now[1] = load ? prior3 : prior_held[1];
+    assign prior_now[2] = load ? prior5 : prior_held[2];
+    assign prior_now[3] = load ? prior7 : prior_held[3];
+    assign shift_now = load ? shift_in : shift_held;
+
+    // COST STEPS
+    for (genvar p = 0; p < 6; p++) begin : g_cost_step
+      localparam int SQUARE_STEP = 8 * ((2 * PAIR_HIGH[p] + 1) ** 2 - (2 * PAIR_LOW[p] + 1) ** 2);
+
+      assign cost_step_now[p] = 18'(SQUARE_STEP) * $signed({10'd0, scale_now})
+                              + $signed({4'd0, prior_now[PAIR_HIGH[p]], 6'd0}) - $signed({4'd0, prior_now[PAIR_LOW[p]], 6'd0});
+    end
+
+    always_ff @(posedge config_clk) begin
+      cost_step_1 <= cost_step_now;
+      cost_step_2 <= cost_step_1;
+      shift_1 <= shift_now;
+      shift_2 <= shift_1;
+    end
+
+    // SHIFT DECODE
+    // The shift of each pass is decoded in stage 3 into a one-hot select and a mask of the bits at or above
+    // shift + 4, so that stage 4 needs no barrel shifter.
+    always_ff @(posedge config_clk) begin
+      for (int b = 0; b < SELECT_BITS; b++)
+        select_3[b] <= shift_2 == 5'(b);
+      for (int b = 0; b < 20; b++)
+        above_3[b] <= 6'(b) >= 6'(shift_2) + 6'd4;
+    end
+
+    assign config_scale = scale_held;
+    assign config_select = 20'(select_3);
+    assign config_above = above_3;
+    for (genvar p = 0; p < 6; p++) begin : g_config
+      assign config_cost_1[18 * p +: 18] = cost_step_1[p];
+      assign config_cost_2[18 * p +: 18] = cost_step_2[p];
+    end
+  end else begin : g_follow
+    assign scale_held = lead_scale;
+    assign select_3 = lead_select[SELECT_BITS-1:0];
+    assign above_3 = lead_above;
+    for (genvar p = 0; p < 6; p++) begin : g_config
+      assign cost_step_1[p] = lead_cost_1[18 * p +: 18];
+      assign cost_step_2[p] = lead_cost_2[18 * p +: 18];
+    end
+
+    assign config_scale = '0;
+    assign config_cost_1 = '0;
+    assign config_cost_2 = '0;
+    assign config_select = '0;
+    assign config_above = '0;
   end
 
-  always_ff @(posedge config_clk) begin
-    cost_step_1 <= cost_step_now;
-    cost_step_2 <= cost_step_1;
-    shift_1 <= shift_now;
-    shift_2 <= shift_1;
-  end
-
+  // STAGE 1: SCALED MAGNITUDE
   // Per-dimension signals, index 0 for I and 1 for Q
   logic signed [8:0]  y_in [2];
   logic [15:0]        distance_1 [2];   // scale * |y|
@@ -305,24 +359,14 @@ module cpr_demap #(
   end
 
   // STAGE 4
-  // The shift of each pass is decoded in stage 3 into a one-hot select and a mask of the bits at or above
-  // shift + 4, so that stage 4 needs no barrel shifter.
   if (FIRST_PASS) begin : g_weight
     logic signed [8:0] y_1 [2];
     logic signed [8:0] y_2 [2];
     logic signed [8:0] y_3 [2];
     logic signed [3:0] level_3 [2];
-    logic [19:0] select_3;
-    logic [19:0] above_3;
     logic [15:1] at_least [6];  // reliability of bit j is t or more
     logic [16:1] minimum;          // bit 16 stays clear to end the thermometer code
     logic [3:0]  weight_next;
-
-    always_ff @(posedge config_clk)
-      for (int b = 0; b < 20; b++) begin
-        select_3[b] <= shift_2 == 5'(b);
-        above_3[b] <= 6'(b) >= 6'(shift_2) + 6'd4;
-      end
 
     for (genvar d = 0; d < 2; d++) begin : g_dimension
       logic [2:0] level_magnitude;
@@ -379,16 +423,7 @@ module cpr_demap #(
     assign llr = '0;
   end else begin : g_llr
     logic [2:0]  raw_negative_3 [2];
-    logic [15:0] select_3;
-    logic [19:0] above_3;
     logic [4:0]  llr_value [6];
-
-    always_ff @(posedge config_clk) begin
-      for (int b = 0; b < 16; b++)
-        select_3[b] <= shift_2 == 5'(b);
-      for (int b = 0; b < 20; b++)
-        above_3[b] <= 6'(b) >= 6'(shift_2) + 6'd4;
-    end
 
     // Bit 2 is negative when y is at or above zero
     for (genvar d = 0; d < 2; d++) begin : g_dimension

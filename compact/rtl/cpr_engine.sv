@@ -378,6 +378,11 @@ module cpr_engine (
   logic [3:0][3:0]  demap1_level_q;
   logic [3:0][3:0]  demap1_weight;
   logic [3:0]       demap1_busy;
+  logic [3:0][7:0]   demap1_scale;        // block configuration, driven by lane 0 alone
+  logic [3:0][107:0] demap1_cost_1;
+  logic [3:0][107:0] demap1_cost_2;
+  logic [3:0][19:0]  demap1_select;
+  logic [3:0][19:0]  demap1_above;
   logic [3:0]       error_valid;
   logic [3:0]       error_first;
   logic [3:0]       error_last;
@@ -406,7 +411,8 @@ module cpr_engine (
     );
 
     cpr_demap #(
-      .FIRST_PASS (1'b1)
+      .FIRST_PASS (1'b1),
+      .LEAD       (l == 0)
     ) u_pass1_demap (
       .clk       (pass1_clk),
       .core_clk  (core_clk),
@@ -434,7 +440,17 @@ module cpr_engine (
       .level_q   (demap1_level_q[l]),
       .weight    (demap1_weight[l]),
       .llr       (),
-      .busy      (demap1_busy[l])
+      .busy      (demap1_busy[l]),
+      .config_scale  (demap1_scale[l]),
+      .config_cost_1 (demap1_cost_1[l]),
+      .config_cost_2 (demap1_cost_2[l]),
+      .config_select (demap1_select[l]),
+      .config_above  (demap1_above[l]),
+      .lead_scale    (demap1_scale[0]),
+      .lead_cost_1   (demap1_cost_1[0]),
+      .lead_cost_2   (demap1_cost_2[0]),
+      .lead_select   (demap1_select[0]),
+      .lead_above    (demap1_above[0])
     );
 
     cpr_error #(
@@ -569,6 +585,11 @@ module cpr_engine (
   logic [3:0]       demap2_last;
   logic [3:0][29:0] demap2_llr;
   logic [3:0]       demap2_busy;
+  logic [3:0][7:0]   demap2_scale;        // block configuration, driven by lane 0 alone
+  logic [3:0][107:0] demap2_cost_1;
+  logic [3:0][107:0] demap2_cost_2;
+  logic [3:0][19:0]  demap2_select;
+  logic [3:0][19:0]  demap2_above;
 
   for (genvar l = 0; l < 4; l++) begin : g_pass2
     cpr_rotate u_pass2_rotate (
@@ -590,7 +611,8 @@ module cpr_engine (
     );
 
     cpr_demap #(
-      .FIRST_PASS (1'b0)
+      .FIRST_PASS (1'b0),
+      .LEAD       (l == 0)
     ) u_pass2_demap (
       .clk       (pass2_clk),
       .core_clk  (core_clk),
@@ -618,7 +640,17 @@ module cpr_engine (
       .level_q   (),
       .weight    (),
       .llr       (demap2_llr[l]),
-      .busy      (demap2_busy[l])
+      .busy      (demap2_busy[l]),
+      .config_scale  (demap2_scale[l]),
+      .config_cost_1 (demap2_cost_1[l]),
+      .config_cost_2 (demap2_cost_2[l]),
+      .config_select (demap2_select[l]),
+      .config_above  (demap2_above[l]),
+      .lead_scale    (demap2_scale[0]),
+      .lead_cost_1   (demap2_cost_1[0]),
+      .lead_cost_2   (demap2_cost_2[0]),
+      .lead_select   (demap2_select[0]),
+      .lead_above    (demap2_above[0])
     );
   end
 

@@ -88,65 +88,63 @@ module cpr_rotate (
     gain_1 <= gain;
   end
 
-  // STAGE 2: COMPLEX PRODUCT TERMS
-  logic signed [17:0] term_ii_2;
-  logic signed [17:0] term_iq_2;
-  logic signed [17:0] term_qq_2;
-  logic signed [17:0] term_qi_2;
+  // STAGE 2: COMPLEX SUMS
+  // Each sum of two products is built as one tree, so the cut after stage 2 is the two 18-bit sums rather than the
+  // four products.
+  logic signed [17:0] product_i_2;
+  logic signed [17:0] product_q_2;
   logic [9:0]         gain_2;
 
   always_ff @(posedge clk) begin
-    term_ii_2 <= cosine_i_1 * $signed({1'b0, cosine_1});
-    term_iq_2 <= sine_q_1 * $signed({1'b0, sine_1});
-    term_qq_2 <= cosine_q_1 * $signed({1'b0, cosine_1});
-    term_qi_2 <= sine_i_1 * $signed({1'b0, sine_1});
+    product_i_2 <= cosine_i_1 * $signed({1'b0, cosine_1}) + sine_q_1 * $signed({1'b0, sine_1});
+    product_q_2 <= cosine_q_1 * $signed({1'b0, cosine_1}) + sine_i_1 * $signed({1'b0, sine_1});
     gain_2 <= gain_1;
   end
 
-  // STAGE 3: COMPLEX SUMS
-  logic signed [17:0] product_i_3;
-  logic signed [17:0] product_q_3;
-  logic [9:0]         gain_i_3;     // one copy for each gain product
-  logic [9:0]         gain_q_3;
+  // STAGE 3: GAIN PRODUCTS AND ROUNDING
+  // Ties round away from zero: a negative value takes one less than half before the floor shift. The sign of the
+  // scaled value is known from the factors, so the rounding constant joins the product's tree.
+  logic signed [27:0] scaled_i;
+  logic signed [27:0] scaled_q;
+  logic               negative_i;
+  logic               negative_q;
+  logic signed [10:0] shifted_i_3;
+  logic signed [10:0] shifted_q_3;
+
+  assign scaled_i = product_i_2 * $signed({1'b0, gain_2});
+  assign scaled_q = product_q_2 * $signed({1'b0, gain_2});
+  assign negative_i = product_i_2[17] && gain_2 != 10'd0;
+  assign negative_q = product_q_2[17] && gain_2 != 10'd0;
 
   always_ff @(posedge clk) begin
-    product_i_3 <= term_ii_2 + term_iq_2;
-    product_q_3 <= term_qq_2 + term_qi_2;
-    gain_i_3 <= gain_2;
-    gain_q_3 <= gain_2;
+    shifted_i_3 <= 11'((scaled_i + 28'sd65536 - 28'(negative_i)) >> 17);
+    shifted_q_3 <= 11'((scaled_q + 28'sd65536 - 28'(negative_q)) >> 17);
   end
 
-  // STAGE 4: GAIN PRODUCTS
-  logic signed [27:0] scaled_i_4;
-  logic signed [27:0] scaled_q_4;
+  // STAGE 4: SATURATION
+  logic signed [8:0] saturated_i_4;
+  logic signed [8:0] saturated_q_4;
 
   always_ff @(posedge clk) begin
-    scaled_i_4 <= product_i_3 * $signed({1'b0, gain_i_3});
-    scaled_q_4 <= product_q_3 * $signed({1'b0, gain_q_3});
+    if (shifted_i_3 > 11'sd255)
+      saturated_i_4 <= 9'sd255;
+    else if (shifted_i_3 < -11'sd256)
+      saturated_i_4 <= -9'sd256;
+    else
+      saturated_i_4 <= shifted_i_3[8:0];
+
+    if (shifted_q_3 > 11'sd255)
+      saturated_q_4 <= 9'sd255;
+    else if (shifted_q_3 < -11'sd256)
+      saturated_q_4 <= -9'sd256;
+    else
+      saturated_q_4 <= shifted_q_3[8:0];
   end
 
-  // STAGE 5: ROUNDING AND SATURATION
-  // Ties round away from zero: a negative value takes one less than half before the floor shift.
-  logic signed [10:0] shifted_i;
-  logic signed [10:0] shifted_q;
-
-  assign shifted_i = 11'((scaled_i_4 + 28'sd65536 - 28'(scaled_i_4[27])) >> 17);
-  assign shifted_q = 11'((scaled_q_4 + 28'sd65536 - 28'(scaled_q_4[27])) >> 17);
-
+  // STAGE 5
   always_ff @(posedge clk) begin
-    if (shifted_i > 11'sd255)
-      out_i <= 9'sd255;
-    else if (shifted_i < -11'sd256)
-      out_i <= -9'sd256;
-    else
-      out_i <= shifted_i[8:0];
-
-    if (shifted_q > 11'sd255)
-      out_q <= 9'sd255;
-    else if (shifted_q < -11'sd256)
-      out_q <= -9'sd256;
-    else
-      out_q <= shifted_q[8:0];
+    out_i <= saturated_i_4;
+    out_q <= saturated_q_4;
   end
 
 endmodule
