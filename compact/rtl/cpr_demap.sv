@@ -194,7 +194,7 @@ module cpr_demap #(
   assign y_in[0] = in_i;
   assign y_in[1] = in_q;
 
-  logic [18:0]        multiple_2 [2][4];    // L * distance
+  logic [15:0]        distance_2 [2];
   logic [5:0]         near_less_2 [2];      // metric of x below that of y, levels on the side of y
   logic [5:0]         near_equal_2 [2];
   logic [5:0]         far_less_2 [2];       // the same for the levels on the other side
@@ -233,10 +233,7 @@ module cpr_demap #(
     end
 
     always_ff @(posedge clk) begin
-      multiple_2[d][0] <= 19'(distance_1[d]);
-      multiple_2[d][1] <= 19'(distance_1[d]) + {2'd0, distance_1[d], 1'b0};
-      multiple_2[d][2] <= 19'(distance_1[d]) + {1'd0, distance_1[d], 2'd0};
-      multiple_2[d][3] <= {distance_1[d], 3'd0} - 19'(distance_1[d]);
+      distance_2[d] <= distance_1[d];
       for (int p = 0; p < 6; p++) begin
         near_less_2[d][p] <= level_step[p] < 21'(cost_step_1[p]);
         near_equal_2[d][p] <= level_step[p] == 21'(cost_step_1[p]);
@@ -246,6 +243,15 @@ module cpr_demap #(
     end
 
     // STAGE 3: BIT METRICS AND DECISION
+    // The multiples L * distance are formed here from the distance alone, beside the decision logic, so stage 2
+    // registers 16 bits a dimension rather than four 19-bit multiples.
+    logic [18:0] multiple [4];
+
+    assign multiple[0] = 19'(distance_2[d]);
+    assign multiple[1] = 19'(distance_2[d]) + {2'd0, distance_2[d], 1'b0};
+    assign multiple[2] = 19'(distance_2[d]) + {1'd0, distance_2[d], 2'd0};
+    assign multiple[3] = {distance_2[d], 3'd0} - 19'(distance_2[d]);
+
     logic less [4][4];          // near metric x below y
     logic less_equal [4][4];
     logic beats [4][4];         // x wins over y, ties to the level of the decision rule
@@ -313,9 +319,9 @@ module cpr_demap #(
     assign zero_reversed = zero_pair == 3'd0 || zero_pair == 3'd1;
     assign one_cost = 21'(cost_step_2[one_pair]);
     assign zero_cost = 21'(cost_step_2[zero_pair]);
-    assign one_step = one_pair == 3'd2 ? 21'({multiple_2[d][1], 1'b0})
-                    : one_pair == 3'd3 ? 21'({multiple_2[d][0], 1'b0}) : 21'({multiple_2[d][0], 2'b0});
-    assign zero_step = zero_pair == 3'd0 || zero_pair == 3'd5 ? 21'({multiple_2[d][0], 1'b0}) : 21'({multiple_2[d][0], 2'b0});
+    assign one_step = one_pair == 3'd2 ? 21'({multiple[1], 1'b0})
+                    : one_pair == 3'd3 ? 21'({multiple[0], 1'b0}) : 21'({multiple[0], 2'b0});
+    assign zero_step = zero_pair == 3'd0 || zero_pair == 3'd5 ? 21'({multiple[0], 1'b0}) : 21'({multiple[0], 2'b0});
 
     assign bit_negative[d][1] = near_less_2[d][one_pair];
     assign bit_negative[d][0] = zero_reversed ? !(near_less_2[d][zero_pair] | near_equal_2[d][zero_pair])
@@ -328,13 +334,13 @@ module cpr_demap #(
     logic [18:0]        half_span [8];
 
     assign half_span[0] = '0;
-    assign half_span[1] = multiple_2[d][0];
-    assign half_span[2] = {multiple_2[d][0][17:0], 1'b0};
-    assign half_span[3] = multiple_2[d][1];
-    assign half_span[4] = {multiple_2[d][0][16:0], 2'b0};
-    assign half_span[5] = multiple_2[d][2];
-    assign half_span[6] = {multiple_2[d][1][17:0], 1'b0};
-    assign half_span[7] = multiple_2[d][3];
+    assign half_span[1] = multiple[0];
+    assign half_span[2] = {multiple[0][17:0], 1'b0};
+    assign half_span[3] = multiple[1];
+    assign half_span[4] = {multiple[0][16:0], 2'b0};
+    assign half_span[5] = multiple[2];
+    assign half_span[6] = {multiple[1][17:0], 1'b0};
+    assign half_span[7] = multiple[3];
 
     always_comb begin
       span = '0;
