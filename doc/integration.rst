@@ -78,7 +78,8 @@ The flow's SDC counts port budgets from the mean clock arrival at the registers,
 command. The hand-off SDC is written from the final layout with those delays already resolved, so it reads alone. The
 register nearest the mean differs between corners, and its clock path sets the reconvergence credit on every port path,
 so each corner has its own file. ``make handoff`` times the hand-off netlist and parasitics with both SDCs in every mode
-and corner and fails unless every port slack agrees within 1 ps.
+and corner and fails unless every port slack agrees within 1 ps. The clock-tree stage uses the same procedure. Both
+SDCs are compared in our timer, and the sign-off's own timer may pick another reference register.
 
 Speed grades
 ------------
@@ -267,6 +268,10 @@ pins, since the engines' registers sit inside hardened blocks, and leaves those 
 them. The worst setup endpoint lies in a second-pass demapper of copy 1 and the worst hold endpoint on a scan
 connection in the fitter of copy 0, neither on a link or a port.
 
+The layout's repair stages keep 60 ps of setup on every input port for the pair's port buffers and the skew between
+its copies, because the first 1.3 layout kept 30.9 ps on ``sym_valid`` inside the engine and missed flat timing of the
+pair by 19.1 ps (run r18). The margin is our own figure.
+
 .. list-table:: Flat timing of the whole pair, run r19
    :header-rows: 1
 
@@ -343,7 +348,13 @@ The engine's own runs and the pair cannot show the following, so the chip team m
 * Hold at the engine's ports is repaired with every minimum port delay lowered by 20 ps, so each port path keeps at
   least 20 ps of hold beyond its budget at FF for skew between the engine's clock pins and those of the block at the
   other end (``make hold-paths``, run r19: inputs +33.6 ps, outputs +36.4 ps). More skew than that must be repaired at
-  the chip.
+  the chip. The 20 ps is our own figure, equal to the limit between the two clock pins, and buffers pad the input ports
+  for it. Hold inside the engine is thinner: +10.7 ps at FF at sign-off in 1.3 and 1.4, on scan connections that share
+  a leaf of the engine's tree.
+* The layout tool's timer counts inputs of a gate that carry one signal as switching together when the engine is read
+  inside the pair, and never in the engine alone. The sign-off's timer never does. With that adjustment the 144 GBd
+  grade's pair reads -7.3 ps at SS inside an engine (run r25). Flat timing times inputs one by one, as the engines were
+  closed and signed off (``tools/flat_timing.tcl``), and how much of the effect a chip sees is not known here.
 * The top engine of every column has its north master inputs tied off, and ``axi_rst_n`` is one net for a column and
   its host, as the column rules give. Both are chip nets outside the engine. The pair's testbench applies the tie-off.
 * The west and east ports are timed against their budgets only, because the pair has no equalizer or FEC beside it.

@@ -25,7 +25,19 @@ What changed
 * The flow's routed repair stage now checks and repairs the ``scan_en`` tree's slews with ``scan_en`` left free, since
   both modes hold it constant and the timer gave it no slew (run r25). Release 1.3's build is unchanged bit for bit.
 * The pair's flat timing times inputs of a gate one by one, as the sign-off does (``tools/flat_timing.tcl``, run r25).
-* No RTL changed: the gap of 25.3 ps in 18 path classes (run r23) was closed by cell choice in the grade's synthesis.
+* No RTL changed. The 1.4 layout missed 1125 MHz by 25.3 ps in 18 path classes (run r23), all inside or between
+  neighbouring units, and the grade's synthesis by unit closed every class by cell choice, with 6.3% SLVT and the hold
+  margin kept.
+* The design review of the plan (rows S26 to S42) found ten faults or gaps of its text, each fixed with the run that
+  measures it.
+* The findings of the 1.4 review are closed: the layout picture of 1.4 shows its 16 spares
+  (``doc/cpr_engine_eco_layout.png``, ``make eco-picture``), the power of 1.3, 1.4 and the grade is given on one
+  workload (``make power-workload``, run r24), and the spare check runs on the 1.4 layout (``make eco-spare-check``,
+  which fails, below).
+
+The grade's layout picture, ``doc/cpr_engine_1125_layout.png`` (``make grade-picture``), and its pair's,
+``doc/cpr_pair_1125_layout.png`` (``make grade-pair-picture``), are drawn from the release layout. Those of 1.3 are
+``doc/cpr_engine_layout.png`` (``make layout-picture``) and ``doc/cpr_pair_layout.png``.
 
 Verdicts
 ~~~~~~~~
@@ -47,7 +59,59 @@ Verdicts
      - as in run r22
 
 ``make signoff`` ran its 39 steps: every own check passed on the grade's layout and its pair, and on the 1.3 and 1.4
-layouts as in run r22, but the spare check on the 1.4 layout, which fails for the framer's register (run r24).
+layouts as in run r22, but the spare check on the 1.4 layout, which fails for the framer's register (run r24). On the
+grade's layout these are synthesis by unit, four-state reset, scan shift through every chain, spare reach on the final
+layout, clock insertion and skew, SLVT share, hold by path class, views against flat timing, the hand-off SDC, and our
+proof of the synthesized and final netlists against the patched RTL. The grade is signed off at its own limits:
+888.889 ps, the scaled port budgets, power under 79.4 mW, throughput 4.4994 GBd and the 1.3 outline.
+
+``cpr_pair_1125`` is open on its eight 'tool:' slack rows alone, which were tried again and fail for the stated cause.
+Every register of a pair sits inside a hardened engine, and the sign-off's mean-arrival procedure counts no macro's
+register, so the pair's port budgets count from the ideal clock while the engine views carry about 230 ps of the
+engines' insertion. Flat timing of the whole pair with its ports (``make grade-flat-timing``) stands in for those items
+and passes, as do views against flat timing, the north-south links on the views and the IR split.
+
+Test and sign-off targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (41 steps) runs the sign-off command's lock, design, bench, coverage and mutant checks on the engine, the
+check that the bench cases are as the model writes them, the bench's ``LINE`` bad inputs, the clock-gating bench's scan
+bad input, the pair's lock, design, bench and coverage checks, synthesis of both levels with the check that a change of
+one unit leaves the others as they were, the engine's flow through placement, the equivalence check of the placed
+netlist against the RTL, the early sign-off of both levels, the floorplan check, the spare reach check, the four-state
+reset check, the scan shift simulation, and the power table's and the record's bad inputs. For release 1.4 it applies
+the patches and runs the 1.4 bench on the patched RTL (in the sign-off's bench check and in the simulator), its bad
+inputs (the 1.3 RTL, the placed 1.3 netlist and seven mutants of the patch), the locked 1.3 bench's expected misses on
+the patched RTL, the resynthesis by unit with its check, the ECO's netlist change on CI's own placed database with its
+proof against the patched RTL and that proof's bad input, and the tap proof's bad input. For release 1.5 it runs the
+1.4 bench at the grade's clock, the grade's synthesis by unit with its bad input, its placement and its early
+sign-off, and the bad input of the power comparison on one workload. The sign-off's coverage and mutant checks include
+the clock-gating bench of each level (``tests/``). The proofs of the grade's netlists, its route and every check on its
+routed layout run in ``make signoff``.
+
+``make signoff`` (39 steps) builds the 1.3 engine to GDS, the 1.4 ECO on it and the pair on the ECO's views, runs the
+full sign-off of ``cpr_engine``, ``cpr_engine_eco`` and ``cpr_pair``, and our own checks:
+
+* on the 1.3 layout, synthesis by unit, spare reach on the final layout, four-state and scan shift on the placed and the
+  final netlist, clock insertion and skew, SLVT share, views against flat timing, hold by path class, mutant proofs and
+  power by unit,
+* on the ECO layout, the resynthesis by unit, our equivalence proof and its bad input, four-state and scan shift, clock
+  insertion and skew, SLVT share, views against flat timing, hold by path class, power by unit, the hand-off SDC, the
+  1.4 bench at gate level, the locked 1.3 bench's expected misses, the new paths (``make eco-report``), the masks that
+  differ from 1.3 (``make eco-masks``) and the spare check on the 1.4 layout,
+* on the pair, flat timing and the IR split.
+
+It then builds the 144 GBd grade (``grade/grade.mk``) to GDS and its pair, runs the full sign-off of
+``cpr_engine_1125`` and ``cpr_pair_1125``, and on the grade's layout synthesis by unit, our proof of the synthesized
+and final netlists, four-state, scan shift, spare reach, clock insertion and skew, SLVT share, views against flat
+timing, hold by path class, the pair's flat timing and IR split, power by unit, the hand-off SDC and the timing at the
+1062.5 MHz port budgets.
+
+``make handoff`` writes the hand-off views of 1.3 (``build/handoff/cpr_engine``), 1.4 (``build/handoff/cpr_engine_eco``)
+and the grade (``build/handoff/cpr_engine_1125``). ``make views-compare VIEWS_REFERENCE=FOLDER`` compares the views
+with those of an earlier release, and run r26 compared the grade's (``VIEWS_DIR=build/pnr/cpr_engine_1125/views``) with
+1.4's. ``make power-workload`` gives 1.3, 1.4 and the grade on one workload, and ``make grade-gap`` times a database
+under the grade's SDC and groups its paths by start and end unit.
 
 Comparison with release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,11 +198,79 @@ Not checked in 1.5
 ~~~~~~~~~~~~~~~~~~
 
 * The adjustment for inputs that switch together, which the layout tool applies only inside the pair, is in no
-  sign-off figure; with it the grade's pair reads -7.3 ps inside an engine (run r25).
-* The spare check on the 1.4 layout fails for the framer's register (run r24); 1.4 is released and stays so.
+  sign-off figure; with it the grade's pair reads -7.3 ps inside an engine (run r25). The integration notes give what
+  it means for the chip.
+* The spare check on the 1.4 layout fails for the framer's register (run r24): the ``STRAY`` change took it, and the
+  nearest one left lies beyond 45 um of 29% of the framer's cells. The check stays a failing step of ``make signoff``,
+  since 1.4 is released and its spares cannot move. A second change there must take a register from further away or
+  build it from gates.
 * The grade's power and energy per symbol carry the SRAMs' fixed 1.5 mW each, which does not scale with the clock.
 * Everything listed as not checked for release 1.4 and earlier still holds, but for the 1.4 power on another workload
   than 1.3's, which run r24 measures on one workload.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These stand at release 1.5 for both grades. Those that the chip team must allow for are in the integration notes.
+
+The 144 GBd grade:
+
+* The grade's drop inside the engine is 0.43% against 0.5%, at 76.79 mW.
+* The grade keeps about 20 ps less setup slack than 1.4 at its own period inside the datapath units, and 1230 endpoints
+  keep under 65 ps at SS, which a spare gate on 45 um of wire would eat. 26 of them start in the schedule and the
+  framer (the specification, section "Speed grade at 144 GBd").
+* The spare sets of the grade are placed for reach, those of 1.3 at their regions' median points, so a change takes
+  other spares in each grade and is made once for each.
+* The grade's spare check passes at exactly 90% in the second-pass rotator of lane 0.
+
+The 1.4 change and the spares:
+
+* The ECO stage finds the nets it taps by simulating random register states and then proves each candidate over every
+  state of its cone's support, up to 20 variables. A function with a wider support cannot be tapped and would have to
+  be built from spares. The proofs of the whole change are the sign-off's equivalence and RTL checks and our own
+  ``make eco-equivalence``, which needs the spare registers renamed to their RTL names in a copy of the netlist.
+* M1 is not in the frozen list, although its mask is unchanged: the sign-off counts each of the 29 new VIA12 as a
+  change of M1, while their M1 enclosures lie inside the cells' pins.
+* The ``STRAY`` change took two registers on ``core_clk`` for one flag, since the AXI clock is half the core clock and
+  the clear must act at one core edge. The framer's region has one, so the second came from the first-pass rotator of
+  lane 0, whose region has no spare register left. The AXI set has no NAND2, INV, AND5, OR5 or OA21 left, and the
+  framer's set no AOI21 or OA21 (the specification, section "First metal-only change").
+* The 1.4 bench holds ``STRAY`` through 32 complete blocks in the workload run and 6 in the gaps run, and sees the flag
+  only at its reads. The pair bench judges the flag only loosely and has no model of ``CLEAR_STRAY``. The bench has 12
+  runs, the sign-off's most, so a new case must go into an existing run.
+* About half of a changed unit is drawn anew by its resynthesis (699 of 1,270 cells kept for the one-line change of
+  ``cpr_axi``), so the netlist change of a metal-only ECO must be made by hand on the base netlist and proved against
+  the resynthesis.
+* The spare plan has limits that a change must respect (the specification, subsection "Spare cells"): one spare
+  register in each region (three in the fitter) and only one on ``axi_clk``, two XOR2 per lane copy, and spare
+  registers on the ungated clock, so a register behind a clock gate rebuilds its enable from spare gates. A spare gate
+  at 45 um costs about 50 ps at SS.
+
+The engine, its flow and its checks:
+
+* The sign-off's RTL check cannot pair the first flags of lanes 1 to 3 of the second-pass demapper, because each lane
+  keeps its own flag pipelines that the RTL reader joins. They are listed under ``[[retimed]]`` and proved by ``make
+  equivalence``. 112 registers of the final netlist have no partner in the RTL for the same reason, and 2,515 of
+  43,148 compare points rest on 20,000 random cycles.
+* Global routing keeps 20% of M4 for the detailed router in place of 25%, after three placements left one M4 track
+  over in one gcell of the fitter (run r18).
+* The fit slot has no spare cycle: the fitter registers the refined line at the end of cycle 95, and the second pass
+  takes it at the end of cycle 96, as the schedule requires.
+* The tree builder resizes the clock gates that it balances, to LVT or SLVT, and leaves some at the wrapper's RVT
+  ``ICGx4``. Insertion and skew are still inside their limits.
+* The engine bench reads ``LINE`` only where the bus has room, so some blocks go unchecked (9 of 46 in ``config``, 1 of
+  22 in ``axi_reset``, a few in ``gaps``, ``core_reset`` and ``line``), and the pair bench cannot see the exact edge at
+  which ``LINE`` changes.
+* Two mutants survive at the pair, neither of which changes a port by our reading: ``cpr_sched`` line 59, which ``make
+  proofs`` proves equivalent, and ``cpr_line`` line 64, equivalent only through the schedule's exact timing (its proof,
+  ``make proof-line``, ends undecided).
+* The clock-gating bench counts in the sign-off's coverage and mutant checks only, since its bench check runs the
+  design's own bench. It reads each gate through a probe bound into the gating cell.
+* The power figure is at TT only, on a workload that keeps one configuration and leaves glitch power out. The 33 spare
+  registers run on the ungated clock and are counted in it.
+* Every figure on an SRAM path, and the SRAMs' share of power and drop, is an estimate, because the SRAM has a typical
+  view only.
+* The four-state netlist simulation models LVT and SLVT cells with the RVT cells' Verilog.
 
 Release 1.4
 -----------
