@@ -71,6 +71,11 @@ register, so the pair's port budgets count from the ideal clock while the engine
 engines' insertion. Flat timing of the whole pair with its ports (``make grade-flat-timing``) stands in for those items
 and passes, as do views against flat timing, the north-south links on the views and the IR split.
 
+The rows of the grade in ``runs/signoff.csv`` were written by run r25 through ``make record``: those of
+``cpr_engine_1125`` at commit 524b913 and those of ``cpr_pair_1125`` at commit ba01fab, on the design files of this
+release. Run r26 measured the same figures to the last recorded digit, and its record check passed against those rows
+(16 of 16 items at each level), so it did not renew them and the rows keep the commits of the run that wrote them.
+
 Test and sign-off targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -80,6 +80,7 @@ Views against 1.4
 Every bad input failed its check. The grade's picture was drawn again from the release layout; the one committed
 before the run showed the layout ahead of the routed repair of ``scan_en``.
 
-Not run here: ``make power-workload`` (run r24, about 25 minutes, on the same layouts). The record was not renewed: the
-rows of ``cpr_engine_1125`` (commit 524b913) and ``cpr_pair_1125`` (commit ba01fab) were measured on the same design
-files, and the record check passed against them.
+Not run here: ``make power-workload`` (run r24, about 25 minutes, on the same layouts). The record was not renewed,
+and this run wrote no row: the rows of ``cpr_engine_1125`` and ``cpr_pair_1125`` were written by run r25's ``make
+record`` at commits 524b913 and ba01fab, on the same design files, and keep those commits. This run measured the same
+figures, and the record check passed against those rows (16 of 16 items at each level).
