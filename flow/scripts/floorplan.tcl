@@ -92,6 +92,14 @@ proc tap_area {} {
   return $area
 }
 
+proc remove_taps {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tap_cell} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # MACRO CLUSTER
 # Bank b takes row b of the cluster, counted from the south, with macro A (lanes 0 and 1) west and
 # macro B (lanes 2 and 3) east. The west column is mirrored so that both columns face the channel.
@@ -141,6 +149,103 @@ proc place_taps {} {
   global tap_cell tap_distance macro_halo
   tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+}
+
+# DIE FROM THE NETLIST
+# An empty die_size sizes the die from the netlist. The spare plan (spares.tcl) adds its cells after global
+# placement, so their area is counted here from the same regions and rates. Among the outlines near 3:2 on whole
+# sites and rows, the one whose utilization lies nearest the target is taken. Taps follow the core and the cluster, so
+# each trial outline is tapped, counted and cleared until the choice stays the same.
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    fail "no cell $name"
+  }
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc spare_plan_area {} {
+  global spare_regions spare_gates spare_register spare_tie_high spare_tie_low spare_cells_per_set spare_sets_per_register
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {label pattern clock} $spare_regions {
+      if {[regexp $pattern $name -> lane]} {
+        dict incr counts $label$lane
+        break
+      }
+    }
+  }
+  set set_area [expr {[master_area $spare_tie_high] + [master_area $spare_tie_low]}]
+  set set_cells 2
+  foreach {master_name number} $spare_gates {
+    set set_area [expr {$set_area + $number * [master_area $master_name]}]
+    incr set_cells $number
+  }
+  set area 0.0
+  set cells 0
+  dict for {region count} $counts {
+    set sets [expr {max(1, round(double($count) / $spare_cells_per_set))}]
+    set registers [expr {($sets + $spare_sets_per_register - 1) / $spare_sets_per_register}]
+    set area [expr {$area + $sets * $set_area + $registers * [master_area $spare_register]}]
+    incr cells [expr {$sets * $set_cells + $registers}]
+  }
+  return [list $area $cells [dict size $counts]]
+}
+
+proc outline_for {area} {
+  global core_margin row_height site_width core_utilization die_aspect aspect_range
+  set m $core_margin
+  set ratio [expr {double([lindex $die_aspect 0]) / [lindex $die_aspect 1]}]
+  set core_area [expr {$area / $core_utilization}]
+  set height [expr {(2 * $m * ($ratio + 1) + sqrt(pow(2 * $m * ($ratio + 1), 2) - 4 * $ratio * (4 * $m * $m - $core_area))) / (2 * $ratio)}]
+  set rows [expr {round(($height - 2 * $m) / $row_height)}]
+  set best {}
+  for {set n [expr {$rows - 4}]} {$n <= $rows + 4} {incr n} {
+    set core_height [expr {$n * $row_height}]
+    set die_height [expr {$core_height + 2 * $m}]
+    set sites [expr {round(($ratio * $die_height - 2 * $m) / $site_width)}]
+    for {set k [expr {$sites - 20}]} {$k <= $sites + 20} {incr k} {
+      set core_width [expr {$k * $site_width}]
+      set aspect [expr {($core_width + 2 * $m) / $die_height}]
+      if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+        continue
+      }
+      set cost [expr {abs($area / ($core_width * $core_height) - $core_utilization) + 1e-3 * abs($aspect - $ratio)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost [format %.3f [expr {$core_width + 2 * $m}]] [format %.3f $die_height]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no outline within the aspect range $aspect_range"
+  }
+  return [lrange $best 1 2]
+}
+
+if {[llength $die_size] == 0} {
+  lassign [spare_plan_area] spare_area spare_cells spare_regions_found
+  set taps 0.0
+  set settled 0
+  for {set trial 1} {$trial <= 6 && !$settled} {incr trial} {
+    set outline [outline_for [expr {$cell_area + $macro_area + $spare_area + $taps}]]
+    if {$outline eq $die_size} {
+      set settled 1
+      continue
+    }
+    set die_size $outline
+    size_floorplan {*}$die_size
+    place_cluster
+    place_taps
+    set taps [tap_area]
+    remove_taps
+    puts [format "floorplan: trial %d, die %.3f x %.3f um, taps %.1f um2" $trial {*}$die_size $taps]
+  }
+  if {!$settled} {
+    fail "the die did not settle in six trials, the last $die_size"
+  }
+  puts [format "floorplan: sized from the netlist with %d spare cells of %.1f um2 in %d regions" \
+    $spare_cells $spare_area $spare_regions_found]
 }
 
 set core_size [size_floorplan {*}$die_size]
@@ -287,3 +392,7 @@ write_stage 1_floorplan
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height {*}$core_size]
 puts [format "floorplan: utilization %.2f%% (cells %.1f, macros %.1f, taps %.1f um2)" \
   [expr {100 * $utilization}] $cell_area $macro_area $taps]
+if {[info exists spare_area]} {
+  puts [format "floorplan: starting utilization %.2f%% with the spare cells" \
+    [expr {100 * ($cell_area + $macro_area + $taps + $spare_area) / ([lindex $core_size 0] * [lindex $core_size 1])}]]
+}
