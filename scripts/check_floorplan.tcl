@@ -74,10 +74,17 @@ foreach inst [$block getInsts] {
   }
 }
 set starting [expr {($netlist_area + $spare_area) / $core_area}]
-result "starting utilization" [expr {abs($starting - $core_utilization) <= 0.01}] \
-  [format "%.2f%% with %d spare cells of %.1f um2, %.2f%% without them, against %.0f%% +- 1 point" \
-    [expr {100 * $starting}] $spare_count $spare_area [expr {100 * $netlist_area / $core_area}] \
-    [expr {100 * $core_utilization}]]
+if {[info exists utilization_range]} {
+  lassign $utilization_range lowest highest
+  set wanted_text [format "%.1f%% to %.1f%%" [expr {100 * $lowest}] [expr {100 * $highest}]]
+} else {
+  set lowest [expr {$core_utilization - 0.01}]
+  set highest [expr {$core_utilization + 0.01}]
+  set wanted_text [format "%.0f%% +- 1 point" [expr {100 * $core_utilization}]]
+}
+result "starting utilization" [expr {$starting >= $lowest && $starting <= $highest}] \
+  [format "%.2f%% with %d spare cells of %.1f um2, %.2f%% without them, against %s" \
+    [expr {100 * $starting}] $spare_count $spare_area [expr {100 * $netlist_area / $core_area}] $wanted_text]
 
 set core [$block getCoreArea]
 set used 0.0
@@ -85,15 +92,20 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area_of [$inst getMaster]]}]
 }
 set placed [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
-result "placed utilization" [expr {$placed >= $core_utilization - 0.01 && $placed <= $place_density}] \
+result "placed utilization" [expr {$placed >= $lowest && $placed <= $place_density}] \
   [format "%.2f%%, at most the placement density %.0f%%" [expr {100 * $placed}] [expr {100 * $place_density}]]
 
 # OUTLINE
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set wanted [expr {double([lindex $die_aspect 0]) / [lindex $die_aspect 1]}]
-result "outline" [expr {abs($aspect / $wanted - 1) <= 0.01}] \
-  [format "%.3f x %.3f um, %.4f against %.4f" [um [$die dx]] [um [$die dy]] $aspect $wanted]
+if {[info exists aspect_range]} {
+  result "outline" [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
+    [format "%.3f x %.3f um, %.4f against %.2f to %.2f" [um [$die dx]] [um [$die dy]] $aspect {*}$aspect_range]
+} else {
+  result "outline" [expr {abs($aspect / $wanted - 1) <= 0.01}] \
+    [format "%.3f x %.3f um, %.4f against %.4f" [um [$die dx]] [um [$die dy]] $aspect $wanted]
+}
 
 # MACROS
 # Orientation is judged by where the pins end up: every macro must show its pins to the channel
