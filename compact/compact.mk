@@ -1,0 +1,186 @@
+# THE COMPACT ENGINE (release 1.6)
+# The function of release 1.4 at 1062.5 MHz, from the sources that designs/cpr_engine_compact.json lists (rtl/ with
+# the reworked units of compact/rtl/), synthesized by unit and laid out by the same flow scripts with compact/settings.tcl
+# read after flow/settings.tcl. The die is sized from the netlist. Every file of the build lies under its own folders.
+COMPACT_DIR := build/compact
+COMPACT_PNR := build/pnr/cpr_engine_compact
+COMPACT_SETTINGS := compact/settings.tcl
+COMPACT_DESIGN := designs/cpr_engine_compact.json
+COMPACT_RTL := $(call design_files,$(COMPACT_DESIGN))
+COMPACT_SDC := $(ENGINE_FUNC_SDC)
+COMPACT_SHIFT_SDC := constraints/cpr_engine_shift.sdc
+COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+COMPACT_SYNTH_NETLIST := $(COMPACT_SYNTH_DIR)/cpr_engine.v
+COMPACT_NETLIST := $(COMPACT_SYNTH_NETLIST)
+
+# SYNTHESIS BY UNIT
+$(COMPACT_SYNTH_DIR)/inputs.sha256: $(COMPACT_RTL) $(COMPACT_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(ENGINE_UNITS))
+
+$(COMPACT_SYNTH_NETLIST): $(COMPACT_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(COMPACT_SYNTH_DIR),$(COMPACT_RTL),,$(ENGINE_UNITS),)
+	@cat $(COMPACT_SYNTH_DIR)/flavours.tsv
+
+.PHONY: compact-synth
+compact-synth: $(COMPACT_SYNTH_NETLIST)
+
+# LAYOUT
+# The flow's own targets in a make of their own, pointed at the compact netlist, settings and folder.
+COMPACT_LAYOUT_VARS = PNR_RESULTS=$(COMPACT_PNR) NETLIST=$(COMPACT_NETLIST) SDC=$(COMPACT_SDC) \
+  FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS)
+COMPACT_FLOW = $(MAKE) --no-print-directory $(COMPACT_LAYOUT_VARS)
+
+.PHONY: compact-floorplan compact-pdn compact-place compact-cts compact-route compact-eco compact-final compact-gds \
+  compact-views
+compact-floorplan compact-pdn compact-place compact-cts compact-route compact-eco compact-final compact-gds \
+compact-views: compact-%: compact-synth
+	@$(COMPACT_FLOW) $*
+
+# FLOORPLAN CHECK
+# The check reads the compact settings after the flow's, so it holds the die to their utilization and aspect ranges.
+# Two bad inputs must fail it: signal routing on M8, and a utilization range that starts above the die's.
+COMPACT_FLOORPLAN_CHECK = FLOORPLAN_DEF=$(COMPACT_PNR)/1_floorplan.def PLACED_DEF=$(COMPACT_PNR)/3_place.def \
+  $(PNR) scripts/check_floorplan.tcl
+COMPACT_BAD_SETTINGS := tests/cases/floorplan_wrong_layer/settings.tcl tests/cases/floorplan_compact_sparse/settings.tcl
+
+.PHONY: compact-floorplan-check compact-floorplan-check-bad
+compact-floorplan-check: compact-place
+	@SETTINGS="$(FLOW_SETTINGS) $(COMPACT_SETTINGS)" $(COMPACT_FLOORPLAN_CHECK) > $(COMPACT_PNR)/logs/floorplan_check.log 2>&1; \
+	  status=$$?; grep -h "^floorplan check" $(COMPACT_PNR)/logs/floorplan_check.log; exit $$status
+
+compact-floorplan-check-bad: compact-place
+	@for bad in $(COMPACT_BAD_SETTINGS); do \
+	  log=$(COMPACT_PNR)/logs/floorplan_check_bad_$$(basename $$(dirname $$bad)).log; \
+	  SETTINGS="$(FLOW_SETTINGS) $(COMPACT_SETTINGS) $$bad" $(COMPACT_FLOORPLAN_CHECK) > $$log 2>&1; status=$$?; \
+	  grep -h "FAIL\|checks passed" $$log; \
+	  if [ $$status -eq 0 ]; then echo "compact floorplan check passed the bad input $$bad"; exit 1; fi; \
+	  echo "compact floorplan check failed on $$bad, as it must"; \
+	done
+
+# OWN CHECKS ON THE COMPACT LAYOUT
+# The 1.3 targets in a make of their own, pointed at the compact netlist, database, constraints and folders.
+COMPACT_CHECKS_DIR := $(COMPACT_DIR)/checks
+COMPACT_METRICS_DIR := $(COMPACT_DIR)/metrics
+COMPACT_SIGNOFF_DIR := build/signoff/cpr_engine_compact
+COMPACT_HANDOFF_DIR := build/handoff/cpr_engine_compact
+COMPACT_METRICS := clock-check vt-check views-check hold-paths
+COMPACT_CHECK = $(MAKE) --no-print-directory $(COMPACT_LAYOUT_VARS) ENGINE_FINAL=$(COMPACT_PNR)/7_final \
+  ENGINE_FUNC_SDC=$(COMPACT_SDC) METRICS_DIR=$(COMPACT_METRICS_DIR)
+
+.PHONY: compact-fourstate compact-scan-shift compact-spare-check compact-metrics compact-handoff \
+  $(addprefix compact-,$(COMPACT_METRICS))
+
+# The four-state bench reads ID, so the compact engine runs the copy that expects revision 2, as the ECO does.
+compact-fourstate: compact-final eco-source $(ECO_FOURSTATE_BENCH)
+	@$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(COMPACT_RTL)" FOURSTATE_NETLIST=$(COMPACT_PNR)/7_final.v \
+	  FOURSTATE_BENCH=$(ECO_FOURSTATE_BENCH) FOURSTATE_DIR=$(COMPACT_CHECKS_DIR)/fourstate
+
+compact-scan-shift: compact-final
+	@$(COMPACT_CHECK) scan-shift SCAN_CHAINS=$(COMPACT_PNR)/3_place.chains SCAN_NETLIST=$(COMPACT_PNR)/7_final.v \
+	  SCAN_DIR=$(COMPACT_CHECKS_DIR)/scan_shift
+
+compact-spare-check: compact-final
+	@$(COMPACT_CHECK) spare-check-final
+
+$(addprefix compact-,$(COMPACT_METRICS)): compact-%: compact-views
+	@$(COMPACT_CHECK) $*
+
+compact-metrics: $(addprefix compact-,$(COMPACT_METRICS))
+
+# The hand-off, with its SDC written from the compact layout and checked against the flow's.
+compact-handoff: compact-gds compact-views
+	@$(COMPACT_CHECK) handoff-files HANDOFF_RESULTS=$(COMPACT_PNR) HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) \
+	  HANDOFF_CHECK_OUT=$(COMPACT_METRICS_DIR)/handoff HANDOFF_SDC_func=$(COMPACT_SDC)
+
+# SYNTHESIS BY UNIT
+# As for 1.3 (scripts/synth_units.mk), on a copy of the compact sources with each file under rtl/ by its own name,
+# where the cases' patches find it. Only the cases in units that keep their 1.4 text are run, since the patches of
+# the others are written against that text.
+COMPACT_UNITS_DIR := $(COMPACT_DIR)/synth_units
+COMPACT_UNITS_CASES := synth_units_axi
+COMPACT_UNITS_BAD_CASE := synth_units_two_units
+
+$(COMPACT_UNITS_DIR)/%/check.status: $(COMPACT_SYNTH_NETLIST) FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/source/rtl
+	@cp $(COMPACT_RTL) $(@D)/source/rtl/
+	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(@D)/source < tests/cases/$*/rtl.patch
+	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(@D),$(addprefix $(@D)/source/rtl/,$(notdir $(COMPACT_RTL))),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
+	@python3 scripts/compare_units.py $(COMPACT_SYNTH_DIR)/cpr_engine_units.v $(@D)/cpr_engine_units.v --top cpr_engine \
+	  $$(sed 's/^/--changed-unit /' tests/cases/$*/units) > $(@D)/check.log; echo $$? > $@
+
+.PHONY: compact-synth-units compact-synth-units-bad
+compact-synth-units: $(COMPACT_SYNTH_NETLIST)
+	@rm -rf $(COMPACT_UNITS_DIR)/same
+	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(COMPACT_UNITS_DIR)/same,$(COMPACT_RTL),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
+	@cmp $(COMPACT_UNITS_DIR)/same/cpr_engine.v $(COMPACT_SYNTH_NETLIST) \
+	  || { echo "CHECK synth-units FAIL the compact RTL with its own port times gives another netlist"; exit 1; }
+	@echo "synth-units: the compact RTL with its own port times gives the compact netlist byte for byte"
+	@$(MAKE) --no-print-directory $(foreach case,$(COMPACT_UNITS_CASES),$(COMPACT_UNITS_DIR)/$(case)/check.status)
+	@failed=0; for case in $(COMPACT_UNITS_CASES); do \
+	  echo "synth-units: $$case, a change of $$(xargs < tests/cases/$$case/units)"; \
+	  grep -v "byte for byte the base's$$" $(COMPACT_UNITS_DIR)/$$case/check.log; \
+	  [ "$$(cat $(COMPACT_UNITS_DIR)/$$case/check.status)" = 0 ] || failed=1; \
+	done; exit $$failed
+
+compact-synth-units-bad: $(COMPACT_UNITS_DIR)/$(COMPACT_UNITS_BAD_CASE)/check.status
+	@grep "CHECK\|cpr_ts" $(COMPACT_UNITS_DIR)/$(COMPACT_UNITS_BAD_CASE)/check.log
+	@if [ "$$(cat $<)" != 0 ] && grep -q "^CHECK synth-units FAIL .*cpr_ts" $(COMPACT_UNITS_DIR)/$(COMPACT_UNITS_BAD_CASE)/check.log; then \
+	  echo "compact-synth-units-bad: the check failed on the change of two units, as it must"; \
+	else echo "compact-synth-units-bad: the change of two units was not caught"; exit 1; fi
+
+# EQUIVALENCE WITH THE COMPACT RTL
+# The synthesized netlist and the placed and final ones, each against the compact RTL with the synthesis' stages as
+# hints.
+COMPACT_EQ_DIR := $(COMPACT_DIR)/equivalence
+
+# The stages write these netlists beside their databases; in a make pointed at the compact layout, the flow's rules name them.
+ifneq ($(PNR_RESULTS),$(COMPACT_PNR))
+$(COMPACT_PNR)/3_place.v $(COMPACT_PNR)/7_final.v: ;
+endif
+
+$(COMPACT_EQ_DIR)/%.sha256: $(COMPACT_PNR)/%.v $(COMPACT_RTL) $(EQUIVALENCE_INPUTS) FORCE
+	$(call stamp,$(SYNTH_LIBS))
+
+$(COMPACT_EQ_DIR)/synth.sha256: $(COMPACT_SYNTH_NETLIST) $(COMPACT_RTL) $(EQUIVALENCE_INPUTS) FORCE
+	$(call stamp,$(SYNTH_LIBS))
+
+$(COMPACT_EQ_DIR)/synth.passed: $(COMPACT_EQ_DIR)/synth.sha256
+	$(call equivalence,cpr_engine,$(COMPACT_SYNTH_NETLIST),$(COMPACT_SYNTH_DIR)/stages,$(COMPACT_EQ_DIR)/synth,$(COMPACT_RTL))
+	@cp $< $@
+
+$(COMPACT_EQ_DIR)/%.passed: $(COMPACT_EQ_DIR)/%.sha256
+	$(call equivalence,cpr_engine,$(COMPACT_PNR)/$*.v,$(COMPACT_SYNTH_DIR)/stages,$(COMPACT_EQ_DIR)/$*,$(COMPACT_RTL))
+	@cp $< $@
+
+.SECONDARY: $(COMPACT_EQ_DIR)/3_place.sha256 $(COMPACT_EQ_DIR)/7_final.sha256
+
+.PHONY: compact-equivalence compact-equivalence-place
+compact-equivalence: compact-final $(COMPACT_EQ_DIR)/synth.passed
+	@$(MAKE) --no-print-directory $(COMPACT_EQ_DIR)/7_final.passed
+
+compact-equivalence-place: compact-place $(COMPACT_EQ_DIR)/synth.passed
+	@$(MAKE) --no-print-directory $(COMPACT_EQ_DIR)/3_place.passed
+
+# SIGN-OFF
+# The bench on the compact RTL, and the sign-off's early checks on the compact placement.
+COMPACT_EARLY_DIR := build/signoff/early_compact
+
+.PHONY: signoff-compact bench-compact compact-early
+signoff-compact: eco-source compact-synth compact-gds compact-views
+	$(SIGNOFF) signoff/cpr_engine_compact.toml
+
+bench-compact: eco-source
+	$(SIGNOFF) signoff/cpr_engine_compact.toml --only lock,design,bench --out build/signoff/bench_compact
+
+compact-early: compact-place
+	$(SIGNOFF) signoff/cpr_engine_compact.toml --early $(COMPACT_PNR)/3_place.def --out $(COMPACT_EARLY_DIR)
+
+# PICTURE
+# The compact layout for the documents, from the final DEF as it stands, as for 1.3.
+COMPACT_PICTURE := doc/cpr_engine_compact_layout.png
+
+.PHONY: compact-picture
+compact-picture:
+	python3 flow/scripts/picture.py engine $(COMPACT_PNR)/7_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) \
+	  --width 760 -o $(COMPACT_PICTURE)
