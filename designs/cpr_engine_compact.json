@@ -14,7 +14,7 @@
     "rtl/cpr_line.sv",
     "compact/rtl/cpr_rotate.sv",
     "compact/rtl/cpr_demap.sv",
-    "rtl/cpr_error.sv",
+    "compact/rtl/cpr_error.sv",
     "rtl/cpr_accum.sv",
     "rtl/cpr_lzd.sv",
     "rtl/cpr_fit.sv",
