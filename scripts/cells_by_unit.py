@@ -38,6 +38,36 @@ MACRO_ROW = "SRAM macros (8)"
 OTHER_ROW = "other"
 CORRECTED_TOTAL = 100000
 
+# KINDS
+# The kind of a cell by its name or master, in this order. A register that is not a scan flop, or a cell that
+# neither a unit nor a kind takes, stops the table.
+KINDS = ["scan registers", "logic", "clock gates", "clock tree", "hold buffers", "repair and port buffers", "spares",
+         "SRAMs"]
+PATTERN_OF = {label: pattern for label, _, _, pattern in UNITS}
+NAMED_KINDS = [("spares", PATTERN_OF["spare cells"]), ("clock tree", PATTERN_OF["clock tree"]),
+               ("hold buffers", PATTERN_OF["hold buffers"]),
+               ("repair and port buffers", PATTERN_OF["timing repair and port buffers"])]
+BETWEEN_ROW = "between units"
+
+# A spare set is named after the unit region it serves.
+SPARE_UNITS = [
+    (r"spare_pass1_demap", "first-pass demappers (4)"),
+    (r"spare_pass2_demap", "second-pass demappers (4)"),
+    (r"spare_fit_", "``cpr_fit``"),
+    (r"spare_pass1_rotate", "first-pass rotators (4)"),
+    (r"spare_pass2_rotate", "second-pass rotators (4)"),
+    (r"spare_error\d", "``cpr_error`` (4)"),
+    (r"spare_accum_", "``cpr_accum``"),
+    (r"spare_pilot_", "``cpr_pilot``"),
+    (r"spare_line\d", "``cpr_line`` (2)"),
+    (r"spare_sched_", "``cpr_sched``"),
+    (r"spare_axi_", "``cpr_axi``"),
+    (r"spare_bank_read_", "``cpr_bank_read``"),
+    (r"spare_llr_out_", "``cpr_llr_out``"),
+    (r"spare_frame_", "``cpr_frame``"),
+    (r"spare_ts_", "``cpr_ts``"),
+]
+
 # Taps, fill and decaps carry no logic and are counted apart.
 PHYSICAL_CLASSES = {"CORE SPACER": "fill and decap", "CORE WELLTAP": "taps", "ENDCAP": "end caps",
                     "CORE ANTENNACELL": "antenna diodes"}
@@ -113,6 +143,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="final layout")
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, once a file")
     parser.add_argument("-o", "--output", help="RST file to write, else standard output")
+    parser.add_argument("--kinds", action="store_true", help="add the table of area by unit and kind")
     arguments = parser.parse_args()
 
     try:
@@ -131,6 +162,12 @@ def main():
     physical_cells = collections.Counter()
     physical_area = collections.Counter()
     unmapped = []
+    unit_patterns = [(label, re.compile(pattern)) for label, _, _, pattern in UNITS
+                     if label not in ("spare cells", "clock tree", "hold buffers", "timing repair and port buffers")]
+    kind_patterns = [(kind, re.compile(pattern)) for kind, pattern in NAMED_KINDS]
+    spare_patterns = [(re.compile(pattern), label) for pattern, label in SPARE_UNITS]
+    kind_area = collections.Counter()
+    kind_cells = collections.Counter()
     for name, master in components:
         if master not in masters or masters[master]["area"] is None:
             fail(f"master {master} of {name} has no SIZE in the LEFs given")
@@ -149,6 +186,31 @@ def main():
         cells[row] += 1
         area[row] += cell_area
 
+        # UNIT AND KIND
+        kind = next((kind for kind, pattern in kind_patterns if pattern.match(name)), None)
+        if cell_class.startswith("BLOCK"):
+            kind, unit = "SRAMs", "``cpr_sram_32x46`` wrappers (8)"
+        elif kind == "spares":
+            unit = next((label for pattern, label in spare_patterns if pattern.match(name)), None)
+        elif kind is not None:
+            unit = BETWEEN_ROW
+        else:
+            unit = next((label for label, pattern in unit_patterns if pattern.match(name)), None)
+            if master.startswith("SDF"):
+                kind = "scan registers"
+            elif re.match(r"(DFF|DHL|DLL|ASYNC)", master):
+                fail(f"{name} is a register without scan ({master})")
+            elif master.startswith("ICG"):
+                kind = "clock gates"
+            else:
+                kind = "logic"
+        if unit is None:
+            fail(f"instance {name} ({master}) belongs to no unit")
+        kind_cells[(unit, kind)] += 1
+        kind_area[(unit, kind)] += cell_area
+
+    if unmapped:
+        fail(f"{len(unmapped)} instances match no unit or kind, first {unmapped[0]}")
     logic = sum(cells.values())
     physical = sum(physical_cells.values())
     if logic + physical != len(components):
@@ -167,6 +229,23 @@ def main():
     physical_rows = [[label, number(physical_cells[label]), number(physical_area[label], 1)]
                      for label in sorted(physical_cells)]
     text += "\n" + list_table("Physical-only cells", ["Cells", "Count", "Area (um2)"], physical_rows)
+
+    if arguments.kinds:
+        units = [label for label, _ in unit_patterns] + [BETWEEN_ROW]
+        kind_rows = []
+        for unit in units + ["total"]:
+            if unit == "total":
+                values = [sum(kind_area[(row, kind)] for row in units) for kind in KINDS]
+                count = sum(kind_cells.values())
+            else:
+                values = [kind_area[(unit, kind)] for kind in KINDS]
+                count = sum(kind_cells[(unit, kind)] for kind in KINDS)
+            kind_rows.append([unit, number(count)] + [number(value, 1) if value else "" for value in values]
+                             + [number(sum(values), 1)])
+        header = ["Unit", "Cells"] + [kind[0].upper() + kind[1:] for kind in KINDS] + ["Total (um2)"]
+        text += "\n" + list_table("Cell area by unit and kind (um2)", header, kind_rows)
+        if sum(kind_cells.values()) != logic:
+            fail(f"{sum(kind_cells.values())} cells by kind of {logic} counted by unit")
 
     if arguments.output:
         with open(arguments.output, "w") as stream:
