@@ -47,11 +47,15 @@ if {[llength $gates]} {
 }
 
 # SYNTHESIS
-# Medium effort on purpose. High effort saved 3% of area but dropped about 500 registers, and the equivalence check
-# then stayed inconclusive.
+# Medium effort for the released engines. Without the register policy, high effort saved 3% of area but dropped about
+# 500 registers and the equivalence check stayed inconclusive; the compact engine asks for high effort, which keeps
+# every register under the policy.
 set options {}
 if {[llength $units]} {
     lappend options -content_names
+}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    lappend options -effort $::env(SYNTH_EFFORT)
 }
 if {$::env(SYNTH_BORDERS) ne ""} {
     lappend options -borders $::env(SYNTH_BORDERS)

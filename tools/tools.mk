@@ -14,12 +14,15 @@ space := $(empty) $(empty)
 
 # SYNTHESIS
 # $(call synthesize,TOP,SDC,FOLDER,FILES,BLACKBOXES,UNITS,BORDERS)
+# SYNTH_EFFORT is empty for the released engines (the tool's medium effort)
+SYNTH_EFFORT ?=
+
 define synthesize
 @rm -rf $(3)/stages
 @mkdir -p $(3)
 @echo "synthesis: $(1)"
 @SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_FILES="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_UNITS="$(6)" SYNTH_BORDERS="$(7)" \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT="$(SYNTH_EFFORT)" SYNTH_THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl > $(3)/synth.log 2>&1 || { grep -h "ERROR" $(3)/synth.log; exit 1; }
 @grep -h "FLOW-040" $(3)/synth.log
 endef
