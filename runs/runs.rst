@@ -251,3 +251,13 @@ commit of its RTL.
      - 0
      - 28,976 die, 76.79 mW, 6.33% SLVT
      - ``r26_release_1_5.rst``
+   * - r27
+     - area baseline of the 1.4 layout for release 1.6: area by unit and kind, registers by cut, slack by class, hold
+       buffers by cause, lever estimates
+     - +26.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 15,515 cells, 15,524 counted; 1,574 to 1,697 to remove
+     - ``r27_area_baseline.rst``
