@@ -100,6 +100,7 @@ include scripts/gate_scan.mk
 include scripts/spares.mk
 include scripts/synth_units.mk
 include scripts/views_compare.mk
+include scripts/area.mk
 
 # RELEASE 1.4 ECO
 include eco/source.mk
