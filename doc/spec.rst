@@ -1211,6 +1211,100 @@ inside the datapath units. The control logic has 26 of them: the schedule's conf
 generators (17, the worst +44.3 ps) and the framer into the pilot unit (9, +33.3 ps). The AXI unit and the status
 logic, where releases 1.2 and 1.4 made their changes, have none (release 1.4's new paths kept 215.7 ps at 941 ps).
 
+
+Area recovery at 1062.5 MHz
+---------------------------
+
+The chip arrays 64 engines, so each square micron of the engine counts 64 times on the die. Release 1.6,
+``cpr_engine_compact``, keeps the function of release 1.4 cycle for cycle (latency 110 for every symbol, register map
+revision 2, bit-exact LLRs), its clocks, modes, port names and budgets, layers, SRAMs, spare plan, scan and clock
+gating, and recovers cell area. The die is then sized again from the smaller netlist at the same 56% starting
+utilization and 3:2 aspect, so that the area comes from the cells and not from a denser start. The sources of the
+compact engine are ``rtl/`` with the units that differ held whole in ``compact/rtl`` (the 1.4 ``cpr_axi``,
+``cpr_frame`` and ``cpr_engine``, and the reworked ``cpr_demap``, ``cpr_rotate`` and ``cpr_error``). It is laid out by
+a third configuration of the same flow scripts (``compact/``), beside the 1.3 build and the 144 GBd grade.
+
+Baseline
+~~~~~~~~
+
+Run r27 measured the released 1.4 layout. Its floorplan counts 15,524.1 um2 (scan registers 5,193.2, logic 9,525.4,
+SRAMs 544.8, taps 104.7, spares 155.9) over a core of 27,493.8 um2, or 56.46%. The largest die that the goal allows at
+3:2 is 197.910 by 131.760 um (26,076.6 um2), whose core of 3,585 sites by 472 rows holds 13,815.8 to 13,939.2 um2 at
+56.0% to 56.5%. So 1,585 to 1,708 um2 must leave the counted area, about 1,575 um2 of it from the cells since the taps
+shrink with the core. Hold, repair and clock-tree buffers come after the floorplan and do not size the die.
+
+The 14,247 scan registers are a third of the cell area. Most sit in the lanes: the eight demappers hold 5,840 of them,
+the eight rotators 2,328 and the four error units 900. The datapath units are also the tightest timing classes at
+941 ps (r27: first-pass rotators +26.8 ps, error units +27.7, second-pass demappers +30.1, first-pass demappers
++31.0), while the units that keep over 90 ps of slack (AXI, LLR output, timestamp, framer, bank read, schedule) hold
+only 915 um2, so synthesis for area where a class keeps slack gives little.
+
+Changes
+~~~~~~~
+
+Each change keeps its unit's number of stages, so no symbol moves by a cycle and the fit slot is untouched. Every
+change is judged at synthesis by unit (register count, area and the estimate's slack) and then at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure that calls for it (r27)
+     - Expected (um2)
+     - Synthesis by unit
+   * - Demappers: lane 0 of each pass holds the block configuration and derives the six cost steps and the shift
+       decode for all four lanes
+     - 311 configuration bits a lane (held scale, priors and shift 45, two copies of the cost steps 216, shift 10,
+       decode 40), equal in the four lanes of a pass, since all see word 0 in the same cycle
+     - 969 (1,854 bits and the logic that feeds only them)
+     - with the rotator below, 11,529 registers (was 14,247), 13,153.3 um2 (was 14,177.0)
+   * - Rotators: the two complex sums taken in stage 2, the gain product rounded in stage 3, saturation in stage 4 and
+       an output stage 5
+     - 202 bits a lane in stages 2 to 4 (four 18-bit products, two sums with two copies of the gain, two 28-bit gain
+       products)
+     - 313 (864 bits)
+     - (above)
+   * - Demappers: stage 2 registers the 16-bit scaled distance, and stage 3 forms its multiples beside the decision
+     - 152 bits a lane for d, 3d, 5d and 7d at 19 bits, constant top bits included
+     - 352 (960 bits)
+     - 10,569 registers, 12,965.9 um2
+   * - Error units: one copy of the cross and dot products, each scaling product taken whole with its rounding in
+       stage 2, saturation in stage 3
+     - 26 duplicate bits and 85 bits of half products a lane
+     - 125 (344 bits)
+     - 10,301 registers, 12,841.0 um2
+   * - Synthesis at high effort for the compact engine
+     - 9,525 um2 of logic
+     - 2.5% of the logic
+     - 10,301 registers, 12,510.3 um2
+
+The demappers' configuration registers change in three cycles of a block alone (their gated clock), but a lane that
+reads lane 0's copy times it as a full-cycle path, so its fan-out to the other lanes is repaired like any other net.
+The rounding of the rotator and error unit is unchanged: the sign of a product is taken from its factors, which gives
+the same bit as the product's own sign, so the constant joins the product's tree. Saturating the error unit's products
+in stage 2 as well was tried and dropped, since the estimate then missed the clock by 31 ps in the gain product.
+
+Levers not taken. Sharing the valid, first and last flags across the lanes gives 72 um2 for new ports on three units.
+The fitter's 768 carry-save bits belong to its shared multiplier and its digit-serial scaling, whose carries are
+resolved in one later step. Resolving them earlier puts a carry-propagate adder of 52 or 70 bits into every step of the
+fit slot, whose paths are among the tightest (+32.2 ps in r27) and which has no spare cycle. Hold buffers,
+2,224 of them on scan links between two tree leaves (172 um2 on the 1.4 layout), do not size the die; they are removed
+at their cause in the layout, where the scan chains are ordered again by clock leaf once the tree is built.
+
+Verification of the changes. The locked 1.2 testbench with its 1.4 patch judges every run of both levels; coverage and
+mutants must reach at least those of 1.4; an equivalence check proves the synthesized, placed and final netlists
+against the compact RTL. Every change is a rearrangement of registers inside one unit, so the bench's bit-exact
+comparison of every LLR, decision and line register sees any difference of value or cycle.
+
+Outline
+~~~~~~~
+
+The die follows from the netlist. The floorplan stage counts the scan-swapped netlist with SRAMs and taps, adds the
+spare cells of the spare plan, and chooses the smallest 3:2 die on whole sites and rows whose utilization lies in
+56.0% to 56.5%, aiming at the middle. The floorplan check holds both. Pins keep their edges, groups and order, at
+positions that follow the new edges; the SRAM cluster, its channels, the bands and the grid are placed again by query
+for the smaller core, and spare sets are placed for reach as in the 144 GBd grade.
+
 Verification
 ------------
 
