@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements alone, before design work started, by reading it through concrete cases:
 ordinary operation, limits and mode changes, and budgets. A second reading added four cases (R1 to R4), the clock gating
 of release 1.1 four more (G1 to G4), the ``LINE`` register of release 1.2 five more (L1 to L5 of its table), the base of
-release 1.3 sixteen more (S1 to S16), the ``STRAY`` change of release 1.4 nine more (S17 to S25), and the 144 GBd grade
-seventeen more (S26 to S42). Every fault below
+release 1.3 sixteen more (S1 to S16), the ``STRAY`` change of release 1.4 nine more (S17 to S25), the 144 GBd grade
+seventeen more (S26 to S42), and the area recovery of release 1.6 twenty more (S43 to S62). Every fault below
 was shown with a failing case, and the plan was changed for each. The last column names the
 bench run (``+test=NAME`` of the engine testbench), the flow run or the script that covers it. The results of each run
 are in the run records.
@@ -632,3 +632,194 @@ changed.
      - F, fixed
      - The plan gives both (101,121 cells synthesized, 56.45%).
      - the floorplan stage's report (run r23)
+
+Area recovery of release 1.6
+----------------------------
+
+The area plan of ``cpr_engine_compact`` (specification, section "Area recovery at 1062.5 MHz") was read against the
+requirements and that section alone, by working its stages, block boundaries, outline and budgets through with numbers.
+The outline arithmetic checks, and no case moves a symbol by a cycle. Twelve rows are faults or gaps of the plan (S43
+to S54), five of them medium, and eight case groups held (S55 to S62). For S43 to S54 the fix column gives the change
+recommended to the plan, which is still to be made. Figures marked r27 are the plan's baseline run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S43
+     - At the 197.910 by 131.760 um die, 56.5% leaves 13,144.6 um\ :sup:`2` for cells (13,939.2 less SRAMs 544.8,
+       taps 94.0 and spares 155.9), so 1,574 um\ :sup:`2` must leave the 14,718.6 of r27. Synthesis removed 1,666.7
+       (14,177.0 to 12,510.3), a margin of 93 um\ :sup:`2` only if synthesis area carries over one to one, and the plan
+       does not relate its synthesis baseline of 14,177.0 to the 14,718.6 that the floorplan counted for the same
+       function. The smallest change gives 125, so a change that fails timing at placement loses the 26,078
+       um\ :sup:`2` limit, and the plan has no fallback.
+     - medium
+     - Give the compact netlist's count as the floorplan stage makes it (scan-swapped, with taps and spares), the die
+       it selects and the margin to 26,078 um\ :sup:`2`. State that every change is needed, so a change that misses
+       timing is reworked inside its unit rather than dropped.
+     - the floorplan stage's report on the compact netlist (to be named)
+   * - S44
+     - "The smallest 3:2 die whose utilization lies in 56.0% to 56.5%, aiming at the middle" names two dies: the
+       smallest sits at 56.5%, the middle one at 56.25% with a core about 110 um\ :sup:`2` larger. The floorplan check
+       holds utilization and aspect but not the die area, so a netlist larger than planned gives a die above 26,078
+       um\ :sup:`2` that only sign-off reports.
+     - low
+     - One rule: the die on whole sites and rows with width over height in 1.49 to 1.51 whose utilization is nearest
+       56.25%. The floorplan check fails on a die above 26,078 um\ :sup:`2` or a utilization outside 56.0% to 56.5%,
+       and is seen to fail once on an oversized die.
+     - floorplan check in CI at the compact level; its failing case (to be named)
+   * - S45
+     - The plan judges each change by "the estimate's slack", but its table gives none. The demapper's stage 3 now forms
+       3d, 5d and 7d (19-bit carry-propagate sums) ahead of the metrics and their minimum trees, in the class that kept
+       +30.1 and +31.0 ps in r27. The rotator's stage 3 now rounds the gain product, and the error unit's stage 2 takes
+       whole products with their rounding, where adding saturation already missed by 31 ps.
+     - medium
+     - Give each reworked unit's estimated slack by stage against r27's classes, with the 15 ps kept until extraction,
+       and the placed result. A stage that misses is reworked within its stage count.
+     - synthesis by unit timing of the compact units (to be named); sign-off ``slack`` of ``cpr_engine_compact``
+   * - S46
+     - Lanes 1 to 3 read lane 0's held scale, cost steps and shift decode. The path is single-cycle: word 0 and its
+       configuration enter a stage at the same edge, and with blocks back to back block k's word 31 is one stage ahead,
+       so no multicycle exception applies. The held scale is an operand of stage 1's product t = ns y, in the tightest
+       class. The plan gives neither the order of a pass's lanes in its band nor the distance from lane 0 to the
+       farthest lane, and the path runs from lane 0's configuration gate to the pass gate, two tree branches.
+     - medium
+     - Place each pass's lanes side by side with lane 0 between lanes 1 and 2, give the farthest distance, and report
+       the slack of every path from lane 0's configuration registers at placement. If one misses, a second copy of the
+       45 held bits in lane 2 costs about 33 um\ :sup:`2` for both passes, inside the margin of S43.
+     - a path report from lane 0's configuration registers at placement and sign-off (to be named)
+   * - S47
+     - The equivalence check proves the netlists against the compact RTL, not the compact RTL against 1.4, so the 1.4
+       function rests on the bench alone. The bench compares every LLR it produces, but only for the values its
+       workload reaches: rotator products with a zero gain, rounding ties of negative products, saturating error
+       products and configuration changes with words 29 to 31 in stages 2 to 4 may never occur in it.
+     - medium
+     - Compare each reworked unit with its 1.4 unit, as release 1.1 compared the gated demapper: a pass's four
+       demapper lanes with lane 0's configuration, a rotator and an error unit, by sequential equivalence to the unit's
+       depth or, where the prover cannot close the products, by a unit bench that drives those corners. The bench's
+       ``config`` run changes scale, priors and both shifts on every block.
+     - unit comparison of ``cpr_demap``, ``cpr_rotate`` and ``cpr_error`` against release 1.4 (to be named);
+       ``config``
+   * - S48
+     - Reordering the scan chains by clock leaf after the tree is built is a new step of the layout scripts that the
+       1.3 base and the 144 GBd grade share. Run in every configuration, it changes their chains and hold buffers, and
+       their databases no longer rebuild bit for bit.
+     - medium
+     - The reorder is a setting of the compact configuration alone, empty for the released builds, as the synthesis
+       effort setting is.
+     - ``make signoff`` rebuilding the 1.3 and 1.4 databases and the grade unchanged (comparison to be named)
+   * - S49
+     - The chains are checked at global placement, before the reorder, so the final chains (balance, one domain a
+       chain, ``scan_out`` from a flop) are checked nowhere. A chain still crosses leaves once for each leaf it visits,
+       and each crossing can need hold buffers, but the plan gives neither the count it expects nor a hold target
+       against 1.4 at FF.
+     - low
+     - The chain check and ``make scan-shift`` run on the final netlist and its chain file. The plan gives the expected
+       hold buffers and requires hold at FF no worse than release 1.4's with the 10 ps margin inside the engine.
+     - ``make scan-shift`` on the final netlist; chain check on the final DEF (to be named); sign-off ``slack`` at FF
+   * - S50
+     - The gate table of the specification names a configuration gate in every demapper lane
+       (``g_pass1[l].u_pass1_demap.u_gate_config``), and the plan keeps clock gating, but lanes 1 to 3 no longer hold
+       configuration registers. Whether their gates go is not said, and the gate bench and the four-state simulation
+       bind to the table.
+     - low
+     - State that lanes 1 to 3 lose their configuration gates, give the compact engine's gate table (one
+       configuration gate in lane 0 of each pass), and run the gate bench on it.
+     - gate bench and ``make fourstate`` at the compact level
+   * - S51
+     - The plan says nothing of power. The throughput stays at 4.25 GBd, so energy per symbol not above 1.4's means
+       power on the locked workload not above 1.4's measured figure, which the plan does not state next to the 75.0 mW
+       limit.
+     - low
+     - Give 1.4's figure on the sustained workload as the limit beside 75.0 mW, and measure the compact engine on the
+       same workload's activity.
+     - sign-off ``power`` of ``cpr_engine_compact``; ``make power-by-unit``
+   * - S52
+     - The same power on a die 10% smaller raises the density by 11.1%. Scaled from the grade's estimate (1.35% at
+       79.4 mW), 75.0 mW gives 1.28% on the chip grid if its drop follows the engine's current and 1.42% if it follows
+       density, 0.37% to 0.41% inside the engine, and the 1.5% ceiling falls to about 79 mW. The plan gives no estimate
+       and does not say whether the pair's bumps, one over each macro cluster, follow the new outline.
+     - low
+     - Give the estimate and ceiling, and place the pair's bumps by query on the compact outline.
+     - sign-off ``ir`` of both compact levels; the compact drop split (to be named)
+   * - S53
+     - The plan names neither the compact engine's hand-off views nor ``cpr_pair_compact``, where the north-south paths
+       must close on the models and model port timing must match the flat netlist within 10 ps at each corner.
+     - low
+     - Name the views, written by the same scripts, and the pair closed on them.
+     - views check and flat timing of the compact pair (to be named); sign-off of ``cpr_pair_compact``
+   * - S54
+     - The change table's counts do not add up. The error unit row gives 26 and 85 bits a lane, 444 in four units, but
+       expects 344, and synthesis removed 268. The demapper row gives 311 bits in six lanes, 1,866, but expects
+       1,854. A wrong change and a wrong count then look the same at synthesis.
+     - low
+     - Give each change's removed and added bits (for example the error unit's rounded products now registered in
+       stage 2), so that each expected count matches the register count of synthesis.
+     - ``make synth-units-check`` on the compact units
+   * - S55
+     - Latency and fit slot. The rotator keeps 5 stages, the demapper 4 and the error unit 3, so word 31 still leaves
+       the error units in cycle 78, the sums close at 82 and the refined line is registered at the end of cycle 95.
+       Latency stays 110 for every symbol, and the pass gate windows are unchanged. The last synthesis row keeps all
+       10,301 registers, so high effort retimes nothing.
+     - none
+     - none
+     - sign-off ``bench`` (latency 110 for every symbol); the ``limits`` run at full-scale weights
+   * - S56
+     - Block boundaries. Back to back with a new scale, priors and shift, block k+1's word 0 enters stage 1 with its
+       configuration at one edge while words 29 to 31 of block k use lane 0's stage 2 and 3 copies, which still hold
+       block k. The lanes move in lockstep, so lane 0's register of a stage holds the configuration of every lane's word
+       there. In a gap lane 0's gate is closed and holds what the other lanes read. After a core reset or scan shift the
+       first block's word 0 loads lane 0 again.
+     - none
+     - none
+     - ``config``, ``gaps``, the bench's core reset runs, ``make scan-shift``
+   * - S57
+     - Rounding from the factors' signs. A zero product with one negative factor takes 2\ :sup:`s-1` - 1 in place of
+       2\ :sup:`s-1` and still rounds to zero, and a negative tie still rounds away from zero, so the rule gives the
+       same bits.
+     - none
+     - none
+     - sign-off ``bench``; the unit comparison of S47
+   * - S58
+     - SRAM cluster, channel and bank timing. The eight macros, the channel and its cells are unchanged, so the routing
+       demand between the columns and the SRAM path lengths stay as in 1.4. The cluster takes 2.2% of the smaller core
+       against 2.0%, and cell density outside it is 55.3% to 55.5% against 55.6%. The pass pipelines that cross it run
+       to bands 5% shorter.
+     - none
+     - none
+     - global route overflow at the compact level; sign-off ``slack`` (SRAM paths as estimates); floorplan check
+       (keep-outs, macro orientation)
+   * - S59
+     - Pins on shorter edges. About 120 LLR pins on an east edge of at most 131.76 um keep over 1 um each, many
+       routing tracks, and the west edge holds about 66. North and south partners move by the same rule, so the pair
+       still abuts. The column pitch of the chip changes with the height and reaches the chip team with the LEF.
+     - none
+     - none
+     - floorplan check in CI (pin sides); the compact pair's link report
+   * - S60
+     - Spare reach. Demapper lanes 1 to 3 fall from about 4,850 cells to about 4,000 and keep two sets at one set for
+       every 2,400 cells, so 47 sets remain, one per about 525 um\ :sup:`2` of core against 585. ``cpr_axi``, the
+       farthest unit (92.2%), spans a height 5% shorter.
+     - none
+     - none
+     - ``make spare-check`` and ``make spare-check-final`` at the compact level
+   * - S61
+     - Starting utilization. 197.910 by 131.760 um is 26,076.6 um\ :sup:`2` at 1.502, and its core of 3,585 sites by 472
+       rows is 24,671.1 um\ :sup:`2`, which holds 13,815.8 to 13,939.2 at 56.0% to 56.5%. Taps fall from 104.7 to 94.0,
+       so about 1,575 must come from the cells, as the plan says. The start is at most 0.04 point above 1.4's 56.46%, so
+       the area comes from the cells.
+     - none
+     - none
+     - floorplan check in CI; the floorplan stage's report
+   * - S62
+     - Lane 0's configuration in scan and hold. Its registers sit in the chains like any other, and every path from them
+       into lanes 1 to 3 runs through a product or the metric sums before a register, so none is short enough to need
+       hold buffers.
+     - none
+     - none
+     - sign-off ``slack`` at FF; ``make scan-shift``
