@@ -34,5 +34,5 @@ reason = "synthesis by unit keeps the lanes' duplicate pipeline flags that the R
 # The clock gate bench reads every gate's enable, which the design's own bench must not reach.
 [[extra_bench]]
 top = "cpr_gate_tb"
-files = ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "tb/cpr_axi_above.sv", "tests/cpr_gate_probe.sv", "tests/cpr_gate_schedule.sv", "tests/cpr_gate_tb.sv"]
+files = ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "tb/cpr_axi_above.sv", "tests/cpr_gate_probe.sv", "tests/cpr_gate_schedule_compact.sv", "tests/cpr_gate_tb.sv"]
 plusargs = ["+test=gate_traffic", "+test=gate_gaps", "+test=gate_axi", "+test=gate_core_reset", "+test=gate_axi_reset", "+test=gate_scan"]

@@ -37,5 +37,5 @@ reason = "the engines' scan chains are stitched inside each engine after its glo
 # The clock gate bench reads every gate's enable in both engines, which the design's own bench must not reach.
 [[extra_bench]]
 top = "cpr_pair_gate_tb"
-files = ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "tests/cpr_gate_probe.sv", "tests/cpr_gate_schedule.sv", "tests/cpr_pair_gate_tb.sv"]
+files = ["sim/fakeram_32x46.v", "sim/ICGx4_ASAP7_75t_R.v", "tests/cpr_gate_probe.sv", "tests/cpr_gate_schedule_compact.sv", "tests/cpr_pair_gate_tb.sv"]
 plusargs = ["+test=gate_traffic", "+test=gate_gaps", "+test=gate_axi", "+test=gate_core_reset", "+test=gate_axi_reset"]

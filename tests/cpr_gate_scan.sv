@@ -35,8 +35,12 @@ endmodule
 // SCAN CHECK
 // The gating cell latches scan_en or its enable while its clock is low, so what the pins and the enable hold in the
 // middle of a core cycle decides the next edge of the cell's clock. Edges before the enable is known are not judged.
+`ifndef CPR_GATE_COUNT
+`define CPR_GATE_COUNT 21
+`endif
+
 module cpr_gate_scan #(
-  parameter int GATES = 21
+  parameter int GATES = `CPR_GATE_COUNT
 ) (
   input logic core_clk,
   input logic scan_en
