@@ -225,24 +225,32 @@ proc outline_for {area} {
 
 if {[llength $die_size] == 0} {
   lassign [spare_plan_area] spare_area spare_cells spare_regions_found
-  set taps 0.0
-  set settled 0
-  for {set trial 1} {$trial <= 6 && !$settled} {incr trial} {
-    set outline [outline_for [expr {$cell_area + $macro_area + $spare_area + $taps}]]
-    if {$outline eq $die_size} {
-      set settled 1
-      continue
+  set fixed_area [expr {$cell_area + $macro_area + $spare_area}]
+  set measured [dict create]
+  set outline [outline_for $fixed_area]
+  for {set trial 1} {![dict exists $measured $outline]} {incr trial} {
+    if {$trial > 8} {
+      fail "the die did not settle in eight trials"
     }
-    set die_size $outline
-    size_floorplan {*}$die_size
+    size_floorplan {*}$outline
     place_cluster
     place_taps
     set taps [tap_area]
     remove_taps
-    puts [format "floorplan: trial %d, die %.3f x %.3f um, taps %.1f um2" $trial {*}$die_size $taps]
+    dict set measured $outline $taps
+    puts [format "floorplan: trial %d, die %.3f x %.3f um, taps %.1f um2" $trial {*}$outline $taps]
+    set outline [outline_for [expr {$fixed_area + $taps}]]
   }
-  if {!$settled} {
-    fail "the die did not settle in six trials, the last $die_size"
+
+  # Two outlines can take turns when their taps differ by a few cells, so the one measured nearest the target wins.
+  set best ""
+  dict for {outline taps} $measured {
+    set core_area [expr {([lindex $outline 0] - 2 * $core_margin) * ([lindex $outline 1] - 2 * $core_margin)}]
+    set miss [expr {abs(($fixed_area + $taps) / $core_area - $core_utilization)}]
+    if {$best eq "" || $miss < $best} {
+      set best $miss
+      set die_size $outline
+    }
   }
   puts [format "floorplan: sized from the netlist with %d spare cells of %.1f um2 in %d regions" \
     $spare_cells $spare_area $spare_regions_found]
