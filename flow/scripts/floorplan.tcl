@@ -115,7 +115,12 @@ proc place_cluster {} {
   set macro_width [microns [[[lindex $placed 0] getMaster] getWidth]]
   set macro_height [microns [[[lindex $placed 0] getMaster] getHeight]]
   set cluster_height [expr {3 * $macro_row_pitch + $macro_height}]
-  set south [expr {$y0 + [snap [expr {($core_height - $cluster_height) / 2}] $macro_grid]}]
+  # The cluster is centred in height unless the settings give its distance from the core's south edge.
+  if {[info exists ::macro_south_space]} {
+    set south [expr {$y0 + [snap $::macro_south_space $macro_grid]}]
+  } else {
+    set south [expr {$y0 + [snap [expr {($core_height - $cluster_height) / 2}] $macro_grid]}]
+  }
   set west_x [expr {$x0 + [snap $macro_west_space $site_width]}]
   set east_x [expr {$west_x + [snap_up [expr {$macro_width + $macro_channel}] $site_width]}]
 
