@@ -1,0 +1,21 @@
+# RELEASED BUILDS
+# Releases 1.3, 1.4 and 1.5 are built from this checkout by their own targets, and their synthesized netlists, final
+# DEFs, GDS and final netlists must equal those of the 1.5 release run (r26), whose sums runs/released.sha256 holds.
+# Their sign-offs run with make signoff-released.
+RELEASED_SUMS := runs/released.sha256
+
+.PHONY: released-check released-check-bad signoff-released
+released-check:
+	@$(MAKE) --no-print-directory synth gds eco-synth eco-gds grade-synth grade-gds
+	@sha256sum --check --strict $(RELEASED_SUMS) \
+	  && echo "released-check: releases 1.3, 1.4 and 1.5 rebuilt bit for bit" \
+	  || { echo "released-check: a released file differs from the 1.5 release run"; exit 1; }
+
+# A sum that is not a file's must fail the comparison.
+released-check-bad:
+	@mkdir -p build/released
+	@awk 'NR == 1 { first = substr($$0, 1, 1); $$0 = (first == "0" ? "1" : "0") substr($$0, 2) } { print }' \
+	  $(RELEASED_SUMS) > build/released/bad.sha256
+	@if sha256sum --check --strict --quiet build/released/bad.sha256 > build/released/bad.log 2>&1; then \
+	  echo "released-check-bad: a wrong sum was taken"; exit 1; \
+	else grep -h "FAILED" build/released/bad.log; echo "released-check-bad: the wrong sum was refused, as it must"; fi
