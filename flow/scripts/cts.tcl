@@ -161,6 +161,13 @@ for {set added 0} {$added < $clock_balance_limit} {incr added} {
 summary [format "clock: %d balance buffers, mean register arrival core_clk %.1f ps, axi_clk %.1f ps" \
   $added $core_mean [mean_clock_arrival axi_clk [lindex $timing_corners 0]]]
 
+# SCAN ORDER
+# The released builds keep the order of the placement stage.
+set scan_order [expr {[info exists scan_order_by_leaf] && $scan_order_by_leaf}]
+if {$scan_order} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
+
 # REPAIR BEHIND THE TREE
 # Port budgets count from the mean register arrival, which exists only now, so the constraints are read again.
 read_constraints $::env(SDC)
@@ -179,6 +186,9 @@ global_connect
 check_supply
 
 write_stage 4_cts
+if {$scan_order} {
+  write_scan_chains [file join $results 4_cts.chains]
+}
 
 # REPORTS
 estimate_parasitics -placement
