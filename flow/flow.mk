@@ -45,7 +45,7 @@ $(PNR_RESULTS)/3_place.stamp: $(PNR_RESULTS)/2_pdn.stamp FORCE
 	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/spares.tcl)
 
 $(PNR_RESULTS)/4_cts.stamp: $(PNR_RESULTS)/3_place.stamp FORCE
-	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/cts.tcl)
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/scan_order.tcl)
 
 $(PNR_RESULTS)/5_route.stamp: $(PNR_RESULTS)/4_cts.stamp FORCE
 	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/route.tcl)
