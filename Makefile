@@ -101,6 +101,7 @@ include scripts/spares.mk
 include scripts/synth_units.mk
 include scripts/views_compare.mk
 include scripts/area.mk
+include scripts/scan_order.mk
 
 # RELEASE 1.4 ECO
 include eco/source.mk
@@ -111,6 +112,10 @@ include eco/report.mk
 
 # THE 144 GBD SPEED GRADE
 include grade/grade.mk
+
+# RELEASE 1.6, THE COMPACT ENGINE
+include compact/compact.mk
+include scripts/released.mk
 
 # EQUIVALENCE
 EQ_DIR := build/cpr_engine/equivalence
@@ -225,7 +230,7 @@ signoff-pair: pair-gds
 # The sign-off command rewrites runs/signoff.csv with its three figure columns alone, so a run that records goes
 # through this target. The rows that the run measured get this release and the checkout's commit, and every other row
 # keeps its own. A checkout with changes to its tracked files has no commit to name, unless RECORD_COMMIT names one.
-RELEASE := 1.5
+RELEASE := 1.6
 RECORD_CONFIG ?=
 RECORD_ONLY ?=
 RECORD_COMMIT ?=
@@ -269,13 +274,23 @@ fourstate-final: $(PNR_RESULTS)/7_final.odb
 scan-shift-final: $(PNR_RESULTS)/7_final.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_RESULTS)/7_final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_final
 
-# Every level and every own check runs, so one pass lists all that is open: the 1.3 base, the ECO on it and the pair
-# on the ECO, then the 144 GBd grade and its pair. Each pair's level check needs its engine's run to have passed first.
-SIGNOFF_STEPS := signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
+# Every level and every own check of the released builds runs, so one pass lists all that is open: the 1.3 base, the
+# ECO on it and the pair on the ECO, then the 144 GBd grade and its pair. Each pair's level check needs its engine's
+# run to have passed first. This takes about two hours on eight threads.
+SIGNOFF_RELEASED_STEPS := signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
 	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
 	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks \
 	eco-spare-check eco-spare-check-bad signoff-grade signoff-grade-pair grade-synth-units grade-equivalence grade-fourstate grade-scan-shift \
 	grade-spare-check grade-metrics grade-flat-timing grade-ir-split grade-power-by-unit grade-handoff grade-ports-absolute
+
+signoff-released:
+	@$(call run_steps,$(SIGNOFF_RELEASED_STEPS),signoff-released)
+
+# Release 1.6: the compact engine and its pair, and every own check on their layouts. The released builds are
+# rebuilt and compared with the sums of their release run (released-check); their sign-offs run in signoff-released.
+SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
+	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-flat-timing \
+	compact-ir-split compact-power-by-unit compact-handoff released-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)

@@ -14,8 +14,13 @@ COMPACT_SYNTH_NETLIST := $(COMPACT_SYNTH_DIR)/cpr_engine.v
 COMPACT_NETLIST := $(COMPACT_SYNTH_NETLIST)
 
 # SYNTHESIS BY UNIT
+# High effort: 2.6% less area than medium on the compact RTL, with every register kept.
+COMPACT_SYNTH_EFFORT := high
+
 $(COMPACT_SYNTH_DIR)/inputs.sha256: $(COMPACT_RTL) $(COMPACT_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(ENGINE_UNITS))
+	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(ENGINE_UNITS) $(COMPACT_SYNTH_EFFORT))
+
+$(COMPACT_SYNTH_NETLIST): SYNTH_EFFORT = $(COMPACT_SYNTH_EFFORT)
 
 $(COMPACT_SYNTH_NETLIST): $(COMPACT_SYNTH_DIR)/inputs.sha256
 	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(COMPACT_SYNTH_DIR),$(COMPACT_RTL),,$(ENGINE_UNITS),)
@@ -30,9 +35,9 @@ COMPACT_LAYOUT_VARS = PNR_RESULTS=$(COMPACT_PNR) NETLIST=$(COMPACT_NETLIST) SDC=
   FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS)
 COMPACT_FLOW = $(MAKE) --no-print-directory $(COMPACT_LAYOUT_VARS)
 
-.PHONY: compact-floorplan compact-pdn compact-place compact-cts compact-route compact-eco compact-final compact-gds \
-  compact-views
-compact-floorplan compact-pdn compact-place compact-cts compact-route compact-eco compact-final compact-gds \
+# The flow's eco stage is reached through compact-final: a make of "eco" would also run the 1.4 ECO of eco/eco.mk.
+.PHONY: compact-floorplan compact-pdn compact-place compact-cts compact-route compact-final compact-gds compact-views
+compact-floorplan compact-pdn compact-place compact-cts compact-route compact-final compact-gds \
 compact-views: compact-%: compact-synth
 	@$(COMPACT_FLOW) $*
 
@@ -75,9 +80,17 @@ compact-fourstate: compact-final eco-source $(ECO_FOURSTATE_BENCH)
 	@$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(COMPACT_RTL)" FOURSTATE_NETLIST=$(COMPACT_PNR)/7_final.v \
 	  FOURSTATE_BENCH=$(ECO_FOURSTATE_BENCH) FOURSTATE_DIR=$(COMPACT_CHECKS_DIR)/fourstate
 
+# The chains are ordered again by clock leaf once the tree is built, so the checks read the tree stage's chains file.
+COMPACT_CHAINS := $(COMPACT_PNR)/4_cts.chains
+
 compact-scan-shift: compact-final
-	@$(COMPACT_CHECK) scan-shift SCAN_CHAINS=$(COMPACT_PNR)/3_place.chains SCAN_NETLIST=$(COMPACT_PNR)/7_final.v \
+	@$(COMPACT_CHECK) scan-shift SCAN_CHAINS=$(COMPACT_CHAINS) SCAN_NETLIST=$(COMPACT_PNR)/7_final.v \
 	  SCAN_DIR=$(COMPACT_CHECKS_DIR)/scan_shift
+
+.PHONY: compact-scan-order
+compact-scan-order: compact-final
+	@$(COMPACT_CHECK) scan-order scan-order-bad SCAN_CHAINS=$(COMPACT_CHAINS) SCAN_NETLIST=$(COMPACT_PNR)/7_final.v \
+	  SCAN_ORDER_DIR=$(COMPACT_CHECKS_DIR)/scan_order
 
 compact-spare-check: compact-final
 	@$(COMPACT_CHECK) spare-check-final
@@ -99,6 +112,9 @@ compact-handoff: compact-gds compact-views
 COMPACT_UNITS_DIR := $(COMPACT_DIR)/synth_units
 COMPACT_UNITS_CASES := synth_units_axi
 COMPACT_UNITS_BAD_CASE := synth_units_two_units
+
+$(COMPACT_UNITS_DIR)/%/check.status: SYNTH_EFFORT = $(COMPACT_SYNTH_EFFORT)
+compact-synth-units: SYNTH_EFFORT = $(COMPACT_SYNTH_EFFORT)
 
 $(COMPACT_UNITS_DIR)/%/check.status: $(COMPACT_SYNTH_NETLIST) FORCE
 	@rm -rf $(@D)
@@ -162,13 +178,45 @@ compact-equivalence: compact-final $(COMPACT_EQ_DIR)/synth.passed
 compact-equivalence-place: compact-place $(COMPACT_EQ_DIR)/synth.passed
 	@$(MAKE) --no-print-directory $(COMPACT_EQ_DIR)/3_place.passed
 
+# THE COMPACT PAIR
+# Two compact engines abutted, on the compact engine's views and GDS, by the pair's own flow with the pair's
+# constraints of 1.4, whose clocks and budgets the compact levels keep.
+COMPACT_PAIR_SYNTH_DIR := $(COMPACT_DIR)/pair_synth
+COMPACT_PAIR_RESULTS ?= build/pair_compact
+COMPACT_PAIR_SIGNOFF_DIR := build/signoff/cpr_pair_compact
+
+COMPACT_PAIR_VARS = PAIR_RESULTS=$(COMPACT_PAIR_RESULTS) PAIR_SYNTH_DIR=$(COMPACT_PAIR_SYNTH_DIR) \
+  ENGINE_RESULTS=$(COMPACT_PNR) ENGINE_DB=$(COMPACT_PNR)/4_cts.odb PAIR_ENGINE_FINAL=$(COMPACT_PNR)/7_final \
+  IR_ENGINE_REPORT=$(COMPACT_SIGNOFF_DIR)/report.json IR_PAIR_REPORT=$(COMPACT_PAIR_SIGNOFF_DIR)/report.json \
+  METRICS_DIR=$(COMPACT_METRICS_DIR)
+COMPACT_PAIR = $(MAKE) --no-print-directory $(COMPACT_PAIR_VARS)
+
+.PHONY: compact-pair-synth compact-pair-gds compact-pair-ir compact-pair-flat compact-flat-timing compact-ir-split \
+  compact-power-by-unit
+compact-pair-synth: eco-source
+	@$(COMPACT_PAIR) synth-pair
+
+compact-pair-gds compact-pair-ir compact-pair-flat: compact-pair-%: compact-pair-synth
+	@$(COMPACT_PAIR) pair-$*
+
+compact-flat-timing compact-ir-split: compact-%:
+	@$(COMPACT_PAIR) $*
+
+compact-power-by-unit:
+	@$(MAKE) --no-print-directory power-by-unit POWER_SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR) \
+	  POWER_LIMITS=signoff/cpr_engine_compact.limits.toml
+
 # SIGN-OFF
 # The bench on the compact RTL, and the sign-off's early checks on the compact placement.
 COMPACT_EARLY_DIR := build/signoff/early_compact
 
-.PHONY: signoff-compact bench-compact compact-early
+.PHONY: signoff-compact signoff-compact-pair bench-compact compact-early
 signoff-compact: eco-source compact-synth compact-gds compact-views
 	$(SIGNOFF) signoff/cpr_engine_compact.toml
+
+# The pair's level check needs the engine's run to have passed on the same GDS.
+signoff-compact-pair: compact-pair-gds
+	$(SIGNOFF) signoff/cpr_pair_compact.toml
 
 bench-compact: eco-source
 	$(SIGNOFF) signoff/cpr_engine_compact.toml --only lock,design,bench --out build/signoff/bench_compact

@@ -36,6 +36,11 @@ set macro_south_space 49.68
 # height from the north edge on the compact placement.
 set band_north_share 0.33
 
+# SCAN
+# The chains are stitched by location before the tree exists, so most links ran between two leaves and took hold
+# buffers (2,224 of 3,042 on the 1.4 layout). Once the tree is built, each chain visits its leaves in turn.
+set scan_order_by_leaf 1
+
 # SPARES
 # The compact units are smaller, so the 1.3 rate of 2400 cells gave 45 sets and the pilot lost its second set.
 # At 2300 cells a set the plan has the 47 sets and 1,678 cells of 1.3, and each set is placed for reach.
