@@ -11,18 +11,21 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
 
-# The flop or port buffer that a chain net comes from, through the buffers and inverter pairs that repair put on it
-proc scan_source {net stop} {
+# The flop that a chain net comes from, through the buffers and inverter pairs that repair put on it, with the net
+# where the walk stopped. A walk that ends on a port returns no flop.
+proc scan_source {net} {
   set inverters 0
+  set inst ""
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      fail "scan net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    if {$inst eq $stop} {
+      if {[llength [$net getBTerms]] == 0} {
+        fail "scan net [$net getName] has no driver"
+      }
+      set inst ""
       break
     }
+    set inst [$driver getInst]
     if {[$inst findITerm SI] ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
       break
     }
@@ -37,7 +40,7 @@ proc scan_source {net stop} {
   if {$inverters % 2} {
     fail "an odd number of inverters lies before [$net getName]"
   }
-  return $inst
+  return [list $inst $net]
 }
 
 proc clock_arrival {inst corner} {
@@ -100,14 +103,18 @@ proc link_summary {chain_flops} {
 set scan_chains {}
 set seen [dict create]
 for {set index 0} {$index < $scan_chain_count} {incr index} {
+  # Repair may have put buffers or inverter pairs on either end, so the chain's head is the net on the first flop's SI
+  # and the launch point of its first link is that net's driver.
   set in_net [[$block findBTerm $scan_in_port\[$index\]] getNet]
-  set in_buffer [[lindex [$in_net getITerms] 0] getInst]
   set out_buffer [[driver_of [[$block findBTerm $scan_out_port\[$index\]] getNet]] getInst]
   set reversed {}
   set net [[$out_buffer findITerm A] getNet]
   while {1} {
-    set inst [scan_source $net $in_buffer]
-    if {$inst eq $in_buffer} {
+    lassign [scan_source $net] inst stop
+    if {$inst eq ""} {
+      if {$stop ne $in_net} {
+        fail "chain $index starts at [$stop getName], not at $scan_in_port\[$index\]"
+      }
       break
     }
     if {[dict exists $seen $inst]} {
@@ -117,7 +124,12 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     lappend reversed $inst
     set net [[$inst findITerm SI] getNet]
   }
-  lappend scan_chains [list $in_buffer $out_buffer [lreverse $reversed]]
+  if {[llength $reversed] == 0} {
+    fail "chain $index holds no flop"
+  }
+  set head [[[lindex $reversed end] findITerm SI] getNet]
+  set in_buffer [[driver_of $head] getInst]
+  lappend scan_chains [list $in_buffer $out_buffer [lreverse $reversed] $head]
 }
 
 foreach chain $scan_chains {
@@ -249,7 +261,7 @@ foreach corner $timing_corners {
   set early_links($corner) {0 0.0}
 }
 foreach chain $scan_chains {
-  lassign $chain in_buffer out_buffer chain_flops
+  lassign $chain in_buffer out_buffer chain_flops head
   set domain $clock_of([lindex $chain_flops 0])
   lassign [link_summary $chain_flops] links_before wire_before
   set order [order_chain $in_buffer $chain_flops]
@@ -257,7 +269,7 @@ foreach chain $scan_chains {
     fail "the new order of chain $index does not hold the same flops"
   }
 
-  set previous [[$in_buffer findITerm Y] getNet]
+  set previous $head
   foreach inst $order {
     set si [$inst findITerm SI]
     if {[$si getNet] ne $previous} {
