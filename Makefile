@@ -146,10 +146,13 @@ equivalence-place: $(EQ_DIR)/place.passed
 HANDOFF_DIR := build/handoff/cpr_engine
 include scripts/handoff.mk
 
-# Release 1.3's views, release 1.4's (the ECO's, eco-handoff) and the 144 GBd grade's (grade-handoff) are written into
-# folders of their own.
-.PHONY: handoff handoff-base handoff-files
-handoff: handoff-base eco-handoff grade-handoff
+# Release 1.6's views are the compact engine's (compact-handoff). Release 1.3's, release 1.4's (the ECO's,
+# eco-handoff) and the 144 GBd grade's (grade-handoff) come from make handoff-released. Each goes into a folder of
+# its own.
+.PHONY: handoff handoff-released handoff-base handoff-files
+handoff: compact-handoff
+
+handoff-released: handoff-base eco-handoff grade-handoff
 
 handoff-base: gds views
 	@$(MAKE) --no-print-directory handoff-files

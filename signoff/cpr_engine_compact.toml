@@ -24,13 +24,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and the RTL leaves scan_in unread and scan_out at 0"
 
-# As in the 1062.5 MHz engine, synthesis by unit keeps each lane's copy of the flag pipelines of the second-pass
-# demapper that the RTL reader joins across lanes. Our own proof of the synthesized and final netlists against the
-# compact RTL (make compact-equivalence), with registers left unpaired, covers them.
-[[retimed]]
-registers = ["g_pass2[1].u_pass2_demap.first", "g_pass2[2].u_pass2_demap.first", "g_pass2[3].u_pass2_demap.first"]
-reason = "synthesis by unit keeps the lanes' duplicate pipeline flags that the RTL joins; make compact-equivalence proves them"
-
 # The clock gate bench reads every gate's enable, which the design's own bench must not reach.
 [[extra_bench]]
 top = "cpr_gate_tb"
