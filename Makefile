@@ -292,7 +292,8 @@ signoff-released:
 # Release 1.6: the compact engine and its pair, and every own check on their layouts. The released builds are
 # rebuilt and compared with the sums of their release run (released-check); their sign-offs run in signoff-released.
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
-	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-flat-timing \
+	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
+	compact-flat-timing \
 	compact-ir-split compact-power-by-unit compact-handoff released-check
 
 signoff:

@@ -43,10 +43,12 @@ compact-views: compact-%: compact-synth
 
 # FLOORPLAN CHECK
 # The check reads the compact settings after the flow's, so it holds the die to their utilization and aspect ranges.
-# Two bad inputs must fail it: signal routing on M8, and a utilization range that starts above the die's.
+# Three bad inputs must fail it: signal routing on M8, a utilization range that starts above the die's, and a die area
+# limit below the die's.
 COMPACT_FLOORPLAN_CHECK = FLOORPLAN_DEF=$(COMPACT_PNR)/1_floorplan.def PLACED_DEF=$(COMPACT_PNR)/3_place.def \
   $(PNR) scripts/check_floorplan.tcl
-COMPACT_BAD_SETTINGS := tests/cases/floorplan_wrong_layer/settings.tcl tests/cases/floorplan_compact_sparse/settings.tcl
+COMPACT_BAD_SETTINGS := tests/cases/floorplan_wrong_layer/settings.tcl tests/cases/floorplan_compact_sparse/settings.tcl \
+  tests/cases/floorplan_compact_oversized/settings.tcl
 
 .PHONY: compact-floorplan-check compact-floorplan-check-bad
 compact-floorplan-check: compact-place
@@ -177,6 +179,29 @@ compact-equivalence: compact-final $(COMPACT_EQ_DIR)/synth.passed
 
 compact-equivalence-place: compact-place $(COMPACT_EQ_DIR)/synth.passed
 	@$(MAKE) --no-print-directory $(COMPACT_EQ_DIR)/3_place.passed
+
+# LANE 0'S CONFIGURATION
+# The demappers of lanes 1 to 3 read lane 0's block configuration on full-cycle paths; their worst setup at SS and hold
+# at FF on the final layout's extracted wires (scripts/lead_paths.tcl). The 1.4 layout, where every lane holds its
+# own configuration, has no such path and must fail it.
+COMPACT_LEAD_PATHS = SDC=$(COMPACT_SDC) FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) $(PNR) scripts/lead_paths.tcl
+
+.PHONY: compact-lead-paths compact-lead-paths-bad
+compact-lead-paths: compact-final
+	@mkdir -p $(COMPACT_CHECKS_DIR)
+	@for corner in SS FF; do \
+	  RESULTS=$(COMPACT_PNR) CORNER=$$corner LEAD_SPEF=$(COMPACT_PNR)/7_final.spef $(COMPACT_LEAD_PATHS) \
+	    > $(COMPACT_CHECKS_DIR)/lead_paths_$$corner.log 2>&1; status=$$?; \
+	  grep -h "^lead paths" $(COMPACT_CHECKS_DIR)/lead_paths_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+compact-lead-paths-bad:
+	@mkdir -p $(COMPACT_CHECKS_DIR)
+	@RESULTS=$(ECO_PNR) CORNER=SS LEAD_SPEF=$(ECO_PNR)/7_final.spef $(COMPACT_LEAD_PATHS) \
+	  > $(COMPACT_CHECKS_DIR)/lead_paths_bad.log 2>&1; status=$$?; \
+	  grep -h "^lead paths: FAIL" $(COMPACT_CHECKS_DIR)/lead_paths_bad.log | head -3; \
+	  if [ $$status -eq 0 ]; then echo "compact-lead-paths-bad: the 1.4 layout passed"; exit 1; fi; \
+	  echo "compact-lead-paths-bad: the 1.4 layout failed, as it must"
 
 # THE COMPACT PAIR
 # Two compact engines abutted, on the compact engine's views and GDS, by the pair's own flow with the pair's

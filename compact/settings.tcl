@@ -4,6 +4,7 @@ set die_size {}
 set core_utilization 0.5625             ;# middle of the range below, spare cells counted
 set utilization_range {0.560 0.565}
 set aspect_range {1.49 1.51}            ;# die width over height
+set die_area_limit 26078                ;# um2, 10% below the 1.3 outline
 
 # The placed compact engine keeps the pilot unit (530 um2, one spare set) and the framer west of the cluster, next to
 # the symbol pins. In a strip of 19.44 um the pilot ran 50 um along the west edge, beyond reach of the spare sets

@@ -106,6 +106,10 @@ if {[info exists aspect_range]} {
   result "outline" [expr {abs($aspect / $wanted - 1) <= 0.01}] \
     [format "%.3f x %.3f um, %.4f against %.4f" [um [$die dx]] [um [$die dy]] $aspect $wanted]
 }
+if {[info exists die_area_limit]} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  result "die area" [expr {$die_area <= $die_area_limit}] [format "%.1f um2, at most %.0f" $die_area $die_area_limit]
+}
 
 # MACROS
 # Orientation is judged by where the pins end up: every macro must show its pins to the channel
