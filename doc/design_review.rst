@@ -640,7 +640,8 @@ The area plan of ``cpr_engine_compact`` (specification, section "Area recovery a
 requirements and that section alone, by working its stages, block boundaries, outline and budgets through with numbers.
 The outline arithmetic checks, and no case moves a symbol by a cycle. Twelve rows are faults or gaps of the plan (S43
 to S54), five of them medium, and eight case groups held (S55 to S62). For S43 to S54 the fix column gives the change
-recommended to the plan, which is still to be made. Figures marked r27 are the plan's baseline run.
+made to the plan, and the last column the check or run that covers it (runs r28 and r29). Figures marked r27 are
+the plan's baseline run.
 
 .. list-table::
    :header-rows: 1
@@ -659,29 +660,31 @@ recommended to the plan, which is still to be made. Figures marked r27 are the p
        function. The smallest change gives 125, so a change that fails timing at placement loses the 26,078
        um\ :sup:`2` limit, and the plan has no fallback.
      - medium
-     - Give the compact netlist's count as the floorplan stage makes it (scan-swapped, with taps and spares), the die
-       it selects and the margin to 26,078 um\ :sup:`2`. State that every change is needed, so a change that misses
-       timing is reworked inside its unit rather than dropped.
-     - the floorplan stage's report on the compact netlist (to be named)
+     - The plan gives the floorplan stage's count of the compact netlist (13,559.6 um\ :sup:`2` with SRAMs, taps and
+       spares; the cells give 1,951.8 against r27, since the scan swap counts too), the die it selects (25,496.0
+       um\ :sup:`2`) and the margin (582 um\ :sup:`2`), and says that every change is kept and a change that misses
+       timing is reworked inside its unit.
+     - floorplan stage of ``make compact-floorplan`` (r28); ``make compact-floorplan-check``
    * - S44
      - "The smallest 3:2 die whose utilization lies in 56.0% to 56.5%, aiming at the middle" names two dies: the
        smallest sits at 56.5%, the middle one at 56.25% with a core about 110 um\ :sup:`2` larger. The floorplan check
        holds utilization and aspect but not the die area, so a netlist larger than planned gives a die above 26,078
        um\ :sup:`2` that only sign-off reports.
      - low
-     - One rule: the die on whole sites and rows with width over height in 1.49 to 1.51 whose utilization is nearest
-       56.25%. The floorplan check fails on a die above 26,078 um\ :sup:`2` or a utilization outside 56.0% to 56.5%,
-       and is seen to fail once on an oversized die.
-     - floorplan check in CI at the compact level; its failing case (to be named)
+     - One rule, as recommended: the die nearest 56.25% at 1.49 to 1.51. The floorplan check fails on a die above
+       26,078 um\ :sup:`2`, a utilization outside 56.0% to 56.5% or an aspect outside 1.49 to 1.51, and three bad
+       inputs fail it (a die limit of 25,000 um\ :sup:`2` among them).
+     - ``make compact-floorplan-check`` and ``compact-floorplan-check-bad``
    * - S45
      - The plan judges each change by "the estimate's slack", but its table gives none. The demapper's stage 3 now forms
        3d, 5d and 7d (19-bit carry-propagate sums) ahead of the metrics and their minimum trees, in the class that kept
        +30.1 and +31.0 ps in r27. The rotator's stage 3 now rounds the gain product, and the error unit's stage 2 takes
        whole products with their rounding, where adding saturation already missed by 31 ps.
      - medium
-     - Give each reworked unit's estimated slack by stage against r27's classes, with the 15 ps kept until extraction,
-       and the placed result. A stage that misses is reworked within its stage count.
-     - synthesis by unit timing of the compact units (to be named); sign-off ``slack`` of ``cpr_engine_compact``
+     - The plan gives the estimate of each synthesis step and each reworked class's slack at 941 ps on the compact
+       layout against r27 (first-pass rotators +17.5 against +26.8 ps by the flow's timing, the rest within 6 ps of
+       1.4), and the sign-off's +31.7 ps. A stage that misses is reworked within its stage count.
+     - r28 (synthesis table, ``make area-gap`` on the compact layout); sign-off ``slack`` of ``cpr_engine_compact``
    * - S46
      - Lanes 1 to 3 read lane 0's held scale, cost steps and shift decode. The path is single-cycle: word 0 and its
        configuration enter a stage at the same edge, and with blocks back to back block k's word 31 is one stage ahead,
@@ -689,78 +692,78 @@ recommended to the plan, which is still to be made. Figures marked r27 are the p
        class. The plan gives neither the order of a pass's lanes in its band nor the distance from lane 0 to the
        farthest lane, and the path runs from lane 0's configuration gate to the pass gate, two tree branches.
      - medium
-     - Place each pass's lanes side by side with lane 0 between lanes 1 and 2, give the farthest distance, and report
-       the slack of every path from lane 0's configuration registers at placement. If one misses, a second copy of the
-       45 held bits in lane 2 costs about 33 um\ :sup:`2` for both passes, inside the margin of S43.
-     - a path report from lane 0's configuration registers at placement and sign-off (to be named)
+     - The paths from lane 0's configuration into every lane are reported at SS and FF on the final layout; lane 0
+       was not placed between lanes 1 and 2, since the worst path keeps +33.2 ps of setup with the farthest lane 55 um
+       away. The second copy of the held bits stays the fallback.
+     - ``make compact-lead-paths`` (the 1.4 layout, with no such path, fails it); sign-off ``slack``
    * - S47
      - The equivalence check proves the netlists against the compact RTL, not the compact RTL against 1.4, so the 1.4
        function rests on the bench alone. The bench compares every LLR it produces, but only for the values its
        workload reaches: rotator products with a zero gain, rounding ties of negative products, saturating error
        products and configuration changes with words 29 to 31 in stages 2 to 4 may never occur in it.
      - medium
-     - Compare each reworked unit with its 1.4 unit, as release 1.1 compared the gated demapper: a pass's four
-       demapper lanes with lane 0's configuration, a rotator and an error unit, by sequential equivalence to the unit's
-       depth or, where the prover cannot close the products, by a unit bench that drives those corners. The bench's
-       ``config`` run changes scale, priors and both shifts on every block.
-     - unit comparison of ``cpr_demap``, ``cpr_rotate`` and ``cpr_error`` against release 1.4 (to be named);
-       ``config``
+     - Each reworked unit is compared with its 1.4 text: a side-by-side unit bench with random blocks and corner
+       values, a whole pass of demappers against four 1.4 lanes, and a bounded proof of the feed-forward rotator and
+       error unit. The bench's ``config`` run changes scale, priors and both shifts on every block.
+     - ``make unit-compare`` and ``unit-compare-bad``; ``make unit-proofs``; ``config``
    * - S48
      - Reordering the scan chains by clock leaf after the tree is built is a new step of the layout scripts that the
        1.3 base and the 144 GBd grade share. Run in every configuration, it changes their chains and hold buffers, and
        their databases no longer rebuild bit for bit.
      - medium
-     - The reorder is a setting of the compact configuration alone, empty for the released builds, as the synthesis
-       effort setting is.
-     - ``make signoff`` rebuilding the 1.3 and 1.4 databases and the grade unchanged (comparison to be named)
+     - Done as recommended: ``scan_order_by_leaf`` is set by ``compact/settings.tcl`` alone.
+     - ``make released-check`` (1.3, 1.4 and 1.5 against the sums of their release run), in ``make signoff``
    * - S49
      - The chains are checked at global placement, before the reorder, so the final chains (balance, one domain a
        chain, ``scan_out`` from a flop) are checked nowhere. A chain still crosses leaves once for each leaf it visits,
        and each crossing can need hold buffers, but the plan gives neither the count it expects nor a hold target
        against 1.4 at FF.
      - low
-     - The chain check and ``make scan-shift`` run on the final netlist and its chain file. The plan gives the expected
-       hold buffers and requires hold at FF no worse than release 1.4's with the 10 ps margin inside the engine.
-     - ``make scan-shift`` on the final netlist; chain check on the final DEF (to be named); sign-off ``slack`` at FF
+     - The scan shift and a new link-by-link order check run on the final netlist with the tree stage's chain file;
+       hold at FF must stay at least +10 ps inside the engine (1.4: +11.5 ps at sign-off). Hold buffers fell from 3,042
+       to 1,237 (r28).
+     - ``make compact-scan-shift``, ``compact-scan-order`` (with its bad input); sign-off ``slack`` at FF
    * - S50
      - The gate table of the specification names a configuration gate in every demapper lane
        (``g_pass1[l].u_pass1_demap.u_gate_config``), and the plan keeps clock gating, but lanes 1 to 3 no longer hold
        configuration registers. Whether their gates go is not said, and the gate bench and the four-state simulation
        bind to the table.
      - low
-     - State that lanes 1 to 3 lose their configuration gates, give the compact engine's gate table (one
-       configuration gate in lane 0 of each pass), and run the gate bench on it.
-     - gate bench and ``make fourstate`` at the compact level
+     - Done: 15 gates in place of 21, the compact gate table in the specification and in the gate bench's schedule
+       for the compact engine; the 1.4 schedule fails on the compact RTL.
+     - the sign-off's extra bench (gate bench) of both compact levels; ``make compact-fourstate``
    * - S51
      - The plan says nothing of power. The throughput stays at 4.25 GBd, so energy per symbol not above 1.4's means
        power on the locked workload not above 1.4's measured figure, which the plan does not state next to the 75.0 mW
        limit.
      - low
-     - Give 1.4's figure on the sustained workload as the limit beside 75.0 mW, and measure the compact engine on the
-       same workload's activity.
-     - sign-off ``power`` of ``cpr_engine_compact``; ``make power-by-unit``
+     - The plan gives 1.4's figure on the locked workload (72.969 mW, r24) as the second limit, and the compact engine
+       is measured on the same run.
+     - ``make power-workload``; sign-off ``power`` of ``cpr_engine_compact``
    * - S52
      - The same power on a die 10% smaller raises the density by 11.1%. Scaled from the grade's estimate (1.35% at
        79.4 mW), 75.0 mW gives 1.28% on the chip grid if its drop follows the engine's current and 1.42% if it follows
        density, 0.37% to 0.41% inside the engine, and the 1.5% ceiling falls to about 79 mW. The plan gives no estimate
        and does not say whether the pair's bumps, one over each macro cluster, follow the new outline.
      - low
-     - Give the estimate and ceiling, and place the pair's bumps by query on the compact outline.
-     - sign-off ``ir`` of both compact levels; the compact drop split (to be named)
+     - The plan gives the estimate; the pair's bumps are placed by its own flow on its outline.
+     - sign-off ``ir`` of both compact levels; ``make compact-ir-split``
    * - S53
      - The plan names neither the compact engine's hand-off views nor ``cpr_pair_compact``, where the north-south paths
        must close on the models and model port timing must match the flat netlist within 10 ps at each corner.
      - low
-     - Name the views, written by the same scripts, and the pair closed on them.
-     - views check and flat timing of the compact pair (to be named); sign-off of ``cpr_pair_compact``
+     - Done: the plan names the views and ``cpr_pair_compact``.
+     - ``make compact-handoff``, ``compact-metrics`` (views check), ``compact-flat-timing``; sign-off of
+       ``cpr_pair_compact``
    * - S54
      - The change table's counts do not add up. The error unit row gives 26 and 85 bits a lane, 444 in four units, but
        expects 344, and synthesis removed 268. The demapper row gives 311 bits in six lanes, 1,866, but expects
        1,854. A wrong change and a wrong count then look the same at synthesis.
      - low
-     - Give each change's removed and added bits (for example the error unit's rounded products now registered in
-       stage 2), so that each expected count matches the register count of synthesis.
-     - ``make synth-units-check`` on the compact units
+     - The table gives removed and added bits: the demappers 1,854 (311 a first-pass follower lane, 307 a second-pass
+       one, whose decode has 16 select bits, so the reviewed product of 311 by six was not the count), the error units
+       272 with 43 new bits a lane, of which synthesis counts 268.
+     - synthesis by unit (r28 table); ``make compact-synth-units``
    * - S55
      - Latency and fit slot. The rotator keeps 5 stages, the demapper 4 and the error unit 3, so word 31 still leaves
        the error units in cycle 78, the sums close at 82 and the refined line is registered at the end of cycle 95.

@@ -1256,7 +1256,8 @@ change is judged at synthesis by unit (register count, area and the estimate's s
        decode for all four lanes
      - 311 configuration bits a lane (held scale, priors and shift 45, two copies of the cost steps 216, shift 10,
        decode 40), equal in the four lanes of a pass, since all see word 0 in the same cycle
-     - 969 (1,854 bits and the logic that feeds only them)
+     - 969 (1,854 bits: 311 in each follower lane of the first pass and 307 in the second, whose decode has 16
+       select bits; and the logic that feeds only them)
      - with the rotator below, 11,529 registers (was 14,247), 13,153.3 um2 (was 14,177.0)
    * - Rotators: the two complex sums taken in stage 2, the gain product rounded in stage 3, saturation in stage 4 and
        an output stage 5
@@ -1270,8 +1271,8 @@ change is judged at synthesis by unit (register count, area and the estimate's s
      - 10,569 registers, 12,965.9 um2
    * - Error units: one copy of the cross and dot products, each scaling product taken whole with its rounding in
        stage 2, saturation in stage 3
-     - 26 duplicate bits and 85 bits of half products a lane
-     - 125 (344 bits)
+     - 26 duplicate bits and 85 bits of half products a lane, for which 43 bits of rounded products come in
+     - 111 (272 bits)
      - 10,301 registers, 12,841.0 um2
    * - Synthesis at high effort for the compact engine
      - 9,525 um2 of logic
@@ -1291,19 +1292,126 @@ fit slot, whose paths are among the tightest (+32.2 ps in r27) and which has no 
 2,224 of them on scan links between two tree leaves (172 um2 on the 1.4 layout), do not size the die; they are removed
 at their cause in the layout, where the scan chains are ordered again by clock leaf once the tree is built.
 
+The reworked stages sit in the tightest classes, so each class was timed again on the compact layout, by the flow's
+own timing of the extracted wires at SS, which reads 6 to 14 ps under the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (start and end in the same unit)
+     - 1.4 layout, r27 (ps)
+     - Compact layout, r28 (ps)
+     - Worst path on the compact layout
+   * - first-pass rotators
+     - +26.8
+     - +17.5
+     - ``sine_1`` to ``product_q_2``, the two-product sum of stage 2
+   * - first-pass demappers
+     - +31.0
+     - +25.7
+     - ``near_less_2`` to ``magnitude_3``, stage 3 with its multiples
+   * - error units
+     - +27.7
+     - +26.3
+     - ``phase_scale_1`` to ``phase_shifted_2``, the whole product of stage 2
+   * - second-pass rotators
+     - +29.7
+     - +28.4
+     - ``cosine_1`` to ``product_i_2``
+   * - second-pass demappers
+     - +30.1
+     - +29.1
+     - ``distance_2`` to ``magnitude_3``
+
+The sign-off keeps +31.7 ps at SS on the compact layout, its worst path in a first-pass rotator's stage 2.
+
+Every change is kept, since together they leave a margin of a few hundred square microns to the goal. A change whose
+stage misses timing is reworked inside its unit's stage count rather than dropped.
+
+Clock gates. Lanes 1 to 3 of each pass keep no configuration registers, so their configuration gates go: the compact
+engine has 15 gating cells in place of 21, and its gate table names one configuration gate a pass, in lane 0
+(``g_pass1[0].u_pass1_demap.g_lead.u_gate_config`` and its second-pass twin). The gate bench runs on that table
+(``tests/cpr_gate_schedule_compact.sv``), and the 1.4 table fails on the compact RTL for the six missing gates.
+
+Lane 0's configuration. Lanes 1 to 3 read lane 0's held scale, cost steps and shift decode on full-cycle paths: with
+blocks back to back, word 0 of a block and its configuration enter a stage at the same edge while the previous block's
+last words are one stage ahead, so no multicycle exception applies. The lanes of a pass are placed side by side, and
+the paths from lane 0's configuration to every lane are reported at SS and FF on the final layout
+(``make compact-lead-paths``). Should one miss, a second copy of the 45 held bits in a far lane costs about 33 um2
+for both passes.
+
 Verification of the changes. The locked 1.2 testbench with its 1.4 patch judges every run of both levels; coverage and
 mutants must reach at least those of 1.4; an equivalence check proves the synthesized, placed and final netlists
 against the compact RTL. Every change is a rearrangement of registers inside one unit, so the bench's bit-exact
-comparison of every LLR, decision and line register sees any difference of value or cycle.
+comparison of every LLR, decision and line register sees any difference of value or cycle, but only for the values
+that its workload reaches. Each reworked unit is therefore also compared with its 1.4 text on its own: a side-by-side
+unit bench drives both with random blocks, configurations and data weighted to the corners (zero gain, ties on
+negative products, saturated products, a configuration change with the previous block's last words still in the
+pipeline, resets), and a bounded proof covers the feed-forward rotator and error unit for every input sequence.
 
 Outline
 ~~~~~~~
 
 The die follows from the netlist. The floorplan stage counts the scan-swapped netlist with SRAMs and taps, adds the
-spare cells of the spare plan, and chooses the smallest 3:2 die on whole sites and rows whose utilization lies in
-56.0% to 56.5%, aiming at the middle. The floorplan check holds both. Pins keep their edges, groups and order, at
-positions that follow the new edges; the SRAM cluster, its channels, the bands and the grid are placed again by query
-for the smaller core, and spare sets are placed for reach as in the 144 GBd grade.
+spare cells of the spare plan, and takes the die on whole sites and rows, with width over height in 1.49 to 1.51, whose
+starting utilization is nearest 56.25%. The floorplan check fails on a utilization outside 56.0% to 56.5%, an aspect
+outside 1.49 to 1.51, or a die above 26,078 um2. Pins keep their edges, groups and order, at positions that follow
+the new edges; the SRAM cluster, its channels, the bands and the grid are placed again by query for the smaller core,
+and spare sets are placed for reach as in the 144 GBd grade.
+
+On the compact netlist (run r28) the floorplan counts 13,559.6 um2 (cells 12,766.8, SRAMs 544.8, taps 92.1, spares
+155.9) over a core of 191.592 by 125.820 um, 56.25%, in a die of 195.912 by 130.140 um: 25,496.0 um2, 582 um2 below
+the goal, at 1.5054. The cells give 1,951.8 um2 against r27's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 1.3
+     - Compact
+     - Reason
+   * - Die (um)
+     - 208.386 by 139.050, fixed
+     - from the netlist
+     - 56.25% and 3:2
+   * - Cluster above the core's south edge
+     - centred
+     - 49.68 um
+     - centred in the shorter core, the cluster left the second-pass rotators of lanes 0 and 1 in the south-west corner,
+       short of spare reach (68% and 72% of their cells within 45 um)
+   * - West strip
+     - 19.44 um
+     - 25.92 um
+     - in 19.44 um the pilot unit ran 50 um along the west edge, beyond its spare sets; in 25.92 um it keeps within
+       38 um
+   * - Spare rate
+     - 2,400 cells a set
+     - 2,300 cells a set
+     - the smaller units would get 45 sets, and the pilot unit would lose its second one; 2,300 keeps the 47 sets
+       and 1,678 cells of 1.3
+   * - Channel between the columns
+     - 14.04 um at half density
+     - the same
+     - it carries both columns' pins and the bank read registers, which the compact RTL does not shrink
+   * - Scan chains
+     - stitched by location after global placement
+     - ordered again by clock leaf after the tree
+     - most scan links ran between two leaves and took hold buffers (2,224 of 3,042 on the 1.4 layout)
+
+Pins keep the pitches of 1.3. On the compact die the symbol group spans 26 um at mid-height of the west edge, the LLR
+group 3.2 to 38.0 um up the east edge with the scan outputs above it, and the AXI and timestamp groups 27.0 to 55.1 um
+and 120.1 to 127.8 um along the south and north edges, each north pin at its south partner's x.
+
+Power and drop. The throughput and the workload are unchanged, so energy per symbol not above 1.4's is power on the
+locked workload not above 1.4's figure on it (72.969 mW, run r24), beside the goal of 75.0 mW. The grid keeps the 1.3
+straps. The same current over a core 12% smaller would raise 1.4's 0.35% to about 0.41% inside the engine, and the
+chip grid's share from 1.22% to between 1.28% (following the current) and 1.42% (following the density), under the
+0.5% and 1.5% limits. The pair's bumps are placed by query on its own outline, as before.
+
+Hand-off and pair. The compact engine ships the views of the other releases, written by the same scripts: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner and the pin order (``make handoff``). Its pair,
+``cpr_pair_compact``, abuts two compact engines north-south on those views and is closed by the pair's own flow, its
+flat timing, the views against flat timing, the north-south links on the views and the drop split.
 
 Verification
 ------------

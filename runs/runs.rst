@@ -261,3 +261,13 @@ commit of its RTL.
      - 0
      - 15,515 cells, 15,524 counted; 1,574 to 1,697 to remove
      - ``r27_area_baseline.rst``
+   * - r28
+     - compact engine: RTL changes at synthesis, die from the netlist, cluster and spares for the smaller core, scan
+       chains by clock leaf, first sign-off and own checks
+     - +31.7 (flow +17.5)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 25,496 die, 13,560 counted, 10,301 registers, 66.63 mW
+     - ``r28_compact_engine.rst``
