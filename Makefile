@@ -293,8 +293,7 @@ signoff-released:
 # rebuilt and compared with the sums of their release run (released-check); their sign-offs run in signoff-released.
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
-	compact-flat-timing \
-	compact-ir-split compact-power-by-unit compact-handoff released-check
+	compact-views-compare compact-flat-timing compact-ir-split compact-power-by-unit compact-handoff released-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)

@@ -180,6 +180,14 @@ compact-equivalence: compact-final $(COMPACT_EQ_DIR)/synth.passed
 compact-equivalence-place: compact-place $(COMPACT_EQ_DIR)/synth.passed
 	@$(MAKE) --no-print-directory $(COMPACT_EQ_DIR)/3_place.passed
 
+# VIEWS AGAINST RELEASE 1.4
+# The compact LEF has an outline of its own, so its pins must keep their edges, order, layers and shapes, and every
+# port arc is compared with 1.4's views.
+.PHONY: compact-views-compare
+compact-views-compare: eco-views compact-views
+	@$(MAKE) --no-print-directory views-compare views-compare-bad VIEWS_REFERENCE=$(ECO_PNR)/views \
+	  VIEWS_DIR=$(COMPACT_PNR)/views VIEWS_REFERENCE_NAME=1.4 VIEWS_RELEASE_NAME=1.6 VIEWS_NEW_OUTLINE=1
+
 # LANE 0'S CONFIGURATION
 # The demappers of lanes 1 to 3 read lane 0's block configuration on full-cycle paths; their worst setup at SS and hold
 # at FF on the final layout's extracted wires (scripts/lead_paths.tcl). The 1.4 layout, where every lane holds its

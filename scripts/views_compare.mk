@@ -20,8 +20,10 @@ views_compare = python3 scripts/metrics/compare_views.py --name views-compare --
 	$(VIEWS_RELEASE_NAME) --groups --tolerance $(VIEWS_COMPARE_TOLERANCE_PS) \
 	$(foreach corner,$(2),--corner $(corner) $(1)/$(corner)_reference.tsv $(1)/$(corner)_release.tsv)
 
+# VIEWS_NEW_OUTLINE set: the release has an outline of its own, so pins keep edge, order, layer and shape size only.
+VIEWS_NEW_OUTLINE ?=
 lef_compare = python3 scripts/metrics/compare_lef.py $(1) $(2) --macro cpr_engine --sides $(VIEWS_REFERENCE_NAME) \
-	$(VIEWS_RELEASE_NAME)
+	$(VIEWS_RELEASE_NAME) $(if $(VIEWS_NEW_OUTLINE),--new-outline)
 
 .PHONY: views-compare views-compare-bad
 views-compare: $(VIEWS)

@@ -68,20 +68,37 @@ parser.add_argument("reference")
 parser.add_argument("lef")
 parser.add_argument("--macro", required=True)
 parser.add_argument("--sides", nargs=2, default=["reference", "new"])
+parser.add_argument("--new-outline", action="store_true",
+                    help="the outline may differ: pins keep edge, order, layer and shape size, not position")
 arguments = parser.parse_args()
 first, second = arguments.sides
+
+
+# Supply pins are straps across the die, so on a new outline only their layers are compared.
+def pin_kind(pin):
+    direction, use, shapes = pin
+    if use in ("POWER", "GROUND"):
+        return direction, use, sorted({layer for layer, _ in shapes})
+    return direction, use, sorted((layer, round(x1 - x0, 4), round(y1 - y0, 4)) for layer, (x0, y0, x1, y1) in shapes)
+
 
 size_a, pins_a, obstructions_a = read_lef(arguments.reference, arguments.macro)
 size_b, pins_b, obstructions_b = read_lef(arguments.lef, arguments.macro)
 problems = []
 if size_a != size_b:
-    problems.append(f"size {size_a[0]:g} x {size_a[1]:g} in {first}, {size_b[0]:g} x {size_b[1]:g} in {second}")
+    message = f"size {size_a[0]:g} x {size_a[1]:g} in {first}, {size_b[0]:g} x {size_b[1]:g} in {second}"
+    if arguments.new_outline:
+        print(f"lef: {message}")
+    else:
+        problems.append(message)
 for name in sorted(pins_a.keys() - pins_b.keys()):
     problems.append(f"pin {name} only in {first}")
 for name in sorted(pins_b.keys() - pins_a.keys()):
     problems.append(f"pin {name} only in {second}")
 for name in sorted(pins_a.keys() & pins_b.keys()):
-    if pins_a[name] != pins_b[name]:
+    if arguments.new_outline and pin_kind(pins_a[name]) != pin_kind(pins_b[name]):
+        problems.append(f"pin {name} differs in direction, use, layer or shape size")
+    elif not arguments.new_outline and pins_a[name] != pins_b[name]:
         problems.append(f"pin {name} differs in direction, use, layer or shape")
 order_a, order_b = pin_order(size_a, pins_a), pin_order(size_b, pins_b)
 for edge in order_a:
@@ -94,5 +111,9 @@ counts = " ".join(f"{edge} {len(names)}" for edge, names in order_b.items() if n
 lines_a, lines_b = set(obstructions_a.splitlines()), set(obstructions_b.splitlines())
 print(f"lef: {len(pins_b)} pins ({counts}), size {size_b[0]:g} x {size_b[1]:g} um; obstructions "
       f"{'equal' if obstructions_a == obstructions_b else f'differ ({len(lines_a ^ lines_b)} lines)'}")
+if arguments.new_outline:
+    finish(not problems, f"{len(problems)} differences in pins or pin order between {first} and {second}"
+           if problems else f"{len(pins_b)} pins, their edges, order, layers and shapes equal in {first} and {second}, "
+           f"on an outline of {size_b[0]:g} x {size_b[1]:g} um against {size_a[0]:g} x {size_a[1]:g}")
 finish(not problems, f"{len(problems)} differences in size, pins or pin order between {first} and {second}"
        if problems else f"size, {len(pins_b)} pins and their order equal in {first} and {second}")
