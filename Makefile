@@ -277,10 +277,14 @@ fourstate-final: $(PNR_RESULTS)/7_final.odb
 scan-shift-final: $(PNR_RESULTS)/7_final.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_RESULTS)/7_final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_final
 
+# Checks of the released builds that left CI in release 1.6.
+CI_RELEASED_STEPS := bench-mutants bench-pair equivalence-place early bench-eco eco-equivalence-place \
+	eco-equivalence-bad-placed bench-grade grade-place early-grade
+
 # Every level and every own check of the released builds runs, so one pass lists all that is open: the 1.3 base, the
 # ECO on it and the pair on the ECO, then the 144 GBd grade and its pair. Each pair's level check needs its engine's
 # run to have passed first. This takes about two hours on eight threads.
-SIGNOFF_RELEASED_STEPS := signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
+SIGNOFF_RELEASED_STEPS := $(CI_RELEASED_STEPS) signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
 	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
 	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks \
 	eco-spare-check eco-spare-check-bad signoff-grade signoff-grade-pair grade-synth-units grade-equivalence grade-fourstate grade-scan-shift \
@@ -299,11 +303,17 @@ signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench-mutants cases-check bench-bad gate-scan-bad bench-pair synth synth-units-check synth-units-check-bad synth-pair place equivalence-place early floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad record-bad \
-	bench-eco eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth eco-synth-units eco-synth-units-bad eco-place \
-	eco-equivalence-place eco-equivalence-bad-placed eco-taps-bad \
-	bench-grade grade-synth grade-synth-units-bad grade-place early-grade power-workload-bad
+# The compact engine of release 1.6: its bench with coverage and mutants at both levels, synthesis by unit with its bad
+# input, placement with the floorplan check, the placed netlist's proof and the sign-off's early checks. Of the
+# released builds, the quick syntheses, placements and bad inputs stay; their benches, proofs and early checks run in
+# make signoff-released.
+CI_STEPS := bench-compact-mutants bench-compact-pair compact-synth compact-synth-units compact-synth-units-bad \
+	compact-place compact-floorplan-check compact-floorplan-check-bad compact-equivalence-place compact-early \
+	cases-check bench-bad gate-scan-bad synth synth-units-check synth-units-check-bad synth-pair place floorplan-check \
+	floorplan-check-bad spare-check spare-check-bad fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad \
+	record-bad eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth \
+	eco-synth-units eco-synth-units-bad eco-place eco-taps-bad grade-synth grade-synth-units-bad power-workload-bad \
+	released-check-bad
 
 .PHONY: ci
 ci:

@@ -243,7 +243,7 @@ compact-power-by-unit:
 # The bench on the compact RTL, and the sign-off's early checks on the compact placement.
 COMPACT_EARLY_DIR := build/signoff/early_compact
 
-.PHONY: signoff-compact signoff-compact-pair bench-compact compact-early
+.PHONY: signoff-compact signoff-compact-pair bench-compact bench-compact-mutants bench-compact-pair compact-early
 signoff-compact: eco-source compact-synth compact-gds compact-views
 	$(SIGNOFF) signoff/cpr_engine_compact.toml
 
@@ -253,6 +253,13 @@ signoff-compact-pair: compact-pair-gds
 
 bench-compact: eco-source
 	$(SIGNOFF) signoff/cpr_engine_compact.toml --only lock,design,bench --out build/signoff/bench_compact
+
+# The bench with coverage and mutants at both levels, for CI.
+bench-compact-mutants: eco-source
+	$(SIGNOFF) signoff/cpr_engine_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_compact
+
+bench-compact-pair: eco-source
+	$(SIGNOFF) signoff/cpr_pair_compact.toml --only lock,design,bench,coverage --out build/signoff/bench_pair_compact
 
 compact-early: compact-place
 	$(SIGNOFF) signoff/cpr_engine_compact.toml --early $(COMPACT_PNR)/3_place.def --out $(COMPACT_EARLY_DIR)
