@@ -122,6 +122,46 @@ moves. The release note gives the port groups. The chip's clock tree must be bal
 insertion, and every port of the grade meets its scaled budget with margin. Timed with the 136 GBd budgets left as they
 were, every port group of the 144 GBd grade still meets setup at SS (``make grade-ports-absolute``).
 
+Compact outline
+---------------
+
+Release 1.6 adds ``cpr_engine_compact``, the 136 GBd engine in a smaller outline: the function of release 1.4 cycle
+for cycle (``ID`` 0x43505202, latency 110), the same macro name ``cpr_engine``, clocks, modes, port budgets and pin
+order, on a die of 195.912 by 130.140 um (25,496 um2, 12.0% less than 208.386 by 139.050 um). Its views go to
+``build/handoff/cpr_engine_compact`` under the same file names (``make handoff``).
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 and 1.4 outline
+     - Compact outline (1.6)
+   * - Die (um)
+     - 208.386 by 139.050
+     - 195.912 by 130.140
+   * - Pins
+     - 513, west 79, east 130, south 153, north 151
+     - the same pins, edges, order, layers and shapes, at positions that follow the new edges
+   * - North-south partners
+     - at the same x
+     - at the same x (151 pairs), so compact engines abut in a column as before
+   * - Mean clock insertion at SS: ``core_clk``, ``axi_clk``
+     - 224.7, 236.5 ps (run r19)
+     - 218.6, 224.1 ps (TT 158.4, 160.6; FF 126.6, 124.3)
+   * - Power at TT on the locked bench's workload
+     - 72.97 mW (1.4, run r24)
+     - 67.3 mW
+   * - Liberty arcs that differ from 1.4's by more than 1 ps
+     - \-
+     - 1,995 of 2,032 at SS, 1,979 at TT, 1,942 at FF
+
+A column takes engines of one outline: the compact engine is 12.474 um narrower and 8.910 um shorter, so its pins do
+not meet those of a 1.3-outline engine. The chip tells the outlines apart by the LEF's ``SIZE`` (195.912 BY 130.140
+against 208.386 BY 139.050) and by the hand-off folder it takes; the register map cannot tell them apart, since ``ID``
+and every register are those of 1.4. Timing must run on the compact engine's own views and SDC, because the logic
+behind every port was synthesized and placed anew (``make compact-views-compare`` lists the arcs by port group). The
+pair of two compact engines (``cpr_pair_compact``) is closed on these views like the 1.3 pair.
+
 Column rules
 ------------
 
