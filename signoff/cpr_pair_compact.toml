@@ -1,4 +1,4 @@
-include = ["signoff/cpr_pair_compact.limits.toml", "signoff/cpr_pair_power.toml"]
+include = ["signoff/cpr_pair_compact.limits.toml", "signoff/cpr_pair_compact_power.toml"]
 design = "designs/cpr_pair_compact.json"
 # The pair plans no logic of its own: its netlist holds the two engine instances, and the flow adds only port buffers.
 cells = 2
