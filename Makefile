@@ -102,6 +102,7 @@ include scripts/synth_units.mk
 include scripts/views_compare.mk
 include scripts/area.mk
 include scripts/scan_order.mk
+include scripts/unit_compare.mk
 
 # RELEASE 1.4 ECO
 include eco/source.mk
@@ -297,18 +298,21 @@ signoff-released:
 # rebuilt and compared with the sums of their release run (released-check); their sign-offs run in signoff-released.
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
-	compact-views-compare compact-flat-timing compact-ir-split compact-power-by-unit compact-handoff released-check
+	compact-views-compare compact-flat-timing compact-ir-split compact-power-by-unit compact-handoff unit-compare \
+	unit-proofs released-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
 # The compact engine of release 1.6: its bench with coverage and mutants at both levels, synthesis by unit with its bad
-# input, placement with the floorplan check, the placed netlist's proof and the sign-off's early checks. Of the
+# input, placement with the floorplan check, the placed netlist's proof, the sign-off's early checks, and the reworked
+# units against their 1.4 text (bench and proofs, with their bad inputs). Of the
 # released builds, the quick syntheses, placements and bad inputs stay; their benches, proofs and early checks run in
 # make signoff-released.
 CI_STEPS := bench-compact-mutants bench-compact-pair compact-synth compact-synth-units compact-synth-units-bad \
 	compact-place compact-floorplan-check compact-floorplan-check-bad compact-equivalence-place compact-early \
+	unit-compare unit-compare-bad unit-proofs unit-proofs-bad \
 	cases-check bench-bad gate-scan-bad synth synth-units-check synth-units-check-bad synth-pair place floorplan-check \
 	floorplan-check-bad spare-check spare-check-bad fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad \
 	record-bad eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth \
