@@ -278,7 +278,11 @@ compact-early: compact-place
 # The compact layout for the documents, from the final DEF as it stands, as for 1.3.
 COMPACT_PICTURE := doc/cpr_engine_compact_layout.png
 
-.PHONY: compact-picture
+.PHONY: compact-picture compact-pair-picture
 compact-picture:
 	python3 flow/scripts/picture.py engine $(COMPACT_PNR)/7_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) \
 	  --width 760 -o $(COMPACT_PICTURE)
+
+compact-pair-picture:
+	python3 flow/scripts/picture.py pair $(COMPACT_PAIR_RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(COMPACT_PNR)/views/cpr_engine.lef) --width 600 -o doc/cpr_pair_compact_layout.png
