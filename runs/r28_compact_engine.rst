@@ -1,5 +1,5 @@
 r28: the compact engine, from its RTL to its first sign-off
-==========================================================
+===========================================================
 
 Run r28 builds release 1.6's ``cpr_engine_compact`` on the working build: the RTL changes for area, each judged at
 synthesis by unit, the die sized from the netlist, the cluster and spare placement chosen for the smaller core, the

@@ -271,3 +271,13 @@ commit of its RTL.
      - 0
      - 25,496 die, 13,560 counted, 10,301 registers, 66.63 mW
      - ``r28_compact_engine.rst``
+   * - r29
+     - release run of 1.6 from a fresh clone of d9a6da6: compact engine PASS, its pair OPEN on 'tool:' rows, released
+       engines rebuilt bit for bit, power on one workload
+     - +31.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 25,496 die, 67.30 mW and 17.09 pJ a symbol on the locked workload
+     - ``r29_release_1_6.rst``
