@@ -1,6 +1,201 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is the 136 GBd engine in a smaller outline, ``cpr_engine_compact``: the function of release 1.4 cycle for
+cycle at 1062.5 MHz (latency 110 for every symbol, register map revision 2, bit-exact LLRs), with 10,301 registers in
+place of 14,247 and a die of 195.912 by 130.140 um, 12.0% less than the 1.3 outline, sized from the netlist at the same
+56.25% starting utilization and 3:2. Its pair ``cpr_pair_compact`` abuts two compact engines on their own views.
+Releases 1.3 (commit 094aa37), 1.4 (commit 4fd8c28) and 1.5 (commit 3b3f16e) stay as released and rebuild bit for bit
+from this checkout; release 1.2 is commit 744d455, release 1.1 commit 25fa7bf and release 1.0 commit bef48fc. The
+figures come from run r29, a fresh clone of commit d9a6da6, the release commit of 1.6, built with ``make signoff``,
+``make handoff`` and ``make power-workload``.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL for area (``compact/rtl``, full copies of each unit that differs from ``rtl/``; the 1.4 ``cpr_axi``,
+  ``cpr_frame`` and ``cpr_engine`` among them). Lane 0 of each demapper pass holds the block configuration and derives
+  the cost steps and shift decode for the four lanes, which the other lanes held and derived alike (1,854 bits). The
+  demappers register the 16-bit distance in stage 2 and form its multiples in stage 3 (960 bits). The rotators take the
+  complex sums in stage 2, round the gain product in stage 3 and saturate in stage 4, with an output stage 5 (864
+  bits). The error units take each scaling product whole, with its rounding, in stage 2 (272 bits). Every unit keeps
+  its number of stages, so no symbol moves by a cycle, and the engine keeps 15 of its 21 clock gates (the
+  configuration gates of lanes 1 to 3 went with their registers).
+* Synthesis by unit at high effort for the compact engine alone (2.6% less area, every register kept).
+* The die is sized from the netlist: the floorplan stage counts the scan-swapped netlist, SRAMs, taps and the spare
+  plan's cells and takes the outline nearest 56.25% at 1.49 to 1.51, and the floorplan check holds utilization, aspect
+  and the die area of the goal. The SRAM cluster sits 49.68 um above the core's south edge, the west strip is 25.92 um
+  and a spare set serves 2,300 cells, for spare reach in the smaller core (run r28).
+* The scan chains are ordered again by clock leaf once the tree is built (compact configuration only): hold buffers
+  fall from 3,042 to 1,237.
+* The compact pair's sign-off reads the bumps of its own outline (``signoff/cpr_pair_compact_power.toml``, written by
+  ``make compact-pair-power``).
+* New own checks: the reworked units against their 1.4 text (``make unit-compare``, ``make unit-proofs``), the paths
+  from lane 0's configuration (``make compact-lead-paths``), the scan order link by link (``make compact-scan-order``),
+  the LEF on a new outline (``make compact-views-compare``) and the rebuild of the released engines
+  (``make released-check``). Each is seen to fail on a bad input.
+* ``make signoff`` builds and signs off release 1.6 alone, and ``make signoff-released`` the released builds (below).
+  The README is short again, names release commits only, and points here for the weaknesses.
+* The plan was reviewed by one reviewer with the requirements and the plan alone: rows S43 to S62 of the design
+  review, twelve faults or gaps of the plan, each fixed with the check that covers it, and eight case groups that held.
+
+The compact engine's picture is ``doc/cpr_engine_compact_layout.png`` (``make compact-picture``) and its pair's
+``doc/cpr_pair_compact_layout.png`` (``make compact-pair-picture``), from the release layout.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Open items
+   * - ``cpr_engine_compact`` (1.6)
+     - SIGNOFF PASS, 29 checks passed, the lock and the record among them
+     - none
+   * - ``cpr_pair_compact`` on the 1.6 views
+     - SIGNOFF OPEN, 28 checks passed, the level check on the engine's PASS among them
+     - the seven slack items of the pair's own ports, each a 'tool:' row
+   * - ``cpr_engine`` (1.3), ``cpr_engine_eco`` (1.4), ``cpr_engine_1125`` (1.5) and their pairs
+     - not run in r29; their netlists, DEFs and GDS rebuilt bit for bit (``make released-check``), so the verdicts of
+       run r26 stand
+     - as in run r26
+
+``make signoff`` ran its 19 steps in 43 minutes, all passing: the two sign-offs and, on the compact layout, the
+floorplan check, synthesis by unit, our proof of the synthesized and final netlists, four-state reset, scan shift and
+scan order, spare reach, clock insertion and skew, SLVT share, views against flat timing, hold by path class, the paths
+from lane 0's configuration, the views against 1.4's, the pair's flat timing and IR split, power by unit, the hand-off
+SDC, the unit bench and unit proofs against 1.4, and the rebuild of the released engines. The compact engine is signed
+off at its own limits: 941 ps, the port budgets of 1.4, power under 75.0 mW, throughput 4.2508 GBd, latency 110, a die
+of 25,496 um2 (at most 26,078) at 1.5054 (1.49 to 1.51).
+
+``cpr_pair_compact`` is open on its seven 'tool:' slack rows alone (output setup at SS, input hold at every corner in
+both modes; output setup at TT, open in the other pairs, passes here). They fail for the stated cause: every register
+of a pair sits inside a hardened engine, and the sign-off's mean-arrival procedure counts no macro's register, so the
+pair's port budgets count from the ideal clock while the engine views carry about 220 ps of the engines' insertion.
+Flat timing of the whole pair with its ports (``make compact-flat-timing``) stands in for those items and passes, as do
+views against flat timing, the north-south links on the views and the IR split.
+
+The rows of the compact levels in ``runs/signoff.csv`` were written through ``make record`` by run r28, those of the
+engine at commit 798fb86 and those of the pair at commit 8e893d1, on the design files of this release. Run r29 measured
+the same figures, and its record check passed against those rows.
+
+Test and sign-off targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (46 steps, about 21 minutes) runs the sign-off command's lock, design, bench, coverage and mutant checks on
+the compact engine and the lock, design, bench and coverage checks on its pair, the compact engine's synthesis by unit
+with its bad input, its placement with the floorplan check and its three bad inputs, the equivalence proof of the
+placed netlist, the early sign-off, and the unit bench and unit proofs with their bad inputs. Of the released builds it
+keeps the bench cases' check, the ``LINE`` and clock-gate bad inputs, the 1.3 synthesis, synthesis by unit, placement,
+floorplan, spare, four-state and scan checks with their bad inputs, the 1.4 bench in the simulator with its bad inputs,
+its resynthesis by unit and placement with the tap proof's bad input, the grade's synthesis with its synthesis-by-unit
+bad input, and the bad inputs of the power comparison, the record and the rebuild check. The 1.3, 1.4 and 1.5 benches
+with their mutants, their placed proofs and their early sign-offs moved to ``make signoff-released``.
+
+``make signoff`` (19 steps, 43 minutes in run r29) builds the compact engine to GDS and its pair, runs the full sign-off of
+``cpr_engine_compact`` and ``cpr_pair_compact``, and on the compact layout the floorplan check, synthesis by unit, our
+proof of the synthesized and final netlists, four-state, scan shift and scan order, spare reach, clock insertion and
+skew, SLVT share, views against flat timing, hold by path class, the paths from lane 0's configuration, the views
+against 1.4's, the pair's flat timing and IR split, power by unit, the hand-off SDC, the unit bench and proofs, and the
+rebuild of releases 1.3, 1.4 and 1.5 against the sums of run r26.
+
+``make signoff-released`` runs the 39 steps of the 1.5 release's ``make signoff`` (about two hours) and the ten checks
+of the released builds that left CI; ``make handoff-released`` writes the hand-off views of 1.3, 1.4 and the grade. ``make handoff`` writes the compact
+engine's views into ``build/handoff/cpr_engine_compact``. ``make power-workload`` gives 1.3, 1.4, the grade and the
+compact engine on one workload.
+
+Comparison with release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (run r22; power on one workload r24)
+     - 1.6 compact engine (run r29)
+   * - Die
+     - 208.386 by 139.050 um, 28,976.1 um2
+     - 195.912 by 130.140 um, 25,496.0 um2 (-12.0%)
+   * - Starting utilization (counted area)
+     - 56.46% (15,524.1 um2)
+     - 56.25% (13,559.6 um2)
+   * - Cells synthesized, placed
+     - 99,134, 108,005
+     - 90,489, 95,229
+   * - Registers
+     - 14,245 and two spares taken by the change
+     - 10,301
+   * - Cell area placed
+     - 15,515 um2
+     - 13,259 um2
+   * - Setup at SS, hold at FF (sign-off)
+     - +32.8 ps, +10.7 ps
+     - +31.7 ps, +11.9 ps
+   * - Power on the design's bench workload
+     - 72.22 mW
+     - 66.63 mW
+   * - Power and energy per symbol on the locked workload
+     - 72.969 mW, 18.528 pJ
+     - 67.300 mW, 17.088 pJ (-7.8%)
+   * - Hold buffers
+     - 3,042, 234.3 um2
+     - 1,237, 100.9 um2
+   * - Clock skew (sign-off), SLVT share
+     - 26.0 ps, 5.4%
+     - 32.7 ps, 8.0%
+   * - Drop in the engine, in the chip grid at the pair (VDD)
+     - 0.35%, 0.926%
+     - 0.39%, 0.932%
+   * - Flat timing of the pair, whole pair with its ports
+     - +26.8 ps setup at SS, +11.2 ps hold at FF
+     - +20.4 ps, +12.5 ps
+
+The LEF of the compact engine keeps the 513 pins of 1.4 on the same edges, in the same order, with the same layers and
+shapes, on its own outline (``make compact-views-compare``); 1,995 of 2,032 arcs at SS move by more than 1 ps, the
+most by 121.9 ps at ``s_axi_rdata[31]`` setup, since the logic behind every port is new. The integration notes say
+what that means for the chip.
+
+Not checked in 1.6
+~~~~~~~~~~~~~~~~~~
+
+* The released builds' sign-offs and own checks were not run in r29 (``make signoff-released``); their netlists, DEFs and
+  GDS were rebuilt and equal those of run r26, and nothing that their sign-offs read changed but the shared flow
+  scripts, which give the same files.
+* The synthesis-by-unit check runs only its AXI case on the compact RTL: the other cases' patches are written against
+  the 1.4 text of the demapper and the engine.
+* The unit proofs do not cover the outputs before the first block start after power-up, a first block cut by a reset in
+  its first two cycles, or the pass clock gate (the unit bench gates it). The error units are proved one word deep and
+  carried on by a step proof.
+* The equivalence tool could not compare the compact units with their 1.4 text (``tools/unit_equivalence.log``), so
+  those proofs run on the open tools.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These stand at release 1.6 for the compact engine. Those of the released builds are listed under release 1.5.
+
+* The raised SRAM cluster, chosen for spare reach, costs about 10 ps of setup against the centred one by the flow's
+  timing (run r28). The first-pass rotators are the tightest class (+17.5 ps by the flow's timing against +26.8 ps in
+  1.4), at the two-product sum of their stage 2.
+* 44 scan links between leaves still launch before they capture at SS (the worst by 19.3 ps), since the slow and fast
+  corners rank some leaves in opposite orders; hold at SS keeps +28.4 ps.
+* The SRAM pins take 170 hold buffers where 1.4 had 9; that was not examined.
+* The three 1.4 units that the compact engine shares with 1.4 (``cpr_axi``, ``cpr_frame``, ``cpr_engine``) are held
+  in ``compact/rtl`` as full copies, so a change to the 1.4 function must be made in both places.
+* The pair's own flat session, whose timer counts the inputs of a gate that carry one signal as switching together,
+  reads the whole compact pair at -2.8 ps of setup at SS inside a first-pass demapper's stage 3 (run r29); timed as
+  the sign-off times it, with inputs one by one, the pair keeps +20.4 ps. How much of that effect a chip's timer sees
+  is not known, as for the 144 GBd grade's pair.
+* The flow's own clock report gives ``core_clk`` 70.5 ps of skew at SS, against 34.6 ps by ``make compact-clock-check``
+  and 32.7 ps by the sign-off; the difference was not followed up.
+* The rotator rounds with the sign taken from its factors; the unit proofs show it equal to 1.4, but a later change to
+  the product's width must keep that relation.
+
 Release 1.5
 -----------
 
