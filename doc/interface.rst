@@ -406,3 +406,11 @@ source. Its ports, pin order, registers, register map revision 2 (``ID`` 0x43505
 and every cycle relation above are those of release 1.4, so nothing in this document depends on the grade. Software
 cannot tell the grades apart. The port budgets of the grade are in the specification, section "Speed grade at 144
 GBd".
+
+Release 1.6
+-----------
+
+Release 1.6 is the 136 GBd engine in a smaller outline, ``cpr_engine_compact``. Its ports, port budgets, pin order,
+registers, register map revision 2 (``ID`` 0x43505202), ``STRAY`` behaviour, latency and every cycle relation above are
+those of release 1.4, so nothing in this document depends on the outline, and software cannot tell it from 1.4. Only
+the pin positions follow the new edges; the integration notes give them.
