@@ -11,11 +11,14 @@ released-check:
 	  && echo "released-check: releases 1.3, 1.4 and 1.5 rebuilt bit for bit" \
 	  || { echo "released-check: a released file differs from the 1.5 release run"; exit 1; }
 
-# A sum that is not a file's must fail the comparison.
+# A sum that is not a file's must fail the comparison: the sum file's own sum with its first digit changed, so the
+# comparison reads a file that exists and finds another sum.
 released-check-bad:
 	@mkdir -p build/released
-	@awk 'NR == 1 { first = substr($$0, 1, 1); $$0 = (first == "0" ? "1" : "0") substr($$0, 2) } { print }' \
-	  $(RELEASED_SUMS) > build/released/bad.sha256
-	@if sha256sum --check --strict --quiet build/released/bad.sha256 > build/released/bad.log 2>&1; then \
-	  echo "released-check-bad: a wrong sum was taken"; exit 1; \
-	else grep -h "FAILED" build/released/bad.log; echo "released-check-bad: the wrong sum was refused, as it must"; fi
+	@sha256sum $(RELEASED_SUMS) | awk '{ first = substr($$1, 1, 1); print (first == "0" ? "1" : "0") substr($$0, 2) }' \
+	  > build/released/bad.sha256
+	@if sha256sum --check --strict build/released/bad.sha256 > build/released/bad.log 2>&1; then \
+	  echo "released-check-bad: a wrong sum was taken"; exit 1; fi
+	@grep -q ": FAILED$$" build/released/bad.log \
+	  || { cat build/released/bad.log; echo "released-check-bad: the comparison failed for another cause"; exit 1; }
+	@grep -h "FAILED" build/released/bad.log; echo "released-check-bad: the wrong sum was refused, as it must"
