@@ -1,10 +1,24 @@
-# THE COMPACT ENGINE (release 1.6)
+# THE COMPACT ENGINE (releases 1.6 and 1.7)
 # The function of release 1.4 at 1062.5 MHz, from the sources that designs/cpr_engine_compact.json lists (rtl/ with
 # the reworked units of compact/rtl/), synthesized by unit and laid out by the same flow scripts with compact/settings.tcl
 # read after flow/settings.tcl. The die is sized from the netlist. Every file of the build lies under its own folders.
+# Release 1.7 keeps the 1.6 outline and pins, and its settings (compact/tapeout.tcl) read compact/settings.tcl first.
+# COMPACT_RELEASE=1.6 rebuilds release 1.6 in its own folders, with compact/settings.tcl alone.
+COMPACT_RELEASE ?= 1.7
+ifeq ($(COMPACT_RELEASE),1.6)
 COMPACT_DIR := build/compact
 COMPACT_PNR := build/pnr/cpr_engine_compact
 COMPACT_SETTINGS := compact/settings.tcl
+COMPACT_PAIR_RESULTS ?= build/pair_compact
+else ifeq ($(COMPACT_RELEASE),1.7)
+COMPACT_DIR := build/compact17
+COMPACT_PNR := build/pnr/cpr_engine_compact17
+COMPACT_SETTINGS := compact/tapeout.tcl
+COMPACT_SETTINGS_SOURCED := compact/settings.tcl
+COMPACT_PAIR_RESULTS ?= build/pair_compact17
+else
+$(error COMPACT_RELEASE is 1.6 or 1.7, not $(COMPACT_RELEASE))
+endif
 COMPACT_DESIGN := designs/cpr_engine_compact.json
 COMPACT_RTL := $(call design_files,$(COMPACT_DESIGN))
 COMPACT_SDC := $(ENGINE_FUNC_SDC)
@@ -32,7 +46,7 @@ compact-synth: $(COMPACT_SYNTH_NETLIST)
 # LAYOUT
 # The flow's own targets in a make of their own, pointed at the compact netlist, settings and folder.
 COMPACT_LAYOUT_VARS = PNR_RESULTS=$(COMPACT_PNR) NETLIST=$(COMPACT_NETLIST) SDC=$(COMPACT_SDC) \
-  FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS)
+  FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) FLOW_SETTINGS_SOURCED=$(COMPACT_SETTINGS_SOURCED)
 COMPACT_FLOW = $(MAKE) --no-print-directory $(COMPACT_LAYOUT_VARS)
 
 # The flow's eco stage is reached through compact-final: a make of "eco" would also run the 1.4 ECO of eco/eco.mk.
@@ -108,22 +122,21 @@ compact-handoff: compact-gds compact-views
 	  HANDOFF_CHECK_OUT=$(COMPACT_METRICS_DIR)/handoff HANDOFF_SDC_func=$(COMPACT_SDC)
 
 # SYNTHESIS BY UNIT
-# As for 1.3 (scripts/synth_units.mk), on a copy of the compact sources with each file under rtl/ by its own name,
-# where the cases' patches find it. Only the cases in units that keep their 1.4 text are run, since the patches of
-# the others are written against that text.
+# As for 1.3 (scripts/synth_units.mk), with the same kinds of change written against the compact text. Each copy keeps
+# the sources at their own paths, so a case's patch names the files as they lie in the repository.
 COMPACT_UNITS_DIR := $(COMPACT_DIR)/synth_units
-COMPACT_UNITS_CASES := synth_units_axi
-COMPACT_UNITS_BAD_CASE := synth_units_two_units
+COMPACT_UNITS_CASES := synth_units_axi_compact synth_units_port_compact synth_units_demap_llr_compact
+COMPACT_UNITS_BAD_CASE := synth_units_two_units_compact
 
 $(COMPACT_UNITS_DIR)/%/check.status: SYNTH_EFFORT = $(COMPACT_SYNTH_EFFORT)
 compact-synth-units: SYNTH_EFFORT = $(COMPACT_SYNTH_EFFORT)
 
 $(COMPACT_UNITS_DIR)/%/check.status: $(COMPACT_SYNTH_NETLIST) FORCE
 	@rm -rf $(@D)
-	@mkdir -p $(@D)/source/rtl
-	@cp $(COMPACT_RTL) $(@D)/source/rtl/
+	@mkdir -p $(@D)/source
+	@cp --parents $(COMPACT_RTL) $(@D)/source/
 	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(@D)/source < tests/cases/$*/rtl.patch
-	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(@D),$(addprefix $(@D)/source/rtl/,$(notdir $(COMPACT_RTL))),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
+	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(@D),$(addprefix $(@D)/source/,$(COMPACT_RTL)),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
 	@python3 scripts/compare_units.py $(COMPACT_SYNTH_DIR)/cpr_engine_units.v $(@D)/cpr_engine_units.v --top cpr_engine \
 	  $$(sed 's/^/--changed-unit /' tests/cases/$*/units) > $(@D)/check.log; echo $$? > $@
 
@@ -215,7 +228,6 @@ compact-lead-paths-bad:
 # Two compact engines abutted, on the compact engine's views and GDS, by the pair's own flow with the pair's
 # constraints of 1.4, whose clocks and budgets the compact levels keep.
 COMPACT_PAIR_SYNTH_DIR := $(COMPACT_DIR)/pair_synth
-COMPACT_PAIR_RESULTS ?= build/pair_compact
 COMPACT_PAIR_SIGNOFF_DIR := build/signoff/cpr_pair_compact
 
 COMPACT_PAIR_VARS = PAIR_RESULTS=$(COMPACT_PAIR_RESULTS) PAIR_SYNTH_DIR=$(COMPACT_PAIR_SYNTH_DIR) \

@@ -12,7 +12,9 @@ OPENROAD ?= openroad
 FLOW_SETTINGS := flow/settings.tcl
 # A speed grade's own settings are read after flow/settings.tcl (grade/grade.mk); the 1.3 build has none.
 FLOW_GRADE_SETTINGS ?=
-FLOW_COMMON := flow/scripts/common.tcl $(FLOW_SETTINGS) $(FLOW_GRADE_SETTINGS)
+# Settings files that those settings source in turn, so that a change to them reruns the stages too.
+FLOW_SETTINGS_SOURCED ?=
+FLOW_COMMON := flow/scripts/common.tcl $(FLOW_SETTINGS) $(FLOW_GRADE_SETTINGS) $(FLOW_SETTINGS_SOURCED)
 PNR_ENV = RESULTS=$(PNR_RESULTS) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)
 
 .PHONY: floorplan pdn place cts route eco final gds views floorplan-check floorplan-check-bad place-picture pnr-clean FORCE

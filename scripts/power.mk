@@ -24,9 +24,9 @@ power-by-unit-bad:
 	@grep -h "^power by unit: FAIL" $(POWER_BAD_LOG)
 
 # ONE WORKLOAD
-# The 1.3 and 1.4 layouts, the 1125 MHz grade and the compact engine of 1.6 on the workload run of the locked bench,
-# which gave the 1.3 sign-off's figure. The 1.4 bench reads STATUS until it sees STRAY, so on 1.3 its workload makes
-# other AXI reads and ends 30 cycles sooner. The sign-off's power check refuses a run that fails, so 1.4 and the grade
+# The 1.3 and 1.4 layouts, the 1125 MHz grade and the compact engines of 1.6 and 1.7 on the workload run of the locked
+# bench, which gave the 1.3 sign-off's figure. The 1.4 bench reads STATUS until it sees STRAY, so on 1.3 its workload
+# makes other AXI reads and ends 30 cycles sooner. The sign-off's power check refuses a run that fails, so 1.4 and the grade
 # run a copy of the locked bench that expects the ID of register map revision 2 and is otherwise the same. A run is the
 # power check alone, and starts only with POWER_WORKLOAD_FREE_GB of memory available, because an engine sign-off may be
 # running beside it. Each entry is LABEL:FOLDER:CONFIGURATION:LIMITS.
@@ -35,7 +35,8 @@ POWER_WORKLOAD_FREE_GB ?= 16
 POWER_WORKLOAD_RUNS := 1.3:base:signoff/cpr_engine.toml:signoff/cpr_engine.limits.toml \
 	1.4:eco:signoff/cpr_engine_power_eco.toml:signoff/cpr_engine.limits.toml \
 	1125_MHz:grade_1125:signoff/cpr_engine_power_1125.toml:signoff/cpr_engine_1125.limits.toml \
-	1.6:compact:signoff/cpr_engine_power_compact.toml:signoff/cpr_engine_compact.limits.toml
+	1.6:compact_1_6:signoff/cpr_engine_power_compact_1_6.toml:signoff/cpr_engine_compact.limits.toml \
+	1.7:compact:signoff/cpr_engine_power_compact.toml:signoff/cpr_engine_compact.limits.toml
 POWER_WORKLOAD_TABLE := $(POWER_WORKLOAD_DIR)/power_workload.rst
 POWER_WORKLOAD_BAD_CASE := tests/cases/power_workload_differs
 

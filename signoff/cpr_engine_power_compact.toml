@@ -6,9 +6,9 @@ include = "signoff/cpr_engine_compact.limits.toml"
 design = "signoff/cpr_engine_power_compact.json"
 
 [files]
-synth = "build/compact/synth/cpr_engine.v"
-def = "build/pnr/cpr_engine_compact/7_final.def"
-gds = "build/pnr/cpr_engine_compact/7_final.gds"
+synth = "build/compact17/synth/cpr_engine.v"
+def = "build/pnr/cpr_engine_compact17/7_final.def"
+gds = "build/pnr/cpr_engine_compact17/7_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,9 +4,9 @@ design = "designs/cpr_pair_compact.json"
 cells = 2
 
 [files]
-synth = "build/compact/pair_synth/cpr_pair.v"
-def = "build/pair_compact/6_final.def"
-gds = "build/pair_compact/6_final.gds"
+synth = "build/compact17/pair_synth/cpr_pair.v"
+def = "build/pair_compact17/6_final.def"
+gds = "build/pair_compact17/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +19,9 @@ sdc = ["constraints/cpr_pair_shift.sdc"]
 # The compact engine, whose own run is named cpr_engine_compact.
 [[macro]]
 name = "cpr_engine"
-lef = "build/pnr/cpr_engine_compact/views/cpr_engine.lef"
-gds = "build/pnr/cpr_engine_compact/7_final.gds"
-lib = { slow = "build/pnr/cpr_engine_compact/views/cpr_engine_SS.lib", typical = "build/pnr/cpr_engine_compact/views/cpr_engine_TT.lib", fast = "build/pnr/cpr_engine_compact/views/cpr_engine_FF.lib" }
+lef = "build/pnr/cpr_engine_compact17/views/cpr_engine.lef"
+gds = "build/pnr/cpr_engine_compact17/7_final.gds"
+lib = { slow = "build/pnr/cpr_engine_compact17/views/cpr_engine_SS.lib", typical = "build/pnr/cpr_engine_compact17/views/cpr_engine_TT.lib", fast = "build/pnr/cpr_engine_compact17/views/cpr_engine_FF.lib" }
 report = "build/signoff/cpr_engine_compact/report.json"
 
 [[macro]]
