@@ -62,7 +62,8 @@ find_timing_paths -path_delay max -group_path_count 1
 
 # LATENCY OF EVERY SINK
 # A sink's latency is taken midway between its early and late arrival, as sign-off takes it, so the
-# OCV derates of the constraints cancel. SRAM clock pins are sinks like any flop.
+# OCV derates of the constraints cancel. SRAM clock pins are sinks like any flop, and so is every
+# register behind a clock gate. The gates themselves are cells of the tree and are reported apart.
 set table [open [file join $out clock_latency_$corner.tsv] w]
 puts $table "clock\tpin\tcell\tlatency_ps"
 set means [open [file join $out clock_mean_$corner.tsv] w]
@@ -72,6 +73,9 @@ set failed 0
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set latencies {}
   set macro_latencies {}
+  set register_latencies {}
+  set earliest_early ""
+  set latest_late ""
   set missing 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set early [get_property $pin arrival_min_rise]
@@ -86,8 +90,29 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lappend latencies [list $latency $name]
     if {$cell eq $macro_master} {
       lappend macro_latencies $latency
+    } else {
+      lappend register_latencies $latency
+    }
+    if {$earliest_early eq "" || $early < [lindex $earliest_early 0]} {
+      set earliest_early [list $early $name]
+    }
+    if {$latest_late eq "" || $late > [lindex $latest_late 0]} {
+      set latest_late [list $late $name]
     }
     puts $table "$clock\t$name\t$cell\t[ps $latency]"
+  }
+
+  # Clock gates, which the registers behind them are counted through
+  set gate_latencies {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == CLK"] {
+    if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock] < 0} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e9} {
+      lappend gate_latencies [expr {($early + $late) / 2.0}]
+    }
   }
   if {[llength $latencies] > 0} {
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 0}]] / [llength $latencies]}]
@@ -117,6 +142,22 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set high [tcl::mathfunc::max {*}$macro_latencies]
     puts "clock: $clock at the [llength $macro_latencies] SRAM clock pins, [ps $low] to [ps $high] ps"
   }
+
+  # Other readings of the same tree, which differ from the skew above by what they count
+  if {[llength $register_latencies] > 0} {
+    set low [tcl::mathfunc::min {*}$register_latencies]
+    set high [tcl::mathfunc::max {*}$register_latencies]
+    puts "clock: $clock at the [llength $register_latencies] registers alone, [ps $low] to [ps $high] ps,\
+      skew [ps [expr {$high - $low}]] ps, as sign-off counts without the SRAM clock pins"
+  }
+  puts "clock: $clock early arrival [ps [lindex $earliest_early 0]] ps at [lindex $earliest_early 1],\
+    late arrival [ps [lindex $latest_late 0]] ps at [lindex $latest_late 1],\
+    a window of [ps [expr {[lindex $latest_late 0] - [lindex $earliest_early 0]}]] ps with both derates, as the layout stages report"
+  if {[llength $gate_latencies] > 0} {
+    set low [tcl::mathfunc::min {*}$gate_latencies]
+    set high [tcl::mathfunc::max {*}$gate_latencies]
+    puts "clock: $clock at the [llength $gate_latencies] clock gates, [ps $low] to [ps $high] ps, not counted as sinks"
+  }
   if {$missing > 0} {
     puts "clock: $clock has $missing sinks with no arrival"
   }
@@ -124,7 +165,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {$clock ne $limited_clock} {
     continue
   }
-  set figures "$clock insertion [ps $earliest] to [ps $latest] ps (limit $insertion_limit), skew [ps $skew] ps (limit $skew_limit)"
+  set figures "$clock insertion [ps $earliest] to [ps $latest] ps (limit $insertion_limit), skew [ps $skew] ps (limit $skew_limit)\
+    over [llength $latencies] register and SRAM clock pins"
   if {$latest > $insertion_limit || $skew > $skew_limit || $missing > 0} {
     incr failed
   }
