@@ -1,12 +1,13 @@
 # VIEWS AGAINST THE LAST RELEASE
 # The chip team's floorplan and views must stay valid, so the LEF must keep the size, pins and pin order of the last
-# release's, and every Liberty port arc of one release must be timed in the other. Arcs that differ by more than 1 ps
-# are listed by port group and are not a failure, since a rebuild moves every port's logic. VIEWS_REFERENCE names the
-# folder of the last release's views (release 1.2: the views of run r16, from make eco-views at commit 744d455).
+# release's, and every Liberty port arc of one release must be timed in the other. The moves of the arcs are a report,
+# not a verdict, since a rebuild moves every port's logic. arcs.tsv counts the arcs of each corner and port group that
+# move by more than 1 ps and gives the largest move. VIEWS_REFERENCE names the folder of the last release's views
+# (release 1.2: the views of run r16, from make eco-views at commit 744d455).
 VIEWS_REFERENCE ?=
 VIEWS_REFERENCE_NAME ?= 1.2
 VIEWS_RELEASE_NAME ?= 1.3
-VIEWS_COMPARE_OUT := build/metrics/views_compare
+VIEWS_COMPARE_OUT ?= build/metrics/views_compare
 VIEWS_COMPARE_TOLERANCE_PS := 1
 
 # $(call view_slacks,CORNER,VIEW FOLDER,TABLE)
@@ -17,7 +18,7 @@ view_slacks = VIEWS_CORNER=$(1) VIEWS_SIDE=view VIEWS_TOP=cpr_engine VIEWS_TABLE
 
 # $(call views_compare,FOLDER,CORNERS)
 views_compare = python3 scripts/metrics/compare_views.py --name views-compare --sides $(VIEWS_REFERENCE_NAME) \
-	$(VIEWS_RELEASE_NAME) --groups --tolerance $(VIEWS_COMPARE_TOLERANCE_PS) \
+	$(VIEWS_RELEASE_NAME) --table $(1)/arcs.tsv --tolerance $(VIEWS_COMPARE_TOLERANCE_PS) \
 	$(foreach corner,$(2),--corner $(corner) $(1)/$(corner)_reference.tsv $(1)/$(corner)_release.tsv)
 
 # VIEWS_NEW_OUTLINE set: the release has an outline of its own, so pins keep edge, order, layer and shape size only.

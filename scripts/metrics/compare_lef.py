@@ -113,7 +113,7 @@ print(f"lef: {len(pins_b)} pins ({counts}), size {size_b[0]:g} x {size_b[1]:g} u
       f"{'equal' if obstructions_a == obstructions_b else f'differ ({len(lines_a ^ lines_b)} lines)'}")
 if arguments.new_outline:
     finish(not problems, f"{len(problems)} differences in pins or pin order between {first} and {second}"
-           if problems else f"{len(pins_b)} pins, their edges, order, layers and shapes equal in {first} and {second}, "
-           f"on an outline of {size_b[0]:g} x {size_b[1]:g} um against {size_a[0]:g} x {size_a[1]:g}")
+           if problems else f"{len(pins_b)} pins, their edges, order, layers and shape sizes equal in {first} and "
+           f"{second}, on an outline of {size_b[0]:g} x {size_b[1]:g} um against {size_a[0]:g} x {size_a[1]:g}")
 finish(not problems, f"{len(problems)} differences in size, pins or pin order between {first} and {second}"
        if problems else f"size, {len(pins_b)} pins and their order equal in {first} and {second}")
