@@ -26,10 +26,15 @@ VIEWS_NEW_OUTLINE ?=
 lef_compare = python3 scripts/metrics/compare_lef.py $(1) $(2) --macro cpr_engine --sides $(VIEWS_REFERENCE_NAME) \
 	$(VIEWS_RELEASE_NAME) $(if $(VIEWS_NEW_OUTLINE),--new-outline)
 
+# Views in another folder are made by their own targets (eco-views, compact-views). The flow's rules would take them
+# from the flow's own layout, rerunning its stages and writing its views instead.
+VIEWS_COMPARED := $(if $(filter $(PNR_RESULTS)/views,$(VIEWS_DIR)),$(VIEWS))
+
 .PHONY: views-compare views-compare-bad
-views-compare: $(VIEWS)
+views-compare: $(VIEWS_COMPARED)
 	@test -n "$(VIEWS_REFERENCE)" && test -d "$(VIEWS_REFERENCE)" \
 	  || { echo "CHECK views-compare FAIL no views of the last release (VIEWS_REFERENCE=$(VIEWS_REFERENCE))"; exit 1; }
+	@for view in $(VIEWS); do test -f $$view || { echo "CHECK views-compare FAIL no view $$view"; exit 1; }; done
 	@mkdir -p $(VIEWS_COMPARE_OUT)
 	$(call metric,lef-compare,$(call lef_compare,$(VIEWS_REFERENCE)/cpr_engine.lef,$(VIEWS_DIR)/cpr_engine.lef),$(VIEWS_COMPARE_OUT)/lef.log)
 	@$(foreach corner,$(VIEW_CORNERS),$(call view_slacks,$(corner),$(VIEWS_REFERENCE),$(VIEWS_COMPARE_OUT)/$(corner)_reference.tsv) \
