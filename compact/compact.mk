@@ -193,13 +193,32 @@ compact-equivalence: compact-final $(COMPACT_EQ_DIR)/synth.passed
 compact-equivalence-place: compact-place $(COMPACT_EQ_DIR)/synth.passed
 	@$(MAKE) --no-print-directory $(COMPACT_EQ_DIR)/3_place.passed
 
-# VIEWS AGAINST RELEASE 1.4
-# The compact LEF has an outline of its own, so its pins must keep their edges, order, layers and shapes, and every
-# port arc is compared with 1.4's views.
+# VIEWS AGAINST THE LAST RELEASE
+# Release 1.6 has an outline of its own, so its pins must keep the 1.4 edges, order, layers and shape sizes. Release 1.7
+# keeps the 1.6 outline and pins, so its LEF must equal 1.6's byte for byte, and the LEF comparison holds the pins'
+# positions too. Every port arc must be timed in both releases, and the moves of the arcs are reported in arcs.tsv.
+COMPACT_VIEWS_COMPARE_OUT ?= $(COMPACT_METRICS_DIR)/views_compare
+COMPACT_16_PNR := build/pnr/cpr_engine_compact
+
 .PHONY: compact-views-compare
+ifeq ($(COMPACT_RELEASE),1.6)
 compact-views-compare: eco-views compact-views
 	@$(MAKE) --no-print-directory views-compare views-compare-bad VIEWS_REFERENCE=$(ECO_PNR)/views \
-	  VIEWS_DIR=$(COMPACT_PNR)/views VIEWS_REFERENCE_NAME=1.4 VIEWS_RELEASE_NAME=1.6 VIEWS_NEW_OUTLINE=1
+	  VIEWS_DIR=$(COMPACT_PNR)/views VIEWS_REFERENCE_NAME=1.4 VIEWS_RELEASE_NAME=1.6 VIEWS_NEW_OUTLINE=1 \
+	  VIEWS_COMPARE_OUT=$(COMPACT_VIEWS_COMPARE_OUT)
+else
+compact-views-compare: compact-views
+	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-views
+	@$(MAKE) --no-print-directory views-compare views-compare-bad VIEWS_REFERENCE=$(COMPACT_16_PNR)/views \
+	  VIEWS_DIR=$(COMPACT_PNR)/views VIEWS_REFERENCE_NAME=1.6 VIEWS_RELEASE_NAME=$(COMPACT_RELEASE) \
+	  VIEWS_COMPARE_OUT=$(COMPACT_VIEWS_COMPARE_OUT)
+	@cmp -s $(COMPACT_16_PNR)/views/cpr_engine.lef $(COMPACT_PNR)/views/cpr_engine.lef \
+	  && echo "CHECK lef-equal PASS the LEF of $(COMPACT_RELEASE) equals 1.6's byte for byte" \
+	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_RELEASE) differs from 1.6's"; exit 1; }
+	@if cmp -s $(COMPACT_16_PNR)/views/cpr_engine.lef $(COMPACT_VIEWS_COMPARE_OUT)/bad/cpr_engine.lef; then \
+	  echo "CHECK lef-equal-bad FAIL a LEF with axi_clk moved was taken as equal"; exit 1; fi; \
+	  echo "CHECK lef-equal-bad PASS lef-equal failed on axi_clk moved past axi_rst_n"
+endif
 
 # LANE 0'S CONFIGURATION
 # The demappers of lanes 1 to 3 read lane 0's block configuration on full-cycle paths; their worst setup at SS and hold
