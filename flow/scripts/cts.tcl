@@ -84,11 +84,55 @@ proc branch_nets {net levels} {
   return $nets
 }
 
+# The write data and bank address registers can sit on branches that leave the root apart from the
+# SRAM's own, so hold at FF into the SRAM sees both branches derated with little common path. With
+# sram_gate_hold_window set, the gate may also tap the branches of the leaves that clock those registers,
+# and the candidate that leaves the most hold at the SRAM's inputs stays, among those that bring its
+# clock pin within that window of the mean register arrival.
+proc launch_leaves {macro} {
+  set leaves {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set input [[$inst findITerm A] getNet]
+        set driver [expr {$input eq "NULL" ? "NULL" : [driver_of $input]}]
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && ![string match ICG* $master] && [$clock getNet] ne "NULL"} {
+        set leaf [driver_of [$clock getNet]]
+        if {$leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+          lappend leaves [$leaf getInst]
+        }
+      }
+      break
+    }
+  }
+  return [lsort -unique -command compare_names $leaves]
+}
+
+proc input_hold {name corner} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set paths [find_timing_paths -to $pins -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    fail "no hold path into the inputs of $name"
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set slow_corner [lindex $timing_corners 0]
+set fast_corner [lindex $timing_corners end]
 set register_mean [mean_clock_arrival core_clk $slow_corner]
+set gate_by_launch [info exists sram_gate_hold_window]
 
 dict for {name gate_and_root} $sram_gate_nets {
   lassign $gate_and_root gate root
@@ -124,12 +168,26 @@ dict for {name gate_and_root} $sram_gate_nets {
   $gate setPlacementStatus PLACED
 
   set clock_pin [get_pins $name/clk]
+  set candidates [branch_nets [[$leaf_buffer findITerm A] getNet] $sram_gate_levels]
+  if {$gate_by_launch} {
+    foreach leaf [launch_leaves $macro] {
+      foreach net [branch_nets [[$leaf findITerm A] getNet] $sram_gate_levels] {
+        if {[lsearch -exact $candidates $net] < 0} {
+          lappend candidates $net
+        }
+      }
+    }
+  }
   set chosen ""
   set chosen_error 0
-  foreach net [branch_nets [[$leaf_buffer findITerm A] getNet] $sram_gate_levels] {
+  foreach net $candidates {
     [$gate findITerm CLK] connect $net
     estimate_parasitics -placement
     set error [expr {abs([late_rise_arrival $clock_pin $slow_corner] - $register_mean)}]
+    if {$gate_by_launch} {
+      set hold [input_hold $name $fast_corner]
+      set error [expr {$error <= $sram_gate_hold_window ? -$hold : 1e6 + $error}]
+    }
     if {$chosen eq "" || $error < $chosen_error} {
       set chosen $net
       set chosen_error $error
@@ -138,6 +196,12 @@ dict for {name gate_and_root} $sram_gate_nets {
   }
   [$gate findITerm CLK] connect $chosen
   estimate_parasitics -placement
+  if {$gate_by_launch} {
+    puts [format "clock: %s through %s from %s (%d candidates), %.1f ps against a mean register arrival of %.1f ps,\
+      hold at %s into its inputs %.1f ps" $name [$gate getName] [$chosen getName] [llength $candidates] \
+      [late_rise_arrival $clock_pin $slow_corner] $register_mean $fast_corner [input_hold $name $fast_corner]]
+    continue
+  }
   puts [format "clock: %s through %s from %s, %.1f ps against a mean register arrival of %.1f ps" $name \
     [$gate getName] [$chosen getName] [late_rise_arrival $clock_pin $slow_corner] $register_mean]
 }
