@@ -103,6 +103,7 @@ include scripts/views_compare.mk
 include scripts/area.mk
 include scripts/scan_order.mk
 include scripts/unit_compare.mk
+include scripts/unit_gaps.mk
 
 # RELEASE 1.4 ECO
 include eco/source.mk
@@ -299,7 +300,7 @@ signoff-released:
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
 	compact-views-compare compact-flat-timing compact-ir-split compact-power-by-unit compact-handoff unit-compare \
-	unit-proofs released-check
+	unit-proofs unit-gaps released-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
@@ -312,7 +313,7 @@ signoff:
 # make signoff-released.
 CI_STEPS := bench-compact-mutants bench-compact-pair compact-synth compact-synth-units compact-synth-units-bad \
 	compact-place compact-floorplan-check compact-floorplan-check-bad compact-equivalence-place compact-early \
-	unit-compare unit-compare-bad unit-proofs unit-proofs-bad \
+	unit-compare unit-compare-bad unit-proofs unit-proofs-bad unit-gaps unit-gaps-bad \
 	cases-check bench-bad gate-scan-bad synth synth-units-check synth-units-check-bad synth-pair place floorplan-check \
 	floorplan-check-bad spare-check spare-check-bad fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad \
 	record-bad eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth \
