@@ -250,6 +250,269 @@ proc order_chain {in_buffer chain_flops} {
   return $order
 }
 
+# ORDER BY HOLD GAP
+# Hold between two leaves sees the launch's early clock arrival against the capture's late one, less the pessimism
+# of the clock path they share. Leaves that part at the root therefore lose about 14 ps at FF to the 5% derate,
+# however their late arrivals rank, and their links take most of the hold buffers between leaves. When
+# scan_order_hold_gap is set, the leaves of each chain are ordered again for that gap at every corner: leaf after
+# leaf by the lowest shortfall below zero and then the nearest entry, then single leaves moved wherever a move gains
+# more than scan_move_gain. Each leaf keeps its exit flop from the order above.
+set scan_order_hold_gap [expr {[info exists scan_order_hold_gap] && $scan_order_hold_gap}]
+set scan_move_gain 0.5                  ;# ps
+
+# A ps short at SS counts a quarter, since a scan link's clock to QN there is about twice that at FF.
+set scan_other_corner_weight 0.25
+
+# A scan link keeps about 28 ps of hold at FF at a gap of zero on the routed compact layout, and hold repair pads it
+# below 10 ps, so each ps of gap below -18 ps at the hold corner counts ten times. The scan order check holds the
+# same limit (SCAN_HOLD_GAP_LIMIT in scripts/scan_order.mk).
+set scan_hold_gap_limit 18              ;# ps
+set scan_limit_weight 10
+
+proc clock_window {pin corner} {
+  utl::redirectStringBegin
+  report_arrival -scene $corner -digits 2 [get_pins $pin]
+  set text [utl::redirectStringEnd]
+  if {![regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} {
+    fail "no rising clock arrival at $pin at $corner"
+  }
+  return [list $early $late]
+}
+
+# The clock pins from the root down to a leaf net, each with its late less early arrival at every corner.
+proc leaf_clock_path {leaf} {
+  set path {}
+  set net $leaf
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set pin "[$inst getName]/[[$driver getMTerm] getName]"
+    set pessimism {}
+    foreach corner $::timing_corners {
+      lassign [clock_window $pin $corner] early late
+      lappend pessimism [format %.2f [expr {$late - $early}]]
+    }
+    lappend path [list $pin $pessimism]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      fail "the clock of [$leaf getName] stops at $pin"
+    }
+    set net [$input getNet]
+  }
+  return [lreverse $path]
+}
+
+proc shared_pessimism {from to} {
+  if {![info exists ::shared($from,$to)]} {
+    set shared [lrepeat [llength $::timing_corners] 0.0]
+    foreach a $::clock_path($from) b $::clock_path($to) {
+      if {$a eq "" || $b eq "" || [lindex $a 0] ne [lindex $b 0]} {
+        break
+      }
+      set shared [lindex $a 1]
+    }
+    set ::shared($from,$to) $shared
+  }
+  return $::shared($from,$to)
+}
+
+proc hold_gaps {launch capture} {
+  set gaps {}
+  foreach corner $::timing_corners shared [shared_pessimism $::leaf_of($launch) $::leaf_of($capture)] {
+    lappend gaps [expr {$::early_arrival($launch,$corner) - $::arrival($capture,$corner) + $shared}]
+  }
+  return $gaps
+}
+
+# Cost of a link in ps short of a hold gap of zero, weighted by corner and by the limit
+proc gap_cost {launch capture} {
+  if {![info exists ::leaf_of($launch)]} {
+    return 0.0
+  }
+  set cost 0.0
+  foreach corner $::timing_corners gap [hold_gaps $launch $capture] {
+    if {$corner eq $::hold_corner} {
+      set cost [expr {$cost + max(0.0, -$gap) + $::scan_limit_weight * max(0.0, -$::scan_hold_gap_limit - $gap)}]
+    } else {
+      set cost [expr {$cost + $::scan_other_corner_weight * max(0.0, -$gap)}]
+    }
+  }
+  return $cost
+}
+
+proc leaf_cost {from to} {
+  if {$from eq ""} {
+    return 0.0
+  }
+  if {![info exists ::leaf_cost($from,$to)]} {
+    set best ""
+    foreach inst $::leaf_entries($to) {
+      set cost [gap_cost $::leaf_exit($from) $inst]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+      }
+    }
+    set ::leaf_cost($from,$to) $best
+  }
+  return $::leaf_cost($from,$to)
+}
+
+# The entry of a leaf after a launch: the lowest cost to a tenth of a ps, then the nearest.
+proc best_entry {launch leaf} {
+  set entry ""
+  foreach inst $::leaf_entries($leaf) {
+    set score [list [expr {round(10 * [gap_cost $launch $inst])}] [distance $launch $inst]]
+    if {$entry eq "" || [lindex $score 0] < [lindex $best 0] ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set entry $inst
+      set best $score
+    }
+  }
+  return [list $entry {*}$best]
+}
+
+proc order_by_hold_gap {in_buffer order} {
+  array unset ::leaf_cost
+  array unset ::leaf_exit
+  array unset ::leaf_entries
+  set members [dict create]
+  foreach inst $order {
+    dict lappend members $::leaf_of($inst) $inst
+    set ::leaf_exit($::leaf_of($inst)) $inst
+  }
+  dict for {leaf flops} $members {
+    set ::leaf_entries($leaf) [lsearch -all -inline -exact -not $flops $::leaf_exit($leaf)]
+    if {[llength $::leaf_entries($leaf)] == 0} {
+      set ::leaf_entries($leaf) $flops
+    }
+  }
+
+  # Leaf after leaf
+  set remaining [dict keys $members]
+  set sequence {}
+  set launch $in_buffer
+  while {[llength $remaining] > 0} {
+    set chosen ""
+    foreach leaf $remaining {
+      set score [lrange [best_entry $launch $leaf] 1 2]
+      if {$chosen eq "" || [lindex $score 0] < [lindex $best 0] ||
+          ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+        set chosen $leaf
+        set best $score
+      }
+    }
+    lappend sequence $chosen
+    set remaining [lsearch -all -inline -exact -not $remaining $chosen]
+    set launch $::leaf_exit($chosen)
+  }
+
+  # Single leaves moved, each time the first move that gains, until none does
+  set count [llength $sequence]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    for {set from 0} {$from < $count && !$moved} {incr from} {
+      set leaf [lindex $sequence $from]
+      set before [expr {$from > 0 ? [lindex $sequence $from-1] : ""}]
+      set after [expr {$from < $count - 1 ? [lindex $sequence $from+1] : ""}]
+      set removal [expr {-[leaf_cost $before $leaf]}]
+      if {$after ne ""} {
+        set removal [expr {$removal + [leaf_cost $before $after] - [leaf_cost $leaf $after]}]
+      }
+      set rest [lreplace $sequence $from $from]
+      for {set to 0} {$to < $count} {incr to} {
+        if {$to == $from} {
+          continue
+        }
+        set previous [expr {$to > 0 ? [lindex $rest $to-1] : ""}]
+        set next [expr {$to < $count - 1 ? [lindex $rest $to] : ""}]
+        set insertion [leaf_cost $previous $leaf]
+        if {$next ne ""} {
+          set insertion [expr {$insertion + [leaf_cost $leaf $next] - [leaf_cost $previous $next]}]
+        }
+        if {$removal + $insertion < -$::scan_move_gain} {
+          set sequence [linsert $rest $to $leaf]
+          set moved 1
+          break
+        }
+      }
+    }
+  }
+
+  # Flops: the best entry, then nearest neighbour, the exit last
+  set launch $in_buffer
+  set result {}
+  foreach leaf $sequence {
+    set entry [lindex [best_entry $launch $leaf] 0]
+    set open [lsearch -all -inline -exact -not [dict get $members $leaf] $entry]
+    set open [lsearch -all -inline -exact -not $open $::leaf_exit($leaf)]
+    set path [list $entry]
+    set here $entry
+    while {[llength $open] > 0} {
+      set nearest [lindex $open 0]
+      foreach inst $open {
+        if {[distance $here $inst] < [distance $here $nearest]} {
+          set nearest $inst
+        }
+      }
+      lappend path $nearest
+      set open [lsearch -all -inline -exact -not $open $nearest]
+      set here $nearest
+    }
+    if {$::leaf_exit($leaf) ne $entry} {
+      lappend path $::leaf_exit($leaf)
+    }
+    lappend result {*}$path
+    set launch [lindex $path end]
+  }
+  return $result
+}
+
+# Mean and worst hold gap of the links between leaves at each corner, and the links below -10 ps at the hold corner
+proc gap_summary {orders} {
+  set gaps {}
+  foreach order $orders {
+    foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+      if {$::leaf_of($launch) ne $::leaf_of($capture)} {
+        lappend gaps [hold_gaps $launch $capture]
+      }
+    }
+  }
+  set figures {}
+  foreach corner $::timing_corners {
+    set values [lmap link $gaps {lindex $link [lsearch -exact $::timing_corners $corner]}]
+    lappend figures [format "%s mean %.1f, worst %.1f ps" $corner \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values]]
+  }
+  set hold_index [lsearch -exact $::timing_corners $::hold_corner]
+  set below 0
+  foreach link $gaps {
+    if {[lindex $link $hold_index] < -10} {
+      incr below
+    }
+  }
+  return "[join $figures {; }], $below below -10 ps at $::hold_corner"
+}
+
+if {$scan_order_hold_gap} {
+  foreach chain $scan_chains {
+    foreach inst [lindex $chain 2] {
+      foreach corner $timing_corners {
+        set early_arrival($inst,$corner) [lindex [clock_window [$inst getName]/CLK $corner] 0]
+      }
+      if {![info exists clock_path($leaf_of($inst))]} {
+        set clock_path($leaf_of($inst)) [leaf_clock_path $leaf_of($inst)]
+      }
+    }
+  }
+}
+
 # RESTITCH
 # Each SI pin goes onto the QN net of the flop before it, and the scan-out buffer onto that of the last flop. Repair
 # buffers left without a load on the old links are removed.
@@ -257,6 +520,7 @@ set touched {}
 set removed 0
 set index 0
 set ordered_chains {}
+set leaf_orders {}
 foreach corner $timing_corners {
   set early_links($corner) {0 0.0}
 }
@@ -265,6 +529,10 @@ foreach chain $scan_chains {
   set domain $clock_of([lindex $chain_flops 0])
   lassign [link_summary $chain_flops] links_before wire_before
   set order [order_chain $in_buffer $chain_flops]
+  if {$scan_order_hold_gap} {
+    lappend leaf_orders $order
+    set order [order_by_hold_gap $in_buffer $order]
+  }
   if {[lsort $order] ne [lsort $chain_flops]} {
     fail "the new order of chain $index does not hold the same flops"
   }
@@ -302,6 +570,11 @@ foreach corner $timing_corners {
     $count $corner [expr {abs($worst)}]]
 }
 
+if {$scan_order_hold_gap} {
+  summary "scan: hold gap of the links between leaves in the order by leaf, [gap_summary $leaf_orders]"
+  summary "scan: hold gap of the links between leaves in the order by hold gap, [gap_summary $ordered_chains]"
+}
+
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
@@ -317,6 +590,24 @@ foreach name [lsort -unique $touched] {
   }
 }
 summary "scan: $removed repair buffers removed from the old links"
+
+# Clock figures that the order was made with, for the scan order check: a line for each leaf with the clock pins
+# from the root and their late less early arrival at each corner, and a line for each flop with its leaf and its
+# early and late arrival at each corner.
+if {$scan_order_hold_gap} {
+  set stream [open [file join $results 4_cts.clocks] w]
+  puts $stream "corners $timing_corners"
+  foreach leaf [lsort -command compare_names [lmap {name value} [array get clock_path] {set name}]] {
+    puts $stream "leaf [$leaf getName] [join [lmap step $clock_path($leaf) {join [list [lindex $step 0] {*}[lindex $step 1]] ,}]]"
+  }
+  foreach order $ordered_chains {
+    foreach inst $order {
+      puts $stream "flop [$inst getName] [$leaf_of($inst) getName] [join [lmap corner $timing_corners {
+        list $early_arrival($inst,$corner) $arrival($inst,$corner)}]]"
+    }
+  }
+  close $stream
+}
 estimate_parasitics -placement
 
 # Chain order for the scan shift simulation: chain, position from scan_in, instance and cell.
