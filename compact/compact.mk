@@ -103,9 +103,17 @@ compact-scan-shift: compact-final
 	@$(COMPACT_CHECK) scan-shift SCAN_CHAINS=$(COMPACT_CHAINS) SCAN_NETLIST=$(COMPACT_PNR)/7_final.v \
 	  SCAN_DIR=$(COMPACT_CHECKS_DIR)/scan_shift
 
+# Release 1.7 orders the chains by hold gap, so the check also reads the clock figures that the tree stage wrote.
+ifeq ($(COMPACT_RELEASE),1.6)
+COMPACT_SCAN_ORDER = scan-order scan-order-bad
+else
+COMPACT_SCAN_ORDER = scan-order scan-order-bad scan-order-gap-bad scan-order-branch-bad \
+  SCAN_CLOCKS=$(COMPACT_PNR)/4_cts.clocks
+endif
+
 .PHONY: compact-scan-order
 compact-scan-order: compact-final
-	@$(COMPACT_CHECK) scan-order scan-order-bad SCAN_CHAINS=$(COMPACT_CHAINS) SCAN_NETLIST=$(COMPACT_PNR)/7_final.v \
+	@$(COMPACT_CHECK) $(COMPACT_SCAN_ORDER) SCAN_CHAINS=$(COMPACT_CHAINS) SCAN_NETLIST=$(COMPACT_PNR)/7_final.v \
 	  SCAN_ORDER_DIR=$(COMPACT_CHECKS_DIR)/scan_order
 
 compact-spare-check: compact-final
