@@ -1,0 +1,40 @@
+# JOINT INPUTS BY INSTANCE NAME
+# The gates that the timer reads slower in the named copies than in the engine alone, from a final layout.
+JOINT_ENGINE ?= $(COMPACT_PNR)/7_final
+JOINT_DIR ?= $(COMPACT_PNR)/joint
+JOINT_COPIES ?= $(FLAT_COPIES)
+JOINT_THRESHOLD_PS := 1.0
+JOINT_LIST := $(JOINT_DIR)/joint_inputs.txt
+
+# $(call joint_delays,COPY or empty,OUTPUT)
+joint_delays = JOINT_NETLIST=$(JOINT_ENGINE).v JOINT_SPEF=$(JOINT_ENGINE).spef JOINT_SDC=$(COMPACT_SDC) \
+  JOINT_HOOK=$(PNR_JOINT_HOOK) JOINT_COPY=$(1) JOINT_WRAPPER=$(if $(1),$(JOINT_DIR)/wrapper_$(1).v) JOINT_OUT=$(2) \
+  $(PNR) scripts/metrics/joint_delays.tcl > $(2:.tsv=.log) 2>&1 || { tail -5 $(2:.tsv=.log); exit 1; }; \
+  grep -h "^joint:" $(2:.tsv=.log)
+
+.PHONY: compact-joint-list compact-flat-joint compact-flat-joint-bad
+compact-joint-list:
+	@for file in $(JOINT_ENGINE).v $(JOINT_ENGINE).spef; do \
+	  test -f $$file || { echo "joint: $$file is missing, build the layout first"; exit 1; }; done
+	@mkdir -p $(JOINT_DIR)
+	@$(call joint_delays,,$(JOINT_DIR)/engine.tsv)
+	@for copy in $(JOINT_COPIES); do \
+	  python3 scripts/joint_wrapper.py $(JOINT_ENGINE).v $$copy $(JOINT_DIR)/wrapper_$$copy.v || exit 1; \
+	  $(call joint_delays,$$copy,$(JOINT_DIR)/$$copy.tsv); \
+	done
+	@python3 scripts/joint_inputs_list.py $(JOINT_DIR)/engine.tsv $(foreach copy,$(JOINT_COPIES),$(JOINT_DIR)/$(copy).tsv) \
+	  --threshold $(JOINT_THRESHOLD_PS) --output $(JOINT_LIST)
+
+# FLAT TIMING WITH JOINT INPUTS
+# The pair read with the inputs of one signal switching together, as the layout tool reads it by default. The 1.6
+# layout reads -2.8 ps of setup at SS this way and must fail.
+JOINT_FLAT_BAD_VARS := PAIR_ENGINE_FINAL=build/pnr/cpr_engine_compact/7_final PAIR_FINAL=build/pair_compact/6_final
+
+compact-flat-joint:
+	@$(COMPACT_PAIR) flat-timing PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) FLAT_OUT=$(COMPACT_METRICS_DIR)/flat_joint
+
+JOINT_FLAT_BAD_OUT = $(COMPACT_METRICS_DIR)/flat_joint_bad
+JOINT_FLAT_BAD_LINE := ^flat: SS setup of the whole pair$(comma) worst -
+compact-flat-joint-bad:
+	$(call metric_bad,flat-timing,$(MAKE) --no-print-directory $(COMPACT_PAIR_VARS) $(JOINT_FLAT_BAD_VARS) flat-timing \
+	  PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) FLAT_OUT=$(JOINT_FLAT_BAD_OUT),$(JOINT_FLAT_BAD_OUT).log,the 1.6 layout,$(JOINT_FLAT_BAD_LINE))
