@@ -328,8 +328,36 @@ proc cell_utilization {} {
   return [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
 }
 
+# Insertion and skew as the specification defines them: the rising arrival at every register and SRAM
+# clock pin of the clock, midway between early and late, so the derates cancel. Clock gates are not
+# counted, since the registers behind them are.
+proc specified_skew {clock corner} {
+  set head "($clock ^) r "
+  set latencies {}
+  set missing 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    # Captured without echo, so the log does not take a line for every pin.
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      incr missing
+      continue
+    }
+    lappend latencies [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $latencies] == 0} {
+    return "clock: $clock at $corner, no register or SRAM clock pin with an arrival"
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  return [format "clock: %s at %s, insertion %.1f to %.1f ps, skew %.1f ps over %d register and SRAM clock pins, %d with no arrival" \
+    $clock $corner $low $high [expr {$high - $low}] [llength $latencies] $missing]
+}
+
 # Latency of each clock at every corner, from the tree's own report, and the arrival at each SRAM
-# clock pin, which that report leaves out.
+# clock pin, which that report leaves out. The tree's report spans the early arrival at one pin to the
+# late arrival at another, both derated, so it is labelled as a window and the specification's figures
+# follow it.
 proc clock_figures {} {
   foreach corner $::timing_corners {
     utl::teeStringBegin
@@ -345,7 +373,8 @@ proc clock_figures {} {
         continue
       }
       if {$clock ne "" && $early ne "" && [regexp {^\s*(\S+) skew$} $line -> skew]} {
-        summary "clock: $clock at $corner, insertion $early to $late ps, skew $skew ps"
+        summary "clock: $clock at $corner, early to late arrival $early to $late ps over all clock pins, derates in, a window of $skew ps"
+        summary [specified_skew $clock $corner]
         set clock ""
       }
     }

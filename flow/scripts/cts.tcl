@@ -261,7 +261,16 @@ summary "timing: hold behind the tree, [slack_figures min]"
 summary "timing: port hold behind the tree, [port_hold_figures]"
 summary [format "cts: utilization %.2f%%" [cell_utilization]]
 clock_figures
-report_clock_skew -digits 1 > [file join $reports cts_skew.rpt]
+# The tree's skew report takes launch and capture pins that a path joins, clock gate enables among them,
+# and adds uncertainty less CRPR, so its file says so ahead of the figures.
+with_output_to_variable skew_report {report_clock_skew -digits 1}
+set skew_file [open [file join $reports cts_skew.rpt] w]
+puts $skew_file "Setup skew between launch and capture clock pins joined by a timed path, clock gate enables included,"
+puts $skew_file "with clock uncertainty and less CRPR, on wires estimated from the placement. The skew of the"
+puts $skew_file "specification is the line 'clock: ... skew' of cts_summary.rpt."
+puts $skew_file ""
+puts -nonewline $skew_file $skew_report
+close $skew_file
 foreach corner $timing_corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 > [file join $reports cts_setup_$corner.rpt]
   report_checks -path_delay min -scenes $corner -group_path_count 5 > [file join $reports cts_hold_$corner.rpt]
