@@ -4,6 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 include tools/tools.mk
+include tools/joint_inputs.mk
 
 # DESIGN
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -117,6 +118,7 @@ include grade/grade.mk
 
 # RELEASE 1.6, THE COMPACT ENGINE
 include compact/compact.mk
+include scripts/joint_inputs.mk
 include scripts/released.mk
 
 # EQUIVALENCE

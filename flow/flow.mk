@@ -53,7 +53,7 @@ $(PNR_RESULTS)/5_route.stamp: $(PNR_RESULTS)/4_cts.stamp FORCE
 	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/route.tcl)
 
 $(PNR_RESULTS)/6_eco.stamp: $(PNR_RESULTS)/5_route.stamp FORCE
-	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/eco.tcl)
+	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/joint_inputs.tcl scripts/joint_inputs_pool.py)
 
 $(PNR_RESULTS)/7_final.stamp: $(PNR_RESULTS)/6_eco.stamp FORCE
 	$(call write_stamp,$< $(FLOW_COMMON) flow/scripts/final.tcl flow/scripts/gds.py)

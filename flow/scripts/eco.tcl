@@ -33,6 +33,9 @@ summary "timing: hold on extracted wires, [slack_figures min]"
 summary "timing: port hold on extracted wires, [port_hold_figures]"
 set violations [electrical_violations]
 summary "eco: $violations slew, capacitance or fanout violations on extracted wires"
+if {[info exists joint_input_derate] && $joint_input_derate ne ""} {
+  source [file join [file dirname [info script]] joint_inputs.tcl]
+}
 
 # REPAIR ON THE ROUTED DESIGN
 # Repairs go into an incremental session, so only the nets that they touch are routed again.
