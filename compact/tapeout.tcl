@@ -8,3 +8,17 @@ set die_size {195.912 130.140}
 # Links between leaves that part at the root lose about 14 ps of hold at FF to the clock derate, so the chains are
 # ordered for the hold gap that the derate leaves, with the clock path the leaves share given back.
 set scan_order_hold_gap 1
+
+# CLOCK TREE
+# The SRAM gates of 1.6 took nets on a branch apart from the write registers, so the SRAM inputs lost about 12 ps of
+# hold to the clock alone and took 170 hold buffers. Each gate now also tries the branches of its launching registers
+# and keeps the net that leaves the most hold at FF, within 40 ps of the mean register arrival at SS. The SRAM clock
+# pins then lead the registers, which the skew limit counts.
+set sram_gate_hold_window 40
+
+# ROUTED REPAIR
+# The layout tool's timer reads some gates whose distinct inputs carry one signal as switching together, and which of
+# them it picks changes with the engine's instance name, so a chip reads paths slower than the engine alone. Those
+# gates are derated by 1.45 for one setup repair: the design's 1.05 times 1.38, the largest slowdown seen on such an
+# arc (11.2 ps on a 29.2 ps AO21 arc).
+set joint_input_derate 1.45
