@@ -22,3 +22,8 @@ set sram_gate_hold_window 40
 # gates are derated by 1.45 for one setup repair: the design's 1.05 times 1.38, the largest slowdown seen on such an
 # arc (11.2 ps on a 29.2 ps AO21 arc).
 set joint_input_derate 1.45
+
+# The first-pass rotators' stage 2 is the tightest class, and the new tree left it 3.5 ps short of its 1.6 setup at
+# sign-off (+28.2 against +31.7 ps). The routed repair keeps 20 ps in hand by the flow's timing, which reads about
+# 12 ps below the sign-off on those paths.
+set eco_setup_margin 20

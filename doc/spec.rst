@@ -326,11 +326,101 @@ buffers are LVT, the gates sit at branch roots, and clock wires are estimated on
 that it balances, which leaves them LVT or SLVT from x3 to x8 with one at the wrapper's RVT x4, and the SRAM gates are
 set to LVT x4.
 Each SRAM is clocked through a gate of its own beside its clock pin, and that gate hangs on the register tree at the
-level that brings the pin nearest the mean register arrival. ``axi_clk`` has its own small tree, balanced to
+level that brings the pin nearest the mean register arrival. In release 1.7 the candidates also include the branches
+of the registers that launch into the SRAM, and the gate takes the net that leaves the most hold on the SRAM's inputs
+at FF among those within 40 ps of the mean register arrival at SS. ``axi_clk`` has its own small tree, balanced to
 ``core_clk``.
 
 Scan is mux-D (``SDFH``), swapped in before the outline is sized and stitched by location after global placement into
-eight chains. Every chain stays in one clock domain, chains are balanced, and ``scan_out`` is driven by a flop.
+eight chains. Every chain stays in one clock domain, chains are balanced, and ``scan_out`` is driven by a flop. The
+compact engine orders each chain again by clock leaf once the tree is built. Release 1.7 orders the leaves of a chain
+by the hold gap of each link between leaves (the early launch against the late capture, with the clock path they
+share given back) at SS and FF, and no such link may have a gap below -18 ps at FF.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion of a sink is the arrival of the rising ``core_clk`` edge at its clock pin, measured from the clock port
+through the built tree on the extracted parasitics of the final layout. Each arrival is taken midway between its early
+and late value, so the 5% OCV derates of the constraints cancel. The skew of a clock is the latest insertion minus the
+earliest, over all of its sinks, whether or not a timed path joins them. The limits hold at SS in the functional mode:
+
+* insertion at most 350 ps at every sink,
+* skew at most 80 ps.
+
+The sinks are the clock pins of:
+
+* every register clocked by ``core_clk``, scan flops included,
+* every register behind a clock gate, counted at its own pin through the gate,
+* the eight SRAMs.
+
+A clock gate is a cell of the tree and not a sink. Its clock pin sits at a branch root and leads the registers that it
+feeds by the gate and the branch below it, so the gates are reported beside the skew and left out of it. The timing of
+a gate's enable is a clock gating check, judged with every other path at sign-off. The gates pass the clock in both
+modes, so the shift mode gives the same arrivals. TT and FF and the ``axi_clk`` tree are reported by the same rule,
+without a limit.
+
+Release 1.6 reads 209.3 to 243.9 ps of insertion and 34.6 ps of skew at SS over 10,036 sinks, which leaves 45.4 ps
+of the skew limit. The earliest sink is the SRAM clock pin of ``g_bank[2].u_bank_b``, and the latest is
+``u_sched.bank_address[2]``. No timed path joins these two. The 14 clock gates of ``core_clk`` are reached at 84.4 to
+155.5 ps.
+
+Reports of skew
+^^^^^^^^^^^^^^^
+
+Every report of the project that gives a skew either uses the definition above or counts something else, as the table
+shows. The figures are those of the 1.6 layout at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 26 12 20
+
+   * - Report
+     - Counts
+     - Arrival and wires
+     - Figure
+     - Difference from the definition
+   * - Clock check (``make compact-clock-check``)
+     - registers and SRAM clock pins of each clock
+     - midway, on the final layout's extracted parasitics, one corner a session
+     - 209.3 to 243.9 ps, skew 34.6 ps
+     - none, this is the definition
+   * - Layout stage summaries, ``clock:`` lines
+     - every clock pin of the clock
+     - early at one pin against late at another, both derated, no CRPR; estimated wires at the tree stage,
+       extracted wires after routing
+     - 193.8 to 264.3 ps, 70.5 ps after routing (75.1 ps at the tree stage)
+     - adds the derate spread of both end pins (35.9 ps here), so it reads about twice the OCV window wide
+   * - Tree stage skew report (``cts_skew.rpt``)
+     - launch and capture pins that a timed path joins, clock gate enables included
+     - late launch against early capture, plus the setup uncertainty, less CRPR, on estimated wires
+     - 208.2 ps, from ``u_sched.slot_busy[0]`` to the clock pin of ``u_gate_pass2``
+     - its worst pair is a gating check at a branch root, not a pair of sinks
+   * - Sign-off, clock skew figure
+     - registers of each clock, without SRAM clock pins and clock gates
+     - midway, on the sign-off's own extraction of the final layout
+     - 210.4 to 243.1 ps, skew 32.7 ps
+     - leaves out the SRAM clock pins, and its own extraction moves each arrival by up to 2.2 ps
+   * - Sign-off, port skew items
+     - registers on port paths
+     - midway, against the mean register arrival
+     - 24.2 ps (limit 47.05 ps, 5% of the period)
+     - a port budget limit, not the skew of the tree
+   * - Pair tree stage
+     - the clock pins of both copies, both clocks
+     - late arrival, on estimated wires of the pair
+     - 12.2 ps
+     - the skew of the pair's own tree between the copies
+   * - Pair flat timing (``make compact-flat-timing``)
+     - paths between the copies
+     - each path with CRPR, on both copies' extracted parasitics
+     - slack only
+     - skew enters the slack of each link and is not reported on its own
+   * - Timing views
+     - the clock tree path at each clock pin of the engine
+     - the model's minimum and maximum clock tree path, written without the clock port's driver
+     - ``core_clk`` at SS, 170.9 and 217.8 ps at zero input slew
+     - insertion seen from the pin for the chip's tree, no skew figure
 
 Clock gates
 ~~~~~~~~~~~
@@ -1412,6 +1502,70 @@ Hand-off and pair. The compact engine ships the views of the other releases, wri
 Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner and the pin order (``make handoff``). Its pair,
 ``cpr_pair_compact``, abuts two compact engines north-south on those views and is closed by the pair's own flow, its
 flat timing, the views against flat timing, the north-south links on the views and the drop split.
+
+Tape-out readiness (release 1.7)
+--------------------------------
+
+Release 1.7 is the compact engine of release 1.6 with its tree, scan order and routed repair reworked, so that the
+questions a chip's integration review asks of 1.6 have answers at their cause. The level, limits, function, RTL,
+netlist, outline and pins are those of 1.6: synthesis gives the 1.6 netlist byte for byte, the die is fixed at 195.912
+by 130.140 um (``compact/tapeout.tcl``, read after ``compact/settings.tcl``), the starting utilization stays 56.25%
+under the same check, and the LEF must equal 1.6's byte for byte. Only the placement below the pins, the tree, the
+routing and the timing views change. Setup at SS and hold at FF at sign-off are to be at least 1.6's (+31.7 and
++11.9 ps), power on the locked workload not above 1.6's 17.09 pJ a symbol, and no uncertainty, derate or budget is
+eased.
+
+Joint inputs. The layout tool's timer slows a gate whose inputs it takes to switch together: every gate with two
+inputs on one net (13,827 in the 1.6 netlist, most of them AO32x1 from synthesis), and some gates whose distinct
+inputs carry nearly one signal, which it picks by the engine's instance name (run r33). The first kind is timed that
+way in the engine's own flow already. Remapping them to the cells of their function would add about 204 um2 and raise
+the starting utilization to about 57.1%, so they stay. The second kind is why the pair, and a chip, read paths that
+the engine alone does not: the 1.6 pair reads -2.8 ps at SS in the layout tool's session, and 16 instance names read
+from -14.5 to +17.5 ps. Release 1.7 finds those gates from the logic alone, by random patterns on the routed netlist,
+and its eco stage derates them by 1.45 (the constraints' 1.05 times 1.38, the largest slowdown seen on such an arc)
+for one setup repair, then puts the constraints' derate back. The pair's flat timing must then be non-negative at SS
+and FF both with joint inputs (``make compact-flat-joint`` and the pair's own session, ``make compact-pair-flat``) and
+one by one as the sign-off reads it (``make compact-flat-timing``).
+
+SRAM inputs. In 1.6 the SRAM gates of banks 0 to 2 took nets that part from the write registers' branch at the root,
+which cost the write data about 12 ps of hold at FF (run r31), and the write registers moved nearer the SRAM pins. Each
+SRAM gate now also tries the branches of the registers that launch into it, and takes the net that leaves the most
+hold on its inputs at FF among those within 40 ps of the mean register arrival at SS. The SRAM clock pins then lead the
+registers, and the skew by the definition above, which counts them, rises from 34.6 ps to about 53 ps of the 80 ps.
+
+Scan links. A link between two leaves loses the clock pessimism of the path the leaves do not share (14.3 ps at FF
+for leaves that part at the root), which the 1.6 order by leaf arrival did not see (run r32). Release 1.7 orders each
+chain by the hold gap of its links at SS and FF, and the scan-order check holds every link between leaves to -18 ps at
+FF and each chain to twice the crossings between the root's branches that its leaves force.
+
+Setup in hand. With the new tree the first-pass rotators' stage 2, the tightest class, read +28.2 ps at sign-off in a
+trial, 3.5 ps under 1.6. The routed repair therefore keeps 20 ps of setup by the flow's timing (``eco_setup_margin``),
+which reads about 12 ps below the sign-off on those paths; the released builds keep repairing to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting (``compact/tapeout.tcl``)
+     - 1.6
+     - 1.7
+   * - Die (um)
+     - from the netlist, 195.912 by 130.140
+     - 195.912 by 130.140, fixed
+   * - ``scan_order_hold_gap``
+     - leaves by arrival at FF
+     - leaves by hold gap at SS and FF
+   * - ``sram_gate_hold_window``
+     - gate net nearest the mean register arrival
+     - most hold on the SRAM inputs within 40 ps of it
+   * - ``joint_input_derate``
+     - none
+     - 1.45 for one setup repair
+   * - ``eco_setup_margin``
+     - 0 ps
+     - 20 ps
+
+Release 1.6 stays buildable from this release's files: ``make COMPACT_RELEASE=1.6 compact-gds`` rebuilds it in its own
+folders, and ``make released-check`` compares its netlists, DEF and GDS with the sums of its release run.
 
 Verification
 ------------

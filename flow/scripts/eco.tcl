@@ -40,16 +40,20 @@ if {[info exists joint_input_derate] && $joint_input_derate ne ""} {
 # REPAIR ON THE ROUTED DESIGN
 # Repairs go into an incremental session, so only the nets that they touch are routed again.
 # A round costs a detailed route, so it runs only for a setup miss, a broken limit, or hold under
-# the margin that the pair's flat timing needs.
+# the margin that the pair's flat timing needs. A release may keep setup in hand on the extracted
+# wires too (eco_setup_margin, ps); without it the rounds repair setup to zero.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[sta::worst_slack -max] >= 0 && [hold_with_port_skew] >= $hold_margin && $violations == 0} {
+  if {[sta::worst_slack -max] >= $eco_setup_margin && [hold_with_port_skew] >= $hold_margin && $violations == 0} {
     break
   }
   global_route -start_incremental
   with_scan_enable_free {
     repair_design
   }
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold
   detailed_placement
   global_route -end_incremental
