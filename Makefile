@@ -297,18 +297,19 @@ SIGNOFF_RELEASED_STEPS := $(CI_RELEASED_STEPS) signoff-engine signoff-eco signof
 signoff-released:
 	@$(call run_steps,$(SIGNOFF_RELEASED_STEPS),signoff-released)
 
-# Release 1.6: the compact engine and its pair, and every own check on their layouts. The released builds are
-# rebuilt and compared with the sums of their release run (released-check); their sign-offs run in signoff-released.
+# Release 1.7: the compact engine and its pair, and every own check on their layouts, the pair's flat timing with
+# joint inputs among them. The released builds, 1.6 included, are rebuilt and compared with the sums of their release
+# runs (released-check); the sign-offs of 1.3 to 1.5 run in signoff-released.
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
-	compact-views-compare compact-flat-timing compact-ir-split compact-power-by-unit compact-handoff unit-compare \
-	unit-proofs unit-gaps released-check
+	compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad compact-ir-split \
+	compact-power-by-unit compact-handoff unit-compare unit-proofs unit-gaps released-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-# The compact engine of release 1.6: its bench with coverage and mutants at both levels, synthesis by unit with its bad
+# The compact engine of release 1.7: its bench with coverage and mutants at both levels, synthesis by unit with its bad
 # input, placement with the floorplan check, the placed netlist's proof, the sign-off's early checks, and the reworked
 # units against their 1.4 text (bench and proofs, with their bad inputs). Of the
 # released builds, the quick syntheses, placements and bad inputs stay; their benches, proofs and early checks run in
