@@ -302,8 +302,9 @@ signoff-released:
 # runs (released-check); the sign-offs of 1.3 to 1.5 run in signoff-released.
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
-	compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad compact-ir-split \
-	compact-power-by-unit compact-handoff unit-compare unit-proofs unit-gaps released-check
+	compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad compact-joint-names \
+	compact-joint-names-bad compact-ir-split compact-power-by-unit compact-handoff unit-compare unit-proofs unit-gaps \
+	released-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
