@@ -159,8 +159,40 @@ A column takes engines of one outline: the compact engine is 12.474 um narrower 
 not meet those of a 1.3-outline engine. The chip tells the outlines apart by the LEF's ``SIZE`` (195.912 BY 130.140
 against 208.386 BY 139.050) and by the hand-off folder it takes; the register map cannot tell them apart, since ``ID``
 and every register are those of 1.4. Timing must run on the compact engine's own views and SDC, because the logic
-behind every port was synthesized and placed anew (``make compact-views-compare`` lists the arcs by port group). The
+behind every port was synthesized and placed anew (the views comparison reports the arcs' moves by port group). The
 pair of two compact engines (``cpr_pair_compact``) is closed on these views like the 1.3 pair.
+
+Release 1.7
+-----------
+
+Release 1.7 is the compact engine with a new tree, scan order and routed repair, on the 1.6 netlist. A chip floorplan
+made for 1.6 stands: the LEF is 1.6's byte for byte (``make compact-views-compare``), so the outline, the 513 pins, their
+positions, layers and shapes and the pin order are unchanged, and the register map is 1.4's. The GDS, netlist, SPEF,
+Liberty views at SS, TT and FF and the SDC of every mode and corner are written again under
+``build/handoff/cpr_engine_compact`` and replace those of 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 1.6 (run r29)
+     - 1.7 (run {{REL}})
+   * - Mean clock insertion at SS: ``core_clk``, ``axi_clk``
+     - 218.6, 224.1 ps
+     - {{INS}}
+   * - Insertion and skew of ``core_clk`` at SS, registers and SRAM clock pins
+     - 209.3 to 243.9 ps, 34.6 ps
+     - {{SKEW}}
+   * - Liberty arcs that differ from 1.6's by more than 1 ps (SS, TT, FF)
+     - \-
+     - {{ARCS}}
+   * - Power at TT on the locked bench's workload
+     - 67.30 mW
+     - {{POWER}}
+
+The SRAM clock pins now lead the registers, by design, so the SRAM inputs keep their hold without buffers. The skew
+that the specification defines counts them. A chip that balances its own tree against the engine's clock pins uses
+the insertion above, which the timing views carry in their arcs.
 
 Column rules
 ------------
@@ -391,10 +423,16 @@ The engine's own runs and the pair cannot show the following, so the chip team m
   the chip. The 20 ps is our own figure, equal to the limit between the two clock pins, and buffers pad the input ports
   for it. Hold inside the engine is thinner: +10.7 ps at FF at sign-off in 1.3 and 1.4, on scan connections that share
   a leaf of the engine's tree.
-* The layout tool's timer counts inputs of a gate that carry one signal as switching together when the engine is read
-  inside the pair, and never in the engine alone. The sign-off's timer never does. With that adjustment the 144 GBd
-  grade's pair reads -7.3 ps at SS inside an engine (run r25). Flat timing times inputs one by one, as the engines were
-  closed and signed off (``tools/flat_timing.tcl``), and how much of the effect a chip sees is not known here.
+* The engine's views and the sign-off time every input of a gate one by one. The layout tool's timer, at its default,
+  slows a gate whose inputs it takes to switch together: every gate with two inputs on one net (13,827 in the compact
+  engine, most of them AO32x1 from synthesis), with which the engine was closed in the flow, and some gates whose
+  distinct inputs carry nearly one signal, which it picks by the engine's instance path (run r33). A chip timed in that
+  tool at its default therefore reads a different figure for each copy of the engine. On release 1.6 the same netlist
+  and parasitics read between -14.5 and +17.5 ps of setup at SS over 16 instance names. Release 1.7 repairs every gate
+  of the second kind found from the logic (``joint_input_derate``), and every name tried reads at least {{JOINTMIN}} ps.
+  A miss on such a gate, whose inputs are separate nets that can arrive hundreds of picoseconds apart, is not a
+  physical fault. Timers without the adjustment read the one-by-one figures. Hold and the FF corner are not affected.
+  Read the same way, the 1.4 pair reads +12.0 ps and the 144 GBd grade's pair -7.3 ps at SS; neither was changed.
 * The top engine of every column has its north master inputs tied off, and ``axi_rst_n`` is one net for a column and
   its host, as the column rules give. Both are chip nets outside the engine. The pair's testbench applies the tie-off.
 * The west and east ports are timed against their budgets only, because the pair has no equalizer or FEC beside it.

@@ -414,3 +414,10 @@ Release 1.6 is the 136 GBd engine in a smaller outline, ``cpr_engine_compact``. 
 registers, register map revision 2 (``ID`` 0x43505202), ``STRAY`` behaviour, latency and every cycle relation above are
 those of release 1.4, so nothing in this document depends on the outline, and software cannot tell it from 1.4. Only
 the pin positions follow the new edges; the integration notes give them.
+
+Release 1.7
+-----------
+
+Release 1.7 is the compact engine of release 1.6 with a new clock tree, scan order and routing. Its ports, pins and
+their positions, port budgets, registers, register map revision 2, latency and every cycle relation are those of
+release 1.6, so nothing in this document changes.
