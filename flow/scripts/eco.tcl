@@ -33,6 +33,11 @@ summary "timing: hold on extracted wires, [slack_figures min]"
 summary "timing: port hold on extracted wires, [port_hold_figures]"
 set violations [electrical_violations]
 summary "eco: $violations slew, capacitance or fanout violations on extracted wires"
+# A release may keep setup in hand on the extracted wires (eco_setup_margin, ps); without it the repairs below go to
+# zero.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
 if {[info exists joint_input_derate] && $joint_input_derate ne ""} {
   source [file join [file dirname [info script]] joint_inputs.tcl]
 }
@@ -40,11 +45,7 @@ if {[info exists joint_input_derate] && $joint_input_derate ne ""} {
 # REPAIR ON THE ROUTED DESIGN
 # Repairs go into an incremental session, so only the nets that they touch are routed again.
 # A round costs a detailed route, so it runs only for a setup miss, a broken limit, or hold under
-# the margin that the pair's flat timing needs. A release may keep setup in hand on the extracted
-# wires too (eco_setup_margin, ps); without it the rounds repair setup to zero.
-if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 0
-}
+# the margin that the pair's flat timing needs.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[sta::worst_slack -max] >= $eco_setup_margin && [hold_with_port_skew] >= $hold_margin && $violations == 0} {
     break

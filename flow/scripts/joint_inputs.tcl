@@ -2,7 +2,8 @@
 # The layout tool's timer counts some inputs of a gate as switching together when they are distinct nets that carry
 # one signal, or nearly so, and which gates it picks changes with the engine's instance name. The pair and a chip
 # therefore read paths that the engine alone never sees slower, by up to 16 ps on one AO21 at SS.
-# Every such gate is found by random patterns on the routed netlist and derated for one setup repair of its own.
+# Every such gate is found by random patterns on the routed netlist and derated for one setup repair of its own, to
+# the setup that the release keeps in hand on extracted wires.
 # The derate is taken back before the repairs below, so hold and the other paths are repaired as before.
 set joint_netlist [file join $results 6_eco_joint.v]
 set joint_list [file join $results 6_eco_joint.txt]
@@ -38,9 +39,9 @@ if {![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay( -net_delay)?
 set_timing_derate -late -cell_delay $joint_input_derate $joint_cells
 summary "timing: setup with [llength $joint_cells] gates of inputs of one signal derated by $joint_input_derate,\
   [slack_figures max]"
-if {[sta::worst_slack -max] < 0} {
+if {[sta::worst_slack -max] < $eco_setup_margin} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [file join $reports eco_joint_drc.rpt] -verbose 1
