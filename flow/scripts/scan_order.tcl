@@ -259,6 +259,7 @@ proc order_chain {in_buffer chain_flops} {
 # more than scan_move_gain. Each leaf keeps its exit flop from the order above.
 set scan_order_hold_gap [expr {[info exists scan_order_hold_gap] && $scan_order_hold_gap}]
 set scan_move_gain 0.5                  ;# ps
+set scan_segment_leaves 10
 
 # A ps short at SS counts a quarter, since a scan link's clock to QN there is about twice that at FF.
 set scan_other_corner_weight 0.25
@@ -346,8 +347,14 @@ proc gap_cost {launch capture} {
   return $cost
 }
 
+# Ps below the limit at the hold corner
+proc limit_shortfall {launch capture} {
+  set gap [lindex [hold_gaps $launch $capture] [lsearch -exact $::timing_corners $::hold_corner]]
+  return [expr {max(0.0, -$::scan_hold_gap_limit - $gap)}]
+}
+
 proc leaf_cost {from to} {
-  if {$from eq ""} {
+  if {$from eq "" || $to eq ""} {
     return 0.0
   }
   if {![info exists ::leaf_cost($from,$to)]} {
@@ -356,11 +363,20 @@ proc leaf_cost {from to} {
       set cost [gap_cost $::leaf_exit($from) $inst]
       if {$best eq "" || $cost < $best} {
         set best $cost
+        set ::leaf_shortfall($from,$to) [limit_shortfall $::leaf_exit($from) $inst]
       }
     }
     set ::leaf_cost($from,$to) $best
   }
   return $::leaf_cost($from,$to)
+}
+
+proc leaf_shortfall {from to} {
+  if {$from eq "" || $to eq ""} {
+    return 0.0
+  }
+  leaf_cost $from $to
+  return $::leaf_shortfall($from,$to)
 }
 
 # The entry of a leaf after a launch: the lowest cost to a tenth of a ps, then the nearest.
@@ -379,6 +395,7 @@ proc best_entry {launch leaf} {
 
 proc order_by_hold_gap {in_buffer order} {
   array unset ::leaf_cost
+  array unset ::leaf_shortfall
   array unset ::leaf_exit
   array unset ::leaf_entries
   set members [dict create]
@@ -440,6 +457,45 @@ proc order_by_hold_gap {in_buffer order} {
           set sequence [linsert $rest $to $leaf]
           set moved 1
           break
+        }
+      }
+    }
+  }
+
+  # A link that the moves leave below the limit often opens a run of leaves on one late branch, which can only follow
+  # each other or open the chain, so the run has to move as a whole. Runs of up to scan_segment_leaves leaves are
+  # moved, each time the first move that takes a link above the limit at no greater cost, until none does.
+  set moved 1
+  while {$moved} {
+    set moved 0
+    for {set length 2} {$length <= $::scan_segment_leaves && !$moved} {incr length} {
+      for {set first 0} {$first + $length <= $count && !$moved} {incr first} {
+        set last [expr {$first + $length - 1}]
+        set head [lindex $sequence $first]
+        set tail [lindex $sequence $last]
+        set before [expr {$first > 0 ? [lindex $sequence $first-1] : ""}]
+        set after [expr {$last < $count - 1 ? [lindex $sequence $last+1] : ""}]
+        set removal [expr {[leaf_cost $before $after] - [leaf_cost $before $head] - [leaf_cost $tail $after]}]
+        set short_removal [expr {[leaf_shortfall $before $after] - [leaf_shortfall $before $head] -
+          [leaf_shortfall $tail $after]}]
+        if {$short_removal >= 0} {
+          continue
+        }
+        set rest [lreplace $sequence $first $last]
+        for {set to 0} {$to <= [llength $rest]} {incr to} {
+          if {$to == $first} {
+            continue
+          }
+          set previous [expr {$to > 0 ? [lindex $rest $to-1] : ""}]
+          set next [expr {$to < [llength $rest] ? [lindex $rest $to] : ""}]
+          set insertion [expr {[leaf_cost $previous $head] + [leaf_cost $tail $next] - [leaf_cost $previous $next]}]
+          set short_insertion [expr {[leaf_shortfall $previous $head] + [leaf_shortfall $tail $next] -
+            [leaf_shortfall $previous $next]}]
+          if {$short_removal + $short_insertion < -0.1 && $removal + $insertion < 0} {
+            set sequence [linsert $rest $to {*}[lrange $sequence $first $last]]
+            set moved 1
+            break
+          }
         }
       }
     }
