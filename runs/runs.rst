@@ -281,3 +281,53 @@ commit of its RTL.
      - 0
      - 25,496 die, 67.30 mW and 17.09 pJ a symbol on the locked workload
      - ``r29_release_1_6.rst``
+   * - r30
+     - the three skews of the 1.6 tree traced to their sinks, arrivals and parasitics; one definition in the
+       specification
+     - +31.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 1.6 layout, skew 34.6 by the definition
+     - ``r30_clock_skew_readings.rst``
+   * - r31
+     - hold buffers at the SRAM inputs: the SRAM gates' nets and the write registers' placement; gates chosen for the
+       hold of their inputs
+     - flow +22.1 (trial)
+     - 0
+     - flow +12.5 (trial)
+     - 0
+     - 0
+     - SRAM hold buffers 170 to 57 (trial from the 1.6 placement)
+     - ``r31_sram_input_hold.rst``
+   * - r32
+     - scan links between leaves: the clock derate on the path two leaves do not share; chains ordered by hold gap at
+       SS and FF
+     - flow +18.0 (trial)
+     - 0
+     - flow +12.2 (trial)
+     - 0
+     - 0
+     - hold buffers between two leaves 75 to 9 (trial)
+     - ``r32_scan_links.rst``
+   * - r33
+     - joint inputs: the layout tool's timer picks gates of distinct nets by instance name; those gates repaired under a
+       derate
+     - flow +17.5 (trial)
+     - 0
+     - flow +12.5 (trial)
+     - 0
+     - 0
+     - pair with joint inputs -2.8 to +17.5 (trial)
+     - ``r33_joint_inputs.rst``
+   * - r34
+     - closure of 1.7 with the sign-off's timing, make signoff on the working checkout (21 of 22), the scan order and
+       the joint-input repair fixed after it
+     - +33.3, then +34.7 (trial)
+     - 0
+     - +12.1, then +12.0
+     - 0
+     - 0
+     - 25,496 die, the 1.6 outline
+     - ``r34_compact_closure.rst``

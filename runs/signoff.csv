@@ -27,21 +27,21 @@ cpr_engine_1125,setup_slack_ns,0.030822,1.5,524b913
 cpr_engine_1125,synth_cells,101113,1.5,524b913
 cpr_engine_1125,timed_endpoints,57440,1.5,524b913
 cpr_engine_1125,wire_length_um,501429,1.5,524b913
-cpr_engine_compact,bench_latency_cycles,110,1.6,798fb86
-cpr_engine_compact,bench_throughput_gbd,4.2508,1.6,798fb86
-cpr_engine_compact,cell_area_um2,13259.3,1.6,798fb86
-cpr_engine_compact,core_area_um2,24106.1,1.6,798fb86
-cpr_engine_compact,die_area_um2,25496,1.6,798fb86
-cpr_engine_compact,die_aspect,1.50539,1.6,798fb86
-cpr_engine_compact,excepted_endpoints,0,1.6,798fb86
-cpr_engine_compact,exceptions,2,1.6,798fb86
-cpr_engine_compact,hold_slack_ns,0.011944,1.6,798fb86
-cpr_engine_compact,period_ns,0.941,1.6,798fb86
-cpr_engine_compact,power_mw,66.626,1.6,798fb86
-cpr_engine_compact,setup_slack_ns,0.031678,1.6,798fb86
-cpr_engine_compact,synth_cells,90489,1.6,798fb86
-cpr_engine_compact,timed_endpoints,42252,1.6,798fb86
-cpr_engine_compact,wire_length_um,456974,1.6,798fb86
+cpr_engine_compact,bench_latency_cycles,110,1.7,d84523c
+cpr_engine_compact,bench_throughput_gbd,4.2508,1.7,d84523c
+cpr_engine_compact,cell_area_um2,13234.7,1.7,d84523c
+cpr_engine_compact,core_area_um2,24106.1,1.7,d84523c
+cpr_engine_compact,die_area_um2,25496,1.7,d84523c
+cpr_engine_compact,die_aspect,1.50539,1.7,d84523c
+cpr_engine_compact,excepted_endpoints,0,1.7,d84523c
+cpr_engine_compact,exceptions,2,1.7,d84523c
+cpr_engine_compact,hold_slack_ns,0.011988,1.7,d84523c
+cpr_engine_compact,period_ns,0.941,1.7,d84523c
+cpr_engine_compact,power_mw,66.5575,1.7,d84523c
+cpr_engine_compact,setup_slack_ns,0.034661,1.7,d84523c
+cpr_engine_compact,synth_cells,90489,1.7,d84523c
+cpr_engine_compact,timed_endpoints,42252,1.7,d84523c
+cpr_engine_compact,wire_length_um,457923,1.7,d84523c
 cpr_engine_eco,bench_latency_cycles,110,1.4,4fd8c28
 cpr_engine_eco,bench_throughput_gbd,4.2508,1.4,4fd8c28
 cpr_engine_eco,cell_area_um2,15514.8,1.4,4fd8c28
