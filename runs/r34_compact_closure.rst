@@ -81,6 +81,23 @@ A first try at the scan order gave every link below the limit a thousand times i
 move: it met the limit but reordered every chain, and global routing overflowed by one track at one cell edge in a
 first-pass demapper, so the route stage stopped. It was dropped for the rule above.
 
+Records
+-------
+
+With both fixes committed (d84523c), ``make record`` wrote the sign-off rows of both compact levels for release 1.7:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_engine_compact: 28 passed; ... record
+   figures: ... cell_area_um2=13235 ... power_mw=66.558 ... setup_slack_ns=0.034661 hold_slack_ns=0.011988 ...
+   record: 15 rows of cpr_engine_compact at release 1.7, commit d84523c; 84 rows kept as they were
+   SIGNOFF OPEN cpr_pair_compact (not signed off): 27 passed; open: slack; ... record
+   record: 14 rows of cpr_pair_compact at release 1.7, commit 307cac7; 85 rows kept as they were
+
+The pair is open on its seven 'tool:' slack items alone, which fail for the stated cause (output setup -163.8 ps at
+SS, input hold -145.2, -115.8 and -99.5 ps at SS, TT and FF), and its flat timing with its ports passes (+25.5 ps of
+setup at SS, +12.5 ps of hold at FF). The pending rows carry these figures.
+
 Not checked
 -----------
 

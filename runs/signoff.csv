@@ -84,17 +84,17 @@ cpr_pair_1125,setup_slack_ns,-0.200322,1.5,ba01fab
 cpr_pair_1125,synth_cells,0,1.5,ba01fab
 cpr_pair_1125,timed_endpoints,1730,1.5,ba01fab
 cpr_pair_1125,wire_length_um,5574.29,1.5,ba01fab
-cpr_pair_compact,bench_latency_cycles,110,1.6,8e893d1
-cpr_pair_compact,bench_throughput_gbd,8.5016,1.6,8e893d1
-cpr_pair_compact,cell_area_um2,74.1247,1.6,8e893d1
-cpr_pair_compact,core_area_um2,56294.9,1.6,8e893d1
-cpr_pair_compact,die_area_um2,57331.6,1.6,8e893d1
-cpr_pair_compact,excepted_endpoints,0,1.6,8e893d1
-cpr_pair_compact,exceptions,2,1.6,8e893d1
-cpr_pair_compact,hold_slack_ns,-0.152187,1.6,8e893d1
-cpr_pair_compact,period_ns,0.941,1.6,8e893d1
-cpr_pair_compact,power_mw,133.669,1.6,8e893d1
-cpr_pair_compact,setup_slack_ns,-0.161517,1.6,8e893d1
-cpr_pair_compact,synth_cells,0,1.6,8e893d1
-cpr_pair_compact,timed_endpoints,1730,1.6,8e893d1
-cpr_pair_compact,wire_length_um,5529.98,1.6,8e893d1
+cpr_pair_compact,bench_latency_cycles,110,1.7,307cac7
+cpr_pair_compact,bench_throughput_gbd,8.5016,1.7,307cac7
+cpr_pair_compact,cell_area_um2,74.1247,1.7,307cac7
+cpr_pair_compact,core_area_um2,56294.9,1.7,307cac7
+cpr_pair_compact,die_area_um2,57331.6,1.7,307cac7
+cpr_pair_compact,excepted_endpoints,0,1.7,307cac7
+cpr_pair_compact,exceptions,2,1.7,307cac7
+cpr_pair_compact,hold_slack_ns,-0.145228,1.7,307cac7
+cpr_pair_compact,period_ns,0.941,1.7,307cac7
+cpr_pair_compact,power_mw,133.532,1.7,307cac7
+cpr_pair_compact,setup_slack_ns,-0.163766,1.7,307cac7
+cpr_pair_compact,synth_cells,0,1.7,307cac7
+cpr_pair_compact,timed_endpoints,1730,1.7,307cac7
+cpr_pair_compact,wire_length_um,5530.22,1.7,307cac7
