@@ -176,19 +176,19 @@ Liberty views at SS, TT and FF and the SDC of every mode and corner are written 
 
    * -
      - 1.6 (run r29)
-     - 1.7 (run {{REL}})
+     - 1.7 (run r35)
    * - Mean clock insertion at SS: ``core_clk``, ``axi_clk``
      - 218.6, 224.1 ps
-     - {{INS}}
+     - 218.8, 224.0 ps (TT 158.6, 160.5; FF 126.8, 124.3)
    * - Insertion and skew of ``core_clk`` at SS, registers and SRAM clock pins
      - 209.3 to 243.9 ps, 34.6 ps
-     - {{SKEW}}
+     - 194.0 to 246.1 ps, 52.1 ps (the eight SRAM clock pins earliest)
    * - Liberty arcs that differ from 1.6's by more than 1 ps (SS, TT, FF)
      - \-
-     - {{ARCS}}
+     - 1,839, 1,763 and 1,679 of 2,032 (most 109.1 ps, at ``scan_out[6]`` setup, since the chains were ordered again)
    * - Power at TT on the locked bench's workload
      - 67.30 mW
-     - {{POWER}}
+     - 67.23 mW
 
 The SRAM clock pins now lead the registers, by design, so the SRAM inputs keep their hold without buffers. The skew
 that the specification defines counts them. A chip that balances its own tree against the engine's clock pins uses
@@ -429,7 +429,7 @@ The engine's own runs and the pair cannot show the following, so the chip team m
   distinct inputs carry nearly one signal, which it picks by the engine's instance path (run r33). A chip timed in that
   tool at its default therefore reads a different figure for each copy of the engine. On release 1.6 the same netlist
   and parasitics read between -14.5 and +17.5 ps of setup at SS over 16 instance names. Release 1.7 repairs every gate
-  of the second kind found from the logic (``joint_input_derate``), and every name tried reads at least {{JOINTMIN}} ps.
+  of the second kind found from the logic (``joint_input_derate``), and every name tried reads at least +13.3 ps.
   A miss on such a gate, whose inputs are separate nets that can arrive hundreds of picoseconds apart, is not a
   physical fault. Timers without the adjustment read the one-by-one figures. Hold and the FF corner are not affected.
   Read the same way, the 1.4 pair reads +12.0 ps and the 144 GBd grade's pair -7.3 ps at SS; neither was changed.

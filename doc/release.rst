@@ -1,6 +1,173 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 is the compact engine of release 1.6 made ready for tape-out: the same level (``cpr_engine_compact``),
+limits, RTL, netlist, outline and LEF, with a new clock tree, scan order and routed repair, each answering a question
+that release 1.6 left open. Its pair ``cpr_pair_compact`` abuts two 1.7 engines. Release 1.6 (commit d9a6da6) rebuilds
+bit for bit from this checkout (``make COMPACT_RELEASE=1.6 compact-gds``), as do releases 1.3 (commit 094aa37), 1.4
+(commit 4fd8c28) and 1.5 (commit 3b3f16e). The figures come from run r35, a fresh clone of commit 80540ba, the
+release commit of 1.7, built with ``make signoff``, ``make handoff`` and ``make power-workload``.
+
+What changed
+~~~~~~~~~~~~
+
+* The die is fixed at the 1.6 outline (``compact/tapeout.tcl``, read after ``compact/settings.tcl``); synthesis gives the
+  1.6 netlist byte for byte and the starting utilization stays 56.25%.
+* Each SRAM gate also tries the branches of the registers that launch into its SRAM and takes the net that leaves the
+  most hold on the SRAM's inputs within 40 ps of the mean register arrival (``sram_gate_hold_window``, run r31).
+* The scan chains are ordered by the hold gap of each link between leaves at SS and FF (``scan_order_hold_gap``, run
+  r32), and the scan-order check holds those gaps and the crossings between the root's branches.
+* The eco stage finds the gates whose distinct inputs carry one signal and derates them by 1.45 for a setup repair of
+  their own (``joint_input_derate``, run r33), and the routed repairs keep 20 ps of setup by the flow's timing
+  (``eco_setup_margin``).
+* The specification defines insertion and skew once (registers, gated registers and SRAM clock pins, midway arrival on
+  extracted wires, SS, functional mode), and the clock check and the stage summaries say how their other readings
+  differ (run r30).
+* New own checks: the pair's flat timing with joint inputs (``make compact-flat-joint``) and the engine under 16
+  instance names (``make compact-joint-names``), each with a bad input on the 1.6 layout; the LEF against 1.6's byte for
+  byte; synthesis by unit with every case written against the compact text; the unit proofs from power-up, through a
+  reset in the first block's first cycles and under the pass gate (``make unit-gaps``). The views comparison reports
+  the arcs' moves in a table and says PASS only for what it holds.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Open items
+   * - ``cpr_engine_compact`` (1.7)
+     - SIGNOFF PASS, 29 checks passed, the lock and the record among them
+     - none
+   * - ``cpr_pair_compact`` on the 1.7 views
+     - SIGNOFF OPEN, 28 checks passed
+     - the seven slack items of the pair's own ports, each a 'tool:' row, failing for the stated cause (output setup
+       -163.8 ps at SS, input hold -145.2 ps at SS)
+   * - ``cpr_engine`` (1.3), ``cpr_engine_eco`` (1.4), ``cpr_engine_1125`` (1.5), ``cpr_engine_compact`` (1.6)
+     - not run in r35; their netlists, DEFs and GDS rebuilt bit for bit (``make released-check``)
+     - as in runs r26 and r29
+
+``make signoff`` ran 24 steps in 54 minutes. All passed but the bad input of the pair's flat timing with joint inputs,
+which could not run in a fresh clone for a missing 1.6 GDS; commit 80540ba builds it first, and the step then failed its
+input and passed (run r35). Every own check of 1.6 passed on the new layout, with the checks new in 1.7. The rows of
+both compact levels in ``runs/signoff.csv`` were written through ``make record`` in run r34 (the engine's at d84523c,
+the pair's at 307cac7), on the files that run r35 rebuilt, and its record check passed against them.
+
+``make ci`` has 48 steps (about 24 minutes): 1.6's plus the proofs from power-up and their bad inputs. ``make signoff``
+adds the pair's flat timing with joint inputs, the engine under 16 instance names, the LEF against 1.6 and the rebuild of
+1.6. ``make COMPACT_RELEASE=1.6 compact-gds`` rebuilds release 1.6.
+
+Questions of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Flat timing of the pair in the layout tool's session (-2.8 ps at SS in 1.6). The layout tool's timer slows gates
+  whose inputs it takes to switch together, in the engine alone as well as in the pair: every gate with two inputs on
+  one net (13,827, from synthesis), which the engine's flow always timed that way, and some gates whose distinct inputs
+  carry nearly one signal, which it picks by the engine's instance name. The pair's copy names picked three AO21 gates
+  in a first-pass demapper that the engine's own name did not (run r33). Remapping the gates of one net would cost
+  about 204 um2 and the utilization range, and leaves the second kind, so the engine's closure now times the second
+  kind: the eco stage finds them from the logic and repairs them under a derate of 1.45. The pair reads +20.9 ps at SS
+  with joint inputs and +25.5 ps one by one, and the engine under 16 names at least +13.3 ps. The 1.4 pair
+  reads +12.0 ps and the grade's pair -7.3 ps with joint inputs; neither was changed.
+* One skew for one tree (70.5, 34.6 and 32.7 ps in 1.6). The 70.5 ps is the stage summaries' window from the earliest
+  early arrival to the latest late arrival, both derated, over every clock pin; the 34.6 ps is the midway arrival over
+  registers and SRAM clock pins; the 32.7 ps is the sign-off's, over registers alone (run r30). No pair of sinks joined
+  by a path is 70.5 ps apart. The specification now defines insertion and skew once, and every report says how it
+  differs. Release 1.7 reads 194.0 to 246.1 ps and 52.1 ps, the SRAM clock pins earliest by that definition.
+* Hold buffers at the SRAM inputs (170 in 1.6 against 9 in 1.4). The raised cluster put the SRAM gates of banks 0 to 2
+  on a net that parts from the write registers' branch at the root, and the write registers moved nearer the SRAM pins
+  (run r31). The gates now take the net that leaves the most hold on the SRAM inputs within 40 ps of the mean register
+  arrival: 50 hold buffers at SRAM pins in 1.7 against 170, with setup into and out of the SRAMs kept (+525.3 and +460.3 ps in the trial of run r31).
+* Scan links between leaves (44 launching before they capture at SS in 1.6). The corners rank leaves apart because the
+  LVT tree buffers and SLVT gates slow by about twice from FF to SS while the wires do not, and the 44 held only on
+  placement estimates; what hold sees is the early launch against the late capture with the shared path's pessimism
+  given back (run r32). The chains are now ordered by that gap at SS and FF: 11 hold buffers on links between two leaves against 75, every such link at least -18 ps at FF. The order cannot make every link launch before it captures at every corner, since the corners rank the leaves apart.
+* Synthesis by unit ran only its AXI case on the compact RTL. Every case now has a counterpart written against the
+  compact text, and the two-unit bad input fails on it.
+* The unit proofs left out the outputs before the first block start, a first block cut by a reset in its first two
+  cycles, and the pass gate. ``make unit-gaps`` proves, from a free power-up state with reset free after its first
+  cycle and the units clocked through a pass gate with a free enable, that the valid, first, last and busy flags of
+  the compact and 1.4 units agree from the reset edge, that no word leaves either before the unit proofs take over,
+  and that the demappers' configuration gates open only with the pass gate. Three bad inputs fail it.
+* ``make compact-views-compare`` printed PASS beside 1,995 arcs over its 1 ps limit. The moves of the arcs are now a
+  report (``arcs.tsv``), and PASS says only that both releases time the same arcs; for 1.7 the LEF must also equal
+  1.6's byte for byte. The 1.4 and 1.5 comparisons printed the same kind of PASS (36 and 1,981 arcs over) and keep
+  their verdicts under the new wording.
+
+Comparison with release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6 (run r29)
+     - 1.7 (run r35)
+   * - Die, cells synthesized, registers
+     - 25,496 um2, 90,489, 10,301
+     - the same
+   * - Setup at SS, hold at FF (sign-off)
+     - +31.7, +11.9 ps
+     - +34.7, +12.0 ps
+   * - Flow's setup and hold, final
+     - +17.5, +12.5 ps
+     - +20.9, +12.5 ps
+   * - Power on its bench's workload; on the locked workload
+     - 66.63 mW; 67.30 mW, 17.088 pJ
+     - 66.56 mW; 67.23 mW, 17.071 pJ
+   * - Insertion and skew of ``core_clk`` at SS (definition)
+     - 209.3 to 243.9 ps, 34.6 ps
+     - 194.0 to 246.1 ps, 52.1 ps
+   * - SLVT share
+     - 8.03%
+     - 8.24%
+   * - Hold buffers (SRAM pins, links between two leaves)
+     - 1,237, 100.9 um2 (170, 75)
+     - 998, 81.9 um2 (50, 11)
+   * - Pair flat, one by one; with joint inputs
+     - +20.4 ps; -2.8 ps
+     - +25.5 ps; +20.9 ps
+   * - Engine under 16 instance names, joint inputs
+     - -14.5 ps at worst
+     - +13.3 ps at worst
+   * - Views against flat timing
+     - 5.7, 3.7, 3.1 ps
+     - 7.2, 6.3, 4.3 ps
+   * - Drop in the engine, chip grid (VDD)
+     - 0.39%, 0.932%
+     - 0.29%, 0.931%
+
+Not checked in 1.7
+~~~~~~~~~~~~~~~~~~
+
+* The sign-offs of 1.3 to 1.6 were not run again; their files equal their release runs'.
+* The joint-input search is a heuristic on random patterns: 8 of the 54 name-dependent gates seen in run r33 have
+  independent inputs and fall outside it, and names beyond the 16 were not tried. The tool's rule is not documented.
+* The unit proofs from power-up compare flags, not the data between words before the other proofs take over (neither
+  design resets its data registers); that the engine ignores that data was read in the RTL, not proved. Their framing
+  assumption comes from the schedule and is not proved on the whole engine.
+* The skew definition leaves the clock gates out (they lead their registers by design) and relies on the sign-off's
+  gating checks for them. The timing views' clock tree values were not traced to sink arrivals.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The SRAM clock pins lead the registers by 17 to 52 ps, by design, which raises the skew by the definition from 34.6 to
+  52.1 ps of the 80 ps; 50 SRAM hold buffers remain, mostly on the west column's write data, where the write registers
+  sit a few microns from the pins. Moving them was not tried.
+* 126 hold buffers remain on scan links inside one leaf, mostly from SDFHx4 launches, and 523 on the input ports for
+  the 20 ps port skew allowance.
+* The 20 ps kept by the routed repair and the derate of 1.45 are the project's own figures, from this one layout.
+* Releases 1.6 and 1.7 share the level ``cpr_engine_compact`` and the hand-off folder; the chip tells them apart by the
+  hand-off's netlist and views, not by the LEF, which is the same.
+* The known weaknesses of 1.6 that these answers do not touch stand (the raised cluster, the copies in ``compact/rtl``,
+  the rotator's rounding, the equivalence tool's refusal of the unit comparison).
+
 Release 1.6
 -----------
 

@@ -331,3 +331,13 @@ commit of its RTL.
      - 0
      - 25,496 die, the 1.6 outline
      - ``r34_compact_closure.rst``
+   * - r35
+     - release run of 1.7 from a fresh clone: compact engine PASS, its pair OPEN on 'tool:' rows, releases 1.3 to 1.6
+       rebuilt bit for bit, power on one workload
+     - +34.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 25,496 die, 67.23 mW and 17.07 pJ a symbol on the locked workload
+     - ``r35_release_1_7.rst``
