@@ -231,4 +231,4 @@ eco-power-by-unit:
 # The hand-off of release 1.4, with its SDC written from the ECO's layout and checked.
 eco-handoff: eco-gds eco-views
 	@$(MAKE) --no-print-directory handoff-files HANDOFF_RESULTS=$(ECO_PNR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	  HANDOFF_CHECK_OUT=$(ECO_METRICS_DIR)/handoff
+	  HANDOFF_CHECK_OUT=$(ECO_METRICS_DIR)/handoff HANDOFF_LEVEL=cpr_engine_eco HANDOFF_RELEASE=1.4

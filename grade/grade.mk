@@ -90,7 +90,8 @@ grade-power-by-unit:
 # The grade's hand-off, with its SDC written from the grade's layout and checked against the flow's.
 grade-handoff: grade-gds grade-views
 	@$(GRADE_CHECK) handoff-files HANDOFF_RESULTS=$(GRADE_PNR) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
-	  HANDOFF_CHECK_OUT=$(GRADE_METRICS_DIR)/handoff HANDOFF_SDC_func=$(GRADE_SDC)
+	  HANDOFF_CHECK_OUT=$(GRADE_METRICS_DIR)/handoff HANDOFF_SDC_func=$(GRADE_SDC) \
+	  HANDOFF_LEVEL=cpr_engine_$(GRADE) HANDOFF_RELEASE=1.5
 
 # SYNTHESIS BY UNIT
 # As for 1.3 (scripts/synth_units.mk), on the patched sources: the grade's RTL with its own port times gives its

@@ -93,3 +93,56 @@ handoff-sdc-bad:
 	if [ $$status -ne 0 ] && grep -q -E '$(HANDOFF_BAD_PATTERN)' $$log; then \
 		echo "CHECK handoff-sdc-bad PASS handoff-sdc failed on $(HANDOFF_BAD_CASE)"; \
 	else echo "CHECK handoff-sdc-bad FAIL handoff-sdc did not fail as expected on $(HANDOFF_BAD_CASE), log $$log"; exit 1; fi
+
+# MANIFEST
+# The last step of every hand-off: FOLDER/MANIFEST names the level, the release and the commit, and holds the SHA-256
+# of every view. Releases 1.6 and 1.7 share a level name and a LEF, so the manifest alone tells their folders apart.
+HANDOFF_LEVEL ?= cpr_engine
+HANDOFF_RELEASE ?= $(RELEASE)
+HANDOFF_MANIFEST := python3 scripts/handoff_manifest.py
+
+define handoff_manifest
+@commit=$$(git rev-parse --short=7 HEAD) && status=$$(git status --porcelain --untracked-files=no) \
+	|| { echo "handoff-manifest: cannot read the commit and status of the checkout"; exit 1; }; \
+	$(HANDOFF_MANIFEST) write $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) --release $(HANDOFF_RELEASE) --commit $$commit \
+	  --changes $$([ -z "$$status" ] && echo no || echo yes)
+@$(HANDOFF_MANIFEST) check $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) --release $(HANDOFF_RELEASE)
+endef
+
+# BAD INPUT OF THE MANIFEST
+# Stand-in views get a manifest, which must pass as written. Then one view is edited, and in a second copy the
+# manifest's release, and the check must name each. No layout is read.
+HANDOFF_MANIFEST_CASE := tests/cases/handoff_manifest_changed
+HANDOFF_MANIFEST_BAD_OUT ?= build/metrics/handoff_manifest_bad
+HANDOFF_MANIFEST_BAD_ARGUMENTS := --level cpr_engine_compact_1125 --release 1.8
+
+.PHONY: handoff-manifest-bad
+handoff-manifest-bad:
+	@rm -rf $(HANDOFF_MANIFEST_BAD_OUT)
+	@mkdir -p $(HANDOFF_MANIFEST_BAD_OUT)/written
+	@cp $(HANDOFF_MANIFEST_CASE)/views/* $(HANDOFF_MANIFEST_BAD_OUT)/written/
+	@$(HANDOFF_MANIFEST) write $(HANDOFF_MANIFEST_BAD_OUT)/written $(HANDOFF_MANIFEST_BAD_ARGUMENTS) --commit 0000000 --changes no
+	@$(HANDOFF_MANIFEST) check $(HANDOFF_MANIFEST_BAD_OUT)/written $(HANDOFF_MANIFEST_BAD_ARGUMENTS) \
+	  || { echo "CHECK handoff-manifest-bad FAIL the manifest check does not pass on $(HANDOFF_MANIFEST_CASE) as written"; exit 1; }
+
+	@cp -r $(HANDOFF_MANIFEST_BAD_OUT)/written $(HANDOFF_MANIFEST_BAD_OUT)/view
+	@sed -i -f $(HANDOFF_MANIFEST_CASE)/lef.sed $(HANDOFF_MANIFEST_BAD_OUT)/view/cpr_engine.lef
+	@! cmp -s $(HANDOFF_MANIFEST_BAD_OUT)/written/cpr_engine.lef $(HANDOFF_MANIFEST_BAD_OUT)/view/cpr_engine.lef \
+	  || { echo "CHECK handoff-manifest-bad FAIL lef.sed left the LEF as it was"; exit 1; }
+	@log=$(HANDOFF_MANIFEST_BAD_OUT)/view.log; \
+	$(HANDOFF_MANIFEST) check $(HANDOFF_MANIFEST_BAD_OUT)/view $(HANDOFF_MANIFEST_BAD_ARGUMENTS) > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK handoff-manifest FAIL .*: changed cpr_engine\.lef$$" $$log; then \
+		echo "CHECK handoff-manifest-bad PASS handoff-manifest named the edited LEF"; \
+	else echo "CHECK handoff-manifest-bad FAIL handoff-manifest did not name the edited LEF, log $$log"; exit 1; fi
+
+	@cp -r $(HANDOFF_MANIFEST_BAD_OUT)/written $(HANDOFF_MANIFEST_BAD_OUT)/release
+	@sed -i -f $(HANDOFF_MANIFEST_CASE)/release.sed $(HANDOFF_MANIFEST_BAD_OUT)/release/MANIFEST
+	@! cmp -s $(HANDOFF_MANIFEST_BAD_OUT)/written/MANIFEST $(HANDOFF_MANIFEST_BAD_OUT)/release/MANIFEST \
+	  || { echo "CHECK handoff-manifest-bad FAIL release.sed left the manifest as it was"; exit 1; }
+	@log=$(HANDOFF_MANIFEST_BAD_OUT)/release.log; \
+	$(HANDOFF_MANIFEST) check $(HANDOFF_MANIFEST_BAD_OUT)/release $(HANDOFF_MANIFEST_BAD_ARGUMENTS) > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK handoff-manifest FAIL .*: release 1\.7 where 1\.8 was given$$" $$log; then \
+		echo "CHECK handoff-manifest-bad PASS handoff-manifest named release 1.7 where 1.8 was given"; \
+	else echo "CHECK handoff-manifest-bad FAIL handoff-manifest did not name the release, log $$log"; exit 1; fi

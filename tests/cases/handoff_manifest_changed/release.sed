@@ -1,0 +1,1 @@
+s/^release: 1\.8$/release: 1.7/
