@@ -159,10 +159,11 @@ handoff: compact-handoff
 handoff-released: handoff-base eco-handoff grade-handoff
 
 handoff-base: gds views
-	@$(MAKE) --no-print-directory handoff-files
+	@$(MAKE) --no-print-directory handoff-files HANDOFF_LEVEL=cpr_engine HANDOFF_RELEASE=1.3
 
 handoff-files:
 	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/MANIFEST
 	cp $(HANDOFF_RESULTS)/7_final.gds $(HANDOFF_DIR)/cpr_engine.gds
 	cp $(HANDOFF_RESULTS)/7_final.v $(HANDOFF_DIR)/cpr_engine.v
 	cp $(HANDOFF_RESULTS)/7_final.spef $(HANDOFF_DIR)/cpr_engine.spef
@@ -170,6 +171,7 @@ handoff-files:
 	  $(HANDOFF_RESULTS)/views/cpr_engine.lef $(HANDOFF_DIR)/
 	$(handoff_sdc)
 	python3 scripts/pin_order.py $(HANDOFF_RESULTS)/7_final.def $(HANDOFF_DIR)/cpr_engine_pins.csv
+	$(handoff_manifest)
 
 # LAYOUT PICTURE
 # The picture in the documents and the table of cells by unit read the final DEF as it stands. It is no
@@ -237,7 +239,7 @@ signoff-pair: pair-gds
 # The sign-off command rewrites runs/signoff.csv with its three figure columns alone, so a run that records goes
 # through this target. The rows that the run measured get this release and the checkout's commit, and every other row
 # keeps its own. A checkout with changes to its tracked files has no commit to name, unless RECORD_COMMIT names one.
-RELEASE := 1.7
+RELEASE := 1.8
 RECORD_CONFIG ?=
 RECORD_ONLY ?=
 RECORD_COMMIT ?=
@@ -288,18 +290,27 @@ CI_RELEASED_STEPS := bench-mutants bench-pair equivalence-place early bench-eco 
 # Every level and every own check of the released builds runs, so one pass lists all that is open: the 1.3 base, the
 # ECO on it and the pair on the ECO, then the 144 GBd grade and its pair. Each pair's level check needs its engine's
 # run to have passed first. This takes about two hours on eight threads.
+# Release 1.7 runs its own targets with COMPACT_RELEASE=1.7 (release-1.7-TARGET).
+RELEASED_17_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-equivalence compact-fourstate \
+	compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths compact-flat-timing \
+	compact-flat-joint compact-joint-names compact-ir-split compact-power-by-unit compact-handoff
+
+release-1.7-%:
+	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.7 $*
+
 SIGNOFF_RELEASED_STEPS := $(CI_RELEASED_STEPS) signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
 	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
 	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks \
 	eco-spare-check eco-spare-check-bad signoff-grade signoff-grade-pair grade-synth-units grade-equivalence grade-fourstate grade-scan-shift \
-	grade-spare-check grade-metrics grade-flat-timing grade-ir-split grade-power-by-unit grade-handoff grade-ports-absolute
+	grade-spare-check grade-metrics grade-flat-timing grade-ir-split grade-power-by-unit grade-handoff grade-ports-absolute \
+	$(addprefix release-1.7-,$(RELEASED_17_STEPS))
 
 signoff-released:
 	@$(call run_steps,$(SIGNOFF_RELEASED_STEPS),signoff-released)
 
-# Release 1.7: the compact engine and its pair, and every own check on their layouts, the pair's flat timing with
-# joint inputs among them. The released builds, 1.6 included, are rebuilt and compared with the sums of their release
-# runs (released-check); the sign-offs of 1.3 to 1.5 run in signoff-released.
+# Release 1.8: the compact engine at 1125 MHz and its pair, and every own check on their layouts, the pair's flat timing
+# with joint inputs among them. The released builds, 1.7 included, are rebuilt and compared with the sums of their
+# release runs (released-check); the sign-offs of 1.3 to 1.5 and 1.7 run in signoff-released.
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
 	compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad compact-joint-names \
@@ -320,7 +331,7 @@ CI_STEPS := bench-compact-mutants bench-compact-pair compact-synth compact-synth
 	unit-compare unit-compare-bad unit-proofs unit-proofs-bad unit-gaps unit-gaps-bad \
 	cases-check bench-bad gate-scan-bad synth synth-units-check synth-units-check-bad synth-pair place floorplan-check \
 	floorplan-check-bad spare-check spare-check-bad fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad \
-	record-bad eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth \
+	record-bad handoff-manifest-bad eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth \
 	eco-synth-units eco-synth-units-bad eco-place eco-taps-bad grade-synth grade-synth-units-bad power-workload-bad \
 	released-check-bad
 

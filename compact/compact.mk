@@ -1,10 +1,15 @@
-# THE COMPACT ENGINE (releases 1.6 and 1.7)
+# THE COMPACT ENGINE (releases 1.6, 1.7 and 1.8)
 # The function of release 1.4 at 1062.5 MHz, from the sources that designs/cpr_engine_compact.json lists (rtl/ with
 # the reworked units of compact/rtl/), synthesized by unit and laid out by the same flow scripts with compact/settings.tcl
 # read after flow/settings.tcl. The die is sized from the netlist. Every file of the build lies under its own folders.
 # Release 1.7 keeps the 1.6 outline and pins, and its settings (compact/tapeout.tcl) read compact/settings.tcl first.
-# COMPACT_RELEASE=1.6 rebuilds release 1.6 in its own folders, with compact/settings.tcl alone.
-COMPACT_RELEASE ?= 1.7
+# Release 1.8 is the 1.7 engine at the 144 GBd grade (core_clk 1125 MHz): the 1.7 netlist, outline and pins, laid out
+# under the grade's constraints with compact/grade_1125.tcl, which reads compact/tapeout.tcl first.
+# COMPACT_RELEASE=1.6 or 1.7 rebuilds that release in its own folders.
+COMPACT_RELEASE ?= 1.8
+COMPACT_LEVEL := cpr_engine_compact
+COMPACT_PAIR_LEVEL := cpr_pair_compact
+COMPACT_SDC := constraints/cpr_engine_func.sdc
 ifeq ($(COMPACT_RELEASE),1.6)
 COMPACT_DIR := build/compact
 COMPACT_PNR := build/pnr/cpr_engine_compact
@@ -16,14 +21,30 @@ COMPACT_PNR := build/pnr/cpr_engine_compact17
 COMPACT_SETTINGS := compact/tapeout.tcl
 COMPACT_SETTINGS_SOURCED := compact/settings.tcl
 COMPACT_PAIR_RESULTS ?= build/pair_compact17
+else ifeq ($(COMPACT_RELEASE),1.8)
+COMPACT_DIR := build/compact18
+COMPACT_PNR := build/pnr/cpr_engine_compact_1125
+COMPACT_SETTINGS := compact/grade_1125.tcl
+COMPACT_SETTINGS_SOURCED := compact/tapeout.tcl compact/settings.tcl
+COMPACT_PAIR_RESULTS ?= build/pair_compact_1125
+COMPACT_LEVEL := cpr_engine_compact_1125
+COMPACT_PAIR_LEVEL := cpr_pair_compact_1125
+COMPACT_SDC := constraints/cpr_engine_1125_func.sdc
+COMPACT_PAIR_SDC_VARS := PAIR_SDC=constraints/cpr_pair_1125_func.sdc PAIR_FUNC_SDC=constraints/cpr_pair_1125_func.sdc
 else
-$(error COMPACT_RELEASE is 1.6 or 1.7, not $(COMPACT_RELEASE))
+$(error COMPACT_RELEASE is 1.6, 1.7 or 1.8, not $(COMPACT_RELEASE))
 endif
 COMPACT_DESIGN := designs/cpr_engine_compact.json
 COMPACT_RTL := $(call design_files,$(COMPACT_DESIGN))
-COMPACT_SDC := $(ENGINE_FUNC_SDC)
 COMPACT_SHIFT_SDC := constraints/cpr_engine_shift.sdc
+# Synthesis reads the 1062.5 MHz constraints in every release: release 1.8 lays out the netlist of release 1.7, so that
+# the grade takes its speed from the layout and keeps the 1.7 starting utilization.
+COMPACT_SYNTH_SDC := constraints/cpr_engine_func.sdc
+ifeq ($(COMPACT_RELEASE),1.8)
+COMPACT_SYNTH_DIR := build/compact17/synth
+else
 COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+endif
 COMPACT_SYNTH_NETLIST := $(COMPACT_SYNTH_DIR)/cpr_engine.v
 COMPACT_NETLIST := $(COMPACT_SYNTH_NETLIST)
 
@@ -31,13 +52,13 @@ COMPACT_NETLIST := $(COMPACT_SYNTH_NETLIST)
 # High effort: 2.6% less area than medium on the compact RTL, with every register kept.
 COMPACT_SYNTH_EFFORT := high
 
-$(COMPACT_SYNTH_DIR)/inputs.sha256: $(COMPACT_RTL) $(COMPACT_SDC) tools/synth.tcl FORCE
+$(COMPACT_SYNTH_DIR)/inputs.sha256: $(COMPACT_RTL) $(COMPACT_SYNTH_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(ENGINE_UNITS) $(COMPACT_SYNTH_EFFORT))
 
 $(COMPACT_SYNTH_NETLIST): SYNTH_EFFORT = $(COMPACT_SYNTH_EFFORT)
 
 $(COMPACT_SYNTH_NETLIST): $(COMPACT_SYNTH_DIR)/inputs.sha256
-	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(COMPACT_SYNTH_DIR),$(COMPACT_RTL),,$(ENGINE_UNITS),)
+	$(call synthesize,cpr_engine,$(COMPACT_SYNTH_SDC),$(COMPACT_SYNTH_DIR),$(COMPACT_RTL),,$(ENGINE_UNITS),)
 	@cat $(COMPACT_SYNTH_DIR)/flavours.tsv
 
 .PHONY: compact-synth
@@ -46,7 +67,7 @@ compact-synth: $(COMPACT_SYNTH_NETLIST)
 # LAYOUT
 # The flow's own targets in a make of their own, pointed at the compact netlist, settings and folder.
 COMPACT_LAYOUT_VARS = PNR_RESULTS=$(COMPACT_PNR) NETLIST=$(COMPACT_NETLIST) SDC=$(COMPACT_SDC) \
-  FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) FLOW_SETTINGS_SOURCED=$(COMPACT_SETTINGS_SOURCED)
+  FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) FLOW_SETTINGS_SOURCED="$(COMPACT_SETTINGS_SOURCED)"
 COMPACT_FLOW = $(MAKE) --no-print-directory $(COMPACT_LAYOUT_VARS)
 
 # The flow's eco stage is reached through compact-final: a make of "eco" would also run the 1.4 ECO of eco/eco.mk.
@@ -78,12 +99,20 @@ compact-floorplan-check-bad: compact-place
 	  echo "compact floorplan check failed on $$bad, as it must"; \
 	done
 
+# GAP
+# A database of the compact layout timed under its release's constraints, its failing paths grouped by start and end
+# unit (flow/scripts/gap.tcl, as for the 1.5 grade): setup at SS, hold at FF. GAP_STAGE names the database.
+.PHONY: compact-gap
+compact-gap:
+	@$(MAKE) --no-print-directory grade-gap GAP_RESULTS=$(COMPACT_PNR) GRADE_SDC=$(COMPACT_SDC) \
+	  GRADE_SETTINGS=$(COMPACT_SETTINGS)
+
 # OWN CHECKS ON THE COMPACT LAYOUT
 # The 1.3 targets in a make of their own, pointed at the compact netlist, database, constraints and folders.
 COMPACT_CHECKS_DIR := $(COMPACT_DIR)/checks
 COMPACT_METRICS_DIR := $(COMPACT_DIR)/metrics
-COMPACT_SIGNOFF_DIR := build/signoff/cpr_engine_compact
-COMPACT_HANDOFF_DIR := build/handoff/cpr_engine_compact
+COMPACT_SIGNOFF_DIR := build/signoff/$(COMPACT_LEVEL)
+COMPACT_HANDOFF_DIR := build/handoff/$(COMPACT_LEVEL)
 COMPACT_METRICS := clock-check vt-check views-check hold-paths
 COMPACT_CHECK = $(MAKE) --no-print-directory $(COMPACT_LAYOUT_VARS) ENGINE_FINAL=$(COMPACT_PNR)/7_final \
   ENGINE_FUNC_SDC=$(COMPACT_SDC) METRICS_DIR=$(COMPACT_METRICS_DIR)
@@ -127,7 +156,8 @@ compact-metrics: $(addprefix compact-,$(COMPACT_METRICS))
 # The hand-off, with its SDC written from the compact layout and checked against the flow's.
 compact-handoff: compact-gds compact-views
 	@$(COMPACT_CHECK) handoff-files HANDOFF_RESULTS=$(COMPACT_PNR) HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) \
-	  HANDOFF_CHECK_OUT=$(COMPACT_METRICS_DIR)/handoff HANDOFF_SDC_func=$(COMPACT_SDC)
+	  HANDOFF_CHECK_OUT=$(COMPACT_METRICS_DIR)/handoff HANDOFF_SDC_func=$(COMPACT_SDC) \
+	  HANDOFF_LEVEL=$(COMPACT_LEVEL) HANDOFF_RELEASE=$(COMPACT_RELEASE)
 
 # SYNTHESIS BY UNIT
 # As for 1.3 (scripts/synth_units.mk), with the same kinds of change written against the compact text. Each copy keeps
@@ -144,14 +174,14 @@ $(COMPACT_UNITS_DIR)/%/check.status: $(COMPACT_SYNTH_NETLIST) FORCE
 	@mkdir -p $(@D)/source
 	@cp --parents $(COMPACT_RTL) $(@D)/source/
 	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(@D)/source < tests/cases/$*/rtl.patch
-	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(@D),$(addprefix $(@D)/source/,$(COMPACT_RTL)),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
+	$(call synthesize,cpr_engine,$(COMPACT_SYNTH_SDC),$(@D),$(addprefix $(@D)/source/,$(COMPACT_RTL)),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
 	@python3 scripts/compare_units.py $(COMPACT_SYNTH_DIR)/cpr_engine_units.v $(@D)/cpr_engine_units.v --top cpr_engine \
 	  $$(sed 's/^/--changed-unit /' tests/cases/$*/units) > $(@D)/check.log; echo $$? > $@
 
 .PHONY: compact-synth-units compact-synth-units-bad
 compact-synth-units: $(COMPACT_SYNTH_NETLIST)
 	@rm -rf $(COMPACT_UNITS_DIR)/same
-	$(call synthesize,cpr_engine,$(COMPACT_SDC),$(COMPACT_UNITS_DIR)/same,$(COMPACT_RTL),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
+	$(call synthesize,cpr_engine,$(COMPACT_SYNTH_SDC),$(COMPACT_UNITS_DIR)/same,$(COMPACT_RTL),,$(ENGINE_UNITS),$(COMPACT_SYNTH_DIR)/borders.txt)
 	@cmp $(COMPACT_UNITS_DIR)/same/cpr_engine.v $(COMPACT_SYNTH_NETLIST) \
 	  || { echo "CHECK synth-units FAIL the compact RTL with its own port times gives another netlist"; exit 1; }
 	@echo "synth-units: the compact RTL with its own port times gives the compact netlist byte for byte"
@@ -204,9 +234,21 @@ compact-equivalence-place: compact-place $(COMPACT_EQ_DIR)/synth.passed
 # VIEWS AGAINST THE LAST RELEASE
 # Release 1.6 has an outline of its own, so its pins must keep the 1.4 edges, order, layers and shape sizes. Release 1.7
 # keeps the 1.6 outline and pins, so its LEF must equal 1.6's byte for byte, and the LEF comparison holds the pins'
-# positions too. Every port arc must be timed in both releases, and the moves of the arcs are reported in arcs.tsv.
+# positions too. Release 1.8 keeps the 1.7 outline and pins, and its LEF may differ from 1.7's only in the macro's name.
+# Every port arc must be timed in both releases, and the moves of the arcs are reported in arcs.tsv.
 COMPACT_VIEWS_COMPARE_OUT ?= $(COMPACT_METRICS_DIR)/views_compare
 COMPACT_16_PNR := build/pnr/cpr_engine_compact
+COMPACT_17_PNR := build/pnr/cpr_engine_compact17
+ifeq ($(COMPACT_RELEASE),1.8)
+COMPACT_PREVIOUS := 1.7
+COMPACT_PREVIOUS_PNR := $(COMPACT_17_PNR)
+else
+COMPACT_PREVIOUS := 1.6
+COMPACT_PREVIOUS_PNR := $(COMPACT_16_PNR)
+endif
+
+# A LEF without its MACRO and END lines, which carry the macro's name
+lef_body = grep -v '^MACRO \|^END [A-Za-z0-9_]*$$' $(1) | grep -v '^END LIBRARY'
 
 .PHONY: compact-views-compare
 ifeq ($(COMPACT_RELEASE),1.6)
@@ -216,14 +258,20 @@ compact-views-compare: eco-views compact-views
 	  VIEWS_COMPARE_OUT=$(COMPACT_VIEWS_COMPARE_OUT)
 else
 compact-views-compare: compact-views
-	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-views
-	@$(MAKE) --no-print-directory views-compare views-compare-bad VIEWS_REFERENCE=$(COMPACT_16_PNR)/views \
-	  VIEWS_DIR=$(COMPACT_PNR)/views VIEWS_REFERENCE_NAME=1.6 VIEWS_RELEASE_NAME=$(COMPACT_RELEASE) \
+	@$(MAKE) --no-print-directory COMPACT_RELEASE=$(COMPACT_PREVIOUS) compact-views
+	@$(MAKE) --no-print-directory views-compare views-compare-bad VIEWS_REFERENCE=$(COMPACT_PREVIOUS_PNR)/views \
+	  VIEWS_DIR=$(COMPACT_PNR)/views VIEWS_REFERENCE_NAME=$(COMPACT_PREVIOUS) VIEWS_RELEASE_NAME=$(COMPACT_RELEASE) \
 	  VIEWS_COMPARE_OUT=$(COMPACT_VIEWS_COMPARE_OUT)
-	@cmp -s $(COMPACT_16_PNR)/views/cpr_engine.lef $(COMPACT_PNR)/views/cpr_engine.lef \
-	  && echo "CHECK lef-equal PASS the LEF of $(COMPACT_RELEASE) equals 1.6's byte for byte" \
-	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_RELEASE) differs from 1.6's"; exit 1; }
-	@if cmp -s $(COMPACT_16_PNR)/views/cpr_engine.lef $(COMPACT_VIEWS_COMPARE_OUT)/bad/cpr_engine.lef; then \
+	@mkdir -p $(COMPACT_VIEWS_COMPARE_OUT)/body
+	@$(call lef_body,$(COMPACT_PREVIOUS_PNR)/views/cpr_engine.lef) > $(COMPACT_VIEWS_COMPARE_OUT)/body/reference.lef
+	@$(call lef_body,$(COMPACT_PNR)/views/cpr_engine.lef) > $(COMPACT_VIEWS_COMPARE_OUT)/body/release.lef
+	@$(call lef_body,$(COMPACT_VIEWS_COMPARE_OUT)/bad/cpr_engine.lef) > $(COMPACT_VIEWS_COMPARE_OUT)/body/bad.lef
+	@test "$$(grep -c '^MACRO ' $(COMPACT_PNR)/views/cpr_engine.lef)" = 1 \
+	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_RELEASE) holds no single MACRO"; exit 1; }
+	@cmp -s $(COMPACT_VIEWS_COMPARE_OUT)/body/reference.lef $(COMPACT_VIEWS_COMPARE_OUT)/body/release.lef \
+	  && echo "CHECK lef-equal PASS the LEF of $(COMPACT_RELEASE) equals $(COMPACT_PREVIOUS)'s byte for byte but for the macro's name ($$(grep '^MACRO ' $(COMPACT_PNR)/views/cpr_engine.lef))" \
+	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_RELEASE) differs from $(COMPACT_PREVIOUS)'s"; exit 1; }
+	@if cmp -s $(COMPACT_VIEWS_COMPARE_OUT)/body/reference.lef $(COMPACT_VIEWS_COMPARE_OUT)/body/bad.lef; then \
 	  echo "CHECK lef-equal-bad FAIL a LEF with axi_clk moved was taken as equal"; exit 1; fi; \
 	  echo "CHECK lef-equal-bad PASS lef-equal failed on axi_clk moved past axi_rst_n"
 endif
@@ -255,9 +303,9 @@ compact-lead-paths-bad:
 # Two compact engines abutted, on the compact engine's views and GDS, by the pair's own flow with the pair's
 # constraints of 1.4, whose clocks and budgets the compact levels keep.
 COMPACT_PAIR_SYNTH_DIR := $(COMPACT_DIR)/pair_synth
-COMPACT_PAIR_SIGNOFF_DIR := build/signoff/cpr_pair_compact
+COMPACT_PAIR_SIGNOFF_DIR := build/signoff/$(COMPACT_PAIR_LEVEL)
 
-COMPACT_PAIR_VARS = PAIR_RESULTS=$(COMPACT_PAIR_RESULTS) PAIR_SYNTH_DIR=$(COMPACT_PAIR_SYNTH_DIR) \
+COMPACT_PAIR_VARS = PAIR_RESULTS=$(COMPACT_PAIR_RESULTS) PAIR_SYNTH_DIR=$(COMPACT_PAIR_SYNTH_DIR) $(COMPACT_PAIR_SDC_VARS) \
   ENGINE_RESULTS=$(COMPACT_PNR) ENGINE_DB=$(COMPACT_PNR)/4_cts.odb PAIR_ENGINE_FINAL=$(COMPACT_PNR)/7_final \
   IR_ENGINE_REPORT=$(COMPACT_SIGNOFF_DIR)/report.json IR_PAIR_REPORT=$(COMPACT_PAIR_SIGNOFF_DIR)/report.json \
   METRICS_DIR=$(COMPACT_METRICS_DIR)
@@ -272,7 +320,7 @@ compact-pair-gds compact-pair-ir compact-pair-flat: compact-pair-%: compact-pair
 	@$(COMPACT_PAIR) pair-$*
 
 # The sign-off reads the bumps of the compact pair's own outline, as the flow's drop analysis places them.
-COMPACT_PAIR_POWER := signoff/cpr_pair_compact_power.toml
+COMPACT_PAIR_POWER := signoff/$(COMPACT_PAIR_LEVEL)_power.toml
 
 .PHONY: compact-pair-power
 compact-pair-power: compact-pair-ir
@@ -286,36 +334,36 @@ compact-flat-timing compact-ir-split: compact-%:
 
 compact-power-by-unit:
 	@$(MAKE) --no-print-directory power-by-unit POWER_SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR) \
-	  POWER_LIMITS=signoff/cpr_engine_compact.limits.toml
+	  POWER_LIMITS=signoff/$(COMPACT_LEVEL).limits.toml
 
 # SIGN-OFF
 # The bench on the compact RTL, and the sign-off's early checks on the compact placement.
-COMPACT_EARLY_DIR := build/signoff/early_compact
+COMPACT_EARLY_DIR := build/signoff/early_$(COMPACT_LEVEL)
 
 .PHONY: signoff-compact signoff-compact-pair bench-compact bench-compact-mutants bench-compact-pair compact-early
 signoff-compact: eco-source compact-synth compact-gds compact-views
-	$(SIGNOFF) signoff/cpr_engine_compact.toml
+	$(SIGNOFF) signoff/$(COMPACT_LEVEL).toml
 
 # The pair's level check needs the engine's run to have passed on the same GDS.
 signoff-compact-pair: compact-pair-gds compact-pair-power
-	$(SIGNOFF) signoff/cpr_pair_compact.toml
+	$(SIGNOFF) signoff/$(COMPACT_PAIR_LEVEL).toml
 
 bench-compact: eco-source
-	$(SIGNOFF) signoff/cpr_engine_compact.toml --only lock,design,bench --out build/signoff/bench_compact
+	$(SIGNOFF) signoff/$(COMPACT_LEVEL).toml --only lock,design,bench --out build/signoff/bench_$(COMPACT_LEVEL)
 
 # The bench with coverage and mutants at both levels, for CI.
 bench-compact-mutants: eco-source
-	$(SIGNOFF) signoff/cpr_engine_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_compact
+	$(SIGNOFF) signoff/$(COMPACT_LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_$(COMPACT_LEVEL)
 
 bench-compact-pair: eco-source
-	$(SIGNOFF) signoff/cpr_pair_compact.toml --only lock,design,bench,coverage --out build/signoff/bench_pair_compact
+	$(SIGNOFF) signoff/$(COMPACT_PAIR_LEVEL).toml --only lock,design,bench,coverage --out build/signoff/bench_$(COMPACT_PAIR_LEVEL)
 
 compact-early: compact-place
-	$(SIGNOFF) signoff/cpr_engine_compact.toml --early $(COMPACT_PNR)/3_place.def --out $(COMPACT_EARLY_DIR)
+	$(SIGNOFF) signoff/$(COMPACT_LEVEL).toml --early $(COMPACT_PNR)/3_place.def --out $(COMPACT_EARLY_DIR)
 
 # PICTURE
 # The compact layout for the documents, from the final DEF as it stands, as for 1.3.
-COMPACT_PICTURE := doc/cpr_engine_compact_layout.png
+COMPACT_PICTURE := doc/$(COMPACT_LEVEL)_layout.png
 
 .PHONY: compact-picture compact-pair-picture
 compact-picture:
@@ -324,4 +372,4 @@ compact-picture:
 
 compact-pair-picture:
 	python3 flow/scripts/picture.py pair $(COMPACT_PAIR_RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
-	  $(addprefix --lef ,$(CELL_LEFS) $(COMPACT_PNR)/views/cpr_engine.lef) --width 600 -o doc/cpr_pair_compact_layout.png
+	  $(addprefix --lef ,$(CELL_LEFS) $(COMPACT_PNR)/views/cpr_engine.lef) --width 600 -o doc/$(COMPACT_PAIR_LEVEL)_layout.png

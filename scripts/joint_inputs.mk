@@ -27,39 +27,40 @@ compact-joint-list:
 
 # FLAT TIMING WITH JOINT INPUTS
 # The pair read with the inputs of one signal switching together, as the layout tool reads it by default. The 1.6
-# layout reads -2.8 ps of setup at SS this way and must fail.
-JOINT_FLAT_BAD_VARS := PAIR_ENGINE_FINAL=build/pnr/cpr_engine_compact/7_final PAIR_FINAL=build/pair_compact/6_final
+# pair, on its own constraints, reads -2.8 ps of setup at SS this way and must fail.
+JOINT_FLAT_OUT ?= $(COMPACT_METRICS_DIR)/flat_joint
 
 compact-flat-joint:
-	@$(COMPACT_PAIR) flat-timing PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) FLAT_OUT=$(COMPACT_METRICS_DIR)/flat_joint
+	@$(COMPACT_PAIR) flat-timing PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) FLAT_OUT=$(JOINT_FLAT_OUT)
 
 JOINT_FLAT_BAD_OUT = $(COMPACT_METRICS_DIR)/flat_joint_bad
 JOINT_FLAT_BAD_LINE := ^flat: SS setup of the whole pair$(comma) worst -
 compact-flat-joint-bad:
 	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-gds compact-pair-gds
-	$(call metric_bad,flat-timing,$(MAKE) --no-print-directory $(COMPACT_PAIR_VARS) $(JOINT_FLAT_BAD_VARS) flat-timing \
-	  PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) FLAT_OUT=$(JOINT_FLAT_BAD_OUT),$(JOINT_FLAT_BAD_OUT).log,the 1.6 layout,$(JOINT_FLAT_BAD_LINE))
+	$(call metric_bad,flat-timing,$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-flat-joint \
+	  JOINT_FLAT_OUT=$(JOINT_FLAT_BAD_OUT),$(JOINT_FLAT_BAD_OUT).log,the 1.6 layout,$(JOINT_FLAT_BAD_LINE))
 
 # SETUP UNDER MANY INSTANCE NAMES
 # The engine alone under each name of JOINT_NAMES, with joint inputs, as a chip would read its copies in the layout
-# tool; every name must keep non-negative setup at SS. The 1.6 layout under u_copy3 reads -13.4 ps and must fail.
+# tool; every name must keep non-negative setup at SS. The 1.6 layout under u_copy3 reads -13.4 ps on its own
+# constraints and must fail.
 JOINT_NAMES ?= u_copy0 u_copy1 u_copy2 u_copy3 u_copy4 u_copy5 u_copy6 u_copy7 u_copy8 u_copy9 u_copy10 u_copy11 \
   u_engine_17 u_engine_40 u_col3_row12 u_dsp_cpr_7
 JOINT_NAMES_JOBS ?= 4
 JOINT_NAMES_DIR ?= $(COMPACT_METRICS_DIR)/joint_names
 
-# $(call joint_names,ENGINE,FOLDER,NAMES)
+# $(call joint_names,ENGINE,FOLDER,NAMES,SDC)
 joint_names = mkdir -p $(2) && for copy in $(3); do \
 	  python3 scripts/joint_wrapper.py $(1).v $$copy $(2)/wrapper_$$copy.v || exit 1; done && \
 	printf '%s\n' $(3) | xargs -P $(JOINT_NAMES_JOBS) -I NAME sh -c \
-	  'JOINT_NETLIST=$(1).v JOINT_SPEF=$(1).spef JOINT_SDC=$(COMPACT_SDC) JOINT_HOOK=$(PNR_JOINT_HOOK) JOINT_COPY=NAME \
+	  'JOINT_NETLIST=$(1).v JOINT_SPEF=$(1).spef JOINT_SDC=$(4) JOINT_HOOK=$(PNR_JOINT_HOOK) JOINT_COPY=NAME \
 	   JOINT_WRAPPER=$(2)/wrapper_NAME.v $(subst -threads $(THREADS),-threads 2,$(PNR)) scripts/metrics/joint_names.tcl \
 	   > $(2)/NAME.log 2>&1'; \
 	python3 scripts/joint_names_summary.py $(foreach copy,$(3),$(2)/$(copy).log)
 
 .PHONY: compact-joint-names compact-joint-names-bad
 compact-joint-names:
-	$(call metric,joint-names,$(call joint_names,$(COMPACT_PNR)/7_final,$(JOINT_NAMES_DIR),$(JOINT_NAMES)),$(JOINT_NAMES_DIR).log)
+	$(call metric,joint-names,$(call joint_names,$(COMPACT_PNR)/7_final,$(JOINT_NAMES_DIR),$(JOINT_NAMES),$(COMPACT_SDC)),$(JOINT_NAMES_DIR).log)
 
 compact-joint-names-bad:
-	$(call metric_bad,joint-names,$(call joint_names,build/pnr/cpr_engine_compact/7_final,$(JOINT_NAMES_DIR)_bad,u_copy3),$(JOINT_NAMES_DIR)_bad.log,the 1.6 layout under u_copy3,^CHECK joint-names FAIL .*u_copy3)
+	$(call metric_bad,joint-names,$(call joint_names,build/pnr/cpr_engine_compact/7_final,$(JOINT_NAMES_DIR)_bad,u_copy3,constraints/cpr_engine_func.sdc),$(JOINT_NAMES_DIR)_bad.log,the 1.6 layout under u_copy3,^CHECK joint-names FAIL .*u_copy3)
