@@ -332,7 +332,7 @@ CI_STEPS := bench-compact-mutants bench-compact-pair compact-synth compact-synth
 	cases-check bench-bad gate-scan-bad synth synth-units-check synth-units-check-bad synth-pair place floorplan-check \
 	floorplan-check-bad spare-check spare-check-bad fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad \
 	record-bad handoff-manifest-bad eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth \
-	eco-synth-units eco-synth-units-bad eco-place eco-taps-bad grade-synth grade-synth-units-bad power-workload-bad \
+	eco-synth-units eco-synth-units-bad eco-place eco-taps-bad grade-synth grade-synth-units-bad power-workload-bad power-workload-energy-bad \
 	released-check-bad
 
 .PHONY: ci

@@ -24,23 +24,28 @@ power-by-unit-bad:
 	@grep -h "^power by unit: FAIL" $(POWER_BAD_LOG)
 
 # ONE WORKLOAD
-# The 1.3 and 1.4 layouts, the 1125 MHz grade and the compact engines of 1.6 and 1.7 on the workload run of the locked
-# bench, which gave the 1.3 sign-off's figure. The 1.4 bench reads STATUS until it sees STRAY, so on 1.3 its workload
-# makes other AXI reads and ends 30 cycles sooner. The sign-off's power check refuses a run that fails, so 1.4 and the grade
-# run a copy of the locked bench that expects the ID of register map revision 2 and is otherwise the same. A run is the
-# power check alone, and starts only with POWER_WORKLOAD_FREE_GB of memory available, because an engine sign-off may be
-# running beside it. Each entry is LABEL:FOLDER:CONFIGURATION:LIMITS.
+# The 1.3 and 1.4 layouts, the 1125 MHz grade and the compact engines of 1.6, 1.7 and 1.8 on the workload run of the
+# locked bench, which gave the 1.3 sign-off's figure. The 1.4 bench reads STATUS until it sees STRAY, so on 1.3 its
+# workload makes other AXI reads and ends 30 cycles sooner. The sign-off's power check refuses a run that fails, so 1.4
+# and the grade run a copy of the locked bench that expects the ID of register map revision 2 and is otherwise the same.
+# A run is the power check alone, and starts only with POWER_WORKLOAD_FREE_GB of memory available, because an engine
+# sign-off may be running beside it. Each entry is LABEL:FOLDER:CONFIGURATION:LIMITS.
 POWER_WORKLOAD_DIR ?= build/power_workload
 POWER_WORKLOAD_FREE_GB ?= 16
 POWER_WORKLOAD_RUNS := 1.3:base:signoff/cpr_engine.toml:signoff/cpr_engine.limits.toml \
 	1.4:eco:signoff/cpr_engine_power_eco.toml:signoff/cpr_engine.limits.toml \
 	1125_MHz:grade_1125:signoff/cpr_engine_power_1125.toml:signoff/cpr_engine_1125.limits.toml \
 	1.6:compact_1_6:signoff/cpr_engine_power_compact_1_6.toml:signoff/cpr_engine_compact.limits.toml \
-	1.7:compact:signoff/cpr_engine_power_compact.toml:signoff/cpr_engine_compact.limits.toml
+	1.7:compact:signoff/cpr_engine_power_compact.toml:signoff/cpr_engine_compact.limits.toml \
+	1.8:compact_1125:signoff/cpr_engine_power_compact_1125.toml:signoff/cpr_engine_compact_1125.limits.toml
 POWER_WORKLOAD_TABLE := $(POWER_WORKLOAD_DIR)/power_workload.rst
 POWER_WORKLOAD_BAD_CASE := tests/cases/power_workload_differs
 
-# The copy's path is named in signoff/cpr_engine_power_eco.json, _1125.json and _compact.json.
+# Release 1.8 must not spend more energy per symbol on the workload than the 1125 MHz grade of release 1.5. Each
+# entry is LABEL=PJ, with the label as in POWER_WORKLOAD_RUNS.
+POWER_WORKLOAD_ENERGY_MAX := 1.8=18.61
+
+# The copy's path is named in signoff/cpr_engine_power_eco.json, _1125.json, _compact.json and _compact_1125.json.
 POWER_BENCH := build/power_bench/cpr_engine_tb.sv
 POWER_BENCH_ID := s/^  localparam logic \[31:0\] ID_VALUE    = 32'h4350_5201;$$/  localparam logic [31:0] ID_VALUE    = 32'h4350_5202;/
 
@@ -53,8 +58,9 @@ $(POWER_BENCH): tb/cpr_engine_tb.sv
 power_workload_field = $(word $(2),$(subst :, ,$(1)))
 power_workload_compare = $(foreach run,$(1),--compare "$(subst _, ,$(call power_workload_field,$(run),1))" \
 	$(2)/$(call power_workload_field,$(run),2) $(call power_workload_field,$(run),4))
+power_workload_bounds = $(foreach bound,$(1),--max-energy-pj "$(subst _, ,$(bound))")
 
-.PHONY: power-workload power-workload-runs power-workload-table power-workload-bad
+.PHONY: power-workload power-workload-runs power-workload-table power-workload-bad power-workload-energy-bad
 power-workload: power-workload-runs
 	@$(MAKE) --no-print-directory power-workload-table
 
@@ -73,7 +79,7 @@ power-workload-runs: $(POWER_BENCH)
 
 power-workload-table:
 	python3 scripts/power_by_unit.py $(call power_workload_compare,$(POWER_WORKLOAD_RUNS),$(POWER_WORKLOAD_DIR)) \
-	  -o $(POWER_WORKLOAD_TABLE)
+	  $(call power_workload_bounds,$(POWER_WORKLOAD_ENERGY_MAX)) -o $(POWER_WORKLOAD_TABLE)
 	@cat $(POWER_WORKLOAD_TABLE)
 
 # The case's second run made other AXI reads, so the comparison must refuse it.
@@ -81,3 +87,8 @@ power-workload-bad:
 	$(call metric_bad,power-workload,python3 scripts/power_by_unit.py \
 	  --compare base $(POWER_WORKLOAD_BAD_CASE)/base $(POWER_LIMITS) \
 	  --compare change $(POWER_WORKLOAD_BAD_CASE)/change $(POWER_LIMITS),$(POWER_WORKLOAD_DIR)/bad.log,$(POWER_WORKLOAD_BAD_CASE),^power by unit: FAIL .* not on one workload: 'AXI)
+
+# The case's first run carries 1.147 pJ a symbol, so a bound of 1.14 pJ on it must fail.
+power-workload-energy-bad:
+	$(call metric_bad,power-workload-energy,python3 scripts/power_by_unit.py \
+	  --compare base $(POWER_WORKLOAD_BAD_CASE)/base $(POWER_LIMITS) --max-energy-pj base=1.14,$(POWER_WORKLOAD_DIR)/energy_bad.log,$(POWER_WORKLOAD_BAD_CASE)/base,^power by unit: FAIL base: energy per symbol 1\.147 pJ is above the bound of 1\.14 pJ)

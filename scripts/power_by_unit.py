@@ -302,7 +302,7 @@ def read_workload(signoff_dir):
     return fixed, float(period), int(cycles), words, verdict
 
 
-def compare(runs):
+def compare(runs, energy_bounds):
     # Every run must be the same workload, cycle for cycle, and its sums must match its own report.
     results = []
     for label, signoff_dir, limits_path in runs:
@@ -332,19 +332,42 @@ def compare(runs):
     rows.append(["total"] + [number(1e3 * total, 3) for *_, total, _, _ in results])
     text = list_table("Power by unit on one workload", header, rows)
 
+    # ENERGY AND SYMBOL RATE
     rows = []
+    energy_pj = {}
     for label, signoff_dir, _, _, total, figures, (_, period, cycles, words, verdict) in results:
         symbols = words * SYMBOLS_PER_WORD
+        if figures["workload_ns"] <= 0:
+            fail(f"{signoff_dir}/report.json: workload_ns is {figures['workload_ns']}")
+        average_mw = 1e3 * figures["workload_energy_nj"] / figures["workload_ns"]
+        if abs(average_mw - 1e3 * total) > TOLERANCE_MW:
+            fail(f"{signoff_dir}/report.json: workload_energy_nj over workload_ns is {average_mw:.3f} mW, the run's "
+                 f"power is {1e3 * total:.3f} mW")
+        if label in energy_pj:
+            fail(f"two runs are labelled {label}")
+        energy_pj[label] = 1e3 * figures["workload_energy_nj"] / symbols
+        rate_gbd = symbols / figures["workload_ns"]
         rows.append([label, f"{period:g}", number(figures["workload_ns"], 1), number(1e3 * total, 3),
-                     number(figures["workload_energy_nj"], 1), number(symbols),
-                     number(1e3 * figures["workload_energy_nj"] / symbols, 3), verdict])
+                     number(figures["workload_energy_nj"], 1), number(symbols), number(rate_gbd, 4),
+                     number(energy_pj[label], 3), verdict])
     text += "\n" + list_table("Energy per symbol", ["Layout", "Core period (ns)", "Workload (ns)", "Power (mW)",
-                                                    "Energy (nJ)", "Symbols", "Energy per symbol (pJ)", "Bench"], rows)
+                                                    "Energy (nJ)", "Symbols", "Symbol rate (GBd)",
+                                                    "Energy per symbol (pJ)", "Bench"], rows)
     _, _, cycles, words, _ = first[6]
     text += (f"\nEvery run is the same workload of {number(cycles)} core cycles, {number(words)} LLR words of "
              f"{SYMBOLS_PER_WORD} symbols. The energy is the sign-off's over the whole run, reset and drain included, "
-             f"divided by the symbols carried.\n")
-    return text
+             f"divided by the symbols carried. The symbol rate is the symbols carried over the simulated time of the "
+             f"run, so the power is the energy per symbol times that rate.\n")
+
+    # ENERGY BOUNDS
+    over = []
+    for label, bound in energy_bounds:
+        if label not in energy_pj:
+            fail(f"the energy bound of {label} names no compared run")
+        text += f"\nThe energy per symbol of {label} must not exceed {bound:g} pJ.\n"
+        if energy_pj[label] > bound:
+            over.append(f"{label}: energy per symbol {energy_pj[label]:.3f} pJ is above the bound of {bound:g} pJ")
+    return text, over
 
 
 def main():
@@ -355,17 +378,38 @@ def main():
     parser.add_argument("--registers", metavar="ACTIVITY", help="pin activity of the power run, for register groups")
     parser.add_argument("--compare", nargs=3, action="append", metavar=("LABEL", "SIGNOFF_DIR", "LIMITS"),
                         help="a power run to set beside the others on one workload, once a run")
+    parser.add_argument("--max-energy-pj", action="append", default=[], metavar="LABEL=PJ",
+                        help="highest energy per symbol of a compared run, once a run")
     parser.add_argument("-o", "--output", help="RST file to write, else standard output")
     arguments = parser.parse_args()
 
+    energy_bounds = []
+    for bound in arguments.max_energy_pj:
+        label, _, value = bound.rpartition("=")
+        try:
+            picojoules = float(value)
+        except ValueError:
+            picojoules = math.nan
+        if not label or not math.isfinite(picojoules) or picojoules <= 0:
+            fail(f"energy bound '{bound}' is not LABEL=PJ with a positive number of pJ")
+        energy_bounds.append((label, picojoules))
+    if energy_bounds and not arguments.compare:
+        fail("an energy bound needs the runs of --compare")
+
     if arguments.compare:
-        text = compare(arguments.compare)
+        text, over = compare(arguments.compare, energy_bounds)
         if arguments.output:
             with open(arguments.output, "w") as stream:
                 stream.write(text)
         else:
             sys.stdout.write(text)
-        print(f"power by unit: {len(arguments.compare)} runs on one workload", file=sys.stderr)
+        if over:
+            fail("; ".join(over))
+        met = ""
+        if energy_bounds:
+            plural = "s" if len(energy_bounds) > 1 else ""
+            met = f", energy per symbol within the bound{plural} of {', '.join(label for label, _ in energy_bounds)}"
+        print(f"power by unit: {len(arguments.compare)} runs on one workload{met}", file=sys.stderr)
         return
 
     (figures, instances, counted_per_macro, dynamic, leakage, kind_dynamic, kind_leakage, kind_count, counted,
