@@ -239,6 +239,12 @@ estimate_parasitics -placement
 summary "timing: setup behind the tree before repair, [slack_figures max]"
 summary "timing: hold behind the tree before repair, [slack_figures min]"
 
+# The spare registers join the tree without dont_touch, which the tree builder refuses. A release that sets
+# spare_registers_kept holds them from here on, so that no repair changes their size or threshold voltage.
+if {[info exists spare_registers_kept] && $spare_registers_kept} {
+  set_dont_touch [get_cells spare_*_register]
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 summary "timing: [pad_input_ports] port pad buffers"

@@ -259,7 +259,9 @@ proc order_chain {in_buffer chain_flops} {
 # more than scan_move_gain. Each leaf keeps its exit flop from the order above.
 set scan_order_hold_gap [expr {[info exists scan_order_hold_gap] && $scan_order_hold_gap}]
 set scan_move_gain 0.5                  ;# ps
-set scan_segment_leaves 10
+if {![info exists scan_segment_leaves]} {
+  set scan_segment_leaves 10
+}
 
 # A ps short at SS counts a quarter, since a scan link's clock to QN there is about twice that at FF.
 set scan_other_corner_weight 0.25
@@ -267,7 +269,9 @@ set scan_other_corner_weight 0.25
 # A scan link keeps about 28 ps of hold at FF at a gap of zero on the routed compact layout, and hold repair pads it
 # below 10 ps, so each ps of gap below -18 ps at the hold corner counts ten times. The scan order check holds the
 # same limit (SCAN_HOLD_GAP_LIMIT in scripts/scan_order.mk).
-set scan_hold_gap_limit 18              ;# ps
+if {![info exists scan_hold_gap_limit]} {
+  set scan_hold_gap_limit 18
+}
 set scan_limit_weight 10
 
 proc clock_window {pin corner} {
