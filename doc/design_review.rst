@@ -826,3 +826,58 @@ the plan's baseline run.
      - none
      - none
      - sign-off ``slack`` at FF; ``make scan-shift``
+
+Compact engine at 144 GBd, release 1.8
+---------------------------------------
+
+The plan of ``cpr_engine_compact_1125`` (specification, section "Compact engine at 144 GBd (release 1.8)") was read
+against the requirements and the whole plan for its budgets. Five rows were reported, all minor. Four changed the plan
+or the limits, and one (S63) was not a fault. The last column gives the check or run that covers each row (runs r36 to
+r39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S63
+     - Energy per symbol at the wrong symbol rate. Release 1.5's power divided by a full stream's rate seemed to put
+       18.61 pJ above the 79.4 mW cap. The locked workload is not a full stream: 77.59 mW over 18.61 pJ is 4.169 GBd
+       for 1.5, and 67.23 mW over 17.071 pJ is 3.938 GBd for 1.7, the same workload at each release's clock
+       (3.938 x 1125 / 1062.5 = 4.170). Both figures are per symbol of that workload and compare directly.
+     - none
+     - No change. The comparison gives the workload's symbol rate beside each energy, and checks that power equals
+       energy times rate.
+     - ``make power-workload`` (bound of 18.61 pJ on 1.8), ``power-workload-energy-bad``
+   * - S64
+     - The bench reads 4.4994 GBd, under the product's 4.5 GBd. The bench's clock has a 1 ps grid, so 888.889 ps runs
+       as 889 ps.
+     - minor
+     - The bench runs at 888 ps (AXI 1776 ps), the nearest grid period not slower than the grade's, and the goal is
+       at least 4.5 GBd. Timing stays at 888.889 ps.
+     - sign-off ``bench`` and ``goals`` of ``cpr_engine_compact_1125`` (4.5045 GBd)
+   * - S65
+     - Each SRAM counted at 1.5 mW at a faster clock. Three of the four banks are accessed every cycle of a full
+       stream, and their power scales with the clock: 1.5 x 1125 / 1062.5 = 1.588 mW.
+     - minor
+     - The limits count 1.59 mW a macro for this grade.
+     - sign-off ``power`` and ``ir`` of both 1.8 levels
+   * - S66
+     - Retiming cannot add registers on a fixed outline. 1.7 counts 56.25%, and the 56.5% ceiling leaves about
+       60 um\ :sup:`2`, some 165 scan registers, so a stage moved to a wider cut in the eight demappers
+       (8 x 44 = 352 registers) leaves the range.
+     - minor
+     - The plan says that a retimed stage moves registers and does not add them. Release 1.8 retimes nothing and lays
+       out the 1.7 netlist.
+     - ``make compact-floorplan-check`` on the grade (56.25%)
+   * - S67
+     - ``make signoff`` no longer signs off release 1.7, so a change to a script that 1.7 shares could move its layout
+       unseen.
+     - minor
+     - ``make signoff`` rebuilds the released netlists, DEFs and GDS, 1.7's among them, and fails unless each equals
+       its release run's; the sign-off of 1.7 joins ``make signoff-released``.
+     - ``make released-check`` in the release run; ``make signoff-released`` (run r37)
