@@ -42,6 +42,20 @@ cpr_engine_compact,setup_slack_ns,0.034661,1.7,d84523c
 cpr_engine_compact,synth_cells,90489,1.7,d84523c
 cpr_engine_compact,timed_endpoints,42252,1.7,d84523c
 cpr_engine_compact,wire_length_um,457923,1.7,d84523c
+cpr_engine_compact_1125,bench_latency_cycles,110,1.8,95ef12c
+cpr_engine_compact_1125,bench_throughput_gbd,4.5045,1.8,95ef12c
+cpr_engine_compact_1125,cell_area_um2,13318.5,1.8,95ef12c
+cpr_engine_compact_1125,core_area_um2,24106.1,1.8,95ef12c
+cpr_engine_compact_1125,die_area_um2,25496,1.8,95ef12c
+cpr_engine_compact_1125,excepted_endpoints,0,1.8,95ef12c
+cpr_engine_compact_1125,exceptions,2,1.8,95ef12c
+cpr_engine_compact_1125,hold_slack_ns,0.011935,1.8,95ef12c
+cpr_engine_compact_1125,period_ns,0.888889,1.8,95ef12c
+cpr_engine_compact_1125,power_mw,71.4426,1.8,95ef12c
+cpr_engine_compact_1125,setup_slack_ns,0.026924,1.8,95ef12c
+cpr_engine_compact_1125,synth_cells,90489,1.8,95ef12c
+cpr_engine_compact_1125,timed_endpoints,42252,1.8,95ef12c
+cpr_engine_compact_1125,wire_length_um,461764,1.8,95ef12c
 cpr_engine_eco,bench_latency_cycles,110,1.4,4fd8c28
 cpr_engine_eco,bench_throughput_gbd,4.2508,1.4,4fd8c28
 cpr_engine_eco,cell_area_um2,15514.8,1.4,4fd8c28
