@@ -150,11 +150,12 @@ equivalence-place: $(EQ_DIR)/place.passed
 HANDOFF_DIR := build/handoff/cpr_engine
 include scripts/handoff.mk
 
-# Release 1.6's views are the compact engine's (compact-handoff). Release 1.3's, release 1.4's (the ECO's,
-# eco-handoff) and the 144 GBd grade's (grade-handoff) come from make handoff-released. Each goes into a folder of
-# its own.
+# Release 1.8's views are the compact engine's at 1125 MHz (compact-handoff), and release 1.7's are written beside
+# them into the compact engine's folder. Release 1.3's, release 1.4's (the ECO's, eco-handoff) and the 144 GBd grade's
+# (grade-handoff) come from make handoff-released. Each goes into a folder of its own, and its manifest names the
+# release.
 .PHONY: handoff handoff-released handoff-base handoff-files
-handoff: compact-handoff
+handoff: compact-handoff release-1.7-compact-handoff
 
 handoff-released: handoff-base eco-handoff grade-handoff
 

@@ -1567,6 +1567,81 @@ which reads about 12 ps below the sign-off on those paths; the released builds k
 Release 1.6 stays buildable from this release's files: ``make COMPACT_RELEASE=1.6 compact-gds`` rebuilds it in its own
 folders, and ``make released-check`` compares its netlists, DEF and GDS with the sums of its release run.
 
+Compact engine at 144 GBd (release 1.8)
+---------------------------------------
+
+Release 1.8 gives the 144 GBd product the compact engine of release 1.7 at 1125 MHz, in the 1.7 outline with the 1.7
+pins, so that both products' chips take one engine footprint and the 144 GBd die saves 12% of the engine area 64 times,
+as the 136 GBd die did in release 1.6. The levels are ``cpr_engine_compact_1125`` and ``cpr_pair_compact_1125``, with
+the clock, mode, port and prefix names of the compact levels and the clocks and port budgets of the 1.5 grade
+(section "Speed grade at 144 GBd"). The function is release 1.4's, cycle for cycle, judged by the locked bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - 1.7 (``cpr_engine_compact``)
+     - 1.8 (``cpr_engine_compact_1125``)
+   * - ``core_clk``, ``axi_clk`` (ps)
+     - 941, 1882
+     - 888.889, 1777.778
+   * - Port budgets, west in, east out, north-south, AXI (ps)
+     - 376, 471, 329, 941
+     - 355.2, 445.0, 310.8, 888.9
+   * - Bench clock (ps), throughput at a full stream
+     - 941, at least 4.25 GBd
+     - 888, at least 4.5 GBd (4.5045)
+   * - Each SRAM's power
+     - 1.5 mW
+     - 1.59 mW
+   * - Power at TT on the bench
+     - 75.0 mW
+     - 79.4 mW
+   * - Outline
+     - 195.912 by 130.140 um
+     - the same
+
+The bench's clock runs on a 1 ps grid, where 888.889 ps would round to 889 ps and read 4.4994 GBd, so the bench runs at
+888 ps (AXI 1776 ps), the nearest grid period not slower than the grade's. Timing uses 888.889 ps. Each SRAM's 1.5 mW
+at 1062.5 MHz scales with the clock, since three of the four banks are accessed every cycle of a full stream. Uncertainty,
+insertion, skew, the SLVT share and the drop split are absolute and unchanged.
+
+Outline, pins and netlist. The die is 1.7's, and the LEF may differ from 1.7's only in the macro's name. The macro keeps
+the name ``cpr_engine``, so the LEF equals 1.7's byte for byte, and the hand-off manifest tells the releases apart. The
+range of starting utilization (56.0% to 56.5%) leaves about 60 um\ :sup:`2` over 1.7's 56.25%, some 165 scan registers,
+so a retimed stage could only move registers. Release 1.8 lays out the 1.7 netlist itself: synthesis stays at 941 ps,
+and the grade takes its speed from the layout.
+
+Closure. The first placement misses by 15.5 ps at SS behind the trial tree, in 16 classes inside the datapath units
+and between neighbours, with no port path among them (run r36). The layout's repair closes every class by cell choice,
+and the 1.7 tree, scan order by hold gap, joint-input repair with its 1.45 derate and routed repair that keeps 20 ps
+stand as they are. Three settings of the grade (``compact/grade_1125.tcl``) answer two own checks that the first layout
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 1.7
+     - 1.8
+     - Reason (run r36)
+   * - ``scan_segment_leaves``
+     - 10
+     - 20
+     - five scan links under -18 ps of hold gap at FF, from runs of late leaves under the pilot's gate
+   * - ``spare_reach_share``
+     - 0.90
+     - 0.95
+     - the framer's set left its north symbol registers out of reach (88.4% within 45 um)
+   * - ``spare_registers_kept``
+     - no
+     - yes
+     - setup repair swapped a spare register to LVT
+
+Hold at FF and power are what faster cells eat. The repair takes SLVT to 16.3% of cells (1.7: 8.2%) and keeps hold at
+FF at +11.9 ps at sign-off, so the grade needs no synthesis of its own, which release 1.5 took because its layout
+repair kept only 6.1 ps of hold.
+
 Verification
 ------------
 
