@@ -341,3 +341,30 @@ commit of its RTL.
      - 0
      - 25,496 die, 67.23 mW and 17.07 pJ a symbol on the locked workload
      - ``r35_release_1_7.rst``
+   * - r36
+     - the 1.7 netlist at 888.889 ps: gap by class at the first placement, six layouts, three settings of the grade
+     - -15.5 at placement; +20.1 (flow, chosen); sign-off +26.9
+     - -674.4 at placement, then 0
+     - +12.1 (flow); sign-off +11.9
+     - 0 (1 in attempt 4)
+     - 0
+     - 25,496 die, the 1.7 outline; SLVT 16.3%
+     - ``r36_compact_grade_closure.rst``
+   * - r37
+     - ``make signoff-released``: the sign-offs and own checks of releases 1.3 to 1.5 and 1.7
+     - RESULT37
+     -
+     -
+     -
+     -
+     - as released
+     - ``r37_signoff_released.rst``
+   * - r38
+     - the pair of the 1.8 engine: layout, flat timing, the 'tool:' rows tried again, record
+     - pair flat +20.1, joint +19.8; sign-off -215.8 ('tool:')
+     - 0 (flat)
+     - pair flat +12.1
+     - 0
+     - 0
+     - 57,332 die (pair)
+     - ``r38_compact_grade_pair.rst``

@@ -112,3 +112,17 @@ cpr_pair_compact,setup_slack_ns,-0.163766,1.7,307cac7
 cpr_pair_compact,synth_cells,0,1.7,307cac7
 cpr_pair_compact,timed_endpoints,1730,1.7,307cac7
 cpr_pair_compact,wire_length_um,5530.22,1.7,307cac7
+cpr_pair_compact_1125,bench_latency_cycles,110,1.8,54f2334
+cpr_pair_compact_1125,bench_throughput_gbd,9.009,1.8,54f2334
+cpr_pair_compact_1125,cell_area_um2,74.1247,1.8,54f2334
+cpr_pair_compact_1125,core_area_um2,56294.9,1.8,54f2334
+cpr_pair_compact_1125,die_area_um2,57331.6,1.8,54f2334
+cpr_pair_compact_1125,excepted_endpoints,0,1.8,54f2334
+cpr_pair_compact_1125,exceptions,2,1.8,54f2334
+cpr_pair_compact_1125,hold_slack_ns,-0.145628,1.8,54f2334
+cpr_pair_compact_1125,period_ns,0.888889,1.8,54f2334
+cpr_pair_compact_1125,power_mw,143.315,1.8,54f2334
+cpr_pair_compact_1125,setup_slack_ns,-0.215758,1.8,54f2334
+cpr_pair_compact_1125,synth_cells,0,1.8,54f2334
+cpr_pair_compact_1125,timed_endpoints,1730,1.8,54f2334
+cpr_pair_compact_1125,wire_length_um,5530.2,1.8,54f2334
