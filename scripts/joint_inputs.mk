@@ -36,7 +36,7 @@ compact-flat-joint:
 JOINT_FLAT_BAD_OUT = $(COMPACT_METRICS_DIR)/flat_joint_bad
 JOINT_FLAT_BAD_LINE := ^flat: SS setup of the whole pair$(comma) worst -
 compact-flat-joint-bad:
-	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-gds compact-pair-gds
+	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-gds compact-views compact-pair-gds
 	$(call metric_bad,flat-timing,$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-flat-joint \
 	  JOINT_FLAT_OUT=$(JOINT_FLAT_BAD_OUT),$(JOINT_FLAT_BAD_OUT).log,the 1.6 layout,$(JOINT_FLAT_BAD_LINE))
 
