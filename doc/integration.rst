@@ -194,6 +194,59 @@ The SRAM clock pins now lead the registers, by design, so the SRAM inputs keep t
 that the specification defines counts them. A chip that balances its own tree against the engine's clock pins uses
 the insertion above, which the timing views carry in their arcs.
 
+Release 1.8
+-----------
+
+Release 1.8 is the compact engine of release 1.7 at the 144 GBd grade, ``cpr_engine_compact_1125``: ``core_clk`` at
+888.889 ps and ``axi_clk`` at 1777.778 ps with the port budgets of the 1.5 grade, in the 1.7 outline with the 1.7 pins.
+A 144 GBd chip that took the 1.5 grade in the 208.386 by 139.050 um outline can now take the compact footprint of the
+136 GBd chip. ``make handoff`` writes its views to ``build/handoff/cpr_engine_compact_1125`` under the same file names,
+and those of release 1.7 to ``build/handoff/cpr_engine_compact``.
+
+* The LEF is 1.7's byte for byte (``make compact-views-compare``): macro ``cpr_engine``, 195.912 by 130.140 um, the 513
+  pins with their edges, order, layers, shapes and positions, and the obstructions. A chip floorplan made for 1.6 or
+  1.7 stands, and columns of either clock abut alike.
+* The register map is 1.4's and ``ID`` reads 0x43505202, so neither the LEF nor the registers tell 1.7 from 1.8. Every
+  hand-off folder carries a ``MANIFEST`` that names its level, release and commit and the SHA-256 of each view, and
+  ``make handoff`` fails unless each view matches it. The chip must take the folder of its own clock and check the
+  manifest's level: ``cpr_engine_compact_1125`` for 144 GBd, ``cpr_engine_compact`` for 136 GBd.
+* Timing must run on the 1.8 views and SDC, never on 1.7's scaled: the 1.8 layout was placed, clocked and repaired anew
+  on the same netlist, so the logic behind every port moved.
+
+.. list-table:: What the chip sees, 1.7 against 1.8
+   :header-rows: 1
+
+   * - Figure
+     - 1.7 (run r35)
+     - 1.8 (run r39)
+   * - ``core_clk``, ``axi_clk`` periods
+     - 941, 1882 ps
+     - 888.889, 1777.778 ps
+   * - External delays: west in, east out, north-south, AXI
+     - 376, 471, 329, 941 ps
+     - 355.2, 445.0, 310.8, 888.9 ps
+   * - Mean clock insertion at SS: ``core_clk``, ``axi_clk``
+     - 218.8, 224.0 ps (TT 158.6, 160.5; FF 126.8, 124.3)
+     - 210.5, 223.2 ps (TT 156.7, 160.0; FF 127.2, 124.0)
+   * - Insertion and skew of ``core_clk`` at SS, registers and SRAM clock pins
+     - 194.0 to 246.1 ps, 52.1 ps
+     - 201.7 to 232.5 ps, 30.8 ps
+   * - Liberty arcs that differ from 1.7's by more than 1 ps (SS, TT, FF)
+     - \-
+     - 1,955, 1,941 and 1,868 of 2,032 (the most, -121.9 ps, at the setup arc of ``m_axi_araddr[13]`` at SS)
+   * - Power at TT on the locked bench's workload; energy per symbol
+     - 67.23 mW; 17.07 pJ at 3.938 GBd
+     - 72.17 mW; 17.29 pJ at 4.173 GBd
+   * - Each SRAM's power; drop limit in the chip grid
+     - 1.5 mW; 1.5%
+     - 1.59 mW; 1.5%
+
+The eight SRAM clock pins arrive at 206.7 to 212.7 ps at SS, inside the registers' range, where in 1.7 they led it.
+The pair of two 1.8 engines, ``cpr_pair_compact_1125``, closes on these views: its north-south links keep +247.1 ps of
+setup at SS and +115.4 ps of hold at FF on the views alone (run r38), and flat timing of the whole pair with its ports
+reads +20.1 ps of setup at SS and +12.1 ps of hold at FF, and +19.8 ps and +12.1 ps with joint inputs (run r39). The
+views of 1.7 and 1.8 must not be mixed in one chip.
+
 Column rules
 ------------
 

@@ -1,6 +1,184 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 gives the 144 GBd product the compact engine: ``cpr_engine_compact_1125`` is the netlist of release 1.7 laid
+out at 1125 MHz (``core_clk`` 888.889 ps, ``axi_clk`` 1777.778 ps) under the clocks and port budgets of the 1.5 grade, in
+the 1.7 outline with the 1.7 pins, and ``cpr_pair_compact_1125`` abuts two of them. A 144 GBd chip saves the 12% of
+engine area that the 136 GBd chip saved in release 1.6, 64 times. Releases 1.3 (commit 094aa37), 1.4 (commit 4fd8c28),
+1.5 (commit 3b3f16e), 1.6 (commit d9a6da6) and 1.7 (commit 80540ba) rebuild bit for bit from this checkout. The
+figures come from run r39, a fresh clone of commit 717e03d, the release commit of 1.8, built with ``make signoff``,
+``make handoff`` and ``make power-workload``; the sign-offs of the released builds come from run r37.
+
+What changed
+~~~~~~~~~~~~
+
+* New levels ``cpr_engine_compact_1125`` and ``cpr_pair_compact_1125`` with their locked limits, sign-off
+  configurations and designs, with the clock, mode, port and prefix names of the compact levels. The bench runs at
+  888 ps (AXI 1776 ps), the nearest period of its 1 ps grid not slower than 888.889 ps, and reads 4.5045 GBd; timing
+  stays at 888.889 ps.
+* No RTL and no synthesis changed: the 1.7 netlist is laid out under the grade's constraints (``make compact-final``
+  with ``COMPACT_RELEASE=1.8``, the default), so the starting utilization stays 56.25%. The first placement missed by
+  15.5 ps at SS behind the trial tree in 16 classes inside and between datapath units, no port path among them, and the
+  layout's repair closed every class by cell choice (run r36).
+* Three settings of the grade (``compact/grade_1125.tcl``), each from an own check that the first layout failed (run
+  r36): scan-order runs of up to 20 leaves (five links under -18 ps of hold gap at FF), spare sets placed for a 95%
+  share (the framer's set reached 88.4% within 45 um), and the spare registers held from the tree stage on (setup repair
+  had swapped one to LVT). The flow reads each as a setting with 1.7's default, and releases 1.3 to 1.7 rebuild bit for
+  bit.
+* Every hand-off folder carries a manifest of its level, release, commit and the SHA-256 of each view, checked as its
+  last step (``handoff-manifest-bad`` in CI), since 1.6, 1.7 and 1.8 share a macro name and a LEF. ``make handoff``
+  writes the 1.7 and 1.8 folders.
+* ``make power-workload`` gives 1.8 beside 1.7 and the 1.5 grade, with each run's symbol rate, and fails if 1.8's
+  energy per symbol is above 1.5's 18.61 pJ (``power-workload-energy-bad`` in CI).
+* ``make signoff`` signs off the 1.8 levels with every own check and rebuilds releases 1.3 to 1.7
+  (``make released-check``, 1.7 against the sums of run r35). 1.7's sign-off and own checks joined
+  ``make signoff-released``, which ran once, as run r37.
+* The design review's section "Compact engine at 144 GBd, release 1.8" has the plan's five findings (S63 to S67), each
+  with its run.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Open items
+   * - ``cpr_engine_compact_1125`` (1.8)
+     - SIGNOFF PASS, 29 checks passed, the lock and the record among them
+     - none
+   * - ``cpr_pair_compact_1125`` on the 1.8 views
+     - SIGNOFF OPEN, 28 checks passed, the level check on the engine's PASS among them
+     - the eight slack items of the pair's own ports, each a 'tool:' row failing for the cause stated for the other
+       pairs (output setup -215.8 ps at SS, input hold -145.6 ps at SS)
+   * - releases 1.3 to 1.5 and 1.7 (run r37)
+     - engines SIGNOFF PASS, pairs SIGNOFF OPEN on their 'tool:' slack rows (``make signoff-released``, 64 of 65
+       steps)
+     - the spare check on the 1.4 layout fails (the framer at 70.9%), a listed miss since run r24
+
+``make signoff`` ran its 24 steps in 68 minutes, beside run r37 on the same machine. All passed but the bad input of
+the pair's flat timing with joint inputs, which could not run in a fresh clone for the missing 1.6 LEF; commit 717e03d
+builds the 1.6 views first, and in the same clone the step then failed its input (the 1.6 pair at -2.8 ps) and passed.
+Every own check of 1.7 passed on the 1.8 layout. The rows of both 1.8 levels in ``runs/signoff.csv`` were written
+through ``make record``, the engine's at 95ef12c and the pair's at 54f2334 (run r38), on the files that run r39
+rebuilt, and the record check of each level passed against them.
+
+``make ci`` has 50 steps (about 27 minutes): those of 1.7, whose compact steps now build the 1.8 engine through
+placement, with the bad inputs of the hand-off manifest and of the energy bound.
+
+Own checks on the 1.8 layout (run r39):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and utilization
+     - 16 of 16; starting utilization 56.25% (55.60% without the spare cells), placed 56.92%
+   * - LEF and Liberty arcs against 1.7
+     - LEF equal byte for byte; 1,955, 1,941 and 1,868 of 2,032 arcs move by more than 1 ps at SS, TT and FF (the
+       most, -121.9 ps, at the setup arc of ``m_axi_araddr[13]`` at SS), every arc timed in both
+   * - clock insertion and skew (``core_clk`` at SS)
+     - 201.7 to 232.5 ps, 30.8 ps
+   * - SLVT share
+     - 16.29% (15,583 of 95,660 cells)
+   * - scan order
+     - every link between leaves at least -17.5 ps at FF (limit -18 ps), no crossing between the root's branches;
+       its three bad inputs fail
+   * - spare reach
+     - 34 of 34 units, the least 92.8% (the framer), 1,678 spare cells
+   * - hold by path class at FF; hold buffers by cause
+     - every port path keeps 20 ps beyond its budget at SS and FF (inputs +35.3, outputs +48.0 ps at FF by the
+       flow); 1,377 buffers, 109.1 um2 (run r39 gives them by cause)
+   * - IR split
+     - VDD 0.326 + 0.994 = 1.320%, VSS 0.354 + 0.796 = 1.150% (limits 0.5 + 1.5)
+   * - views against flat timing
+     - 2.2, 2.0, 1.8 ps
+   * - hand-off SDC
+     - 12,228 slacks, worst difference 0.00 ps; the manifests of the 1.8 and 1.7 folders pass
+   * - pair, flat with its ports, inputs one by one; with joint inputs in the layout tool's session
+     - +20.1 ps setup at SS and +12.1 ps hold at FF; +19.8 ps and +12.1 ps with joint inputs
+   * - engine under 16 instance names, joint inputs
+     - +17.0 ps at worst (``u_copy3``); the 1.6 layout under ``u_copy3`` reads -13.4 ps and fails
+   * - four-state reset, scan shift, equivalence of the synthesized and final netlists
+     - pass; 8 chains through 1,544 shift cycles; EQUIVALENT for the synthesized and the final netlist
+
+Comparison with releases 1.7 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5, 144 GBd grade (run r26)
+     - 1.7, compact at 136 GBd (run r35)
+     - 1.8, compact at 144 GBd (run r39)
+   * - Die; cells synthesized
+     - 28,976 um2; 101,113
+     - 25,496 um2; 90,489
+     - 25,496 um2; 90,489 (1.7's netlist)
+   * - ``core_clk``
+     - 888.889 ps
+     - 941 ps
+     - 888.889 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +30.8, +11.3 ps
+     - +34.7, +12.0 ps
+     - +26.9, +11.9 ps
+   * - Power on its bench; on the locked workload, with the workload's symbol rate
+     - 76.79 mW; 77.59 mW, 18.61 pJ
+     - 66.56 mW; 67.23 mW, 17.07 pJ at 3.938 GBd
+     - 71.44 mW; 72.17 mW, 17.29 pJ at 4.173 GBd
+   * - SLVT share
+     - 6.33%
+     - 8.24%
+     - 16.29%
+   * - Insertion and skew of ``core_clk`` at SS
+     - 220.1 to 251.6 ps, 31.5 ps (its own check)
+     - 194.0 to 246.1 ps, 52.1 ps
+     - 201.7 to 232.5 ps, 30.8 ps
+   * - Hold buffers
+     - not counted by cause
+     - 998, 81.9 um2
+     - 1,377, 109.1 um2 (SRAM pins 47, links between two leaves 10)
+   * - Pair flat one by one; with joint inputs
+     - +21.6 ps; -7.3 ps
+     - +25.5 ps; +20.9 ps
+     - +20.1 ps; +19.8 ps
+   * - Views against flat timing (SS, TT, FF)
+     - 1.0, 0.6, 0.5 ps
+     - 7.2, 6.3, 4.3 ps
+     - 2.2, 2.0, 1.8 ps
+
+Not checked in 1.8
+~~~~~~~~~~~~~~~~~~
+
+* Synthesis at the grade's period was not tried: the utilization range leaves about 60 um2, and the layout's repair
+  closed every class.
+* The reason why the pilot unit's leaves arrive late at FF in this tree, which forces the longer scan-order runs, was
+  not traced.
+* The repair behind the tree reads from -75.8 to +26.2 ps over the six layouts of run r36; only the repair at global
+  route closes each. Which layouts the repair behind the tree could close with other prices was not studied.
+* The pair was built on the chosen engine layout only, and names beyond the 16 of the joint-input check were not tried.
+* The items of 1.7 not checked (the joint-input search's reach, the unit proofs' framing assumption, the clock gates'
+  skew) stand for 1.8.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Faster cells cost hold and power: SLVT is 16.3% of cells against 8.2% in 1.7, hold buffers rose from 998 to
+  1,377, and the engine draws 4.94 mW more than 1.7 on the locked workload at the higher rate (0.22 pJ a symbol
+  more), though 1.32 pJ a symbol less than the 1.5 grade.
+* The framer's spare reach is the least of the 34 units (92.8% within 45 um) and rests on the set placed for a 95% share.
+* Hold at FF is +11.9 ps at sign-off, about as thin as in 1.7 (+12.0 ps); the flow's worst hold path (+12.1 ps) ends on
+  a scan input of an error unit's register.
+* Releases 1.7 and 1.8 share the macro name and the LEF; only the hand-off folder and its manifest tell them apart.
+* No pair is signed off: the eight slack items of each pair are 'tool:' rows, and flat timing stands in.
+
 Release 1.7
 -----------
 

@@ -351,11 +351,11 @@ commit of its RTL.
      - 25,496 die, the 1.7 outline; SLVT 16.3%
      - ``r36_compact_grade_closure.rst``
    * - r37
-     - ``make signoff-released``: the sign-offs and own checks of releases 1.3 to 1.5 and 1.7
-     - RESULT37
-     -
-     -
-     -
+     - ``make signoff-released``: the sign-offs and own checks of releases 1.3 to 1.5 and 1.7, 64 of 65 steps (the
+       1.4 spare check fails, the listed miss); engines PASS, pairs OPEN on 'tool:' rows
+     - +33.3, +32.8, +30.8, +34.7 (1.3, 1.4, 1.5, 1.7)
+     - 0
+     - +10.7, +10.7, +11.3, +12.0
      -
      - as released
      - ``r37_signoff_released.rst``
@@ -368,3 +368,13 @@ commit of its RTL.
      - 0
      - 57,332 die (pair)
      - ``r38_compact_grade_pair.rst``
+   * - r39
+     - release run of 1.8 from a fresh clone: engine PASS, pair OPEN on 'tool:' rows, releases 1.3 to 1.7 rebuilt bit
+       for bit, power on the locked workload
+     - +26.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 25,496 die, 72.17 mW and 17.29 pJ a symbol on the locked workload
+     - ``r39_release_1_8.rst``
