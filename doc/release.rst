@@ -101,7 +101,8 @@ Own checks on the 1.8 layout (run r39):
    * - hand-off SDC
      - 12,228 slacks, worst difference 0.00 ps; the manifests of the 1.8 and 1.7 folders pass
    * - pair, flat with its ports, inputs one by one; with joint inputs in the layout tool's session
-     - +20.1 ps setup at SS and +12.1 ps hold at FF; +19.8 ps and +12.1 ps with joint inputs
+     - +20.1 ps setup at SS and +12.1 ps hold at FF; +19.8 ps and +12.1 ps with joint inputs, and the same in the
+       pair's own flow session (``make compact-pair-flat``)
    * - engine under 16 instance names, joint inputs
      - +17.0 ps at worst (``u_copy3``); the 1.6 layout under ``u_copy3`` reads -13.4 ps and fails
    * - four-state reset, scan shift, equivalence of the synthesized and final netlists

@@ -56,8 +56,10 @@ the rows written at 95ef12c (engine) and 54f2334 (pair, run r38), whose files th
      - 2.2, 2.0 and 1.8 ps at SS, TT and FF
    * - hand-off SDC; manifests
      - 12,228 slacks, 0.00 ps; the 1.8 and 1.7 folders each list 14 files and pass
-   * - pair, flat with its ports; with joint inputs
-     - +20.1 ps at SS, +12.1 ps at FF; +19.8 ps, +12.1 ps
+   * - pair, flat with its ports; with joint inputs; in the pair's own flow session (``make compact-pair-flat``,
+       run after the release run in the same clone)
+     - +20.1 ps at SS, +12.1 ps at FF; +19.8 ps, +12.1 ps; +19.8 ps setup at SS (hold +30.0 ps), +154.5 ps at TT
+       (+19.0 ps), +225.4 ps at FF (+12.1 ps)
    * - engine under 16 instance names, joint inputs
      - +17.0 ps at worst (``u_copy3``); the 1.6 layout fails at -13.4 ps
    * - lead paths from lane 0's configuration
