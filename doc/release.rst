@@ -67,7 +67,7 @@ Every own check of 1.7 passed on the 1.8 layout. The rows of both 1.8 levels in 
 through ``make record``, the engine's at 95ef12c and the pair's at 54f2334 (run r38), on the files that run r39
 rebuilt, and the record check of each level passed against them.
 
-``make ci`` has 50 steps (about 27 minutes): those of 1.7, whose compact steps now build the 1.8 engine through
+``make ci`` has 50 steps (about 30 minutes): those of 1.7, whose compact steps now build the 1.8 engine through
 placement, with the bad inputs of the hand-off manifest and of the energy bound.
 
 Own checks on the 1.8 layout (run r39):
