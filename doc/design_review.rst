@@ -170,8 +170,8 @@ Second reading
      - A read waiting while the engine is busy can be overtaken by every later write, and the returned value depends on
        how arrival is read.
      - low
-     - A write goes first only when both requests first become valid in the same cycle. A read already waiting is
-       served before the next write.
+     - The request that first became valid earlier goes first, and the write when both did in the same cycle. A read
+       already waiting is served before the next write (row S68 gives the same bound for writes).
      - ``axi`` (a read waiting under continuous writes)
 
 Clock gating of release 1.1
@@ -881,3 +881,31 @@ r39).
      - ``make signoff`` rebuilds the released netlists, DEFs and GDS, 1.7's among them, and fails unless each equals
        its release run's; the sign-off of 1.7 joins ``make signoff-released``.
      - ``make released-check`` in the release run; ``make signoff-released`` (run r37)
+
+Arbitration of release 1.9
+--------------------------
+
+The rule of row R4 protected a waiting read but set no bound for a waiting write. The failing case below came from the
+engine's bench, whose ``axi`` test judges arbitration by first valid. Release 1.9 mends the AXI unit at the cause and
+lays out the compact engine again at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S68
+     - A write waiting for a busy engine is overtaken by every read that becomes valid after it. At hop 0 the host
+       reads ``STATUS`` one request at a time and raises a write of ``DEMAP`` in cycle 13, while read B is served.
+       At the next decision, in cycle 15, read C is new and wins, and so do reads D and E. The write is accepted in
+       cycle 25, when the reads stop. Under an endless stream of reads it is never accepted, and its master hangs.
+     - high
+     - The request that first became valid earlier goes first, and the write when both did in the same cycle. A write
+       first becomes valid in the first cycle in which ``awvalid`` and ``wvalid`` are both high. The unit keeps one
+       register that says whether the waiting read came first.
+     - ``axi`` of the engine bench (a write waiting longer than a later read, and behind back-to-back reads, one at a
+       time and pipelined) and of the pair bench, at both levels of release 1.9

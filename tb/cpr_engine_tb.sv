@@ -675,14 +675,15 @@ module cpr_engine_tb;
     return value & mask;
   endfunction
 
-  // Arbitration at decision cycle d: 1 write, 2 read, 0 none. A write goes
-  // first only when both requests first became valid in the same cycle.
+  // Arbitration at decision cycle d: 1 write, 2 read, 0 none. The request that
+  // first became valid earlier goes first, and the write when both did in the
+  // same cycle.
   function automatic int arbitrate(input int d);
     logic write_at;
     logic read_at;
     write_at = write_since >= 0 && write_since <= d;
     read_at = read_since >= 0 && read_since <= d;
-    if (write_at && read_at) return (write_since == read_since) ? 1 : 2;
+    if (write_at && read_at) return (write_since <= read_since) ? 1 : 2;
     if (write_at) return 1;
     if (read_at) return 2;
     return 0;
@@ -2125,7 +2126,7 @@ module cpr_engine_tb;
       fail($sformatf("read after write of DEMAP returned %h", rq_data[index]));
     end
 
-    // a read goes first unless it became valid together with the write, even when the write waited longer
+    // a write that waited longer goes before a later read
     for (int offset = 1; offset <= 7; offset++) begin
       line_catch();
       start = now() + 2;
@@ -2136,6 +2137,32 @@ module cpr_engine_tb;
       rq_overlap[index] = 1'b1;
       wait_write(write_second);
       wait_read(index);
+      if (rq_offer[index] > wq_offer[write_second] && rq_accept[index] < wq_accept[write_second]) begin
+        fail($sformatf("read valid from axi cycle %0d accepted in %0d, before the write valid from %0d (accepted in %0d)",
+                       rq_offer[index], rq_accept[index], wq_offer[write_second], wq_accept[write_second]));
+      end
+      if (rq_data[index] !== (32'h0000_2222 & PILOT_MASK)) fail($sformatf("read after a waiting write returned %h", rq_data[index]));
+    end
+
+    // a write waiting behind back-to-back reads, one at a time and pipelined, goes before every later read
+    for (int pipelined = 0; pipelined < 2; pipelined++) begin
+      int first_read;
+      line_catch();
+      start = now() + 2;
+      first_read = read_total;
+      for (int k = 0; k < 16; k++) begin
+        index = queue_read(address(0, REG_ID), start, 1);
+        rq_overlap[index] = pipelined != 0 && k > 0;
+      end
+      write_first = queue_write(address(0, REG_PILOT), 32'h0000_3300 + pipelined, 4'hF, start + 3, 0);
+      wait_write(write_first);
+      wait_read(index);
+      for (int k = first_read; k <= index; k++) begin
+        if (rq_offer[k] > wq_offer[write_first] && rq_accept[k] < wq_accept[write_first]) begin
+          fail($sformatf("waiting write valid from axi cycle %0d accepted in %0d, after a read valid from %0d (accepted in %0d)",
+                         wq_offer[write_first], wq_accept[write_first], rq_offer[k], rq_accept[k]));
+        end
+      end
     end
 
     // a waiting read goes before the next write

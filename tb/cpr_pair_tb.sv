@@ -1237,8 +1237,8 @@ module cpr_pair_tb;
   endtask
 
   // Arbitration. The write goes first when both kinds first became valid in the same
-  // cycle, and the read when it was valid first, or when a write and then a read both
-  // waited for a busy slave. Other orders are not judged.
+  // cycle, the read when it was valid first, and the write when it was valid first and
+  // both waited for a busy slave. Other orders are not judged.
   task automatic judge_order(input logic write_accept);
     int rule;   // 1 write, 2 read, 0 open
     rule = 0;
@@ -1249,7 +1249,7 @@ module cpr_pair_tb;
       rule = 2;
       contest_read_first++;
     end else if (write_since < read_since && read_since < free_from) begin
-      rule = 2;
+      rule = 1;
       contest_write_first++;
     end else begin
       contest_free++;
@@ -1926,11 +1926,10 @@ module cpr_pair_tb;
     write_index = queue(WRITE, address(0, REG_DEMAP), 32'h000A_0B0C, 4'hF, now() + 4, 0);
     read_index = queue(READ, address(0, REG_DEMAP), 32'h0, 4'h0, now() + 6, 0);
     requests[READ][read_index].overlap = 1'b1;
-    value = staging[0][0];
     wait_done(WRITE, write_index);
     wait_done(READ, read_index);
-    if (requests[READ][read_index].accept > requests[WRITE][write_index].accept) fail("a read waiting with a write for a busy slave was served after it");
-    if (requests[READ][read_index].rdata !== value) fail($sformatf("read served before a write returned %h", requests[READ][read_index].rdata));
+    if (requests[WRITE][write_index].accept > requests[READ][read_index].accept) fail("a write waiting before a read for a busy slave was served after it");
+    if (requests[READ][read_index].rdata !== (32'h000A_0B0C & DEMAP_MASK)) fail($sformatf("read after a waiting write returned %h", requests[READ][read_index].rdata));
 
     // COMMIT of one copy alone
     last_c0 = 0;

@@ -110,8 +110,8 @@ module cpr_axi (
   logic        read_offer;
   logic        write_seen;
   logic        read_seen;
-  logic        offers_tied;
-  logic        tie_now;
+  logic        read_older;
+  logic        read_first;
   logic        choose_read;
   logic        choose_write;
 
@@ -185,29 +185,24 @@ module cpr_axi (
   assign config_enable = (state == GRANT_WRITE) & request_local;
 
   // ARBITRATION
-  // A read that waited in an earlier cycle goes first. A write goes first only when both offers
-  // appeared in the same cycle, which is remembered while both wait.
+  // The request that first became valid earlier goes first, and the write when both did in the same
+  // cycle. A write becomes valid when its address and data are both offered.
   assign write_offer = s_axi_awvalid & s_axi_wvalid;
   assign read_offer = s_axi_arvalid;
-  assign tie_now = offers_tied | (!read_seen & !write_seen);
-  assign choose_read = read_offer & (!write_offer | !tie_now);
+  assign read_first = read_seen & (!write_seen | read_older);
+  assign choose_read = read_offer & (!write_offer | read_first);
   assign choose_write = write_offer & !choose_read;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       write_seen <= 1'b0;
       read_seen <= 1'b0;
-      offers_tied <= 1'b0;
+      read_older <= 1'b0;
     end
     else begin
       write_seen <= write_offer & !write_accept;
       read_seen <= read_offer & !read_accept;
-      if (!write_offer | !read_offer | write_accept | read_accept) begin
-        offers_tied <= 1'b0;
-      end
-      else if (!write_seen & !read_seen) begin
-        offers_tied <= 1'b1;
-      end
+      read_older <= read_offer & write_offer & !read_accept & !write_accept & read_first;
     end
   end
 
