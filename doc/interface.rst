@@ -131,15 +131,18 @@ Symbol stream
 
 A word on the pins with ``sym_valid`` high is taken into the input port register when the core domain runs (see Resets).
 A word with ``sym_start`` high is word 0 of a block, and words 1 to 31 must follow in consecutive cycles with
-``sym_valid`` high and ``sym_start`` low. There is no backpressure.
+``sym_valid`` high and ``sym_start`` low. ``sym_start`` is ignored in a cycle with ``sym_valid`` low. There is no
+backpressure.
 
 * The LLRs of a word taken from the pins in cycle t appear on ``llr_*`` in cycle t + 111 (110 cycles from the input port
   register to the output port register), the same for every word.
 * ``llr_start`` is high with the LLRs of word 0. ``llr_start`` and ``llr_data`` are 0 whenever ``llr_valid`` is low.
-* If ``sym_valid`` is low, or ``sym_start`` is high, where word k (1 to 31) of a block is expected, the block is aborted:
-  none of its LLRs appear and ``ABORTS`` counts one. A word with ``sym_start`` high that aborts a block starts the next one.
+* If ``sym_valid`` is low, or ``sym_start`` is high, where word k (1 to 31) of a block is expected, the block is aborted.
+  None of its LLRs appear, and ``ABORTS`` counts one at the edge that ends the aborted block's cycle k. A word with
+  ``sym_start`` high that aborts a block starts the next one.
 * A valid word with no block in progress and no ``sym_start`` is dropped without a count.
-* ``BLOCKS`` counts one for each block whose LLRs have all left.
+* ``BLOCKS`` counts one for each completed block at the edge that ends the block's cycle 141, when its last LLR word
+  leaves the output port register.
 
 Timestamp
 ---------
@@ -149,7 +152,8 @@ cycle and in every reset state, so a column keeps its timing while one engine is
 the first clock edge.
 
 In a cycle in which the registered ``ts_out_sync`` is high and the core domain runs, ``SNAP_TIME`` takes the registered
-``ts_out_time`` and ``SNAP_BLOCKS`` takes ``BLOCKS``. A strobe while the core domain is in reset is ignored.
+``ts_out_time`` and ``SNAP_BLOCKS`` takes ``BLOCKS``. A strobe while the core domain is in reset is ignored. To read a
+consistent pair, read ``SNAP_TIME`` again after ``SNAP_BLOCKS``, and read both again if it changed.
 
 AXI4-Lite
 ---------
@@ -159,18 +163,20 @@ Address bits 17 to 12 hold a hop count and bits 11 to 0 the register offset (wor
 * A write is accepted only with ``awvalid`` and ``wvalid`` both high, and ``awready`` and ``wready`` are asserted
   together for one cycle.
 * One transaction is in flight per engine. From an accept until its response handshake completes, no other request is
-  accepted.
+  accepted, and a request is seen only from the cycle after that handshake.
 * The engine sees a request in one cycle and asserts its ready in the next, because the AXI budgets leave no time for a
   path from a valid input to a ready output.
 * When a read and a write are both offered, the one that first became valid earlier goes first, and the write when both
   did in the same cycle. A write first becomes valid in the first cycle in which ``awvalid`` and ``wvalid`` are both
   high. So neither kind is overtaken by later requests of the other.
-* Hop 0 is served by the engine. The response valid rises in the cycle after the accept at the earliest.
-* Hop h above 0 is forwarded on ``m_axi_*`` with hop h - 1 and the same offset. The request appears on ``m_axi_*`` in the
-  cycle after the accept, and the response (data and ``resp`` unchanged) appears on ``s_axi_*`` in the cycle after the
-  handshake on ``m_axi_*``.
+* Hop 0 is served by the engine. The response valid rises in the cycle after the accept.
+* Hop h above 0 is forwarded on ``m_axi_*`` with hop h - 1 and address bits 11 to 0 unchanged. The request appears on
+  ``m_axi_*`` in the cycle after the accept, and the response (data and ``resp`` unchanged) appears on ``s_axi_*`` in
+  the cycle after the handshake on ``m_axi_*``.
 * ``m_axi_awaddr``, ``m_axi_wdata``, ``m_axi_wstrb`` and ``m_axi_araddr`` hold the last forwarded request (0 after an AXI
-  reset). ``m_axi_bready`` and ``m_axi_rready`` are high only while a forwarded write or read waits for its response.
+  reset). ``m_axi_bready`` is high from the cycle after the last of the forwarded write's address and data handshakes,
+  and ``m_axi_rready`` from the cycle after the read's address handshake, each until its response handshake and low
+  otherwise.
 * ``s_axi_bresp`` is 0 while ``s_axi_bvalid`` is low. ``s_axi_rresp`` and ``s_axi_rdata`` are 0 while ``s_axi_rvalid`` is
   low.
 
@@ -197,12 +203,12 @@ Registers
      - ``CTRL``
      - WO
      - AXI
-     - bit 0 ``COMMIT``: writing 1 copies the staging set into the active set. Reads 0.
+     - bit 0 ``COMMIT``: writing 1 with ``wstrb[0]`` set copies the staging set into the active set. Reads 0.
    * - 0x008
      - ``STATUS``
      - RO
      - AXI
-     - bit 0 core domain runs, bit 1 AXI domain runs (1 when readable)
+     - bit 0 stage 2 of the core reset pipeline, bit 1 AXI domain runs (1 when readable)
    * - 0x010
      - ``DEMAP``
      - RW
@@ -212,7 +218,7 @@ Registers
      - ``PRIOR``
      - RW
      - AXI
-     - staging: ``prior1``, ``prior3``, ``prior5``, ``prior7`` in bytes 0 to 3 (all 0)
+     - staging: ``prior1``, ``prior3``, ``prior5``, ``prior7`` in bytes 0 to 3, each an unsigned level cost (all 0)
    * - 0x018
      - ``PILOT``
      - RW
@@ -263,8 +269,10 @@ Registers
 
 Reset values are in brackets. Unused bits read 0, and ``wstrb`` selects the bytes written in RW registers.
 
-* A write to a RO register, and any access to an unmapped offset, answers SLVERR and changes nothing.
-* While the core domain is in reset, reads and writes of core-domain registers answer SLVERR, with ``rdata`` 0.
+* A write to a RO register, and any access to an unmapped offset, answers SLVERR (a read with ``rdata`` 0) and changes
+  nothing.
+* When the core domain does not run in the core cycle that ends at the accept edge, a read of a core-domain register
+  answers SLVERR, with ``rdata`` 0.
 * A write and a read of one register offered in the same cycle: the write is served first and the read returns the new
   value.
 * A counter read at the AXI edge at which it increments returns the old value, and so does a ``LINE`` read at the AXI
@@ -293,16 +301,16 @@ Core domain alone (``core_rst_n``):
 
 * Words on the pins in a cycle in which the domain does not run are dropped.
 * Every block whose word 0 was on the pins in cycle r or earlier is forgotten. LLR words due in cycle r + 2 or later do
-  not appear, and a block in its write slot is dropped without an abort count. ``llr_valid`` is low while the domain does
-  not run.
+  not appear, and a block in its write slot is dropped without an abort count. ``llr_valid`` is low while stage 2 is
+  low.
 * Bank rotation restarts, and ``BLOCKS``, ``ABORTS``, ``SNAP_TIME``, ``SNAP_BLOCKS`` and ``LINE`` return to 0.
 * The configuration stays readable and writable. Core-domain registers answer SLVERR.
 * The timestamp pass-through goes on.
 
 AXI domain alone (``axi_rst_n``):
 
-* No port accepts a request, and no response valid is high, while either stage is low. A response pending at the reset
-  is never presented.
+* No port accepts a request, and no request or response valid is high, while either stage is low. A response pending
+  at the reset is never presented.
 * The staging and active sets return to their reset values. A block whose cycle 0 falls while the active set holds the
   reset values captures them. A block already started keeps its capture.
 * ``axi_rst_n`` is one net for every engine of a column and for the host's master, because AXI4-Lite has no IDs and a

@@ -76,7 +76,7 @@ Demapper
 
 Each dimension is an 8-PAM with Gray labels g\ :sub:`i` = i xor (i >> 1) on level L = 2i - 7. With noise scale ns and
 level costs pr[1], pr[3], pr[5], pr[7] (the priors), t = ns y, C\ :sub:`k` = 8 ns k\ :sup:`2` + 64 pr[k] and the metric
-of level L is m = C\ :sub:`|L|` - L t. This is the squared distance scaled by ns/64, less the term common to all
+of level L is m = C\ :sub:`|L|` - L t. This is the squared distance scaled by ns/32, less the term common to all
 levels, plus the prior's cost.
 
 * Raw LLR of bit j (0 to 2): the smallest metric with bit j of the label at 1, less the smallest with it at 0.
