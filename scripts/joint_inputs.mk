@@ -31,7 +31,7 @@ compact-joint-list:
 JOINT_FLAT_OUT ?= $(COMPACT_METRICS_DIR)/flat_joint
 
 compact-flat-joint:
-	@$(COMPACT_PAIR) flat-timing PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) FLAT_OUT=$(JOINT_FLAT_OUT)
+	@$(COMPACT_PAIR) flat-timing-func PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) FLAT_OUT=$(JOINT_FLAT_OUT)
 
 JOINT_FLAT_BAD_OUT = $(COMPACT_METRICS_DIR)/flat_joint_bad
 JOINT_FLAT_BAD_LINE := ^flat: SS setup of the whole pair$(comma) worst -

@@ -4,6 +4,7 @@ PNR_RESULTS ?= build/pnr/cpr_engine
 PAIR_RESULTS ?= build/pair
 ENGINE_FUNC_SDC ?= constraints/cpr_engine_func.sdc
 PAIR_FUNC_SDC ?= constraints/cpr_pair_func.sdc
+PAIR_SHIFT_SDC ?= constraints/cpr_pair_shift.sdc
 
 # LIMITS
 CLOCK_INSERTION_MAX_PS := 350
@@ -29,7 +30,7 @@ view_lib = $(FINAL_VIEWS)/cpr_engine_$(1).lib
 CLOCK_DB ?= $(ENGINE_FINAL).odb
 CLOCK_SPEF ?= $(ENGINE_FINAL).spef
 VT_LAYOUT ?= $(ENGINE_FINAL).def
-FLAT_CORNERS := SS FF
+FLAT_CORNERS := SS TT FF
 FLAT_COPIES := u_copy0 u_copy1
 VIEW_CORNERS_CHECKED := SS TT FF
 IR_ENGINE_REPORT ?= build/signoff/cpr_engine/report.json
@@ -61,7 +62,7 @@ endef
 METRICS_TARGETS := clock-check clock-check-bad vt-check vt-check-bad flat-timing flat-timing-bad \
 	views-check views-check-bad ir-split ir-split-bad hold-paths hold-paths-bad
 .PHONY: metrics metrics-bad $(METRICS_TARGETS)
-$(METRICS_TARGETS): THREADS = $(METRICS_THREADS)
+$(METRICS_TARGETS) flat-timing-func flat-timing-shift: THREADS = $(METRICS_THREADS)
 
 metrics: clock-check vt-check flat-timing views-check ir-split hold-paths
 metrics-bad: clock-check-bad vt-check-bad flat-timing-bad views-check-bad ir-split-bad hold-paths-bad
@@ -113,9 +114,12 @@ vt-check-bad:
 	$(call metric_bad,vt-check,$(call vt_check,$(VT_BAD_CASE)/cells.def),$(VT_OUT)/bad.log,$(VT_BAD_CASE),^CHECK vt-check FAIL SLVT 4 of 12)
 
 # FLAT TIMING OF THE PAIR
-# $(call flat_timing,EDIT,FOLDER)
-flat_timing = FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_COPIES="$(FLAT_COPIES)" FLAT_SDC=$(PAIR_FUNC_SDC) FLAT_HOOK=$(PNR_FLAT_HOOK) \
-	FLAT_ENGINE_NETLIST=$(PAIR_ENGINE_FINAL).v FLAT_PAIR_NETLIST=$(PAIR_FINAL).v FLAT_EDIT=$(1) METRICS_OUT=$(2) \
+# Each mode is a session of its own, from the pair's SDC of that mode: functional mode, then shift mode, whose paths
+# run from the scan inputs through the engines' chains to the scan outputs.
+# $(call flat_timing,EDIT,FOLDER,MODE,SDC)
+flat_timing = FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_COPIES="$(FLAT_COPIES)" FLAT_MODE=$(3) FLAT_SDC=$(4) \
+	FLAT_HOOK=$(PNR_FLAT_HOOK) FLAT_ENGINE_NETLIST=$(PAIR_ENGINE_FINAL).v FLAT_PAIR_NETLIST=$(PAIR_FINAL).v \
+	FLAT_EDIT=$(1) METRICS_OUT=$(2) \
 	$(foreach corner,$(FLAT_CORNERS),FLAT_ENGINE_SPEF_$(corner)=$(PAIR_ENGINE_FINAL).spef \
 	FLAT_PAIR_SPEF_$(corner)=$(call pair_spef,$(corner))) \
 	$(PNR) scripts/metrics/flat_timing.tcl
@@ -124,11 +128,17 @@ FLAT_OUT := $(METRICS_DIR)/flat
 FLAT_BAD_OUT := $(METRICS_DIR)/flat_bad
 FLAT_BAD_CASE := tests/cases/metrics_pair_clock_skew
 
-flat-timing:
-	$(call metric,flat-timing,$(call flat_timing,,$(FLAT_OUT)),$(FLAT_OUT)/check.log)
+.PHONY: flat-timing-func flat-timing-shift
+flat-timing: flat-timing-func flat-timing-shift
+
+flat-timing-func:
+	$(call metric,flat-timing,$(call flat_timing,,$(FLAT_OUT),func,$(PAIR_FUNC_SDC)),$(FLAT_OUT)/check.log)
+
+flat-timing-shift:
+	$(call metric,flat-timing,$(call flat_timing,,$(FLAT_OUT)/shift,shift,$(PAIR_SHIFT_SDC)),$(FLAT_OUT)/shift/check.log)
 
 flat-timing-bad:
-	$(call metric_bad,flat-timing,$(call flat_timing,$(FLAT_BAD_CASE)/late_copy.tcl,$(FLAT_BAD_OUT)),$(FLAT_BAD_OUT)/check.log,$(FLAT_BAD_CASE),^flat: [A-Z]+ hold u_copy0 to u_copy1.* worst -)
+	$(call metric_bad,flat-timing,$(call flat_timing,$(FLAT_BAD_CASE)/late_copy.tcl,$(FLAT_BAD_OUT),func,$(PAIR_FUNC_SDC)),$(FLAT_BAD_OUT)/check.log,$(FLAT_BAD_CASE),^flat: [A-Z]+ hold u_copy0 to u_copy1.* worst -)
 
 # ENGINE VIEWS AGAINST FLAT TIMING
 # Each corner and side is a session of its own, and a session that cannot read its inputs stops the target.

@@ -7,6 +7,7 @@ set engine_netlist $::env(FLAT_ENGINE_NETLIST)
 set pair_netlist $::env(FLAT_PAIR_NETLIST)
 set out $::env(METRICS_OUT)
 set edit [env_or FLAT_EDIT ""]
+set mode [env_or FLAT_MODE func]
 
 require_inputs $check $engine_netlist $pair_netlist $::env(FLAT_SDC)
 if {$edit ne ""} {
@@ -140,5 +141,32 @@ foreach corner $corners {
   }
 }
 
-puts "CHECK $check [expr {$failed ? "FAIL" : "PASS"}] worst slack between the copies: [join $figures {, }]; whole pair with its ports: [join $whole {, }]"
+# PORT PATHS
+# The paths from the pair's inputs and to its outputs alone, each side's worst in this mode.
+set ports {}
+foreach corner $corners {
+  foreach {kind side} {setup max hold min} {
+    foreach {direction option pins} [list from -from [all_inputs -no_clocks] to -to [all_outputs]] {
+      set ends [find_timing_paths $option $pins -path_delay $side -scenes $corner -group_path_count 20 \
+        -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        puts "flat: $corner $kind $direction the ports, no timed path"
+        incr failed
+        continue
+      }
+      set slack ""
+      foreach end $ends {
+        if {$slack eq "" || [get_property $end slack] < $slack} {
+          set slack [get_property $end slack]
+          set endpoint [get_full_name [get_property $end endpoint]]
+          set startpoint [get_full_name [get_property $end startpoint]]
+        }
+      }
+      puts "flat: $corner $kind $direction the ports, worst [ps $slack] ps from $startpoint to $endpoint"
+      lappend ports "$corner $kind $direction [ps $slack] ps"
+    }
+  }
+}
+
+puts "CHECK $check [expr {$failed ? "FAIL" : "PASS"}] $mode mode, worst slack between the copies: [join $figures {, }]; whole pair with its ports: [join $whole {, }]; port paths: [join $ports {, }]"
 exit [expr {$failed ? 1 : 0}]
