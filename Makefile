@@ -104,6 +104,7 @@ include scripts/views_compare.mk
 include scripts/area.mk
 include scripts/scan_order.mk
 include scripts/unit_compare.mk
+include scripts/axi_order.mk
 include scripts/unit_gaps.mk
 
 # RELEASE 1.4 ECO
@@ -150,14 +151,12 @@ equivalence-place: $(EQ_DIR)/place.passed
 HANDOFF_DIR := build/handoff/cpr_engine
 include scripts/handoff.mk
 
-# Release 1.8's views are the compact engine's at 1125 MHz (compact-handoff), and release 1.7's are written beside
-# them into the compact engine's folder. Release 1.3's, release 1.4's (the ECO's, eco-handoff) and the 144 GBd grade's
-# (grade-handoff) come from make handoff-released. Each goes into a folder of its own, and its manifest names the
-# release.
+# Release 1.9's views are the compact engine's at 1125 MHz (compact-handoff) and at 1062.5 MHz, written into the
+# compact engine's folder (level-136-compact-handoff). The views of releases 1.3 to 1.8 come from make
+# handoff-released, from the release commit of 1.8 (scripts/released.mk). Each goes into a folder of its own, and its
+# manifest names the release.
 .PHONY: handoff handoff-released handoff-base handoff-files
-handoff: compact-handoff release-1.7-compact-handoff
-
-handoff-released: handoff-base eco-handoff grade-handoff
+handoff: compact-handoff level-136-compact-handoff
 
 handoff-base: gds views
 	@$(MAKE) --no-print-directory handoff-files HANDOFF_LEVEL=cpr_engine HANDOFF_RELEASE=1.3
@@ -284,52 +283,37 @@ fourstate-final: $(PNR_RESULTS)/7_final.odb
 scan-shift-final: $(PNR_RESULTS)/7_final.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_RESULTS)/7_final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_final
 
-# Checks of the released builds that left CI in release 1.6.
-CI_RELEASED_STEPS := bench-mutants bench-pair equivalence-place early bench-eco eco-equivalence-place \
-	eco-equivalence-bad-placed bench-grade grade-place early-grade
-
-# Every level and every own check of the released builds runs, so one pass lists all that is open: the 1.3 base, the
-# ECO on it and the pair on the ECO, then the 144 GBd grade and its pair. Each pair's level check needs its engine's
-# run to have passed first. This takes about two hours on eight threads.
-# Release 1.7 runs its own targets with COMPACT_RELEASE=1.7 (release-1.7-TARGET).
-RELEASED_17_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-equivalence compact-fourstate \
+# The 136 GBd level of the compact engine runs the compact targets with COMPACT_RELEASE=1.7, its layout settings
+# (level-136-TARGET).
+LEVEL_136_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-equivalence compact-fourstate \
 	compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths compact-flat-timing \
 	compact-flat-joint compact-joint-names compact-ir-split compact-power-by-unit compact-handoff
 
-release-1.7-%:
+level-136-%:
 	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.7 $*
 
-SIGNOFF_RELEASED_STEPS := $(CI_RELEASED_STEPS) signoff-engine signoff-eco signoff-pair synth-units-check spare-check-final fourstate fourstate-final \
-	scan-shift scan-shift-final metrics proofs power-by-unit eco-synth-units eco-equivalence eco-fourstate eco-scan-shift \
-	eco-metrics eco-power-by-unit eco-handoff eco-bench-gate eco-locked-bench eco-equivalence-bad eco-report eco-masks \
-	eco-spare-check eco-spare-check-bad signoff-grade signoff-grade-pair grade-synth-units grade-equivalence grade-fourstate grade-scan-shift \
-	grade-spare-check grade-metrics grade-flat-timing grade-ir-split grade-power-by-unit grade-handoff grade-ports-absolute \
-	$(addprefix release-1.7-,$(RELEASED_17_STEPS))
-
-signoff-released:
-	@$(call run_steps,$(SIGNOFF_RELEASED_STEPS),signoff-released)
-
-# Release 1.8: the compact engine at 1125 MHz and its pair, and every own check on their layouts, the pair's flat timing
-# with joint inputs among them. The released builds, 1.7 included, are rebuilt and compared with the sums of their
-# release runs (released-check); the sign-offs of 1.3 to 1.5 and 1.7 run in signoff-released.
+# Release 1.9: the compact engine at 1125 MHz and at 1062.5 MHz, each with its pair, and every own check on their
+# layouts, the pairs' flat timing in both modes and with joint inputs among them. The released builds, 1.3 to 1.8,
+# are rebuilt from the release commit of 1.8 and compared with the sums of their release runs (released-check); their
+# sign-offs run there in signoff-released.
 SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
 	compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad compact-joint-names \
 	compact-joint-names-bad compact-ir-split compact-power-by-unit compact-handoff unit-compare unit-proofs unit-gaps \
-	released-check
+	$(addprefix level-136-,$(LEVEL_136_STEPS)) released-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 # CONTINUOUS INTEGRATION
-# The compact engine of release 1.7: its bench with coverage and mutants at both levels, synthesis by unit with its bad
+# The compact engine at 1125 MHz: its bench with coverage and mutants at both levels, synthesis by unit with its bad
 # input, placement with the floorplan check, the placed netlist's proof, the sign-off's early checks, and the reworked
-# units against their 1.4 text (bench and proofs, with their bad inputs). Of the
-# released builds, the quick syntheses, placements and bad inputs stay; their benches, proofs and early checks run in
-# make signoff-released.
+# units against their 1.4 text (bench and proofs, with their bad inputs). Of the flows of the earlier levels, which
+# build this checkout's RTL, the quick syntheses, placements and bad inputs stay. The released builds themselves are
+# rebuilt from the release commit of 1.8 (make released-check) and signed off there (make signoff-released).
 CI_STEPS := bench-compact-mutants bench-compact-pair compact-synth compact-synth-units compact-synth-units-bad \
 	compact-place compact-floorplan-check compact-floorplan-check-bad compact-equivalence-place compact-early \
-	unit-compare unit-compare-bad unit-proofs unit-proofs-bad unit-gaps unit-gaps-bad \
+	unit-compare unit-compare-bad unit-proofs unit-proofs-bad unit-gaps unit-gaps-bad axi-order axi-order-bad \
 	cases-check bench-bad gate-scan-bad synth synth-units-check synth-units-check-bad synth-pair place floorplan-check \
 	floorplan-check-bad spare-check spare-check-bad fourstate fourstate-bad scan-shift scan-shift-bad power-by-unit-bad \
 	record-bad handoff-manifest-bad eco-bench-sim eco-bench-bad-rtl eco-bench-bad-placed eco-bench-bad-mutants eco-locked-bench-rtl eco-synth \

@@ -1,11 +1,12 @@
-# THE COMPACT ENGINE (releases 1.6, 1.7 and 1.8)
-# The function of release 1.4 at 1062.5 MHz, from the sources that designs/cpr_engine_compact.json lists (rtl/ with
-# the reworked units of compact/rtl/), synthesized by unit and laid out by the same flow scripts with compact/settings.tcl
-# read after flow/settings.tcl. The die is sized from the netlist. Every file of the build lies under its own folders.
-# Release 1.7 keeps the 1.6 outline and pins, and its settings (compact/tapeout.tcl) read compact/settings.tcl first.
-# Release 1.8 is the 1.7 engine at the 144 GBd grade (core_clk 1125 MHz): the 1.7 netlist, outline and pins, laid out
-# under the grade's constraints with compact/grade_1125.tcl, which reads compact/tapeout.tcl first.
-# COMPACT_RELEASE=1.6 or 1.7 rebuilds that release in its own folders.
+# THE COMPACT ENGINE
+# The function of release 1.4 with the arbitration of release 1.9, from the sources that designs/cpr_engine_compact.json
+# lists (rtl/ with the reworked units of compact/rtl/), synthesized by unit at 941 ps and laid out by the same flow
+# scripts with compact/settings.tcl read after flow/settings.tcl. The die was sized from the netlist in release 1.6.
+# COMPACT_RELEASE names the layout settings by the release that set them. 1.8, the default, lays out the 144 GBd level
+# (cpr_engine_compact_1125) with compact/grade_1125.tcl, which reads compact/tapeout.tcl first. 1.7 lays out the
+# 136 GBd level (cpr_engine_compact) with compact/tapeout.tcl, which reads compact/settings.tcl first. From this
+# checkout both build release 1.9 (COMPACT_RELEASE_NAME). 1.6 lays out with compact/settings.tcl alone, for the bad
+# inputs that read its layout. Every file of the build lies under its own folders.
 COMPACT_RELEASE ?= 1.8
 COMPACT_LEVEL := cpr_engine_compact
 COMPACT_PAIR_LEVEL := cpr_pair_compact
@@ -15,18 +16,21 @@ COMPACT_DIR := build/compact
 COMPACT_PNR := build/pnr/cpr_engine_compact
 COMPACT_SETTINGS := compact/settings.tcl
 COMPACT_PAIR_RESULTS ?= build/pair_compact
+COMPACT_RELEASE_NAME := none
 else ifeq ($(COMPACT_RELEASE),1.7)
 COMPACT_DIR := build/compact17
 COMPACT_PNR := build/pnr/cpr_engine_compact17
 COMPACT_SETTINGS := compact/tapeout.tcl
 COMPACT_SETTINGS_SOURCED := compact/settings.tcl
 COMPACT_PAIR_RESULTS ?= build/pair_compact17
+COMPACT_RELEASE_NAME := 1.9
 else ifeq ($(COMPACT_RELEASE),1.8)
 COMPACT_DIR := build/compact18
 COMPACT_PNR := build/pnr/cpr_engine_compact_1125
 COMPACT_SETTINGS := compact/grade_1125.tcl
 COMPACT_SETTINGS_SOURCED := compact/tapeout.tcl compact/settings.tcl
 COMPACT_PAIR_RESULTS ?= build/pair_compact_1125
+COMPACT_RELEASE_NAME := 1.9
 COMPACT_LEVEL := cpr_engine_compact_1125
 COMPACT_PAIR_LEVEL := cpr_pair_compact_1125
 COMPACT_SDC := constraints/cpr_engine_1125_func.sdc
@@ -37,8 +41,8 @@ endif
 COMPACT_DESIGN := designs/cpr_engine_compact.json
 COMPACT_RTL := $(call design_files,$(COMPACT_DESIGN))
 COMPACT_SHIFT_SDC := constraints/cpr_engine_shift.sdc
-# Synthesis reads the 1062.5 MHz constraints in every release: release 1.8 lays out the netlist of release 1.7, so that
-# the grade takes its speed from the layout and keeps the 1.7 starting utilization.
+# Synthesis reads the 1062.5 MHz constraints for both levels: the 144 GBd level lays out the netlist of the 136 GBd
+# level, so that it takes its speed from the layout and keeps the starting utilization of 56.25%.
 COMPACT_SYNTH_SDC := constraints/cpr_engine_func.sdc
 ifeq ($(COMPACT_RELEASE),1.8)
 COMPACT_SYNTH_DIR := build/compact17/synth
@@ -157,7 +161,7 @@ compact-metrics: $(addprefix compact-,$(COMPACT_METRICS))
 compact-handoff: compact-gds compact-views
 	@$(COMPACT_CHECK) handoff-files HANDOFF_RESULTS=$(COMPACT_PNR) HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) \
 	  HANDOFF_CHECK_OUT=$(COMPACT_METRICS_DIR)/handoff HANDOFF_SDC_func=$(COMPACT_SDC) \
-	  HANDOFF_LEVEL=$(COMPACT_LEVEL) HANDOFF_RELEASE=$(COMPACT_RELEASE)
+	  HANDOFF_LEVEL=$(COMPACT_LEVEL) HANDOFF_RELEASE=$(COMPACT_RELEASE_NAME)
 
 # SYNTHESIS BY UNIT
 # As for 1.3 (scripts/synth_units.mk), with the same kinds of change written against the compact text. Each copy keeps
@@ -231,20 +235,22 @@ compact-equivalence: compact-final $(COMPACT_EQ_DIR)/synth.passed
 compact-equivalence-place: compact-place $(COMPACT_EQ_DIR)/synth.passed
 	@$(MAKE) --no-print-directory $(COMPACT_EQ_DIR)/3_place.passed
 
-# VIEWS AGAINST THE LAST RELEASE
-# Release 1.6 has an outline of its own, so its pins must keep the 1.4 edges, order, layers and shape sizes. Release 1.7
-# keeps the 1.6 outline and pins, so its LEF must equal 1.6's byte for byte, and the LEF comparison holds the pins'
-# positions too. Release 1.8 keeps the 1.7 outline and pins, and its LEF may differ from 1.7's only in the macro's name.
-# Every port arc must be timed in both releases, and the moves of the arcs are reported in arcs.tsv.
+# VIEWS AGAINST THE OTHER LEVEL
+# The 144 GBd level keeps the outline and pins of the 136 GBd level, and its LEF may differ only in the macro's name.
+# The 136 GBd level's settings keep the outline and pins of the 1.6 settings, so its LEF must equal theirs byte for
+# byte, and the 1.6 settings' pins must keep the 1.4 edges, order, layers and shape sizes. Every port arc must be timed
+# in both, and the moves of the arcs are reported in arcs.tsv.
 COMPACT_VIEWS_COMPARE_OUT ?= $(COMPACT_METRICS_DIR)/views_compare
 COMPACT_16_PNR := build/pnr/cpr_engine_compact
 COMPACT_17_PNR := build/pnr/cpr_engine_compact17
 ifeq ($(COMPACT_RELEASE),1.8)
 COMPACT_PREVIOUS := 1.7
 COMPACT_PREVIOUS_PNR := $(COMPACT_17_PNR)
+COMPACT_VIEWS_NAMES := VIEWS_REFERENCE_NAME=cpr_engine_compact VIEWS_RELEASE_NAME=cpr_engine_compact_1125
 else
 COMPACT_PREVIOUS := 1.6
 COMPACT_PREVIOUS_PNR := $(COMPACT_16_PNR)
+COMPACT_VIEWS_NAMES := VIEWS_REFERENCE_NAME=1.6 VIEWS_RELEASE_NAME=1.7
 endif
 
 # A LEF without its MACRO and END lines, which carry the macro's name
@@ -260,17 +266,17 @@ else
 compact-views-compare: compact-views
 	@$(MAKE) --no-print-directory COMPACT_RELEASE=$(COMPACT_PREVIOUS) compact-views
 	@$(MAKE) --no-print-directory views-compare views-compare-bad VIEWS_REFERENCE=$(COMPACT_PREVIOUS_PNR)/views \
-	  VIEWS_DIR=$(COMPACT_PNR)/views VIEWS_REFERENCE_NAME=$(COMPACT_PREVIOUS) VIEWS_RELEASE_NAME=$(COMPACT_RELEASE) \
+	  VIEWS_DIR=$(COMPACT_PNR)/views $(COMPACT_VIEWS_NAMES) \
 	  VIEWS_COMPARE_OUT=$(COMPACT_VIEWS_COMPARE_OUT)
 	@mkdir -p $(COMPACT_VIEWS_COMPARE_OUT)/body
 	@$(call lef_body,$(COMPACT_PREVIOUS_PNR)/views/cpr_engine.lef) > $(COMPACT_VIEWS_COMPARE_OUT)/body/reference.lef
 	@$(call lef_body,$(COMPACT_PNR)/views/cpr_engine.lef) > $(COMPACT_VIEWS_COMPARE_OUT)/body/release.lef
 	@$(call lef_body,$(COMPACT_VIEWS_COMPARE_OUT)/bad/cpr_engine.lef) > $(COMPACT_VIEWS_COMPARE_OUT)/body/bad.lef
 	@test "$$(grep -c '^MACRO ' $(COMPACT_PNR)/views/cpr_engine.lef)" = 1 \
-	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_RELEASE) holds no single MACRO"; exit 1; }
+	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_LEVEL) holds no single MACRO"; exit 1; }
 	@cmp -s $(COMPACT_VIEWS_COMPARE_OUT)/body/reference.lef $(COMPACT_VIEWS_COMPARE_OUT)/body/release.lef \
-	  && echo "CHECK lef-equal PASS the LEF of $(COMPACT_RELEASE) equals $(COMPACT_PREVIOUS)'s byte for byte but for the macro's name ($$(grep '^MACRO ' $(COMPACT_PNR)/views/cpr_engine.lef))" \
-	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_RELEASE) differs from $(COMPACT_PREVIOUS)'s"; exit 1; }
+	  && echo "CHECK lef-equal PASS the LEF of $(COMPACT_LEVEL) equals cpr_engine_compact's byte for byte but for the macro's name ($$(grep '^MACRO ' $(COMPACT_PNR)/views/cpr_engine.lef))" \
+	  || { echo "CHECK lef-equal FAIL the LEF of $(COMPACT_LEVEL) differs from cpr_engine_compact's"; exit 1; }
 	@if cmp -s $(COMPACT_VIEWS_COMPARE_OUT)/body/reference.lef $(COMPACT_VIEWS_COMPARE_OUT)/body/bad.lef; then \
 	  echo "CHECK lef-equal-bad FAIL a LEF with axi_clk moved was taken as equal"; exit 1; fi; \
 	  echo "CHECK lef-equal-bad PASS lef-equal failed on axi_clk moved past axi_rst_n"

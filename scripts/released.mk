@@ -1,27 +1,40 @@
 # RELEASED BUILDS
-# Releases 1.3, 1.4 and 1.5 are built from this checkout by their own targets, and their synthesized netlists, final
-# DEFs, GDS and final netlists must equal those of the 1.5 release run (r26), whose sums runs/released.sha256 holds.
-# Release 1.6 is built by the compact targets with COMPACT_RELEASE=1.6, and its files must equal those of its release
-# run (r29), in runs/released_1_6.sha256, and release 1.7 with COMPACT_RELEASE=1.7, in runs/released_1_7.sha256. The
-# sign-offs of 1.3 to 1.5 and 1.7 run with make signoff-released.
+# Releases 1.3 to 1.8 are rebuilt from the release commit of 1.8 in a tree of their own, since this checkout carries
+# the arbitration of release 1.9. That commit's own released-check rebuilds 1.3 to 1.7 and compares their files with
+# the sums of their release runs (runs/released.sha256 for 1.3 to 1.5, released_1_6 and released_1_7), and its
+# compact-gds builds 1.8, whose files must equal those of run r39 (runs/released_1_8.sha256). The tree is taken from
+# git once for each commit, and its build folder lies inside it, so its stages keep their own content stamps.
+# Layouts depend on the thread count: every release run used eight.
 RELEASED_SUMS := runs/released.sha256
 RELEASED_1_6_SUMS := runs/released_1_6.sha256
 RELEASED_1_7_SUMS := runs/released_1_7.sha256
+RELEASED_1_8_SUMS := runs/released_1_8.sha256
+RELEASED_COMMIT := 717e03da27831cd619e16437e485e6a51cce08c7
+RELEASED_TREE := build/released/$(RELEASED_COMMIT)
+RELEASED_THREADS := 8
 
-.PHONY: released-check released-check-bad signoff-released
-released-check:
-	@$(MAKE) --no-print-directory synth gds eco-synth eco-gds grade-synth grade-gds
-	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-gds
-	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.7 compact-gds
-	@sha256sum --check --strict $(RELEASED_SUMS) \
-	  && echo "released-check: releases 1.3, 1.4 and 1.5 rebuilt bit for bit" \
-	  || { echo "released-check: a released file differs from the 1.5 release run"; exit 1; }
-	@sha256sum --check --strict $(RELEASED_1_6_SUMS) \
-	  && echo "released-check: release 1.6 rebuilt bit for bit" \
-	  || { echo "released-check: a file of release 1.6 differs from its release run"; exit 1; }
-	@sha256sum --check --strict $(RELEASED_1_7_SUMS) \
-	  && echo "released-check: release 1.7 rebuilt bit for bit" \
-	  || { echo "released-check: a file of release 1.7 differs from its release run"; exit 1; }
+.PHONY: released-check released-check-bad released-tree signoff-released handoff-released
+released-tree:
+	@if [ ! -f $(RELEASED_TREE)/Makefile ]; then \
+	  rm -rf $(RELEASED_TREE) && mkdir -p $(RELEASED_TREE) \
+	  && git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_TREE) \
+	  || { echo "released-check: commit $(RELEASED_COMMIT) cannot be read from git"; rm -rf $(RELEASED_TREE); exit 1; }; \
+	fi
+
+released-check: released-tree
+	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) released-check
+	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) compact-gds
+	@cd $(RELEASED_TREE) && sha256sum --check --strict $(CURDIR)/$(RELEASED_1_8_SUMS) \
+	  && echo "released-check: release 1.8 rebuilt bit for bit" \
+	  || { echo "released-check: a file of release 1.8 differs from its release run"; exit 1; }
+
+# The sign-offs and own checks of releases 1.3 to 1.5 and 1.7, and the hand-off views of 1.3 to 1.8, as that commit
+# runs them.
+signoff-released: released-tree
+	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) signoff-released
+
+handoff-released: released-tree
+	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) handoff handoff-released
 
 # A sum that is not a file's must fail the comparison: the sum file's own sum with its first digit changed, so the
 # comparison reads a file that exists and finds another sum.
