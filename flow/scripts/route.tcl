@@ -19,18 +19,8 @@ set global_report [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_report -> overflow]} {
   fail "no congestion report from the global route"
 }
-# The router gives the edges short of real tracks in its last round, and the fill of its tightest area against what
-# detailed routing can fill.
-set short_edges ""
-foreach {line edges} [regexp -all -inline -line {Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks} \
-    $global_report] {
-  set short_edges $edges
-}
-set tightest_fill 0
-regexp {Tightest area [^:]*: (\d+)% of what detailed routing can fill} $global_report -> tightest_fill
 estimate_parasitics -global_routing
 summary "route: global route overflow $overflow"
-summary "route: tightest area $tightest_fill% of what detailed routing can fill"
 summary "timing: setup at global route, [slack_figures max]"
 summary "timing: hold at global route, [slack_figures min]"
 summary "timing: port hold at global route, [port_hold_figures]"
@@ -51,13 +41,8 @@ if {[sta::worst_slack -max] < 0 || [hold_with_port_skew] < 0} {
 
 # Detailed routing starts only on a clean global route with setup nearly met, since it takes the
 # larger part of the run and mends neither.
-# An overflow only of the layers' reserve (set_global_routing_layer_adjustment) leaves the detailed router its tracks.
-# It may start when no edge is short of real tracks and the tightest area stays within what it can fill.
 if {$overflow > 0} {
-  if {$short_edges eq "" || $short_edges > 0 || $tightest_fill > 100} {
-    fail "global route overflows by $overflow, see [file join $reports congestion.rpt]"
-  }
-  summary "route: the overflow of $overflow lies within the layers' reserve, no edge is short of tracks"
+  fail "global route overflows by $overflow, see [file join $reports congestion.rpt]"
 }
 if {[sta::worst_slack -max] < -$route_setup_allowance} {
   fail "setup misses by more than $route_setup_allowance ps at global route"
