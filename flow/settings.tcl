@@ -35,6 +35,7 @@ set macro_row_pitch 12.96               ;# 11.2 um macro plus a gap closed by th
 set macro_channel 14.04                 ;# between the two columns
 set macro_west_space 19.44              ;# room for framing and the pilot unit west of the cluster
 set macro_halo 1.08                     ;# rows cut back from every macro edge
+set row_end_strap_gap 0.2               ;# um from an SRAM halo to the strap pair at the row end beside it
 set macro_bank_pattern {bank\\?\[(\d+)\\?\]\.u_bank_([ab])\.}   ;# bank index and side A or B
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

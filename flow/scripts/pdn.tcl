@@ -23,6 +23,32 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $strap_m5
 strap core M6 $strap_m6
 strap core M7 $strap_m7 -extend_to_boundary
+
+# ROW ENDS BESIDE THE SRAMS
+# Rows stop at each SRAM's halo, and the nearest core M5 strap can stand most of a pitch away, so the rail's end beside
+# the macro hangs from one side. A clock buffer placed there read 0.56% of drop on VSS. One more strap pair stands just
+# outside the halo on each side of every SRAM column.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core_box xMin]]
+set core_width [expr {[ord::dbu_to_microns [$core_box xMax]] - $core_x}]
+set pair_width [expr {2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing]}]
+set end_straps {}
+foreach inst [macros] {
+  set box [$inst getBBox]
+  set west [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo - $row_end_strap_gap - $pair_width}]
+  set east [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo + $row_end_strap_gap}]
+  foreach x [list $west $east] {
+    set offset [format %.3f [expr {$x - $core_x}]]
+    if {$offset > 0 && $offset + $pair_width < $core_width && $offset ni $end_straps} {
+      lappend end_straps $offset
+    }
+  }
+}
+foreach offset [lsort -real $end_straps] {
+  add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+    -pitch $core_width -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -95,5 +121,6 @@ foreach net {VDD VSS} {
   }
 }
 puts "pdn: $pins supply pin shapes on $supply_pin_layer, every supply pin and SRAM connected, $failed_vias grazing vias left out"
+puts "pdn: [llength $end_straps] M5 strap pairs at the row ends beside the SRAMs"
 
 write_stage 2_pdn
