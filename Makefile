@@ -239,7 +239,7 @@ signoff-pair: pair-gds
 # The sign-off command rewrites runs/signoff.csv with its three figure columns alone, so a run that records goes
 # through this target. The rows that the run measured get this release and the checkout's commit, and every other row
 # keeps its own. A checkout with changes to its tracked files has no commit to name, unless RECORD_COMMIT names one.
-RELEASE := 1.8
+RELEASE := 1.9
 RECORD_CONFIG ?=
 RECORD_ONLY ?=
 RECORD_COMMIT ?=

@@ -909,3 +909,12 @@ lays out the compact engine again at both grades.
        register that says whether the waiting read came first.
      - ``axi`` of the engine bench (a write waiting longer than a later read, and behind back-to-back reads, one at a
        time and pipelined) and of the pair bench, at both levels of release 1.9
+   * - S69
+     - After an AXI reset with the pin low in cycle r, a read offered from r + 2 and a write from r + 3 are both seen
+       first in r + 3, since the domain runs from r + 3, and the write is accepted first. Read from the pins, the read
+       became valid first.
+     - low
+     - No change to the unit, since a request offered in r + 2 is not seen (section "Resets" of the interface). The
+       rule counts a request offered before the domain runs from the first cycle in which it runs.
+     - ``make axi-order`` (both reset cases, and random AXI reset pulses)
+

@@ -168,7 +168,8 @@ Address bits 17 to 12 hold a hop count and bits 11 to 0 the register offset (wor
   path from a valid input to a ready output.
 * When a read and a write are both offered, the one that first became valid earlier goes first, and the write when both
   did in the same cycle. A write first becomes valid in the first cycle in which ``awvalid`` and ``wvalid`` are both
-  high. So neither kind is overtaken by later requests of the other.
+  high, and a request offered before the AXI domain runs first becomes valid in the first cycle in which it runs (see
+  Resets). So neither kind is overtaken by later requests of the other.
 * Hop 0 is served by the engine. The response valid rises in the cycle after the accept.
 * Hop h above 0 is forwarded on ``m_axi_*`` with hop h - 1 and address bits 11 to 0 unchanged. The request appears on
   ``m_axi_*`` in the cycle after the accept, and the response (data and ``resp`` unchanged) appears on ``s_axi_*`` in

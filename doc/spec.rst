@@ -1642,6 +1642,31 @@ Hold at FF and power are what faster cells eat. The repair takes SLVT to 16.3% o
 FF at +11.9 ps at sign-off, so the grade needs no synthesis of its own, which release 1.5 took because its layout
 repair kept only 6.1 ps of hold.
 
+Arbitration of release 1.9
+--------------------------
+
+Release 1.9 hands both products the compact engine with the arbitration rule of the interface specification (section
+"AXI4-Lite"): a read and a write go in the order in which they first became valid, and the write goes first on a tie,
+so that neither a stream of reads nor one of writes can hold the other kind off. The rule before it let every read that
+became valid later overtake a waiting write. The AXI unit keeps one register that says whether its waiting read came
+first, where it kept one that said whether both had come together. No other function changes, and the function is
+release 1.4's otherwise, cycle for cycle.
+
+Both current levels carry the change, from one netlist synthesized at 941 ps as before: ``cpr_engine_compact`` at
+1062.5 MHz, laid out with the settings of release 1.7 (``COMPACT_RELEASE=1.7``), and ``cpr_engine_compact_1125`` at
+1125 MHz, with those of release 1.8 (the default). Limits, outline, pins and layout settings are those releases', and
+the power grid gains the straps below.
+The base and 1.4 units in ``rtl/`` carry the same change, so every flow of this checkout builds it. Releases 1.3 to 1.8
+keep the old rule and are rebuilt from the release commit of 1.8.
+
+Power grid. Rows stop at each SRAM's halo, and the nearest core M5 strap can stand most of its 5.4 um pitch away, so
+the rails' ends beside the SRAM columns hang from one side. On the first 1062.5 MHz layout of the new netlist a clock
+leaf buffer at such an end read 0.56% of drop on VSS, over the engine's 0.5% share. One more M5 strap pair now stands
+0.2 um outside the halo on each side of both SRAM columns (four pairs), placed by query on the macros, at both grades.
+
+Each pair is also timed flat in shift mode, from the pair's shift SDC, and at TT as well as SS and FF, so that flat
+timing covers every mode and corner of the pair's own slack items (``make compact-flat-timing``).
+
 Verification
 ------------
 
