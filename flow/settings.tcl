@@ -153,7 +153,9 @@ set scan_column_width 10.0              ;# a chain snakes through its strip in c
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set allowed_signal_layers {M1 M2 M3 M4 M5 M6 M7}
-set layer_adjustments {M2-M3 0.25 M4 0.20 M5-M7 0.25}
+# Horizontal routes across the SRAM column run on M6 alone over the macros, and beside bank 0's pin edge one M6 edge came
+# one to three tracks over a 25% reserve, at 99 to 101% of what detailed routing can fill. M6 keeps the 20% reserve of M4.
+set layer_adjustments {M2-M3 0.25 M4 0.20 M5 0.25 M6 0.20 M7 0.25}
 set route_setup_allowance 20            ;# ps of setup miss that detailed routing may start with
 set route_iterations 64
 

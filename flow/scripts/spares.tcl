@@ -95,25 +95,36 @@ proc reach_point {points} {
   return [list $best_x $best_y]
 }
 
-proc set_points {points count} {
+proc ordered_points {points} {
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
   set width [expr {[percentile $xs 0.95] - [percentile $xs 0.05]}]
   set height [expr {[percentile $ys 0.95] - [percentile $ys 0.05]}]
   set axis [expr {$width >= $height ? 0 : 1}]
-  set ordered [lsort -integer -index $axis $points]
+  return [lsort -integer -index $axis $points]
+}
+
+# The cells of strips first_strip to last_strip of count
+proc strip_points {ordered count first_strip last_strip} {
+  set first [expr {$first_strip * [llength $ordered] / $count}]
+  set last [expr {($last_strip + 1) * [llength $ordered] / $count - 1}]
+  return [lrange $ordered $first $last]
+}
+
+proc centre_of {group} {
+  if {$::spare_set_position eq "reach"} {
+    return [reach_point $group]
+  }
+  return [list \
+    [percentile [lsort -integer [lmap point $group {lindex $point 0}]] 0.5] \
+    [percentile [lsort -integer [lmap point $group {lindex $point 1}]] 0.5]]
+}
+
+proc set_points {points count} {
+  set ordered [ordered_points $points]
   set centres {}
   for {set strip 0} {$strip < $count} {incr strip} {
-    set first [expr {$strip * [llength $ordered] / $count}]
-    set last [expr {($strip + 1) * [llength $ordered] / $count - 1}]
-    set group [lrange $ordered $first $last]
-    if {$::spare_set_position eq "reach"} {
-      lappend centres [reach_point $group]
-      continue
-    }
-    lappend centres [list \
-      [percentile [lsort -integer [lmap point $group {lindex $point 0}]] 0.5] \
-      [percentile [lsort -integer [lmap point $group {lindex $point 1}]] 0.5]]
+    lappend centres [centre_of [strip_points $ordered $count $strip $strip]]
   }
   return $centres
 }
@@ -183,8 +194,13 @@ dict for {region points} $region_points {
   set count [expr {max(1, round(double([llength $points]) / $spare_cells_per_set))}]
   set register_count [expr {($count + $spare_sets_per_register - 1) / $spare_sets_per_register}]
   set register_sets {}
+  set register_centres {}
+  set ordered [ordered_points $points]
   for {set group 0} {$group < $register_count} {incr group} {
     lappend register_sets [expr {(2 * $group + 1) * $count / (2 * $register_count)}]
+    set first_strip [expr {$group * $count / $register_count}]
+    set last_strip [expr {($group + 1) * $count / $register_count - 1}]
+    lappend register_centres [centre_of [strip_points $ordered $count $first_strip $last_strip]]
   }
   set index 0
   foreach centre [set_points $points $count] {
@@ -227,11 +243,19 @@ dict for {region points} $region_points {
     }
 
     # REGISTER
-    # The sets of a region are taken in groups, and the middle set of each group holds a register. CLK
-    # joins the port's net before the tree is built, so the tree balances it like any other register.
-    # SE goes on scan_en and SI is left for the stitch. The register gets no dont_touch, since the tree
-    # builder refuses a sink that carries one.
-    if {$index in $register_sets} {
+    # The sets of a region are taken in groups, and each group has one register, named after its middle set
+    # and placed at the point of the whole group's cells, since it serves all of them. CLK joins the port's
+    # net before the tree is built, so the tree balances it like any other register. SE goes on scan_en and
+    # SI is left for the stitch. The register gets no dont_touch, since the tree builder refuses a sink that
+    # carries one.
+    set group [lsearch $register_sets $index]
+    if {$group >= 0} {
+      lassign [lindex $register_centres $group] x y
+      set block_x [expr {max([$core xMin], min([$core xMax] - $block_width, $x - $block_width / 2))}]
+      set block_x [expr {[$core xMin] + ($block_x - [$core xMin]) / $site * $site}]
+      set cursor_x $block_x
+      set cursor_y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+      set cursor_y [expr {max([$core yMin], min([$core yMax] - $row, $cursor_y))}]
       set register [add_cell ${prefix}_register $spare_register]
       [$register findITerm CLK] connect [[$block findBTerm [dict get $region_clock $region]] getNet]
       [$register findITerm SE] connect $scan_enable
