@@ -24,27 +24,23 @@ power-by-unit-bad:
 	@grep -h "^power by unit: FAIL" $(POWER_BAD_LOG)
 
 # ONE WORKLOAD
-# The 1.3 and 1.4 layouts, the 1125 MHz grade and the compact engines of 1.6, 1.7 and 1.8 on the workload run of the
-# locked bench, which gave the 1.3 sign-off's figure. The 1.4 bench reads STATUS until it sees STRAY, so on 1.3 its
-# workload makes other AXI reads and ends 30 cycles sooner. The sign-off's power check refuses a run that fails, so 1.4
-# and the grade run a copy of the locked bench that expects the ID of register map revision 2 and is otherwise the same.
-# A run is the power check alone, and starts only with POWER_WORKLOAD_FREE_GB of memory available, because an engine
-# sign-off may be running beside it. Each entry is LABEL:FOLDER:CONFIGURATION:LIMITS.
+# Both levels of release 1.9, the compact engine at 1062.5 MHz and at 1125 MHz, on the workload run of the locked bench,
+# which gave the 1.3 sign-off's figure. The sign-off's power check refuses a run that fails, so both run a copy of the
+# locked bench that expects the ID of register map revision 2 and is otherwise the same. The earlier releases' figures
+# on this workload come from their release runs (run r39 for 1.3 to 1.8). A run is the power check alone, and starts
+# only with POWER_WORKLOAD_FREE_GB of memory available, because an engine sign-off may be running beside it. Each entry
+# is LABEL:FOLDER:CONFIGURATION:LIMITS.
 POWER_WORKLOAD_DIR ?= build/power_workload
 POWER_WORKLOAD_FREE_GB ?= 16
-POWER_WORKLOAD_RUNS := 1.3:base:signoff/cpr_engine.toml:signoff/cpr_engine.limits.toml \
-	1.4:eco:signoff/cpr_engine_power_eco.toml:signoff/cpr_engine.limits.toml \
-	1125_MHz:grade_1125:signoff/cpr_engine_power_1125.toml:signoff/cpr_engine_1125.limits.toml \
-	1.6:compact_1_6:signoff/cpr_engine_power_compact_1_6.toml:signoff/cpr_engine_compact.limits.toml \
-	1.7:compact:signoff/cpr_engine_power_compact.toml:signoff/cpr_engine_compact.limits.toml \
-	1.8:compact_1125:signoff/cpr_engine_power_compact_1125.toml:signoff/cpr_engine_compact_1125.limits.toml
+POWER_WORKLOAD_RUNS := 1.9_at_1062.5_MHz:compact:signoff/cpr_engine_power_compact.toml:signoff/cpr_engine_compact.limits.toml \
+	1.9_at_1125_MHz:compact_1125:signoff/cpr_engine_power_compact_1125.toml:signoff/cpr_engine_compact_1125.limits.toml
 POWER_WORKLOAD_TABLE := $(POWER_WORKLOAD_DIR)/power_workload.rst
 POWER_WORKLOAD_BAD_CASE := tests/cases/power_workload_differs
 
-# Release 1.8 must not spend more energy per symbol on the workload than the 1125 MHz grade of release 1.5. Each
-# entry is LABEL=PJ, with the label as in POWER_WORKLOAD_RUNS.
-POWER_WORKLOAD_ENERGY_MAX := 1.8=18.61
-
+# Neither level may spend more energy per symbol on the workload than the release it replaces for its chip took as its
+# bound: the 1125 MHz level that of the 1.5 grade (18.61 pJ), the 1062.5 MHz level that of release 1.4 (18.528 pJ, run
+# r39). Each entry is LABEL=PJ, with the label as in POWER_WORKLOAD_RUNS.
+POWER_WORKLOAD_ENERGY_MAX := 1.9_at_1125_MHz=18.61 1.9_at_1062.5_MHz=18.528
 # The copy's path is named in signoff/cpr_engine_power_eco.json, _1125.json, _compact.json and _compact_1125.json.
 POWER_BENCH := build/power_bench/cpr_engine_tb.sv
 POWER_BENCH_ID := s/^  localparam logic \[31:0\] ID_VALUE    = 32'h4350_5201;$$/  localparam logic [31:0] ID_VALUE    = 32'h4350_5202;/
