@@ -26,8 +26,10 @@ compact-joint-list:
 	  --threshold $(JOINT_THRESHOLD_PS) --output $(JOINT_LIST)
 
 # FLAT TIMING WITH JOINT INPUTS
-# The pair read with the inputs of one signal switching together, as the layout tool reads it by default. The 1.6
-# pair, on its own constraints, reads -2.8 ps of setup at SS this way and must fail.
+# The pair read with the inputs of one signal switching together, as the layout tool reads it by default. The pair of
+# release 1.6, on its own constraints, reads -2.8 ps of setup at SS this way and must fail. Its layouts are rebuilt bit
+# for bit in the tree of the release commit of 1.8 (scripts/released.mk), since this checkout's 1.6 settings lay out
+# another netlist.
 JOINT_FLAT_OUT ?= $(COMPACT_METRICS_DIR)/flat_joint
 
 compact-flat-joint:
@@ -35,10 +37,14 @@ compact-flat-joint:
 
 JOINT_FLAT_BAD_OUT = $(COMPACT_METRICS_DIR)/flat_joint_bad
 JOINT_FLAT_BAD_LINE := ^flat: SS setup of the whole pair$(comma) worst -
-compact-flat-joint-bad:
-	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-gds compact-views compact-pair-gds
-	$(call metric_bad,flat-timing,$(MAKE) --no-print-directory COMPACT_RELEASE=1.6 compact-flat-joint \
-	  JOINT_FLAT_OUT=$(JOINT_FLAT_BAD_OUT),$(JOINT_FLAT_BAD_OUT).log,the 1.6 layout,$(JOINT_FLAT_BAD_LINE))
+released_16_engine = $(RELEASED_TREE)/build/pnr/cpr_engine_compact/7_final
+released_16_pair = $(RELEASED_TREE)/build/pair_compact/6_final
+compact-flat-joint-bad: released-tree
+	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) COMPACT_RELEASE=1.6 compact-gds \
+	  compact-views compact-pair-gds
+	$(call metric_bad,flat-timing,$(MAKE) --no-print-directory flat-timing-func PNR_FLAT_HOOK=$(PNR_FLAT_JOINT_HOOK) \
+	  FLAT_OUT=$(JOINT_FLAT_BAD_OUT) PAIR_ENGINE_FINAL=$(released_16_engine) PAIR_FINAL=$(released_16_pair) \
+	  PAIR_FUNC_SDC=$(PAIR_FUNC_SDC),$(JOINT_FLAT_BAD_OUT).log,the 1.6 layout of release 1.6,$(JOINT_FLAT_BAD_LINE))
 
 # SETUP UNDER MANY INSTANCE NAMES
 # The engine alone under each name of JOINT_NAMES, with joint inputs, as a chip would read its copies in the layout
