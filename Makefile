@@ -300,7 +300,7 @@ SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check co
 	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
 	compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad compact-joint-names \
 	compact-joint-names-bad compact-ir-split compact-power-by-unit compact-handoff unit-compare unit-proofs unit-gaps \
-	$(addprefix level-136-,$(LEVEL_136_STEPS)) released-check
+	$(addprefix level-136-,$(LEVEL_136_STEPS)) released-check released-lef-check
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)

@@ -36,6 +36,23 @@ signoff-released: released-tree
 handoff-released: released-tree
 	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) handoff handoff-released
 
+# The LEFs of release 1.9 must equal those of the releases they replace, byte for byte: the 1125 MHz level 1.8's and
+# the 1062.5 MHz level 1.7's, written in the released tree. The LEF with axi_clk moved, which the views comparison
+# writes, must differ from 1.8's.
+RELEASED_LEF = $(RELEASED_TREE)/build/pnr/$(1)/views/cpr_engine.lef
+released_lef_equal = cmp -s $(1) $(2) && echo "CHECK released-lef PASS $(1) equals $(2) byte for byte" \
+	|| { echo "CHECK released-lef FAIL $(1) differs from $(2)"; exit 1; }
+
+.PHONY: released-lef-check
+released-lef-check: released-tree compact-views-compare
+	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) compact-views
+	@$(MAKE) --no-print-directory -C $(RELEASED_TREE) THREADS=$(RELEASED_THREADS) COMPACT_RELEASE=1.7 compact-views
+	@$(call released_lef_equal,build/pnr/cpr_engine_compact_1125/views/cpr_engine.lef,$(call RELEASED_LEF,cpr_engine_compact_1125))
+	@$(call released_lef_equal,build/pnr/cpr_engine_compact17/views/cpr_engine.lef,$(call RELEASED_LEF,cpr_engine_compact17))
+	@if cmp -s $(COMPACT_VIEWS_COMPARE_OUT)/bad/cpr_engine.lef $(call RELEASED_LEF,cpr_engine_compact_1125); then \
+	  echo "CHECK released-lef-bad FAIL a LEF with axi_clk moved equals 1.8's"; exit 1; fi; \
+	  echo "CHECK released-lef-bad PASS the LEF with axi_clk moved differs from 1.8's"
+
 # A sum that is not a file's must fail the comparison: the sum file's own sum with its first digit changed, so the
 # comparison reads a file that exists and finds another sum.
 released-check-bad:
