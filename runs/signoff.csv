@@ -27,35 +27,35 @@ cpr_engine_1125,setup_slack_ns,0.030822,1.5,524b913
 cpr_engine_1125,synth_cells,101113,1.5,524b913
 cpr_engine_1125,timed_endpoints,57440,1.5,524b913
 cpr_engine_1125,wire_length_um,501429,1.5,524b913
-cpr_engine_compact,bench_latency_cycles,110,1.7,d84523c
-cpr_engine_compact,bench_throughput_gbd,4.2508,1.7,d84523c
-cpr_engine_compact,cell_area_um2,13234.7,1.7,d84523c
-cpr_engine_compact,core_area_um2,24106.1,1.7,d84523c
-cpr_engine_compact,die_area_um2,25496,1.7,d84523c
-cpr_engine_compact,die_aspect,1.50539,1.7,d84523c
-cpr_engine_compact,excepted_endpoints,0,1.7,d84523c
-cpr_engine_compact,exceptions,2,1.7,d84523c
-cpr_engine_compact,hold_slack_ns,0.011988,1.7,d84523c
-cpr_engine_compact,period_ns,0.941,1.7,d84523c
-cpr_engine_compact,power_mw,66.5575,1.7,d84523c
-cpr_engine_compact,setup_slack_ns,0.034661,1.7,d84523c
-cpr_engine_compact,synth_cells,90489,1.7,d84523c
-cpr_engine_compact,timed_endpoints,42252,1.7,d84523c
-cpr_engine_compact,wire_length_um,457923,1.7,d84523c
-cpr_engine_compact_1125,bench_latency_cycles,110,1.8,95ef12c
-cpr_engine_compact_1125,bench_throughput_gbd,4.5045,1.8,95ef12c
-cpr_engine_compact_1125,cell_area_um2,13318.5,1.8,95ef12c
-cpr_engine_compact_1125,core_area_um2,24106.1,1.8,95ef12c
-cpr_engine_compact_1125,die_area_um2,25496,1.8,95ef12c
-cpr_engine_compact_1125,excepted_endpoints,0,1.8,95ef12c
-cpr_engine_compact_1125,exceptions,2,1.8,95ef12c
-cpr_engine_compact_1125,hold_slack_ns,0.011935,1.8,95ef12c
-cpr_engine_compact_1125,period_ns,0.888889,1.8,95ef12c
-cpr_engine_compact_1125,power_mw,71.4426,1.8,95ef12c
-cpr_engine_compact_1125,setup_slack_ns,0.026924,1.8,95ef12c
-cpr_engine_compact_1125,synth_cells,90489,1.8,95ef12c
-cpr_engine_compact_1125,timed_endpoints,42252,1.8,95ef12c
-cpr_engine_compact_1125,wire_length_um,461764,1.8,95ef12c
+cpr_engine_compact,bench_latency_cycles,110,1.9,f192fa5
+cpr_engine_compact,bench_throughput_gbd,4.2508,1.9,f192fa5
+cpr_engine_compact,cell_area_um2,13275.9,1.9,f192fa5
+cpr_engine_compact,core_area_um2,24106.1,1.9,f192fa5
+cpr_engine_compact,die_area_um2,25496,1.9,f192fa5
+cpr_engine_compact,die_aspect,1.50539,1.9,f192fa5
+cpr_engine_compact,excepted_endpoints,0,1.9,f192fa5
+cpr_engine_compact,exceptions,2,1.9,f192fa5
+cpr_engine_compact,hold_slack_ns,0.012007,1.9,f192fa5
+cpr_engine_compact,period_ns,0.941,1.9,f192fa5
+cpr_engine_compact,power_mw,66.9257,1.9,f192fa5
+cpr_engine_compact,setup_slack_ns,0.030341,1.9,f192fa5
+cpr_engine_compact,synth_cells,90520,1.9,f192fa5
+cpr_engine_compact,timed_endpoints,42252,1.9,f192fa5
+cpr_engine_compact,wire_length_um,470028,1.9,f192fa5
+cpr_engine_compact_1125,bench_latency_cycles,110,1.9,f192fa5
+cpr_engine_compact_1125,bench_throughput_gbd,4.5045,1.9,f192fa5
+cpr_engine_compact_1125,cell_area_um2,13431.4,1.9,f192fa5
+cpr_engine_compact_1125,core_area_um2,24106.1,1.9,f192fa5
+cpr_engine_compact_1125,die_area_um2,25496,1.9,f192fa5
+cpr_engine_compact_1125,excepted_endpoints,0,1.9,f192fa5
+cpr_engine_compact_1125,exceptions,2,1.9,f192fa5
+cpr_engine_compact_1125,hold_slack_ns,0.011811,1.9,f192fa5
+cpr_engine_compact_1125,period_ns,0.888889,1.9,f192fa5
+cpr_engine_compact_1125,power_mw,72.2127,1.9,f192fa5
+cpr_engine_compact_1125,setup_slack_ns,0.029437,1.9,f192fa5
+cpr_engine_compact_1125,synth_cells,90520,1.9,f192fa5
+cpr_engine_compact_1125,timed_endpoints,42252,1.9,f192fa5
+cpr_engine_compact_1125,wire_length_um,475001,1.9,f192fa5
 cpr_engine_eco,bench_latency_cycles,110,1.4,4fd8c28
 cpr_engine_eco,bench_throughput_gbd,4.2508,1.4,4fd8c28
 cpr_engine_eco,cell_area_um2,15514.8,1.4,4fd8c28
@@ -98,31 +98,31 @@ cpr_pair_1125,setup_slack_ns,-0.200322,1.5,ba01fab
 cpr_pair_1125,synth_cells,0,1.5,ba01fab
 cpr_pair_1125,timed_endpoints,1730,1.5,ba01fab
 cpr_pair_1125,wire_length_um,5574.29,1.5,ba01fab
-cpr_pair_compact,bench_latency_cycles,110,1.7,307cac7
-cpr_pair_compact,bench_throughput_gbd,8.5016,1.7,307cac7
-cpr_pair_compact,cell_area_um2,74.1247,1.7,307cac7
-cpr_pair_compact,core_area_um2,56294.9,1.7,307cac7
-cpr_pair_compact,die_area_um2,57331.6,1.7,307cac7
-cpr_pair_compact,excepted_endpoints,0,1.7,307cac7
-cpr_pair_compact,exceptions,2,1.7,307cac7
-cpr_pair_compact,hold_slack_ns,-0.145228,1.7,307cac7
-cpr_pair_compact,period_ns,0.941,1.7,307cac7
-cpr_pair_compact,power_mw,133.532,1.7,307cac7
-cpr_pair_compact,setup_slack_ns,-0.163766,1.7,307cac7
-cpr_pair_compact,synth_cells,0,1.7,307cac7
-cpr_pair_compact,timed_endpoints,1730,1.7,307cac7
-cpr_pair_compact,wire_length_um,5530.22,1.7,307cac7
-cpr_pair_compact_1125,bench_latency_cycles,110,1.8,54f2334
-cpr_pair_compact_1125,bench_throughput_gbd,9.009,1.8,54f2334
-cpr_pair_compact_1125,cell_area_um2,74.1247,1.8,54f2334
-cpr_pair_compact_1125,core_area_um2,56294.9,1.8,54f2334
-cpr_pair_compact_1125,die_area_um2,57331.6,1.8,54f2334
-cpr_pair_compact_1125,excepted_endpoints,0,1.8,54f2334
-cpr_pair_compact_1125,exceptions,2,1.8,54f2334
-cpr_pair_compact_1125,hold_slack_ns,-0.145628,1.8,54f2334
-cpr_pair_compact_1125,period_ns,0.888889,1.8,54f2334
-cpr_pair_compact_1125,power_mw,143.315,1.8,54f2334
-cpr_pair_compact_1125,setup_slack_ns,-0.215758,1.8,54f2334
-cpr_pair_compact_1125,synth_cells,0,1.8,54f2334
-cpr_pair_compact_1125,timed_endpoints,1730,1.8,54f2334
-cpr_pair_compact_1125,wire_length_um,5530.2,1.8,54f2334
+cpr_pair_compact,bench_latency_cycles,110,1.9,f192fa5
+cpr_pair_compact,bench_throughput_gbd,8.5016,1.9,f192fa5
+cpr_pair_compact,cell_area_um2,74.1247,1.9,f192fa5
+cpr_pair_compact,core_area_um2,56294.9,1.9,f192fa5
+cpr_pair_compact,die_area_um2,57331.6,1.9,f192fa5
+cpr_pair_compact,excepted_endpoints,0,1.9,f192fa5
+cpr_pair_compact,exceptions,2,1.9,f192fa5
+cpr_pair_compact,hold_slack_ns,-0.144247,1.9,f192fa5
+cpr_pair_compact,period_ns,0.941,1.9,f192fa5
+cpr_pair_compact,power_mw,134.267,1.9,f192fa5
+cpr_pair_compact,setup_slack_ns,-0.186391,1.9,f192fa5
+cpr_pair_compact,synth_cells,0,1.9,f192fa5
+cpr_pair_compact,timed_endpoints,1730,1.9,f192fa5
+cpr_pair_compact,wire_length_um,5530.54,1.9,f192fa5
+cpr_pair_compact_1125,bench_latency_cycles,110,1.9,f192fa5
+cpr_pair_compact_1125,bench_throughput_gbd,9.009,1.9,f192fa5
+cpr_pair_compact_1125,cell_area_um2,74.1247,1.9,f192fa5
+cpr_pair_compact_1125,core_area_um2,56294.9,1.9,f192fa5
+cpr_pair_compact_1125,die_area_um2,57331.6,1.9,f192fa5
+cpr_pair_compact_1125,excepted_endpoints,0,1.9,f192fa5
+cpr_pair_compact_1125,exceptions,2,1.9,f192fa5
+cpr_pair_compact_1125,hold_slack_ns,-0.153807,1.9,f192fa5
+cpr_pair_compact_1125,period_ns,0.888889,1.9,f192fa5
+cpr_pair_compact_1125,power_mw,144.855,1.9,f192fa5
+cpr_pair_compact_1125,setup_slack_ns,-0.202951,1.9,f192fa5
+cpr_pair_compact_1125,synth_cells,0,1.9,f192fa5
+cpr_pair_compact_1125,timed_endpoints,1730,1.9,f192fa5
+cpr_pair_compact_1125,wire_length_um,5531.11,1.9,f192fa5
