@@ -208,7 +208,9 @@ echo "$(2): $$passed passed, $$failed failed"; \
 endef
 
 # SIGN-OFF
-SIGNOFF := signoff run -j $(THREADS)
+# The sign-off's own jobs; make signoff runs two sign-offs side by side and gives each fewer.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 
 .PHONY: bench bench-mutants bench-pair early early-engine early-pair signoff signoff-engine signoff-pair
 bench:
@@ -293,17 +295,50 @@ level-136-%:
 	@$(MAKE) --no-print-directory COMPACT_RELEASE=1.7 $*
 
 # Release 1.9: the compact engine at 1125 MHz and at 1062.5 MHz, each with its pair, and every own check on their
-# layouts, the pairs' flat timing in both modes and with joint inputs among them. The released builds, 1.3 to 1.8,
-# are rebuilt from the release commit of 1.8 and compared with the sums of their release runs (released-check); their
-# sign-offs run there in signoff-released.
-SIGNOFF_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units compact-equivalence \
-	compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics compact-lead-paths \
-	compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad compact-joint-names \
-	compact-joint-names-bad compact-ir-split compact-power-by-unit compact-handoff unit-compare unit-proofs unit-gaps \
-	$(addprefix level-136-,$(LEVEL_136_STEPS)) released-check released-lef-check
+# layouts, the pairs' flat timing in both modes and with joint inputs among them. The two levels' steps run side by
+# side, each list in order with its log in build/signoff_steps, and their sign-offs on SIGNOFF_SIDE_JOBS jobs each, which
+# two engine sign-offs fit in 47 GB with. The released builds, 1.3 to 1.8, are then rebuilt from the release commit of
+# 1.8 and compared with the sums of their release runs (released-check), and their LEFs with 1.9's; their sign-offs
+# run there in signoff-released.
+SIGNOFF_1125_STEPS := signoff-compact signoff-compact-pair compact-floorplan-check compact-synth-units \
+	compact-equivalence compact-fourstate compact-scan-shift compact-scan-order compact-spare-check compact-metrics \
+	compact-lead-paths compact-views-compare compact-flat-timing compact-flat-joint compact-flat-joint-bad \
+	compact-joint-names compact-joint-names-bad compact-ir-split compact-power-by-unit compact-handoff unit-compare \
+	unit-proofs unit-gaps
+SIGNOFF_136_STEPS := $(addprefix level-136-,$(LEVEL_136_STEPS))
+SIGNOFF_LAST_STEPS := released-check released-lef-check
+SIGNOFF_SIDE_JOBS := 6
+SIGNOFF_STEPS_DIR := build/signoff_steps
 
+.PHONY: signoff-1125-steps signoff-136-steps signoff-last-steps
+signoff-1125-steps:
+	@$(call run_steps,$(SIGNOFF_1125_STEPS),signoff at 1125 MHz)
+
+signoff-136-steps:
+	@$(call run_steps,$(SIGNOFF_136_STEPS),signoff at 1062.5 MHz)
+
+signoff-last-steps:
+	@$(call run_steps,$(SIGNOFF_LAST_STEPS),signoff of the released builds)
+
+# The 1062.5 MHz level's layout is built before the lists start, since the 1125 MHz list's views comparison reads it.
 signoff:
-	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@$(MAKE) --no-print-directory compact-synth level-136-compact-gds level-136-compact-views
+	@$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-1125-steps > $(SIGNOFF_STEPS_DIR)/1125.log 2>&1 & \
+	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-136-steps > $(SIGNOFF_STEPS_DIR)/136.log 2>&1; \
+	  wait; \
+	  $(MAKE) --no-print-directory signoff-last-steps > $(SIGNOFF_STEPS_DIR)/released.log 2>&1; \
+	  cat $(SIGNOFF_STEPS_DIR)/1125.log $(SIGNOFF_STEPS_DIR)/136.log $(SIGNOFF_STEPS_DIR)/released.log; \
+	  passed=0; failed=0; \
+	  for log in 1125 136 released; do \
+	    line=$$(tail -n 3 $(SIGNOFF_STEPS_DIR)/$$log.log | grep -E ": [0-9]+ passed, [0-9]+ failed$$") \
+	      || { echo "signoff: the step list of $$log ended without its count"; failed=$$((failed + 1)); continue; }; \
+	    passed=$$((passed + $$(echo "$$line" | sed -E 's/.*: ([0-9]+) passed.*/\1/'))); \
+	    failed=$$((failed + $$(echo "$$line" | sed -E 's/.* ([0-9]+) failed$$/\1/'))); \
+	  done; \
+	  grep -h "^failed steps:" $(SIGNOFF_STEPS_DIR)/*.log; \
+	  echo "signoff: $$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]
 
 # CONTINUOUS INTEGRATION
 # The compact engine at 1125 MHz: its bench with coverage and mutants at both levels, synthesis by unit with its bad
