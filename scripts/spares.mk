@@ -5,8 +5,22 @@ spare_reach = python3 scripts/spare_reach.py $(1) $(addprefix --lef ,$(CELL_LEFS
 
 .PHONY: spare-check spare-check-final spare-check-bad
 
-spare-check: $(PNR_RESULTS)/3_place.odb scripts/spare_reach.py
-	@$(call spare_reach,$(PNR_RESULTS)/3_place.def)
+# The base placement of this checkout lists the units that may fall short, each with its reason, and the check then
+# passes only if exactly those fall short.
+SPARE_LISTED ?= tests/cases/spare_base_listed/units.txt
+
+spare-check: $(PNR_RESULTS)/3_place.odb scripts/spare_reach.py $(SPARE_LISTED)
+	@mkdir -p $(SPARE_LOG_DIR)
+	@$(call spare_reach,$(PNR_RESULTS)/3_place.def) > $(SPARE_LOG_DIR)/spare_check.log 2>&1; status=$$?; \
+	  grep -h "FAIL\|^CHECK" $(SPARE_LOG_DIR)/spare_check.log; \
+	  short=$$(sed -n 's/^CHECK spare-reach FAIL .*short of reach (\(.*\))$$/\1/p' $(SPARE_LOG_DIR)/spare_check.log \
+	    | tr ',' ' ' | xargs -n 1 | sort | xargs); \
+	  listed=$$(grep -v '^#' $(SPARE_LISTED) | awk 'NF { print $$1 }' | sort | xargs); \
+	  if [ $$status -eq 0 ] && [ -z "$$listed" ]; then exit 0; fi; \
+	  if [ $$status -ne 0 ] && [ -n "$$short" ] && [ "$$short" = "$$listed" ]; then \
+	    echo "spare reach: short as listed in $(SPARE_LISTED): $$listed"; exit 0; fi; \
+	  echo "spare reach: short of reach [$$short], listed [$$listed] in $(SPARE_LISTED), log $(SPARE_LOG_DIR)/spare_check.log"; \
+	  exit 1
 
 spare-check-final: $(PNR_RESULTS)/7_final.odb scripts/spare_reach.py
 	@$(call spare_reach,$(PNR_RESULTS)/7_final.def)

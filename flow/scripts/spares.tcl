@@ -200,7 +200,7 @@ dict for {region points} $region_points {
     lappend register_sets [expr {(2 * $group + 1) * $count / (2 * $register_count)}]
     set first_strip [expr {$group * $count / $register_count}]
     set last_strip [expr {($group + 1) * $count / $register_count - 1}]
-    lappend register_centres [centre_of [strip_points $ordered $count $first_strip $last_strip]]
+    lappend register_centres [reach_point [strip_points $ordered $count $first_strip $last_strip]]
   }
   set index 0
   foreach centre [set_points $points $count] {
@@ -244,10 +244,10 @@ dict for {region points} $region_points {
 
     # REGISTER
     # The sets of a region are taken in groups, and each group has one register, named after its middle set
-    # and placed at the point of the whole group's cells, since it serves all of them. CLK joins the port's
-    # net before the tree is built, so the tree balances it like any other register. SE goes on scan_en and
-    # SI is left for the stitch. The register gets no dont_touch, since the tree builder refuses a sink that
-    # carries one.
+    # and placed at the reach point of all the cells of its group's sets, since it serves all of them. CLK
+    # joins the port's net before the tree is built, so the tree balances it like any other register. SE goes
+    # on scan_en and SI is left for the stitch. The register gets no dont_touch, since the tree builder
+    # refuses a sink that carries one.
     set group [lsearch $register_sets $index]
     if {$group >= 0} {
       lassign [lindex $register_centres $group] x y
