@@ -247,6 +247,54 @@ setup at SS and +115.4 ps of hold at FF on the views alone (run r38), and flat t
 reads +20.1 ps of setup at SS and +12.1 ps of hold at FF, and +19.8 ps and +12.1 ps with joint inputs (run r39). The
 views of 1.7 and 1.8 must not be mixed in one chip.
 
+Release 1.9
+-----------
+
+Release 1.9 hands both chips the compact engine with the AXI arbitration mended: ``cpr_engine_compact`` at 1062.5 MHz
+for the 136 GBd chip and ``cpr_engine_compact_1125`` at 1125 MHz for the 144 GBd chip. ``make handoff`` writes their
+views to ``build/handoff/cpr_engine_compact`` and ``build/handoff/cpr_engine_compact_1125``, and each ``MANIFEST``
+names release 1.9. The views of releases 1.3 to 1.8 come from ``make handoff-released``, built at the release commit
+of 1.8.
+
+* Firmware sees one change. A configuration write, or ``CLEAR_STRAY``, that waits for a busy engine is no longer
+  overtaken by reads that become valid after it, so a master that polls status cannot hold another master's writes
+  off. A read and a write offered together go in the order in which they first became valid, the write first on a tie
+  (interface specification, section "AXI4-Lite"). ``ID`` still reads 0x43505202, so only the manifest tells 1.9 from
+  1.7 and 1.8.
+* The LEFs equal those of 1.7 and 1.8 byte for byte (``make released-lef-check``): a chip floorplan made for either
+  stands.
+* Both layouts are new, so every Liberty view, the netlist, SPEF and SDC must be taken from the 1.9 folders and never
+  mixed with those of 1.7 or 1.8.
+
+.. list-table:: What the chip sees, 1.9 against the releases it replaces
+   :header-rows: 1
+
+   * - Figure
+     - 1.7 (run r35)
+     - 1.9 at 1062.5 MHz
+     - 1.8 (run r39)
+     - 1.9 at 1125 MHz
+   * - Mean clock insertion at SS: ``core_clk``, ``axi_clk``
+     - 218.8, 224.0 ps
+     - 218.6, 222.6 ps (TT 159.3, 159.5; FF 127.1, 123.5)
+     - 210.5, 223.2 ps
+     - 219.9, 222.1 ps (TT 163.8, 159.4; FF 133.6, 123.7)
+   * - Insertion and skew of ``core_clk`` at SS, registers and SRAM clock pins
+     - 194.0 to 246.1 ps, 52.1 ps
+     - 186.3 to 247.8 ps, 61.5 ps
+     - 201.7 to 232.5 ps, 30.8 ps
+     - 191.1 to 237.6 ps, 46.5 ps
+   * - Power at TT on the locked bench's workload; energy per symbol
+     - 67.23 mW; 17.07 pJ
+     - 67.60 mW; 17.17 pJ at 3.938 GBd
+     - 72.17 mW; 17.29 pJ
+     - 72.95 mW; 17.48 pJ at 4.173 GBd
+   * - Pair: links between the copies on the views, setup at SS and hold at FF
+     - \-
+     - +311.5, +108.3 ps
+     - +247.1, +115.4 ps
+     - +228.2, +118.2 ps
+
 Column rules
 ------------
 
@@ -388,9 +436,10 @@ Flat timing of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times the whole pair with its ports, each copy read as its netlist with its own parasitics, so the
-port budgets count from the engines' port registers. The pair's sign-off counts them from the ideal clock at the pair's
-pins, since the engines' registers sit inside hardened blocks, and leaves those rows open. Flat timing stands in for
-them. The worst setup endpoint lies in a second-pass demapper of copy 1 and the worst hold endpoint on a scan
+port budgets count from the engines' port registers. It runs one session for each mode, from the pair's functional and
+shift SDC, each at SS, TT and FF. The pair's sign-off counts the budgets from the ideal clock at the pair's pins, since
+the engines' registers sit inside hardened blocks, and leaves those rows open. Flat timing stands in for them; before
+release 1.9 it timed functional mode at SS and FF only. The worst setup endpoint lies in a second-pass demapper of copy 1 and the worst hold endpoint on a scan
 connection in the fitter of copy 0, neither on a link or a port.
 
 The layout's repair stages keep 60 ps of setup on every input port for the pair's port buffers and the skew between

@@ -1,6 +1,194 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 mends the AXI arbitration of the compact engine for both chips: ``cpr_engine_compact`` at 1062.5 MHz for
+the 136 GBd chip and ``cpr_engine_compact_1125`` at 1125 MHz for the 144 GBd chip, each with its pair. A waiting
+configuration write (or ``CLEAR_STRAY``) is no longer held off by reads that become valid after it: a read and a write
+now go in the order in which they first became valid, and the write goes first on a tie (interface specification,
+section "AXI4-Lite"). The outline, pins, LEF, register map and every other function stay those of releases 1.7 and
+1.8. The figures come from run r41, a fresh clone of commit 6c06380, the release commit of 1.9, built with ``make
+signoff``, ``make handoff`` and ``make power-workload``; the layouts were closed in run r40.
+
+Releases 1.3 to 1.8 keep the old rule. Each stays reproducible at its release commit, and ``make released-check``
+rebuilds all six from the release commit of 1.8 (commit 717e03d) and compares their netlists, DEFs and GDS with the
+sums of their release runs.
+
+.. list-table:: The arbitration fault by release
+   :header-rows: 1
+
+   * - Releases
+     - Levels
+     - A read and a write offered together
+   * - 1.0 to 1.8
+     - every engine and pair level
+     - the write goes first only if both first became valid in the same cycle, so a waiting write is overtaken by every
+       read that becomes valid after it, without bound
+   * - 1.9
+     - ``cpr_engine_compact``, ``cpr_engine_compact_1125`` and their pairs
+     - the one that first became valid earlier goes first, and the write on a tie
+
+What changed
+~~~~~~~~~~~~
+
+* The AXI unit: one register that says whether the waiting read came first, in place of the one that said whether both
+  had come together (``compact/rtl/cpr_axi.sv``, and ``rtl/cpr_axi.sv`` from which the 1.4 unit is patched). The
+  locked benches' ``axi`` test, which failed on the old rule at both levels, passes. A unit bench of the order
+  (``make axi-order``, in CI with its bad input, the old rule) checks directed cases and two million cycles of random
+  traffic with AXI reset pulses. The design review adds rows S68 (the fault) and S69 (a request offered before the
+  domain runs counts from the first cycle in which it runs, as the interface now states).
+* Both levels are laid out again from one netlist synthesized at 941 ps (90,528 cells, 10,301 registers), with the
+  settings of 1.7 and 1.8 and three changes that the new layouts called for (run r40): an M5 strap pair just outside the
+  halo on each side of both SRAM columns, since a clock buffer at a rail's end beside bank 3 read 0.56% of drop on VSS;
+  each spare register at the reach point of all the cells of its sets, since one demapper's register reached 88.6% of
+  its cells; and a 20% routing reserve on M6, as on M4, since the horizontal routes across the SRAM column left three
+  M6 edges over bank 0 one track over the 25% reserve.
+* The pairs are timed flat in shift mode as well as in functional mode, at SS, TT and FF, with the worst paths from the
+  pair's inputs and to its outputs (``make compact-flat-timing``), so that a stand-in covers every slack row of the
+  pairs.
+* ``make signoff`` signs off both levels and their pairs with every own check, rebuilds releases 1.3 to 1.8 from the
+  release commit of 1.8 and compares them with the sums of their release runs, and checks that the LEFs of 1.9 equal
+  those of 1.8 and 1.7 byte for byte (``make released-lef-check``). ``make signoff-released`` and ``make
+  handoff-released`` run in that released tree. The bad input of flat timing with joint inputs reads the pair of
+  release 1.6 as released there.
+* ``make power-workload`` measures both 1.9 levels on the locked workload.
+* CI's spare check on the base placement (the 1.3 settings on this checkout's RTL) lists ``u_llr_out`` as a miss
+  (89.6% of its cells within 45 um of its set, release 1.3's placement 98.9%) and fails on any other shortfall. The
+  locked bench's expected failures on the 1.4 unit were written again for the bench as now locked: 58 more ID reads
+  in its ``axi`` test, of the two kinds that release 1.4 changes.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off (run r41)
+     - Open items
+   * - ``cpr_engine_compact_1125`` (1.9)
+     - SIGNOFF PASS, 29 checks passed, the lock and the record among them
+     - none
+   * - ``cpr_engine_compact`` (1.9)
+     - SIGNOFF PASS, 29 checks passed, the lock and the record among them
+     - none
+   * - ``cpr_pair_compact_1125`` on the 1.9 views
+     - SIGNOFF OPEN, 28 checks passed
+     - the eight slack items of the pair's own ports, 'tool:' rows (output setup -202.9 ps at SS, input hold -153.8 ps
+       at SS), each with the flat timing of its mode and corner as stand-in
+   * - ``cpr_pair_compact`` on the 1.9 views
+     - SIGNOFF OPEN, 28 checks passed
+     - eight slack items, 'tool:' rows (output setup -186.4 ps at SS and -2.5 ps at TT, input hold -144.3 ps at SS);
+       release 1.7's pair missed seven, and output setup at TT is new, of the same cause
+   * - releases 1.3 to 1.8
+     - rebuilt bit for bit from the release commit of 1.8 (run r41); sign-offs of 1.3 to 1.5 and 1.7 in run r37
+     - the spare check on the 1.4 layout fails (the framer at 70.9%), a listed miss since run r24
+
+``make signoff`` ran 41 steps in run r41 (two step lists side by side, then the released builds): 40 passed. The
+failed step is the bad input of the joint-input check under 16 names (``compact-joint-names-bad``), which could not
+run in the fresh clone, since it reads this checkout's 1.6-settings engine layout and no earlier step builds it there
+(``build/pnr/cpr_engine_compact/7_final.v`` missing). In the working build of run r40 the same step ran and failed its
+input as it must (-6.9 ps under ``u_copy3``). It stays a listed miss of the release run. The record checks of all four
+levels passed against the rows written in run r40. CI ran 52 of 52 steps at commit 41439c5 (55 minutes beside the
+release run).
+
+Own checks on the 1.9 layouts (run r41):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1125 MHz
+     - 1062.5 MHz
+   * - floorplan and utilization; LEF
+     - 16 of 16, starting 56.25%; equal to 1.8's byte for byte
+     - 16 of 16, starting 56.25%; equal to 1.7's byte for byte
+   * - clock insertion and skew (``core_clk`` at SS)
+     - 191.1 to 237.6 ps, 46.5 ps
+     - 186.3 to 247.8 ps, 61.5 ps
+   * - SLVT share
+     - 12.64%
+     - 8.22%
+   * - spare reach, least unit
+     - 98.3%
+     - 94.3%
+   * - drop of the engine, VDD and VSS (sign-off)
+     - 0.322%, 0.322%
+     - 0.358%, 0.279%
+   * - views against flat timing (SS, TT, FF)
+     - 0.9, 0.7, 0.5 ps
+     - 2.7, 2.7, 2.8 ps
+   * - pair flat, functional mode: setup at SS, hold at FF
+     - +22.1, +12.1 ps
+     - +21.2, +12.2 ps
+   * - pair flat, shift mode: hold at SS, TT and FF
+     - +27.4, +17.3, +12.1 ps
+     - +29.3, +19.1, +12.2 ps
+   * - pair flat with joint inputs, setup at SS
+     - +21.4 ps
+     - +21.0 ps
+   * - engine under 16 instance names, joint inputs
+     - +18.4 ps at worst (u_copy3)
+     - +21.0 ps at worst (u_copy0)
+   * - four-state reset, scan shift, equivalence, scan order, lead paths, hold by class, IR split, hand-off SDC
+     - pass
+     - pass
+
+Comparison with release 1.8 and 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.7 (run r35)
+     - 1.9 at 1062.5 MHz
+     - 1.8 (run r39)
+     - 1.9 at 1125 MHz
+   * - Setup at SS, hold at FF (sign-off)
+     - +34.7, +12.0 ps
+     - +30.3, +12.0 ps
+     - +26.9, +11.9 ps
+     - +29.4, +11.8 ps
+   * - Power on the bench; energy per symbol on the locked workload
+     - 66.56 mW; 17.07 pJ
+     - 66.93 mW; 17.165 pJ
+     - 71.44 mW; 17.29 pJ
+     - 72.21 mW; 17.479 pJ
+   * - Cell area
+     - 13,234.7 um2
+     - 13,275.9 um2
+     - 13,318.5 um2
+     - 13,431.4 um2
+   * - Pair flat one by one; with joint inputs
+     - +25.5; +20.9 ps
+     - +21.2; +21.0 ps
+     - +20.1; +19.8 ps
+     - +22.1; +21.4 ps
+
+Not checked in 1.9
+~~~~~~~~~~~~~~~~~~
+
+* ``make signoff-released`` did not run for this release; the sign-offs of 1.3 to 1.5 and 1.7 are those of run r37.
+  The released files were rebuilt and compared bit for bit in run r41.
+* The earlier levels' flows on this checkout (1.3 to 1.6 settings) build the new RTL, grid and spares; CI runs their
+  quick syntheses, placements and bad inputs, and none of them was laid out to GDS or signed off.
+* The rise of the clock skew at 1062.5 MHz and the lower SLVT share at 1125 MHz were read from the checks and not
+  traced.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Both layouts stand close to the limit of global routing over bank 0's A macro: the M6 edges beside its pin edge read
+  97% to 100% of what detailed routing can fill, and a small change of placement (the spare fix) pushed it over the 25%
+  reserve once.
+* Hold at FF stays thin, at about +12 ps at sign-off on both levels.
+* ``ID`` reads 0x43505202 in 1.6 to 1.9, so firmware cannot tell the mended arbitration from the register map; only
+  the hand-off manifest names the release.
+* No pair is signed off: each pair's slack items of its own ports are 'tool:' rows.
+
 Release 1.8
 -----------
 
@@ -8,7 +196,7 @@ Release 1.8 gives the 144 GBd product the compact engine: ``cpr_engine_compact_1
 out at 1125 MHz (``core_clk`` 888.889 ps, ``axi_clk`` 1777.778 ps) under the clocks and port budgets of the 1.5 grade, in
 the 1.7 outline with the 1.7 pins, and ``cpr_pair_compact_1125`` abuts two of them. A 144 GBd chip saves the 12% of
 engine area that the 136 GBd chip saved in release 1.6, 64 times. Releases 1.3 (commit 094aa37), 1.4 (commit 4fd8c28),
-1.5 (commit 3b3f16e), 1.6 (commit d9a6da6) and 1.7 (commit 80540ba) rebuild bit for bit from this checkout. The
+1.5 (commit 3b3f16e), 1.6 (commit d9a6da6) and 1.7 (commit 80540ba) rebuild bit for bit from the release commit of 1.8. The
 figures come from run r39, a fresh clone of commit 717e03d, the release commit of 1.8, built with ``make signoff``,
 ``make handoff`` and ``make power-workload``; the sign-offs of the released builds come from run r37.
 
@@ -178,7 +366,8 @@ Known weaknesses
 * Hold at FF is +11.9 ps at sign-off, about as thin as in 1.7 (+12.0 ps); the flow's worst hold path (+12.1 ps) ends on
   a scan input of an error unit's register.
 * Releases 1.7 and 1.8 share the macro name and the LEF; only the hand-off folder and its manifest tell them apart.
-* No pair is signed off: the eight slack items of each pair are 'tool:' rows, and flat timing stands in.
+* No pair is signed off: the eight slack items of each pair are 'tool:' rows. Flat timing in functional mode at SS and
+  FF stood in for the functional items at those corners, and nothing for the shift-mode and TT items.
 
 Release 1.7
 -----------
@@ -186,7 +375,7 @@ Release 1.7
 Release 1.7 is the compact engine of release 1.6 made ready for tape-out: the same level (``cpr_engine_compact``),
 limits, RTL, netlist, outline and LEF, with a new clock tree, scan order and routed repair, each answering a question
 that release 1.6 left open. Its pair ``cpr_pair_compact`` abuts two 1.7 engines. Release 1.6 (commit d9a6da6) rebuilds
-bit for bit from this checkout (``make COMPACT_RELEASE=1.6 compact-gds``), as do releases 1.3 (commit 094aa37), 1.4
+bit for bit from the release commit of 1.7 (``make COMPACT_RELEASE=1.6 compact-gds``), as do releases 1.3 (commit 094aa37), 1.4
 (commit 4fd8c28) and 1.5 (commit 3b3f16e). The figures come from run r35, a fresh clone of commit 80540ba, the
 release commit of 1.7, built with ``make signoff``, ``make handoff`` and ``make power-workload``.
 
@@ -355,7 +544,7 @@ cycle at 1062.5 MHz (latency 110 for every symbol, register map revision 2, bit-
 place of 14,247 and a die of 195.912 by 130.140 um, 12.0% less than the 1.3 outline, sized from the netlist at the same
 56.25% starting utilization and 3:2. Its pair ``cpr_pair_compact`` abuts two compact engines on their own views.
 Releases 1.3 (commit 094aa37), 1.4 (commit 4fd8c28) and 1.5 (commit 3b3f16e) stay as released and rebuild bit for bit
-from this checkout; release 1.2 is commit 744d455, release 1.1 commit 25fa7bf and release 1.0 commit bef48fc. The
+from the release commit of 1.6; release 1.2 is commit 744d455, release 1.1 commit 25fa7bf and release 1.0 commit bef48fc. The
 figures come from run r29, a fresh clone of commit d9a6da6, the release commit of 1.6, built with ``make signoff``,
 ``make handoff`` and ``make power-workload``.
 
@@ -423,8 +612,9 @@ of 25,496 um2 (at most 26,078) at 1.5054 (1.49 to 1.51).
 both modes; output setup at TT, open in the other pairs, passes here). They fail for the stated cause: every register
 of a pair sits inside a hardened engine, and the sign-off's mean-arrival procedure counts no macro's register, so the
 pair's port budgets count from the ideal clock while the engine views carry about 220 ps of the engines' insertion.
-Flat timing of the whole pair with its ports (``make compact-flat-timing``) stands in for those items and passes, as do
-views against flat timing, the north-south links on the views and the IR split.
+Flat timing of the whole pair with its ports in functional mode at SS and FF (``make compact-flat-timing``) stands in
+for the functional items at those corners and passes, as do views against flat timing, the north-south links on the
+views and the IR split. Nothing stood in for the shift-mode and TT items.
 
 The rows of the compact levels in ``runs/signoff.csv`` were written through ``make record`` by run r28, those of the
 engine at commit 798fb86 and those of the pair at commit 8e893d1, on the design files of this release. Run r29 measured
@@ -609,8 +799,9 @@ proof of the synthesized and final netlists against the patched RTL. The grade i
 ``cpr_pair_1125`` is open on its eight 'tool:' slack rows alone, which were tried again and fail for the stated cause.
 Every register of a pair sits inside a hardened engine, and the sign-off's mean-arrival procedure counts no macro's
 register, so the pair's port budgets count from the ideal clock while the engine views carry about 230 ps of the
-engines' insertion. Flat timing of the whole pair with its ports (``make grade-flat-timing``) stands in for those items
-and passes, as do views against flat timing, the north-south links on the views and the IR split.
+engines' insertion. Flat timing of the whole pair with its ports in functional mode at SS and FF (``make
+grade-flat-timing``) stands in for the functional items at those corners and passes, as do views against flat timing,
+the north-south links on the views and the IR split. Nothing stood in for the shift-mode and TT items.
 
 The rows of the grade in ``runs/signoff.csv`` were written by run r25 through ``make record``: those of
 ``cpr_engine_1125`` at commit 524b913 and those of ``cpr_pair_1125`` at commit ba01fab, on the design files of this
@@ -977,8 +1168,9 @@ Verdicts
      - SIGNOFF OPEN, 28 checks passed, the level check on the engine's PASS among them
      - the eight slack items of the pair's own ports, as in every release, each a 'tool:' row
 
-Every own check of ``make signoff`` passed on the 1.3 layout. Flat timing of the whole pair with its ports stands in
-for the pair's slack items and passes (setup +12.0 ps at SS, hold +11.2 ps at FF). The hand-off SDC matched the flow's within 0.00 ps over 12,228 port slacks.
+Every own check of ``make signoff`` passed on the 1.3 layout. Flat timing of the whole pair with its ports in
+functional mode stands in for the pair's functional slack items at SS and FF and passes (setup +12.0 ps at SS, hold
++11.2 ps at FF). Nothing stood in for the shift-mode and TT items. The hand-off SDC matched the flow's within 0.00 ps over 12,228 port slacks.
 
 Comparison with release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1089,7 +1281,8 @@ Verdicts
 The ECO's open item stands in ``signoff/pending`` with the frozen check in its place: that check holds the logic of
 every register but the 35 that the change gives new logic to the 1.1 final layout, so the 7 undecided registers keep
 the logic that the 1.1 sign-off proved. The RTL check against the patched RTL passes. Flat timing of the whole pair
-with its ports stands in for the pair's slack items and passes (setup +23.5 ps at SS, hold +12.7 ps at FF). Every own
+with its ports in functional mode stands in for the pair's functional slack items at SS and FF and passes (setup
++23.5 ps at SS, hold +12.7 ps at FF). Nothing stood in for the shift-mode and TT items. Every own
 check of ``make signoff`` passed on the ECO's database, and the hand-off SDC matched the flow's within 0.00 ps over
 12,228 port slacks. The 1.1 base came out of ``make signoff`` bit for bit as in release 1.1 (synthesized netlist, final
 DEF, GDS, netlist, parasitics and views).
@@ -1184,8 +1377,8 @@ Verdicts
 
 Both runs counted ``lock`` as not applicable, because the clone stood where no lock folder lay beside it. The lock
 comparison of the same commit passed on its own (``signoff lock`` and ``--only lock`` at both levels). Flat timing of
-the whole pair with its ports stands in for the pair's open items and passes (setup +23.8 ps at SS, hold +12.7 ps at
-FF). Every own check of ``make signoff`` passed, and the hand-off SDC matched the flow's within 0.00 ps over 12,228
+the whole pair with its ports in functional mode stands in for the pair's functional open items at SS and FF and passes
+(setup +23.8 ps at SS, hold +12.7 ps at FF). Nothing stood in for the shift-mode and TT items. Every own check of ``make signoff`` passed, and the hand-off SDC matched the flow's within 0.00 ps over 12,228
 port slacks. Every bad input failed its check but one: the case of hold by path class lowered a port's minimum delay by
 25 ps, which left 23 ps of hold on this layout, so the check passed it. The case now lowers it by 60 ps, and the check
 fails on it (run r13's record). The engine's synthesized netlist, final DEF, GDS, netlist, parasitics, views and
@@ -1263,7 +1456,8 @@ Verdicts
 The pair's open items come from the sign-off command, not the design. At the pair every register sits inside a hardened
 engine, and the command's mean-arrival procedure counts no macro's register, so it counts the pair's port budgets from
 the ideal clock while the engine views carry about 240 ps of insertion. Flat timing of the whole pair with its ports
-(``make flat-timing``) stands in and passes (setup +14.0 ps at SS, hold +11.9 ps at FF).
+in functional mode (``make flat-timing``) stands in for the functional items at SS and FF and passes (setup +14.0 ps at
+SS, hold +11.9 ps at FF). Nothing stood in for the shift-mode and TT items.
 
 Hand-off files
 ~~~~~~~~~~~~~~

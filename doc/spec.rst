@@ -1564,8 +1564,9 @@ which reads about 12 ps below the sign-off on those paths; the released builds k
      - 0 ps
      - 20 ps
 
-Release 1.6 stays buildable from this release's files: ``make COMPACT_RELEASE=1.6 compact-gds`` rebuilds it in its own
-folders, and ``make released-check`` compares its netlists, DEF and GDS with the sums of its release run.
+Release 1.6 stays buildable from the files of releases 1.7 and 1.8: at either release commit, ``make
+COMPACT_RELEASE=1.6 compact-gds`` rebuilds it in its own folders, and ``make released-check`` compares its netlists,
+DEF and GDS with the sums of its release run.
 
 Compact engine at 144 GBd (release 1.8)
 ---------------------------------------
@@ -1654,8 +1655,8 @@ release 1.4's otherwise, cycle for cycle.
 
 Both current levels carry the change, from one netlist synthesized at 941 ps as before: ``cpr_engine_compact`` at
 1062.5 MHz, laid out with the settings of release 1.7 (``COMPACT_RELEASE=1.7``), and ``cpr_engine_compact_1125`` at
-1125 MHz, with those of release 1.8 (the default). Limits, outline, pins and layout settings are those releases', and
-the power grid gains the straps below.
+1125 MHz, with those of release 1.8 (the default). Limits, outline, pins and layout settings are those releases', with
+the three changes below, which the new layouts called for.
 The base and 1.4 units in ``rtl/`` carry the same change, so every flow of this checkout builds it. Releases 1.3 to 1.8
 keep the old rule and are rebuilt from the release commit of 1.8.
 
@@ -1663,6 +1664,14 @@ Power grid. Rows stop at each SRAM's halo, and the nearest core M5 strap can sta
 the rails' ends beside the SRAM columns hang from one side. On the first 1062.5 MHz layout of the new netlist a clock
 leaf buffer at such an end read 0.56% of drop on VSS, over the engine's 0.5% share. One more M5 strap pair now stands
 0.2 um outside the halo on each side of both SRAM columns (four pairs), placed by query on the macros, at both grades.
+
+Spare registers. A region's sets are taken in groups, and each group has one spare register. The register now stands
+at the reach point of all the cells of its group's sets, where it stood among the gates of the group's middle set and
+reached only that set's share of the unit (a second-pass demapper with two sets: 88.6% of its cells within 45 um).
+
+Routing reserve. Horizontal routes across the SRAM column run on M6 alone over the macros, beside their pin edges, and
+one to three M6 edges over bank 0 came a track over the 25% reserve. M6 keeps 20%, as M4 does. Both layouts then
+route globally with no overflow.
 
 Each pair is also timed flat in shift mode, from the pair's shift SDC, and at TT as well as SS and FF, so that flat
 timing covers every mode and corner of the pair's own slack items (``make compact-flat-timing``).

@@ -142,3 +142,9 @@ Not clean
 * A CI run at commit e85f5e6 was stopped early: its mutant step was killed with the sign-offs above, and the layouts
   changed after it. CI ran again on the release commit (run r41).
 * The clock skew at 1062.5 MHz rose from 52.1 to 61.5 ps (limit 80) and was not traced.
+* CI at commit 16b9da6 failed two steps of the earlier levels' flows. The base placement's spare check failed on
+  ``u_axi`` (84.5%, its register 57.9 um from 90% of its cells) and ``u_llr_out`` (89.6%); release 1.3's placement of
+  the same settings reads 91.6% and 98.9%. Placing each register at its group's reach point in every mode (commit
+  41439c5) brings ``u_axi`` to 93.8%, and ``u_llr_out`` stays listed as a miss; the reach mode for the base's sets
+  was tried and left three units short. The locked bench's expected failures on the 1.4 unit were written again
+  (commit a35dcb0). The compact layouts take the same code path for their registers and were rebuilt at 41439c5.

@@ -378,3 +378,24 @@ commit of its RTL.
      - 0
      - 25,496 die, 72.17 mW and 17.29 pJ a symbol on the locked workload
      - ``r39_release_1_8.rst``
+   * - r40
+     - the netlist with the new arbitration laid out at 1125 and 1062.5 MHz and closed by cause (strap pairs at the
+       SRAMs' row ends, spare registers at their groups' reach point, M6 reserve of 20%); both engines SIGNOFF PASS,
+       pairs open on 'tool:' rows; records
+     - +29.4 (1125 MHz), +30.3 (1062.5 MHz)
+     - 0
+     - +11.8, +12.0
+     - 0
+     - 0
+     - 25,496 die each
+     - ``r40_arbitration_layouts.rst``
+   * - r41
+     - release run of 1.9 from a fresh clone: both levels and their pairs, releases 1.3 to 1.8 rebuilt bit for bit
+       from the release commit of 1.8, power on the locked workload
+     - +29.4 (1125 MHz), +30.3 (1062.5 MHz)
+     - 0
+     - +11.8, +12.0
+     - 0
+     - 0
+     - 25,496 die each
+     - ``r41_release_1_9.rst``
